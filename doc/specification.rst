@@ -1,0 +1,173 @@
+Subspace projection estimator
+=============================
+
+The estimator sits between the beamformer that forms 16 fixed beams and the
+weight calculator of one 100 MHz carrier of a 64T64R radio unit. For each of
+32 users it keeps an averaged 16x16 beam covariance, finds the covariance's
+four dominant eigenvectors, and projects every new SRS channel estimate of the
+user onto that subspace after removing the two dominant directions of a
+paired interferer. The radio unit has one estimator per carrier.
+
+It is built in ASAP7 at 983.04 MHz, eight times the 122.88 Msps sample rate,
+as a top level with five hardened partitions. The ports, registers and exact
+arithmetic are in the interface specification. The lane, eigen and top
+chapters describe each unit, and the physical chapter derives the floorplan,
+budgets, power grid and scan plan.
+
+Levels
+------
+
+=========== =========== ========================= =====================================================
+Level       Module      Instances                 Function
+=========== =========== ========================= =====================================================
+top         spe_top     1                         ingress and steering, pairing, refresh scheduler,
+                                                  readout and write-back, egress merge, AHB registers
+lane        spe_lane    ``u_lane0`` .. ``u_lane3`` covariance update and projection for 8 users each
+eigen       spe_eigen   ``u_eigen``               Jacobi eigen decomposition of one covariance at a time
+=========== =========== ========================= =====================================================
+
+The size parameter is ``ROT_PIPES`` of ``spe_eigen``, the number of rotation
+pipelines (1 to 3, planned 2). It is set on the placed cell count to bring
+the whole design nearest 122,000 cells.
+
+================ ============ ===============================================
+Level            Cells (plan) Memories
+================ ============ ===============================================
+spe_lane (each)  23,000       3 x fakeram_256x128 (two covariance, one
+                              eigenvector)
+spe_eigen        19,000       2 x fakeram7_64x256 (double buffer for A and W)
+spe_top          11,000       none
+total            122,000      14
+================ ============ ===============================================
+
+Data flow
+---------
+
+A vector arrives at the west edge as four 128-bit beats. The ingress checks
+its framing, looks up the user's lane and slot, and broadcasts it over the
+lanes. The owning lane updates the slot's covariance and, in parallel,
+projects the vector on the slot's stored eigenvectors. Its output leaves the
+lane southward into a band of top logic, where a chain of merge stages
+carries it to the egress port at the east edge.
+
+In the background the refresh scheduler walks the enabled users. For each it
+reads the slot's covariance out of its lane, streams it into the eigen
+partition, and writes the four returned eigenvectors back into the slot and
+the leading two into the slot of every user paired with it.
+
+Rates
+-----
+
+A lane must take one vector every 256 cycles (260 ns) per user stream. The
+covariance update uses 128 cycles of its SRAM for each vector (64 reads and
+64 writes), which leaves time for one readout of 64 words between two
+updates. One decomposition takes about 26,200 cycles with two rotation
+pipelines and at most 65,536 cycles (the specification's limit), so all 32
+users are refreshed in about 0.85 ms, within 2.1 ms. With one pipeline a
+decomposition takes about 43,500 cycles, and the refresh 1.4 ms, within the
+2.7 ms allowed for that setting.
+
+Latency budget
+--------------
+
+The specification's limit is 144 cycles from the last ingress beat to the
+last egress beat without contention. It comes from the slot-time budget from
+SRS to weights, so it cannot be bought back with pipelining, and only the bus
+stages below are allowed on the path.
+
+================================================ ======
+Segment                                          Cycles
+================================================ ======
+ingress port register, framing, steering         3
+store and forward of the vector                  4
+ingress broadcast to the lane (two stages)       2
+lane input register, vector complete             2
+a = Vi^H x, on two complex MAC units             22
+y = x - Vi a                                     20
+c = V^H y                                        36
+z = V c, last element                            36
+lane output, three merge stages, port register   5
+total (plan)                                     130
+kept for a later per-coefficient gain            6
+margin to 144                                    8
+================================================ ======
+
+The lane and top chapters give the latencies that the RTL achieves, and the
+testbench measures the total (``FIGURE latency_cycles``).
+
+Clocks and modes
+----------------
+
+``clk`` runs the core at 1017 ps and ``hclk`` the AHB slave at 4069 ps. The
+two are asynchronous, and the only crossings are the bridge's
+request/acknowledge handshake, its held address and data, and the reset
+flags. In scan shift mode ``scan_en`` is 1 and both clocks run at 10 ns from
+the tester. The modes are named ``func`` and ``shift`` in the constraints and
+the sign-off configuration.
+
+Every partition pin is registered and every partition has its own clock
+tree. The top's tree reaches each partition's clock pin early by the
+partition's insertion delay, so flops at both levels see about the same
+arrival. Port budgets count from the mean clock arrival at the port
+registers, and the top keeps its ingress and egress registers within 30 ps of
+their mean.
+
+Clock gates (an ICGx1 behind ``spe_clock_gate``, test enable from
+``scan_en``) stop the update engine, the projection engine and the rotation
+pipelines when they are idle. A gate's enable is its functional enable OR its
+level's registered reset, so that gated flops see the synchronous reset even
+when the gate came up closed.
+
+Reset
+-----
+
+Each reset is synchronized in its own domain at the top and then used as a
+synchronous reset, because the kit has no scan flop with an asynchronous
+reset. Two plain flops follow each synchronizer, so that the reset both
+asserts and releases on a clock edge and no asynchronous edge reaches
+synchronous-reset logic. The effects of each reset alone and their minimum
+lengths are in the interface specification.
+
+Test
+----
+
+Every flop except those of the reset synchronizers is on a scan chain: four
+chains in each partition and three at the top (two on ``clk`` and one on
+``hclk``), none longer than 1,800 flops. The lane's four chains keep room for
+at least 600 more flops, so that the late change's registers can join them
+without new scan pins.
+
+Targets
+-------
+
+The targets are set at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation on cells and nets, and hold is also met at the fast corner.
+
+========================================= =====================================
+Target                                    Value
+========================================= =====================================
+setup and hold uncertainty                30 ps and 8 ps
+ingress budget (adjacent neighbor)        410 ps
+egress budget (weight calculator across   560 ps
+the die)
+AHB ports                                 2.0 ns each way on ``hclk``
+other ports                               410 ps in ``func``, 3.0 ns in ``shift``
+SLVT share of cells                       at most 32% at each level
+starting utilization                      lane 54%, eigen 52%
+plain top channels                        at most 12 um wide
+static IR drop                            2% per rail, 0.5% in each partition
+                                          and 1.5% at the top
+SRAM power for the drop                   3 mW per 256x128, 4 mW per 64x256
+latency                                   144 cycles
+decomposition                             65,536 cycles
+========================================= =====================================
+
+Late change
+-----------
+
+After first sign-off each of the four projection coefficients gets a 12-bit
+real gain per user, applied before back-projection and loaded through the
+lane's configuration window. The lane keeps what the change needs: free
+configuration words (0x10 to 0xFF), 6 cycles of latency, room on its scan
+chains and in its utilization. It is made as an ECO on the signed-off lane
+that keeps its outline, pins and M6 reservation.
