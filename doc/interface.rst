@@ -42,9 +42,11 @@ The 32 cycles of ``rst_n`` cover the synchronizer and its two extra stages
 (4 cycles), the registered reset into the partitions (2 cycles), the clock
 gate cycle (1 cycle), and the AHB side's view of the core reset (two
 ``hclk`` synchronizer stages and one ``hclk`` cycle to drop a pending bridge
-request, 12 ``clk`` cycles) with margin. The 8 cycles of ``hresetn`` cover its
-synchronizer (4 cycles) and the core side's return to idle after a dropped
-request.
+request, 12 ``clk`` cycles) with margin; the logic needs 18. The 8 cycles of
+``hresetn`` are a margin over what the logic needs (one cycle, because the
+asynchronously cleared first stage of its synchronizer holds the AHB side in
+reset until release, and the core side finishes a dropped request on its own
+without acknowledging it).
 
 A core reset alone clears the core logic. The AHB side keeps running and
 answers every access with an ERROR response from the time it sees the core
@@ -217,7 +219,8 @@ Refresh scheduling
 With ``CTRL.SCHED_ENABLE`` set, the scheduler walks the users round-robin
 (after the last one served) and takes the next user that is enabled and has
 data. A user has data once one of its vectors has been sent to its lane since
-the user was last enabled or steered. For that user it:
+the user was last enabled or steered (the flag is set when the lane takes the
+vector's fourth beat). For that user it:
 
 1. asks the owning lane for the slot's 64 covariance words and streams them
    into the eigen partition,
@@ -229,10 +232,12 @@ the user was last enabled or steered. For that user it:
 
 A user paired with itself or with a disabled user gets no interferer words
 and skips the removal. Clearing ``SCHED_ENABLE`` lets the running job finish
-and starts no new one. ``DECOMP_COUNT`` counts finished jobs and
-``DECOMP_CYCLES`` holds the length of the last decomposition, from the first
-covariance beat taken by the eigen partition to the last eigenvector beat
-returned by it (at most 65,536 cycles, the specification's limit).
+and starts no new one. ``DECOMP_COUNT`` counts finished jobs that were not
+void. ``DECOMP_CYCLES`` holds the length of the last decomposition, void or
+not, as the number of clock edges from the handshake of the first covariance
+beat taken by the eigen partition to the handshake of the last eigenvector
+beat returned by it (at most 65,536 cycles, the specification's limit). It
+saturates at 0x1FFFF.
 
 Clears and races
 ~~~~~~~~~~~~~~~~
@@ -283,6 +288,9 @@ one covariance SRAM                 readout that is waiting goes before the
                                     next update on that SRAM
 update of a slot and its readout    the readout of 64 words is atomic: no
                                     update of the slot runs in between
+readout of a slot whose first       the readout waits until that vector's
+vector has been taken but not yet   update has finished, so a readout never
+updated                             returns a slot that has never been written
 write-back burst and projection of  the burst waits until no projection of
 one slot                            the slot is in flight; a projection of the
                                     slot waits until a started burst has

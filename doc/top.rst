@@ -1,0 +1,461 @@
+Top level
+=========
+
+The top level (``spe_top``) holds everything outside the partitions: the
+ingress with its framing and steering lookup, the broadcast buses to the
+lanes, the egress merge, the refresh scheduler with the covariance readout
+and the eigenvector write-back, the register file with the steering and
+pairing tables, the AHB-Lite slave and its bridge into the core domain, and
+the resets. It instantiates the four lanes (``u_lane0`` to ``u_lane3``) and
+the eigen partition (``u_eigen``) with their default parameters. The
+interface specification fixes what the ports and registers do. This chapter
+describes how the top implements that behaviour: its pipeline stages,
+latencies and reset lengths.
+
+Units
+-----
+
+=============================== =================================================
+Module                          Function
+=============================== =================================================
+``spe_top``                     partition instances, scan wiring, unit wiring
+``spe_top_resets``              reset synchronizers, registered partition resets,
+                                release flops
+``spe_top_ingress``             port register, framing, vector store, steering
+                                lookup
+``spe_top_broadcast``           two-stage bus to the lanes (ingress and
+                                write-back)
+``spe_top_buffer``              two-entry buffer at the end of every bus
+``spe_top_egress``              merge chain, vector arbiter, egress port buffer
+``spe_top_readout``             covariance readout chain to the eigen partition
+``spe_top_scheduler``           refresh scheduler, write-back bursts,
+                                decomposition length
+``spe_top_registers``           core side of the bridge, register file, tables,
+                                clear generation
+``spe_top_lane_config``         configuration arbiter of one lane
+``spe_top_ahb``                 AHB-Lite slave and the ``hclk`` side of the bridge
+=============================== =================================================
+
+Every bus that crosses the die uses the same scheme. A bus is a chain of
+registers that all advance together under one enable, and it ends in a
+two-entry buffer. The enable is a flop that is set when the buffer holds at
+most one entry after the current edge, so the beat that is already on its way
+always finds room. This keeps every ready path short, because a lane's ready
+only reaches the buffer next to it and the long wires carry registered
+signals.
+
+Wide data registers have no reset and load through a clock gate
+(``spe_clock_gate``, ``test_enable`` from ``scan_en``) rather than through a
+hold multiplexer, because the kit has no enable flop. This applies to the port
+registers, the vector store, the bus stages and buffers, the write-back
+buffer, the bridge registers, the configuration requests and the counters.
+The table entries and the counters have reset values, so their gates also
+open on the core reset. Control state (valid bits, state machines, flags) is
+on the plain clock with a synchronous reset.
+
+Reset
+-----
+
+``rst_n`` passes through ``spe_reset_sync`` on ``clk`` and gives
+``core_reset``, which asserts two ``clk`` edges after ``rst_n`` falls and
+releases four edges after it rises. Each partition gets its own flop that
+registers ``~core_reset`` (``lane_rst_n`` for each lane, ``eigen_rst_n``), and
+the partition registers it once more, so a partition leaves reset two edges
+after the top. ``hresetn`` passes through its own ``spe_reset_sync`` on
+``hclk`` and gives ``ahb_reset``.
+
+The ports must not take a transfer while the logic behind them is in reset,
+and this includes the two edges before ``core_reset`` asserts. Each domain
+therefore has a release flop. The reset pin clears it asynchronously and the
+next clock edge after release sets it, exactly like the synchronizer's first
+stage, and synthesis may merge the two. On the core side it gates
+``ing_ready`` and ``egr_valid``. On the AHB side it forces ``ahb_hreadyout``
+high and ``ahb_hresp`` low. The release flops and the synchronizers are not
+on the scan chains.
+
+``ing_ready`` rises only after the lanes have left reset. A flop copies the
+register that each partition puts on its ``rst_n``, and the ingress enables
+its ready one edge after that copy falls. With ``rst_n`` rising between edges
+0 and 1, ``core_reset`` falls at edge 4, the partitions' own reset at edge 6,
+and ``ing_ready`` is high from edge 7.
+
+Ingress
+-------
+
+The ingress port register takes ``ing_data``, ``ing_user`` and ``ing_last``
+straight from the pins. Behind it is a vector store of four 128-bit beat
+registers. Beat *k* of a vector always goes to register *k*, because a kept
+vector has exactly four beats and a dropped one gives its registers back.
+Framing counts beats and compares each beat's user with the first beat's.
+
+A vector is judged when its last beat leaves the port register. The user's
+``USER_ENABLE`` bit and ``STEER`` entry are read at that moment. A good
+vector of an enabled user is committed with that lane and slot. A good
+vector of a disabled user is dropped and counted in ``DISABLED_DROPS``, and a
+bad vector is dropped and counted in ``FRAME_ERRORS``. Committed beats are
+read out in order, one per cycle while the broadcast enable is high. The
+beats of the next vector fill the registers behind them, so a vector can be
+arriving while the previous one is sent.
+
+``ing_ready`` comes from a flop. It is set only when the store, the port
+register and one more beat fit into four registers, counting a beat in the
+port register for every cycle in which the ready was high, so that no input
+pin reaches the ready flop. A continuous stream is taken as four beats, two
+idle cycles, four beats and so on. That is six cycles for each vector, and
+four lanes need only one vector every 64 cycles.
+
+While the register file holds commits (see Clear ordering), the ingress takes
+no new beat, and a vector that ends in the port register stays there.
+
+Broadcast buses
+---------------
+
+The ingress bus and the write-back bus reach the lanes through two stages:
+stage A, a register next to the source, and the end buffer in the logic band
+below the lanes. The end buffer's head drives the data, slot and user (or
+word) pins of all four lanes. Its valid goes to the lane that the beat's lane
+field names, and that lane's ready pops the buffer.
+
+When the head of the ingress buffer is a fourth beat and its lane takes it,
+the user is returned to the register file, which sets the user's has-data
+flag in the next cycle. When the head of the write-back buffer is the last
+word of a burst and its lane takes it, the burst is over.
+
+Egress merge
+------------
+
+Lanes 0 to 2 each feed a merge stage next to them in the logic band, and the
+egress port buffer at the east edge is the stage of lane 3. Stage *k* loads
+lane *k*'s beat while lane *k* holds the grant and the beat of stage *k-1*
+otherwise. All stages advance together while the port buffer has space. The
+port buffer's head registers drive the egress pins.
+
+One lane at a time owns the chain. An arbiter keeps a grant and moves it only
+between vectors, round-robin from the lane served last, so a vector's beats
+are never interleaved with another's. Only the granted lane sees
+``vout_ready``. A grant that moves east, from lane *a* to lane *b* > *a*,
+waits until the last beat of lane *a* has advanced *b - a* stages, so that it
+is past stage *b* before lane *b*'s first beat enters. A grant that moves west
+never waits. The arbiter takes one cycle to choose the next vector, which
+delays only that vector's first beat.
+
+The top adds no gap inside a vector. If a lane presents its four beats in
+consecutive cycles, they leave the egress in consecutive cycles unless
+``egr_ready`` is low. Gaps between a lane's beats pass through unchanged.
+
+Covariance readout
+------------------
+
+The readout has two stages in the logic band. The west stage lies between
+lanes 0 and 1 and the east stage between lanes 2 and 3. Each stage takes the
+job's lane when it is one of its two, and the east stage passes the west
+stage otherwise. An end buffer at the eigen partition holds the words while
+``cov_ready`` is low. Only the job's lane sees ``cov_rsp_ready``. A lane
+serves one readout at a time, and the next job starts only after the eigen
+partition has taken all 64 words, so two readouts never meet in the chain.
+
+Scheduler
+---------
+
+The scheduler runs one job at a time. While ``SCHED_ENABLE`` is set, it looks
+at one user each cycle, starting after the user served last, and takes the
+first user that is enabled and has data.
+
+============= ====================================================================
+State         Action
+============= ====================================================================
+``IDLE``      look at the next user; a user that is enabled and has data starts a
+              job
+``JOB``       read the user's ``STEER`` entry, offer the job to the eigen
+              partition until ``job_ready``
+``REQUEST``   offer the readout request to the job's lane until
+              ``cov_req_ready``
+``OWN``       take the 16 eigenvector words and send them to the user's slot as
+              words 0 to 15, keeping words 0 to 7 in the write-back buffer
+``LOOK``      read ``PAIR``, ``USER_ENABLE`` and ``STEER`` of user *v*
+``CHECK``     if *v* is enabled, is not the job's user and is paired with it,
+              send an interferer burst, else go on to the next *v*
+``BURST``     send the eight buffered words to *v*'s slot as words 16 to 23
+``DONE``      count the job in ``DECOMP_COUNT`` or ``VOID_COUNT``, back to
+              ``IDLE``
+============= ====================================================================
+
+The interferer bursts go out in increasing order of *v*, and each pairing is
+read when the walk reaches it. The own burst streams from the eigen partition
+through stage A while its first eight words shift into the write-back buffer.
+The buffer rotates once for every interferer word it sends, so after eight
+words it holds word 0 again.
+
+A burst starts only when no other burst is in progress and no clear for its
+lane is being gathered or waits. A burst is in progress from its first word
+in stage A until its lane takes its last word.
+
+A job of user *u* is void when ``USER_ENABLE`` bit *u* falls or ``STEER[u]``
+is written while the job runs. The eigen partition still finishes, and its
+words are taken and dropped. A burst that has started still ends, and no
+further burst starts. ``DECOMP_COUNT`` counts the jobs that were not void.
+``DECOMP_CYCLES`` counts the ``clk`` edges from the handshake of the job's
+first covariance word at the eigen partition to the handshake of its last
+eigenvector word. It is updated for void jobs as well and saturates at
+``0x1FFFF``.
+
+Register file and clears
+------------------------
+
+The core side of the bridge takes one access at a time. In the cycle after
+it sees the request, it copies the address, the write flag and the write data
+from the bridge registers into its own registers, and it uses only its own
+copy from then on.
+
+============ =====================================================================
+State        Action
+============ =====================================================================
+``IDLE``     wait for the request, copy the access
+``DECODE``   read a top register, write ``CTRL``, or start a lane access
+``DRAIN``    hold ingress commits and wait until no committed beat is in the
+             ingress store, on the bus or in the has-data return
+``WRITE``    write ``USER_ENABLE``, ``STEER`` or ``PAIR``, clear has-data flags,
+             void the job, set the direct clears
+``WALK``     look at every user *v* for the clears that depend on ``PAIR[v]``
+``CLEAR``    let every lane send its gathered ``SLOT_CLEAR``, wait until all
+             are sent
+``LANE``     a lane window access, until the lane's handshake (write) or
+             ``cfg_rvalid`` (read)
+``ACK``      acknowledge, until the request falls
+============ =====================================================================
+
+The clears of one register write are gathered per lane into one
+``SLOT_CLEAR`` word, with bits [7:0] for full clears and [15:8] for
+interferer-valid clears.
+
+=================================== ======================================================
+Write                               Clears
+=================================== ======================================================
+``USER_ENABLE``, bit *u* falls      full clear of ``STEER[u]``; interferer clear of
+                                    ``STEER[v]`` for every *v* with ``PAIR[v]`` = *u*
+``STEER[u]``                        full clear of the old and the new ``STEER[u]``;
+                                    interferer clear of ``STEER[v]`` for every *v* with
+                                    ``PAIR[v]`` = *u*
+``PAIR[u]``                         interferer clear of ``STEER[u]``
+=================================== ======================================================
+
+A user paired with itself is one of the *v*. For example, disabling user 0
+when users 8 and 9 are paired with it and user 0 is paired with itself sends
+``0x0101`` to lane 0 and ``0x0300`` to lane 1. The walk takes 33 cycles and
+is skipped when no user needs it. A lane sends its clear in ``CLEAR`` as soon
+as no burst to it is in progress. Because the scheduler starts no burst while
+clears are being gathered or wait, a clear lands after the last word of every
+burst that started before it and before the first word of every burst that
+starts after it. The acknowledge follows the last clear, so a later access
+finds it done.
+
+Commits stay held from ``DRAIN`` until ``CLEAR`` ends. Vectors committed before
+the write reach their lanes and set their has-data flags under the old
+tables, and the next vector of a re-steered user reaches its new slot only
+after that slot has been cleared.
+
+Each lane has one configuration arbiter with its own ``cfg`` output registers.
+It serves the gathered clear before a forwarded window access. The two never
+meet in practice, because both come from the one bridge access in progress,
+but the order is fixed all the same.
+
+AHB slave and bridge
+--------------------
+
+The AHB side samples the address phase into registers without reset whenever
+``ahb_hready`` is high, and starts the data phase from them. A transfer with
+``ahb_hsize`` other than 2 or an unaligned address, or any transfer while the
+core is in reset, gets the two-cycle ERROR response without wait states. IDLE
+and BUSY transfers get a zero-wait OKAY. Every other transfer loads the
+bridge's address, write flag and write data (registers without reset) and
+raises the request. A read raises it at the end of its address phase. A write
+raises it one cycle later, when the write data is on the bus.
+
+The bridge is a four-phase handshake. The request passes through
+``spe_sync_bit`` on ``clk``, and the acknowledge through ``spe_sync_bit`` on
+``hclk``. The AHB side raises a request only while it sees the acknowledge
+low, and drops it when it sees the acknowledge high, at the same edge that
+copies the read data and ends the data phase in the next cycle. The core side
+raises the acknowledge only for a request that is still high when its access
+is done, and drops it when it sees the request low. The core's read data
+register changes at the same edge as the acknowledge rises and then stays
+unchanged until the next request.
+
+================================================ ==========================
+Access                                           Data phase (``hclk``)
+================================================ ==========================
+top register read                                4 to 5
+top register write                               5
+lane register read (``cfg_rvalid`` 2 cycles      6 to 7
+after the handshake)
+lane register write                              6
+``PAIR`` write (no walk)                         7
+``STEER`` write (drain, walk and clears)         15
+================================================ ==========================
+
+These figures come from the unit bench run ``registers``, with idle lanes and
+an idle ingress. A table write takes longer while committed vectors wait for
+their lanes or a clear waits for a burst.
+
+``core_reset`` reaches the AHB side through ``spe_sync_bit``. When the AHB
+side sees it, it ends a pending access with ERROR and drops the request, and
+it answers every later transfer with ERROR until the flag falls.
+
+When ``hresetn`` falls, ``ahb_hreadyout`` is forced high at once, the AHB
+side's control state is cleared two ``hclk`` edges later, and the request
+falls. An access that the core had already copied is completed there. The
+core records that the request fell before the access was done and returns to
+``IDLE`` without an acknowledge. A request raised after the AHB reset
+therefore never receives the old access's acknowledge, even when the core
+side is still busy with the old access.
+
+A transfer whose address phase falls in the first cycles after ``hresetn``
+rises is captured by the address registers, which have no reset. While the
+release flop shows that ``hresetn`` is high but ``ahb_reset`` is still
+asserted, a captured transfer holds ``ahb_hreadyout`` low with an OKAY
+response. The data phase starts normally at the first edge after
+``ahb_reset`` has fallen. A read in the first cycle after ``hresetn`` rises
+ends after 8 ``hclk`` cycles in the unit bench.
+
+Reset lengths
+-------------
+
+The interface specification requires ``rst_n`` to be low for at least 32
+``clk`` cycles and ``hresetn`` for at least 8 ``hclk`` cycles. The logic
+needs less.
+
+For ``rst_n``, ``core_reset`` asserts two edges after ``rst_n`` falls, and the
+top's logic is cleared at the next edge. The AHB side must then see the flag
+and drop a pending request before the core's bridge leaves reset. Otherwise
+the core would perform that request after the reset, and the AHB side would
+end it with OKAY instead of ERROR. The flag takes up to three ``hclk`` edges
+through ``spe_sync_bit`` (one to align, and two stages), and the request
+falls at the fourth edge. That is at most 16.3 ns, or 16 ``clk`` cycles. The
+core sees the request low three ``clk`` edges later, about 20 ``clk`` edges
+after ``core_reset`` rose. ``core_reset`` stays asserted for the length of
+``rst_n`` plus two edges, so ``rst_n`` must be low for at least 18 ``clk``
+cycles. The partitions need their two registered stages and one clock-gate
+cycle on top of the top's own reset edge, which is well within this.
+
+For ``hresetn``, the release flop and the synchronizer clear as soon as
+``hresetn`` falls. ``ahb_reset`` asserts two edges later and stays asserted
+for four edges after the release, so one ``hclk`` cycle low is enough for the
+AHB side itself. The request falls two edges after ``hresetn`` falls. An
+acknowledge that the core had already raised falls within four ``clk`` cycles
+after the core sees the request low, and the acknowledge synchronizer has
+flushed it two ``hclk`` edges later, while ``ahb_reset`` is still asserted.
+The core side does not need to be idle when the AHB side leaves reset,
+because a new request waits for the acknowledge to be low and the core
+answers it only after it has finished the old access.
+
+Latency
+-------
+
+================================================= =========== ========
+Path                                              Cycles      Limit
+================================================= =========== ========
+last ingress beat to the lane's fourth ``vin``    7           10
+beat
+lane's last ``vout`` beat to the last egress      4 (lane 0)  6
+beat                                              to 1 (lane 3)
+================================================= =========== ========
+
+Each figure counts ``clk`` edges between the two handshakes, with the lane
+idle and ``egr_ready`` high (unit bench run ``latency``). With the lane's 112
+cycles this gives 123 cycles from the last ingress beat to the last egress
+beat for a vector of lane 0, against the specification's 144.
+
+Clock domain crossings
+----------------------
+
+============================================ ================ =====================
+Signal                                       From, to         Held by
+============================================ ================ =====================
+bridge request                               ``hclk``, ``clk`` ``spe_sync_bit``
+bridge acknowledge                           ``clk``, ``hclk`` ``spe_sync_bit``
+core reset flag                              ``clk``, ``hclk`` ``spe_sync_bit``
+bridge address, write flag, write data       ``hclk``, ``clk`` request
+core read data                               ``clk``, ``hclk`` acknowledge
+============================================ ================ =====================
+
+The bridge registers load at the ``hclk`` edge that raises the request, and the
+core copies them at the third ``clk`` edge after that at the earliest. The
+core's read data loads at the ``clk`` edge that raises the acknowledge, and
+the AHB side copies it at the third ``hclk`` edge after that at the earliest.
+Each data crossing is therefore stable for at least two periods of the
+receiving clock before it is sampled, and one period of the receiving clock
+is a safe maximum delay for it.
+
+Size
+----
+
+The top holds about 4,900 flops, and most of them are required by the
+function:
+
+============================================ ======
+Group                                        Flops
+============================================ ======
+write-back buffer (8 words)                  1,024
+ingress port register and vector store       about 670
+egress merge stages and port buffer          about 680
+covariance readout stages and end buffer     about 520
+ingress and write-back buses                 about 840
+tables, enables, counters, bridge copies     about 720
+lane configuration arbiters                  about 250
+AHB slave, bridge and resets                 about 115
+============================================ ======
+
+A yosys synthesis of the top alone, with the partitions as black boxes
+against the ASAP7 RVT SS libraries, gives 13,201 cells (4,910 flops and 97
+clock gates). This is about 20% over the plan's 11,000. Placement will add
+buffers to this count.
+
+Unit bench
+----------
+
+``tests/unit/top/run.sh`` builds the top with behavioural stand-ins of the
+lane and the eigen partition (bench files only, never part of the RTL) and
+runs each test once. The stand-ins check the partition side of every port:
+four beats with ``vin_last`` on the fourth, whole write-back bursts,
+``evw_last`` on words 15 and 23, no ``SLOT_CLEAR`` inside a burst, and
+exactly 64 covariance words for each job.
+
+================= =====================================================================
+Run               Contents
+================= =====================================================================
+``registers``     every register, reset values, table write and read back, reserved
+                  and out-of-range words, lane windows, ERROR for size and
+                  alignment, IDLE and BUSY, data-phase lengths
+``traffic``       96 vectors with random stalls on the lanes, the ingress and the
+                  egress, three bad vectors (early last, no last, user change),
+                  disabled drops, steering of every vector, order per lane
+``latency``       ingress and egress latency, one vector at a time
+``merge``         all four lanes at once with a slow egress, whole vectors, order
+                  per lane, six vectors from each lane
+``scheduler``     12 jobs with stalls, own and interferer bursts checked word by
+                  word, a disabled partner, a self-paired user, round-robin order,
+                  ``DECOMP_COUNT`` and ``DECOMP_CYCLES``
+``void``          a job voided by ``USER_ENABLE`` and one by ``STEER``, no write-back,
+                  ``VOID_COUNT``, ``STATUS``
+``clears``        a ``PAIR`` write during a slow burst to the same lane, and the
+                  gathered clears of a ``USER_ENABLE`` and a ``STEER`` write
+``core_reset``    ``rst_n`` in mid-traffic and during an access (ERROR), ERROR
+                  without wait states until the core is out of reset, traffic after
+``ahb_reset``     ``hresetn`` during a write, an access in the first cycle after it,
+                  ``hresetn`` while the core drains for a ``STEER`` write, then a read
+``reset_lengths`` both resets together at the specification's minimum lengths,
+                  ``ing_ready`` 7 cycles after ``rst_n`` rises
+``reset_sweep``   each reset alone at its minimum length, started at every third
+                  ``clk`` cycle of a ``STEER`` write (24 points each)
+================= =====================================================================
+
+All eleven runs pass. Nine faults were put into copies of the RTL to see the
+bench fail: a clear that does not wait for the burst, an acknowledge
+for an abandoned request, no pass rule in the egress arbiter, an interferer
+burst to the job's own user, no size check, no early ERROR during a core
+reset, no user check in framing, and no gating of ``ahb_hreadyout`` and of
+``ing_ready`` by the release flops. Each was caught by at least one run. The
+bench does not start a run from a random register state, does not drive
+``scan_en``, and does not test a vector that is still in flight while its
+user is re-steered (the top holds commits, but the lane's side of that race
+is not modelled).
