@@ -379,6 +379,7 @@ module spe_eigen #(
   // unload reads
   logic         unload_read;
   logic [5:0]   unload_address;
+  logic [3:0]   unload_row;
 
   assign read_from_sram1 = state == RUN && pass;
   assign read_word = read_from_sram1 ? sram1_read_data : sram0_read_data;
@@ -995,7 +996,16 @@ module spe_eigen #(
 
   // per word: read, wait for the operand register, then two beats
   assign unload_read = state == UNLOAD && unload_step == 2'd0 && !unload_word[3];
-  assign unload_address = {1'b1, order[4*unload_word[2:1] +: 4], unload_word[0]};
+  always_comb begin
+    case (unload_word[2:1])
+      2'd0: unload_row = order[3:0];
+      2'd1: unload_row = order[7:4];
+      2'd2: unload_row = order[11:8];
+      default: unload_row = order[15:12];
+    endcase
+  end
+
+  assign unload_address = {1'b1, unload_row, unload_word[0]};
   assign unload_finished = unload_word[3] && !evo_valid;
 
   always_ff @(posedge clk) begin

@@ -19,9 +19,11 @@ module spe_eigen_select (
   logic signed [15:0] best_value;
   logic signed [15:0] value;
   logic              better;
+  logic [3:0]        winner;
 
   assign value = diagonal[16*index +: 16];
   assign better = !chosen[index] && (!have_best || value > best_value);
+  assign winner = better ? index : best_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -45,7 +47,7 @@ module spe_eigen_select (
       end
       if (index == 4'd15) begin
         have_best <= 1'b0;
-        chosen[better ? index : best_index] <= 1'b1;
+        chosen <= chosen | (16'd1 << winner);
         rank <= rank + 2'd1;
         if (rank == 2'd3) begin
           running <= 1'b0;
@@ -62,7 +64,12 @@ module spe_eigen_select (
         best_value <= value;
       end
       if (index == 4'd15) begin
-        order[4*rank +: 4] <= better ? index : best_index;
+        case (rank)
+          2'd0: order[3:0] <= winner;
+          2'd1: order[7:4] <= winner;
+          2'd2: order[11:8] <= winner;
+          default: order[15:12] <= winner;
+        endcase
       end
     end
   end
