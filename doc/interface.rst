@@ -137,7 +137,7 @@ Covariance update
 ~~~~~~~~~~~~~~~~~
 
 Each lane holds, for each of its 8 slots, a 16x16 Hermitian covariance ``R``
-of 16-bit I/Q entries, a scale ``s`` (0 to 17) and three valid bits
+of 16-bit I/Q entries, a scale ``s`` (0 to 18) and three valid bits
 (covariance, eigenvector and interferer valid). A vector ``x`` of slot ``n``
 updates ``R`` as follows. ``xI`` and ``xQ`` are the 16-bit parts.
 
@@ -435,7 +435,9 @@ Port                                 Dir   Function
 ==================================== ===== =====================================================
 
 A lane takes a new readout request only after the 64th word of the previous
-one has been taken. An own burst writes words 0 to 15 with ``evw_last`` on
+one has been taken. It presents the four beats of an output vector on
+consecutive cycles while ``vout_ready`` is high, and the top's merge keeps
+them together, so the egress beats of a vector are back to back. An own burst writes words 0 to 15 with ``evw_last`` on
 word 15, which sets the eigenvector-valid bit. An interferer burst writes
 words 16 to 23 with ``evw_last`` on word 23, which sets the interferer-valid
 bit. Word ``w`` of slot ``n`` sits at address ``32n + w`` of the eigenvector

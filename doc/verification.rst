@@ -1,0 +1,284 @@
+Verification plan
+=================
+
+The top-level testbench ``spe_top_tb`` (``tb/spe_top_tb.sv``) checks
+``spe_top`` through its ports alone. It was written from the interface
+specification, the requirements and the plan, not from the RTL. It drives
+vectors into the ingress, takes them from the egress, and reads and writes
+the registers over AHB, which is its only window into the design's state.
+Expected values come from the reference model in ``model/spe``, so every
+comparison of an output vector is bit for bit.
+
+How the bench works
+-------------------
+
+Each run executes one script from ``tests/cases/top/``. The scripts are
+written by ``tests/gen_cases.py``, which steps the block-level model
+(``model/spe/system.py``) alongside every operation it emits. The model sits
+on the lane and eigen models and adds framing, steering, pairing, the user
+enables, the scheduler's write-back and the clears. A script line is a
+register access with its expected response and value, a vector with its four
+expected output beats, a raw ingress beat, a wait, or one of a few
+procedures that need cycle-exact control and live in the bench itself: the
+reset sweeps, the random start state and the sustained workload.
+
+The egress monitor keeps one queue of expected vectors per lane. An output
+vector must be the head of the queue of some lane, so order within a lane is
+checked and order between lanes is left free, as the specification allows.
+The monitor also checks the handshake rules on every cycle: a stalled beat
+stays valid and unchanged, the four beats of a vector leave back to back,
+``egr_user`` is constant over a vector and ``egr_last`` is set on the fourth
+beat only.
+
+The model cannot know when a decomposition ends relative to vector traffic,
+so runs that compare outputs are built in phases. Vectors are fed with
+``CTRL.SCHED_ENABLE`` clear, the bench waits until every output has left and
+then another 400 cycles so that every covariance update is done, and then
+sets ``SCHED_ENABLE`` and polls ``DECOMP_COUNT`` until every user with data
+has had a job. It then clears ``SCHED_ENABLE`` and polls ``STATUS`` until the
+scheduler and the eigen partition are idle. One more job may start before the
+write of ``CTRL`` lands, but it repeats a job on unchanged data, so only
+``DECOMP_COUNT`` can show it, and the bench accepts either count. The vectors
+that follow are compared bit for bit. Where a single job must run (the void
+job and the interferer job), the bench waits for ``STATUS`` bit 1 (eigen
+partition busy) and clears ``SCHED_ENABLE`` at once.
+
+Every run starts with both resets asserted together at their minimum length
+(32 ``clk`` cycles of ``rst_n`` and 8 ``hclk`` cycles of ``hresetn``), so the
+gate-level runs from random starts exercise that case as well. ``clk`` runs
+at the ``+period_ns`` that sign-off gives and ``hclk`` at 4.069 ns in every
+run. Each run has a watchdog in its script header, and every wait in the
+bench has its own limit.
+
+Rules the bench applies
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Most rules are the specification's. The bench needs a few bounds that the
+specification leaves open, and these are marked as the bench's own.
+
+================================================ ==============================================
+Rule                                             Source
+================================================ ==============================================
+``ing_ready`` and ``egr_valid`` low at every     specification (reset and port rules); at
+``clk`` edge while ``rst_n`` is low              power-up from the second edge
+``hreadyout`` high at every ``hclk`` edge while  specification (AHB-Lite); at power-up from the
+``hresetn`` is low                               second edge
+first ingress beat offered in the first cycle    specification (at most 8 cycles)
+after ``rst_n`` rises is taken at most 8 cycles
+later
+an access in the first ``hclk`` cycle after      specification
+``hresetn`` rises completes with OKAY
+an access in the first ``hclk`` cycle after      bench (the specification gives no figure):
+``rst_n`` rises ends with OKAY and the right     ERROR is accepted at first, and OKAY must come
+data, or with ERROR                              within 64 ``clk`` cycles (16 ``hclk`` cycles)
+ERROR is two cycles: ``hresp`` high with         specification
+``hreadyout`` low, then both high
+no AHB data phase longer than 256 wait states    bench
+unlisted bits of a register read as zero         bench (the register table lists the fields only)
+writes to read-only registers are ignored with   bench (the specification states it for reserved
+OKAY                                             addresses only)
+``SLOT_SCALE`` of a cleared slot reads 0 until    bench, from the lane model (the specification
+its next first vector                            says only that the scale is kept until a clear)
+``SLOT_SCALE`` is 18 for a first vector with     the specification's formula (its text gives the
+-32,768 in both parts of a beam                  range of s as 0 to 17)
+each ``DECOMP_COUNT`` increment within 69,632    bench: the 65,536-cycle limit of a
+cycles of the last while every lane is           decomposition plus 4,096 cycles for readout and
+saturated                                        write-back
+================================================ ==============================================
+
+Runs
+----
+
+The plusargs of each run are ``+test=NAME``. The figures are printed as
+``FIGURE name value`` lines, which sign-off collects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 32 26
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - All 32 users enabled and paired across lanes, the scheduler on, and
+       every lane offered vectors back to back (lane order 0, 1, 2, 3) with
+       ``egr_ready`` high, until three decompositions have finished and each
+       lane has given at least 32 vectors. Random data.
+     - Per-lane output order and user, handshake rules, each lane's
+       ``VECTOR_COUNT`` against the vectors sent, ``DECOMP_COUNT`` rising at
+       least every 69,632 cycles, and an ingress that never runs dry.
+       Prints ``vector_interval_cycles`` (the largest over the lanes of the
+       mean spacing of a lane's outputs after the first 8), and
+       ``workload_start_ns`` and ``workload_end_ns`` (the window for power).
+     - rate of one vector per lane per 256 cycles; design review 16
+       (readout starved by back-to-back vectors); the activity for power
+   * - ``latency``
+     - User 0 paired with user 20. User 0 is decomposed first and checked
+       while user 20 has no data. Then exactly one job runs, which must be
+       user 20's because it follows user 0 in round-robin order. Before and
+       after that job, vectors of users 0, 20, 21 and 25 are also sent one
+       at a time into an idle design with ``egr_ready`` high.
+     - Interferer-valid clear and outputs without removal before, then
+       interferer-valid set and outputs with removal after, bit for bit.
+       Prints ``latency_cycles``, the largest count of ``clk`` edges from
+       the handshake of a vector's last ingress beat to that of its last
+       egress beat, over the single vectors (with and without interferer,
+       with and without eigenvectors).
+     - design review 5; round-robin order; the 144-cycle limit
+   * - ``decomposition``
+     - Four users with distinct covariances: random at 8,000 (user 0),
+       rank one at full scale (user 2, every beam at plus or minus 32,767
+       after a first vector at half that, so that its products saturate and
+       the trace passes 2^18), two equal beams with R55 = R66 = \|R56\| at
+       20,000 (user 20) and random at 40, which gives scale 0 (user 27).
+       Lane 0 runs with ``FORGET`` at 2. Random back-pressure (50% ready)
+       and ingress gaps (30%) while comparing.
+     - ``SLOT_STATUS`` and ``SLOT_SCALE`` before and after the jobs, every
+       output bit for bit, including inputs at -32,768 that saturate the
+       projection of the rank-one user. Prints ``decomposition_cycles``,
+       the largest value read from ``DECOMP_CYCLES``.
+     - design review 1, 2 and 3; the 65,536-cycle limit
+   * - ``weak_user``
+     - ``FORGET`` at its reset value 6. User 4 sends 96 vectors that
+       alternate between 1,024 in beam 0 alone and 1,024 in beam 5 alone.
+       User 12 first sends one vector with 32,767 in beam 0, which fixes its
+       scale at 16, and then the same 96 weak vectors, whose products are
+       then 16 LSB, far below 2^6. Both are decomposed.
+     - ``SLOT_SCALE`` (7 and 16). Probes with beam 5 alone and beam 0
+       alone must equal the model and must also have a real part of at
+       least 512 in the probed beam. The property is checked by the bench
+       itself, because a model with a stalled average would agree with a
+       stalled design bit for bit.
+     - design review 12
+   * - ``reconfig``
+     - In order: user 5 disabled and enabled while its decomposition runs,
+       and again right after its next job starts;
+       users 3 and 12 decomposed with user 3 paired with user 12; user 12
+       disabled; user 5 steered into user 3's slot while that slot holds
+       state, then user 3 moved to the free slot of user 31, with users 0
+       and 18 streaming throughout; user 5 decomposed in its new slot;
+       finally all users paired with user 16 and users 31 down to 20
+       re-paired with themselves once user 16's decomposition has ended,
+       while its write-back is running (``STATUS`` is printed between the
+       writes to show it).
+     - ``VOID_COUNT`` one and then two, eigenvector-valid still clear and
+       zero outputs after each void job, ``DECOMP_COUNT`` either unchanged or
+       one higher for each; interferer-valid of user 3 set and outputs with
+       removal, then cleared by the disable of user 12 with outputs equal to
+       the projection without removal (checked against a direct model call
+       and required to differ from the earlier outputs); both slots cleared
+       by each steering write and zero outputs until a new job; outputs bit
+       for bit after it, which also shows that the covariance of user 5
+       started afresh; interferer-valid clear for every re-paired
+       user and set for the others; the full register map at the end.
+     - design review 6, 13 and 14
+   * - ``framing``
+     - The register map, AHB error cases, a run of pipelined transfers
+       (an incrementing burst of writes and reads with SEQ, mixed accesses
+       and an ERROR in the middle), lane windows, good vectors under
+       random back-pressure and gaps, the framing errors (last on beat 2,
+       four beats without last, last on beat 1, user changed on beat 3,
+       last on beats 2 and 4, five beats, and a bad vector of a disabled
+       user), vectors of disabled users, first vectors of six scales,
+       ``SLOT_CLEAR`` writes, and a first vector with -32,768 in every part.
+     - Reset values of every register; reserved addresses read zero and
+       ignore writes; read-only registers ignore writes; field widths;
+       ERROR for ``hsize`` other than 2 and for unaligned addresses, with the
+       write not performed; zero-wait OKAY for IDLE and BUSY; SEQ treated as
+       NONSEQ; ``FRAME_ERRORS``, ``DISABLED_DROPS`` and ``VECTOR_COUNT`` after
+       each group; zero outputs (no eigenvectors) bit for bit;
+       ``SLOT_SCALE`` of each first vector.
+     - framing and drop rules; register map; AHB-Lite responses
+   * - ``core_reset``
+     - ``rst_n`` alone for 96 cycles in mid-traffic, with an ID read and a
+       ``CTRL`` write during the reset, a vector offered from the first
+       ``clk`` cycle after it and an ID read from the first ``hclk`` cycle
+       after it; then one user decomposed and compared.
+     - ERROR during the reset; the port rules; the first vector taken
+       within 8 cycles and counted in ``DISABLED_DROPS`` (every user is
+       disabled after reset); every register at its reset value; no output
+       of a vector from before the reset; outputs bit for bit afterwards.
+     - core reset alone in mid-traffic; access in the first cycle after it
+   * - ``ahb_reset``
+     - Three users streaming (one with eigenvectors, one with its
+       interferer words) while ``hresetn`` is asserted alone for 8 cycles, twice:
+       once with an ID read and once with a ``PAIR`` write in the first
+       ``hclk`` cycle after it ends.
+     - Outputs bit for bit across both resets; an ingress beat offered in
+       the first ``clk`` cycle after each; the first-cycle access completes
+       with OKAY and the right data; the configuration and counters kept.
+     - AHB reset alone in mid-traffic; access in the first cycle after it
+   * - ``reset_bridge``
+     - ``hresetn`` swept across a bridged write of ``STEER[31]``,
+       ``PAIR[30]`` and lane 3's ``FORGET``, with values that differ in every
+       bit, while three users stream. Offset k asserts the reset k ``hclk``
+       periods after the address phase plus k mod 4 ``clk`` periods, from 5
+       ``hclk`` periods before the address phase to 2 after the transfer
+       ends, so every ``hclk`` cycle of the transfer is hit and the ``clk``
+       phase turns. A job then runs on a covariance built during the sweeps.
+       Next ``rst_n`` is swept the same way across a bridged write of
+       ``STEER[5]`` and of lane 2's ``FORGET``.
+     - After each AHB reset the entry holds the old or the new value,
+       never a third one, and the sweep must see both outcomes; outputs bit
+       for bit throughout and after the job. After each core reset the
+       response was a well-formed OKAY or ERROR, the sweep saw both, and the
+       entry reads its reset value.
+     - design review 15; a reset in each cycle of a transfer between clocks
+   * - ``reset_min``
+     - Three random phases of 15,000 cycles (random register writes,
+       random vectors with some framing errors, random back-pressure and
+       gaps, the scheduler often on), each ended at a random moment, with a
+       bridged write in flight, by a minimum-length reset: ``hresetn``
+       alone, ``rst_n`` alone, and both together. Then both resets at their
+       minimum in mid-traffic, and a decomposition.
+     - After ``hresetn`` alone every configuration register holds the last
+       value written (old or new for the write in flight); after ``rst_n``
+       every register is at its reset value and no stale output appears;
+       outputs bit for bit after the last reset.
+     - design review 4; minimum reset lengths alone and together from a
+       random start state
+
+Regenerating the scripts
+------------------------
+
+The scripts are rebuilt with ``python3 tests/gen_cases.py`` from the
+repository root, which writes all ten or the runs named on its command line
+in about 15 seconds on three processes. They must be rebuilt whenever the
+reference model changes, because an expected value from an older model
+fails against a correct design. Every script begins with a header that
+gives its length and watchdog and ends with a marker, so a missing or short
+file fails the run instead of passing it.
+
+Limits of the bench
+-------------------
+
+The bench sees only the ports, so some cases are checked by their outcome
+and not by their timing. These are the known gaps.
+
+* The pairing write during an interferer burst cannot be aimed at a burst,
+  because the bursts are not visible. The writes are placed while the
+  write-back of the job runs, and ``STATUS`` printed between them shows
+  whether the job was still running when they landed. Whether one landed
+  inside the burst of its own user is not shown.
+* One void job is cleared while the eigen partition is busy and one right
+  after ``STATUS`` shows the job running, which is around the readout. The
+  exact cycle is not seen. A clear that lands during the write-back of a job
+  is reached only through the pairing case above.
+* The outputs of the workload are checked for order, user and count, not
+  bit for bit, because the model does not know when each decomposition ends
+  relative to the traffic. The random phases of ``reset_min`` check only
+  the handshake rules.
+* A vector that a lane has already taken when its slot is cleared may
+  update the slot either way, so no run sends one at that moment.
+* The reset sweeps step by one ``hclk`` period with the ``clk`` phase
+  turning through four values. They do not hit every ``clk`` cycle of the
+  core side of the bridge.
+* ``scan_en`` is held at 0, so no run covers the shift mode, and every run
+  uses one ratio of the two clocks.
+* The bench prints the latency, interval and decomposition figures but
+  does not hold them to their limits. Sign-off judges them as goals.
+* The weak-user property is a real test only for user 12, whose scale is
+  fixed by a full-scale first vector. User 4 is weak from its first vector,
+  gets scale 7 and would not stall even with a truncating average, so it is
+  compared with the model but does not exercise the dither.
