@@ -57,6 +57,8 @@
   "spec": "doc/specification.rst",
   "model": "model/spe/system.py",
   "macros": [
+    "spe_lane",
+    "spe_eigen",
     "fakeram_256x128",
     "fakeram7_64x256"
   ],

@@ -1,0 +1,46 @@
+include = "signoff/spe_eigen.limits.toml"
+design = "designs/spe_eigen.json"
+
+# Flow outputs
+[files]
+synth = "build/spe_eigen/synth.v"
+odb = "build/spe_eigen/final.odb"
+gds = "build/spe_eigen/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/spe_eigen_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spe_eigen_shift.sdc"]
+
+# Partition port budgets, derived from the top's paths in the physical design chapter
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
