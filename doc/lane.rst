@@ -1,0 +1,363 @@
+Lane partition
+==============
+
+A lane (``spe_lane``) serves 8 users, called slots. Every vector it receives
+goes to two engines that run side by side: the projection engine projects the
+vector onto the slot's own eigenvectors after removing the interferer's
+directions, and the update engine folds the vector into the slot's averaged
+covariance. The projection reads only the eigenvector SRAM and the update only
+the two covariance SRAMs, so neither engine sees the other's result. The exact
+arithmetic of both is given in the interface specification (sections
+Covariance update and Projection) and is not repeated here.
+
+The lane holds one vector at a time in its vector buffer. Both engines read
+their operands from it, and the buffer is released when the later of the two
+has read its last element. The next vector can then be taken.
+
+The ports and registers are those of the interface specification (sections
+Lane and Lane registers). Every data input is captured in a flop before any
+logic, and every output comes straight from a flop. ``vin_last`` is not used
+because the lane frames a vector by counting four beats, which agrees with
+``vin_last`` for every vector the top sends. ``scan_in`` is unused and
+``scan_out`` is tied low in the RTL, since scan is inserted by the flow.
+
+Structure
+---------
+
+================================ ==============================================
+Module                           Function
+================================ ==============================================
+``spe_lane``                     partition top, vector input and buffer, SRAMs
+``spe_lane_update``              covariance update engine
+``spe_lane_outer_product``       one complex multiplier of the update engine
+``spe_lane_project``             projection engine
+``spe_lane_cmac``                one complex multiplier of the projection
+``spe_lane_partial_product``     signed multiplier split into two registered
+                                 partial products
+``spe_lane_readout``             covariance readout and its response queue
+``spe_lane_writeback``           eigenvector write-back port and hold-off
+``spe_lane_output``              output beat store and ``vout`` port
+``spe_lane_registers``           configuration port, registers, slot state
+``spe_sram_256x128``             SRAM wrapper (common)
+================================ ==============================================
+
+Each complex multiplier uses three real multipliers instead of four. For
+``u = a + ib`` and ``x = c + id`` it forms ``m1 = a (c + d)``,
+``m2 = d (a + b)`` and ``m3 = c (b - a)``, and ``u x = m1 - m2 + i (m1 + m3)``.
+A conjugated coefficient is handled as ``conj(u x*)``, which only turns
+``c + d`` into ``c - d`` and flips two signs. The update engine's
+``x_i conj(x_j)`` is the same product with the sign of ``d`` changed. All of
+this is exact integer arithmetic, so the results are bit for bit those of the
+specification. Every 16x16 to 17x19 multiply is registered as two partial
+products over a split of the wider operand.
+
+Wide sums are kept in split form so that no add in the lane is much wider
+than 21 bits, because a single-cycle add of 35 to 40 bits leaves no room in
+the 1017 ps cycle at the slow corner. A split sum is a low part, which adds the low bits of its
+operands (bits 19:0 in the projection, 17:0 in the update) and keeps their
+carries, and a high part, which adds the remaining bits modulo a power of two.
+Its value is the high part shifted up plus the low part. The carries of a low
+part are folded into the next add of the high part, and a value is resolved
+only where it is rounded or shifted, where the add is short:
+
+============================= ========================= ======================
+Sum                           Split                     Resolved in
+============================= ========================= ======================
+complex product (projection)  23-bit low, 20-bit high   accumulator, pair sum
+accumulator of ``a`` and      20-bit low, carry bit,    rounding to ``a``,
+``c``                         20-bit high               ``c``
+pair sum of ``y`` and ``z``   22-bit low, 17-bit high   ``y`` shift, ``z``
+                                                        total
+``pr + h``, ``pq + h``        21-bit low, 15-bit high   rounding shift by
+(update)                                                ``s``
+============================= ========================= ======================
+
+For example, an accumulator whose low part has just overflowed holds the
+carry in its carry bit for one cycle, and the high part adds it together with
+the next product. The rounding ``(v + 8192) >>> 14`` is taken as
+``(v >>> 14) + v[13]``, so it needs no wide add either. The unit bench has a
+directed case in which two ``y`` products of -1 and the rounding constant
+carry past bit 20 of a pair sum (case ``basic``, last phase).
+
+SRAM map
+--------
+
+All three SRAMs are fakeram_256x128 macros behind ``spe_sram_256x128``. The
+wrapper registers the request (enable, write, address) before the macro pins
+and registers the read data after them. A request presented in cycle *t*
+reaches the macro in cycle *t+1*, and its read data is available to the logic
+from cycle *t+3* until the next read of that SRAM. One request can be
+presented per SRAM and cycle. The write data is not registered again in the
+wrapper: its source is a register that holds the word from the request cycle
+through the cycle after it (the update's write data register, or the
+write-back port register).
+
+================== =========== ================================================
+SRAM               Slots       Address
+================== =========== ================================================
+covariance SRAM 0  0 to 3      ``64 n + 4 i + c`` for slot *n*, row *i*,
+                               word *c*
+covariance SRAM 1  4 to 7      ``64 (n - 4) + 4 i + c``
+eigenvector SRAM   0 to 7      ``32 n + w``, *w* = 0 to 15 own eigenvectors,
+                               16 to 23 interferer, 24 to 31 unused
+================== =========== ================================================
+
+The covariance words are stored exactly as they are read out. Eigenvector word
+``4m + c`` holds elements ``4c`` to ``4c + 3`` of own vector *m*, and word
+``16 + 4m + c`` the same elements of interferer vector *m*.
+
+Covariance update
+-----------------
+
+The update engine has two complex multipliers, for the even and the odd entry
+of a pair. A covariance word of four entries takes two cycles. Because ``P``
+depends only on the vector, the multipliers run ahead of the SRAM and each
+stored word is read just in time to meet its ``P``. Every update follows the
+same schedule of 147 steps, whether the slot's covariance is valid or not.
+Step 0 is the cycle in which the update starts.
+
+================ ==============================================================
+Step             Action
+================ ==============================================================
+0                covariance-valid bit sampled and set, ``L`` and ``FORGET``
+                 latched, ``L`` stepped
+0 to 7           power pass: elements ``2t`` and ``2t + 1`` selected, with
+                 ``s`` and ``h`` held at zero
+5 to 12          beam powers ``xI^2 + xQ^2`` ORed together
+13               scale ``s`` latched (new scale if the slot was not valid,
+                 else the slot's own) and written to ``SLOT_SCALE``
+11 + 2w, 12 + 2w elements of word *w* selected (entries 0 and 1, then 2 and 3)
+15 + 2w          read request of word *w*
+18 + 2w          ``P`` word complete; difference with the stored word and
+                 dither registered
+19 + 2w          new word formed and registered
+20 + 2w          write request of word *w*
+138              last element selected, vector buffer released by the update
+146              write request of word 63, update done
+================ ==============================================================
+
+The pipeline of one entry is: element selection, operand swap and
+pre-addition, partial products, ``pr + h`` and ``pq + h`` in split form,
+rounding shift by ``s``, and symmetric saturation. Below the diagonal the two
+operands are swapped, which gives ``pq(min, max)``, and the saturated
+imaginary part is negated. The rounding constant ``h`` enters the split sum,
+so the power pass runs with ``s`` and ``h`` at zero and takes the beam powers
+from the shift stage. This is why the words start at step 11 and not right
+after the power pass. Reads fall on odd and writes on even steps, so the
+single-port macro carries one read and one write every two cycles from step
+15 to step 146.
+
+When the slot's covariance was not valid, the stored word and the dither are
+forced to zero and the shift to zero, so the new word is ``P``. The result
+would be ``P`` without forcing the stored word, but a word that was never
+written is unknown in four-state simulation and would stay unknown.
+
+Projection
+----------
+
+The projection engine has two complex MAC units, unit 0 and unit 1. Each
+takes one coefficient and one data element per cycle, the coefficient
+optionally conjugated. Each unit has a word register that is loaded from the
+eigenvector SRAM every four cycles and supplies one element a cycle. Unit 0
+reads in steps 0 mod 4 and unit 1 in steps 1 mod 4, so unit 1 runs one step
+behind unit 0 throughout, and steps 2 and 3 mod 4 are left to write-back. The
+MAC pipeline is: operand registers with the pre-additions, partial products,
+complex product in split form, accumulate. Where the products of both units
+are added (``y`` and ``z``), the product of unit 0 is delayed by one cycle to
+meet that of unit 1.
+
+Step 0 is the cycle in which the projection starts. With the lane idle it is
+the cycle after the handshake of the vector's fourth beat. The steps below
+are those of unit 0.
+
+=========== =================================================================
+Step        Action
+=========== =================================================================
+0           eigenvector-valid and interferer-valid bits sampled
+4 to 19     ``a``: unit 0 accumulates ``conj(u_0[n]) x[n]``, unit 1
+            ``conj(u_1[n]) x[n]``
+23, 24      ``a_0``, ``a_1`` rounded and saturated
+24 to 39    ``y``: unit 0 forms ``u_0[n] a_0``, unit 1 ``u_1[n] a_1``
+29 to 44    pair sum of ``y[n]`` resolved and shifted
+30 to 45    ``y[n]`` formed and entered into the y ring
+40 to 55    ``c_0`` on unit 0, ``c_1`` on unit 1
+56 to 71    ``c_2`` on unit 0, ``c_3`` on unit 1
+59, 75      ``c_0``, ``c_2`` rounded (``c_1``, ``c_3`` one step later)
+72 to 103   ``z``: per group of four elements, unit 0 forms ``v_0 c_0`` then
+            ``v_2 c_2`` and unit 1 ``v_1 c_1`` then ``v_3 c_3``, four steps
+            each
+82 to 109   ``z[4g + e]`` written to the output store in step
+            ``82 + 8g + e``
+107 to 110  beats 0 to 3 loaded into the ``vout`` register, one a step
+=========== =================================================================
+
+The y ring is a 16-entry shift register that moves one place every step.
+Element ``y[n]`` enters at the tail in step ``30 + n`` and the ring turns
+round after the last one, so ``y[n]`` is in position 6 in steps ``40 + n``
+and ``56 + n``, when unit 0 reads it for ``c_0`` and for ``c_2``. Because ``c``
+reads an element ten steps after it enters the ring, the stage that resolves
+the pair sum before the subtraction from ``x`` costs no latency, and ``c``
+simply reads one position further up the ring. ``c_2`` and
+``c_3`` are ready in the step in which ``z`` first needs them, so
+back-projection waits for all four coefficients without a gap. In ``z`` the
+first half of each element (``v_0 c_0 + v_1 c_1``, with the rounding
+constant) waits four steps in a delay line for its second half.
+
+The output store keeps the four beats of a vector until all of them can
+leave together, because the top passes a vector's beats to the egress back to
+back. The elements of ``z`` arrive in groups of four with gaps of four steps,
+but the last four arrive on consecutive steps. The store therefore starts
+presenting with beat 0 in the step after element 12 arrives, and beat 3 is
+complete in the step in which it is loaded. From there ``vout_valid`` stays
+high until the fourth beat has been taken, and only a low ``vout_ready``
+holds a beat back. The next projection does not start until the fourth beat
+has been loaded.
+
+If the interferer-valid bit was clear at the start, the interferer
+coefficients are replaced by zero in steps ``a`` and ``y``, which gives
+``a = 0`` and ``y = x``. If the eigenvector-valid bit was clear, the own
+coefficients are replaced by zero, which gives a zero vector. The schedule
+does not change.
+
+Latency
+-------
+
+With the lane idle and ``vout_ready`` high, the four output beats are
+presented on consecutive cycles and the fourth is presented 112 cycles after
+the cycle in which the fourth input beat was accepted (unit bench,
+``tests/unit/lane/run.sh``, case ``basic``, both latency phases). Holding the
+beats back costs no latency, because the first three beats leave while the
+last four elements of ``z`` are still arriving. The budget
+for the lane is 118 cycles: of the specification's 144 cycles from the last
+ingress beat to the last egress beat, the top's stages take 20, and 6 stay
+free for a later per-coefficient gain before back-projection.
+
+=============================================== =======
+Segment                                          Cycles
+=============================================== =======
+fourth beat accepted to projection start         1
+start to first MAC operand (SRAM read and word)  4
+``a`` and its rounding                           20
+``y``                                            16
+``c``, both passes                               32
+``z`` and its last element                       38
+``vout`` register (beat 3, after beats 0 to 2)   1
+total                                            112
+margin to the budget of 118                      6
+=============================================== =======
+
+The split sums add no cycles to this path. The accumulators and the ``z``
+pair sums resolve their carries in stages that were there before, and the
+extra stage of ``y`` falls in the ring's slack.
+
+Arbitration
+-----------
+
+Covariance SRAMs
+~~~~~~~~~~~~~~~~
+
+An SRAM is used either by the update engine or by a readout. An update in
+progress keeps its SRAM from its start to its last write. A readout request
+is taken at once but waits for that, and from the cycle after the request a
+waiting or running readout blocks the start of the next update on the same
+SRAM. A readout on one SRAM and an update on the other run at the same time.
+
+A slot has no covariance in the SRAM until the update of its first vector
+(the one taken while its covariance-valid bit is clear). The top marks a user
+as having data when the lane takes that vector's fourth beat, so a readout can
+be requested while the vector still waits for the update engine. Such a
+readout, as long as it has not issued its first read, waits and lifts its
+hold on the SRAM, so the pending update starts first and the readout then
+waits for it to finish. The wait applies from the cycle after the fourth beat
+is taken until the update starts, and only for a slot without a valid
+covariance. Later vectors of the same slot find the bit set and do not delay
+the readout, which then goes before the next update as above. For example,
+with slot 1 being updated, a vector of the cleared slot 2 taken, and a
+readout of slot 2 requested in the next cycle, the readout returns the slot's
+first ``P`` and not the words that were there before the clear (unit bench,
+case ``basic``, the last three phases).
+
+A readout reads its 64 words in order. Its reads are limited by four credits,
+one for each word that is in flight, in the three-entry response queue or in
+the ``cov_rsp`` port register. With ``cov_rsp_ready`` held high a readout
+issues four reads every six cycles, and the 64th word is presented 99 cycles
+after the request when the SRAM is free. The SRAM goes back to the update
+engine when the 64th read has been issued, because the words are then out of
+the SRAM. ``cov_req_ready`` stays low from the request until the 64th word
+has been taken.
+
+Eigenvector SRAM
+~~~~~~~~~~~~~~~~
+
+The projection has priority. A write-back word is written in any cycle in
+which the projection does not read, unless a projection of the word's slot is
+in flight (from its start to its last read request in step 97). A projection
+does not start while a write-back word of its slot is held in the port
+register, or while a burst to its slot has written some but not all of its
+words. The burst's last word sets the eigenvector-valid bit (words 0 to 15)
+or the interferer-valid bit (words 16 to 23) of the slot. A vector therefore
+sees either the whole old set or the whole new set.
+
+The write-back port holds one word and takes a word at most every second
+cycle.
+
+Configuration
+~~~~~~~~~~~~~
+
+The configuration port takes one access at a time, and ``cfg_ready`` stays
+low until it is done. A read is answered with ``cfg_rvalid`` two cycles after
+its handshake. A write of ``SLOT_CLEAR`` waits until the write-back word that
+the port holds, if any, is written, so a clear always lands after the last
+word of a burst that the top had sent before it. A word offered after the
+clear can only be taken in the cycle in which the clear is applied, so it
+lands after the clear.
+
+``VECTOR_COUNT`` counts an output vector two cycles after its fourth beat is
+taken, because the handshake that ends the vector is registered first to keep
+``vout_ready`` away from the 32-bit counter. The upper half of the count steps
+in the same cycle as the lower half wraps, which a separate unit bench
+(``vector_count_tb``, run by ``tests/unit/lane/run.sh``) checks over 66,667
+vectors.
+
+A clear and a set of the same bit in the same cycle leave the bit clear. A
+clear that lands between the start of a slot's first update and its step 13
+leaves ``SLOT_SCALE`` at zero, as if the update had come first.
+
+Throughput
+----------
+
+The update engine sets the pace. A new vector can be taken once the update of
+the previous one has selected its last element (step 138), and its update
+starts when the previous one is done (step 147). Back to back, the lane takes
+a vector every 151 cycles. A readout on the SRAM of the next update delays
+that update by the length of the readout. In the unit bench's throughput run,
+24 vectors with write-back bursts and two readouts came in at a mean interval
+of 150.8 cycles, the longest 235 cycles, within the specification's 256.
+
+Clock gating
+------------
+
+The datapath registers of the update engine and of the projection engine sit
+behind one ``spe_clock_gate`` each. Its enable is the engine's busy state, or
+its start condition in the first cycle, OR the lane's registered reset, so
+the gated registers also see the reset. Control state runs on the ungated
+clock.
+
+Register banks that load only now and then are gated instead of having a load
+enable: the beat register and the four beats of the vector buffer, the two
+word registers and six coefficient registers of the projection, the response
+queue entries and port registers of the readout, the write-back port register,
+the output beats and the ``vout`` register, the update's write data register,
+and the read data register of each SRAM wrapper. These banks hold only data and have no reset, so their enable
+is the load condition alone. ``test_enable`` of every gate is ``scan_en``.
+
+Reset
+-----
+
+``rst_n`` is registered once more inside the lane. The reset clears all
+control state: the engines return to idle, the vector buffer and every queue
+are empty, the three valid bits and the scale of every slot are cleared,
+``FORGET`` is 6, ``L`` is 16'hACE1 and ``VECTOR_COUNT`` is 0. SRAM contents
+and wide data registers are not reset. From the second cycle of the reset
+until the cycle after it ends, every ready and valid output of the lane is
+low.
