@@ -68,8 +68,8 @@ First review
      - A per-slot interferer-valid bit, set by the last interferer word and
        cleared by reset, slot clear, steering write and pairing write. While
        it is clear the removal is skipped (a = 0).
-     - ``+test=projection``: a paired user checked against the model before
-       and after the interferer words arrive
+     - ``+test=latency``: a user paired with user 20 checked against the
+       model bit for bit before and after the interferer words arrive
    * - 6
      - A re-steered slot keeps the old user's state and averages the new
        user into it.

@@ -16,7 +16,7 @@ diff -q tests/cases/eigen/cases.hex "$out/cases/cases.hex"
 
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   --top-module spe_eigen_tb -o eigen_tb --Mdir "$out/obj" \
-  tests/unit/eigen/spe_eigen_tb.sv tests/unit/eigen/icg_cell.sv \
+  tests/unit/eigen/spe_eigen_tb.sv tests/models/ICGx1_ASAP7_75t_R.sv \
   rtl/eigen/*.sv rtl/common/spe_sram_64x256.sv rtl/common/spe_clock_gate.sv \
   rtl/models/fakeram7_64x256.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 

@@ -16,7 +16,7 @@ diff -r -q tests/cases/lane "$out/cases"
 
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   --top-module spe_lane_tb -o lane_tb --Mdir "$out/obj" \
-  tests/unit/lane/spe_lane_tb.sv tests/unit/lane/icg_cell.sv \
+  tests/unit/lane/spe_lane_tb.sv tests/models/ICGx1_ASAP7_75t_R.sv \
   rtl/lane/*.sv rtl/common/spe_sram_256x128.sv rtl/common/spe_clock_gate.sv \
   rtl/models/fakeram_256x128.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 

@@ -15,7 +15,7 @@ verilator --binary --timing -j 2 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/common/spe_reset_sync.sv" \
   "$root/rtl/common/spe_sync_bit.sv" \
   "$root"/rtl/top/*.sv \
-  "$root/tests/unit/top/ICGx1_ASAP7_75t_R.sv" \
+  "$root/tests/models/ICGx1_ASAP7_75t_R.sv" \
   "$root/tests/unit/top/top_bench_pkg.sv" \
   "$root/tests/unit/top/spe_lane.sv" \
   "$root/tests/unit/top/spe_eigen.sv" \

@@ -1,4 +1,4 @@
-// Behavioural model of the kit's clock gate cell, for the unit bench only
+// Behavioural model of the kit clock gate cell, for the own benches (signoff supplies its own)
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
