@@ -43,6 +43,18 @@ that follow are compared bit for bit. Where a single job must run (the void
 job and the interferer job), the bench waits for ``STATUS`` bit 1 (eigen
 partition busy) and clears ``SCHED_ENABLE`` at once.
 
+Some single-user jobs run with traffic across their write-back. Once the job
+is seen in the eigen partition, the bench waits 40,000 cycles and then sends
+40 vectors of the job's own user, which covers the end of the decomposition
+(41,000 to 44,600 cycles after the start in our runs) with about 5,900
+cycles of traffic. A projection of the slot is then in flight for about two
+thirds of the time, and the lane holds the first eigenvector word until it
+has finished, so the write-back is stalled for up to 98 cycles. The outputs
+of these vectors may use the old or the new set, so they are checked for
+user and order only. Their covariance updates come long after the job's
+readout has ended, so the model applies them after the job, and the vectors
+that follow are again compared bit for bit.
+
 Every run starts with both resets asserted together at their minimum length
 (32 ``clk`` cycles of ``rst_n`` and 8 ``hclk`` cycles of ``hresetn``), so the
 gate-level runs from random starts exercise that case as well. ``clk`` runs
@@ -61,6 +73,10 @@ Rule                                             Source
 ================================================ ==============================================
 ``ing_ready`` and ``egr_valid`` low at every     specification (reset and port rules); at
 ``clk`` edge while ``rst_n`` is low              power-up from the second edge
+``ing_ready`` low at the first six ``clk``       specification (reset and port rules): the lanes
+edges after ``rst_n`` rises                      stay in reset through the synchronizer and its
+                                                 two extra stages (4 cycles) and the registered
+                                                 partition reset (2 cycles)
 ``hreadyout`` high at every ``hclk`` edge while  specification (AHB-Lite); at power-up from the
 ``hresetn`` is low                               second edge
 first ingress beat offered in the first cycle    specification (at most 8 cycles)
@@ -81,6 +97,9 @@ OKAY                                             addresses only)
 its next first vector                            says only that the scale is kept until a clear)
 ``SLOT_SCALE`` is 18 for a first vector with     the specification's formula (its text gives the
 -32,768 in both parts of a beam                  range of s as 0 to 17)
+two jobs on equal covariances in an idle design  bench: ``DECOMP_CYCLES`` is an exact count, and
+read the same ``DECOMP_CYCLES``, whichever lane  every lane reads out at the same rate while the
+holds them                                       eigen partition takes a word every cycle
 each ``DECOMP_COUNT`` increment within 69,632    bench: the 65,536-cycle limit of a
 cycles of the last while every lane is           decomposition plus 4,096 cycles for readout and
 saturated                                        write-back
@@ -114,18 +133,21 @@ The plusargs of each run are ``+test=NAME``. The figures are printed as
      - rate of one vector per lane per 256 cycles; design review 16
        (readout starved by back-to-back vectors); the activity for power
    * - ``latency``
-     - User 0 paired with user 20. User 0 is decomposed first and checked
-       while user 20 has no data. Then exactly one job runs, which must be
-       user 20's because it follows user 0 in round-robin order. Before and
-       after that job, vectors of users 0, 20, 21 and 25 are also sent one
-       at a time into an idle design with ``egr_ready`` high.
+     - User 0 paired with user 20. User 0 is decomposed first, with its
+       own vectors streaming across the write-back, and checked while user
+       20 has no data. Then exactly one job runs, which must be user 20's
+       because it follows user 0 in round-robin order. User 20's first
+       vector is at full scale (scale 16). Before and after that job,
+       vectors of users 0, 20, 21 and 25 are also sent one at a time into
+       an idle design with ``egr_ready`` high.
      - Interferer-valid clear and outputs without removal before, then
        interferer-valid set and outputs with removal after, bit for bit.
        Prints ``latency_cycles``, the largest count of ``clk`` edges from
        the handshake of a vector's last ingress beat to that of its last
        egress beat, over the single vectors (with and without interferer,
        with and without eigenvectors).
-     - design review 5; round-robin order; the 144-cycle limit
+     - design review 5; round-robin order; the 144-cycle limit; a
+       write-back held off by projections of its slot
    * - ``decomposition``
      - Four users with distinct covariances: random at 8,000 (user 0),
        rank one at full scale (user 2, every beam at plus or minus 32,767
@@ -194,14 +216,21 @@ The plusargs of each run are ``+test=NAME``. The figures are printed as
      - ``rst_n`` alone for 96 cycles in mid-traffic, with an ID read and a
        ``CTRL`` write during the reset, a vector offered from the first
        ``clk`` cycle after it and an ID read from the first ``hclk`` cycle
-       after it; then one user decomposed and compared.
+       after it. Then users 6 (lane 0) and 30 (lane 3) get the same eight
+       vectors, the first with (32,767, -32,767) in beam 9, and are
+       decomposed one after the other. User 30 is then disabled and enabled
+       again while user 6 keeps its eigenvectors.
      - ERROR during the reset; the port rules; the first vector taken
        within 8 cycles and counted in ``DISABLED_DROPS`` (every user is
        disabled after reset); every register at its reset value; no output
-       of a vector from before the reset; outputs bit for bit afterwards.
-     - core reset alone in mid-traffic; access in the first cycle after it
+       of a vector from before the reset; ``SLOT_SCALE`` 17 for both users,
+       the same ``DECOMP_CYCLES`` for both jobs, outputs bit for bit, and
+       zero outputs for user 30 once its slot is cleared.
+     - core reset alone in mid-traffic; access in the first cycle after it;
+       covariance readout rate; a full-scale first vector in lanes 0 and 3
    * - ``ahb_reset``
-     - Three users streaming (one with eigenvectors, one with its
+     - User 10 decomposed with its own vectors streaming across the
+       write-back. Three users streaming (one with eigenvectors, one with its
        interferer words) while ``hresetn`` is asserted alone for 8 cycles, twice:
        once with an ID read and once with a ``PAIR`` write in the first
        ``hclk`` cycle after it ends.
@@ -216,7 +245,8 @@ The plusargs of each run are ``+test=NAME``. The figures are printed as
        periods after the address phase plus k mod 4 ``clk`` periods, from 5
        ``hclk`` periods before the address phase to 2 after the transfer
        ends, so every ``hclk`` cycle of the transfer is hit and the ``clk``
-       phase turns. A job then runs on a covariance built during the sweeps.
+       phase turns. A job then runs on a covariance built during the sweeps,
+       with the user's vectors streaming across its write-back.
        Next ``rst_n`` is swept the same way across a bridged write of
        ``STEER[5]`` and of lane 2's ``FORGET``.
      - After each AHB reset the entry holds the old or the new value,
@@ -231,7 +261,8 @@ The plusargs of each run are ``+test=NAME``. The figures are printed as
        gaps, the scheduler often on), each ended at a random moment, with a
        bridged write in flight, by a minimum-length reset: ``hresetn``
        alone, ``rst_n`` alone, and both together. Then both resets at their
-       minimum in mid-traffic, and a decomposition.
+       minimum in mid-traffic, and a decomposition with the user's vectors
+       streaming across its write-back.
      - After ``hresetn`` alone every configuration register holds the last
        value written (old or new for the write in flight); after ``rst_n``
        every register is at its reset value and no stale output appears;
@@ -244,11 +275,76 @@ Regenerating the scripts
 
 The scripts are rebuilt with ``python3 tests/gen_cases.py`` from the
 repository root, which writes all ten or the runs named on its command line
-in about 15 seconds on three processes. They must be rebuilt whenever the
+in about 10 seconds on three processes. They must be rebuilt whenever the
 reference model changes, because an expected value from an older model
 fails against a correct design. Every script begins with a header that
 gives its length and watchdog and ends with a marker, so a missing or short
 file fails the run instead of passing it.
+
+Results
+-------
+
+The figures below come from one run of ``signoff run signoff/spe_top.toml
+--only lock,design,bench,mutants,coverage -j 6`` on the scripts in the
+repository. Every run passed, and the ten runs took 25.8 seconds of
+simulation together (a bench-only run on a busier machine took 28.4).
+
+================================= ===========
+Item                              Result
+================================= ===========
+``vector_interval_cycles``        147
+``latency_cycles``                136
+``decomposition_cycles``          44,438
+line coverage                     99.6%
+branch coverage                   98.9%
+mutants, general draw             27 of 30
+mutants, control draw             20 of 20
+================================= ===========
+
+Three mutants of the general draw survive. We looked at each and found no
+input within the specification that shows it at the ports. The reasons
+below are argued from the RTL and were not proved.
+
+=========================================== =================================================
+Mutant                                      Why it survives
+=========================================== =================================================
+``spe_lane_output``: ``read_beat == 2'd0``  The output store is empty only when no beat is
+stuck at 1 in ``store_empty`` (lane 0)      full and the read pointer is at beat 0. A beat
+                                            is loaded only when it is full, the first three
+                                            beats are full before loading starts, and the
+                                            fourth fills in the three cycles in which they
+                                            are loaded, so the store never has every beat
+                                            empty with the pointer elsewhere. The term
+                                            never changes the result.
+``spe_top_readout``: the core reset lost    During a reset the end buffer's space flag is
+on ``east_valid``                           set, so the stage advances every cycle and
+                                            takes its input, which is zero once the west
+                                            stage and the lanes have been reset (within
+                                            five cycles). A stale word could only survive
+                                            a core reset of under about four cycles, and
+                                            the specification's minimum is 32.
+``spe_lane_registers``: bit 23 of           The upper half of ``VECTOR_COUNT`` steps only
+``VECTOR_COUNT`` stuck at 1 in the upper    when the lower half wraps, after 65,536 output
+adder (lane 3)                              vectors of one lane. At one vector every 147
+                                            cycles that is about 9.6 million cycles, over
+                                            200 seconds of simulation.
+=========================================== =================================================
+
+These checks were added for mutants that survived an earlier version of the
+bench, and each was seen to fail on its mutant:
+
+* ``ing_ready`` low at the first six edges after ``rst_n`` rises failed on
+  the lost partition reset copy, which opens the ingress two cycles early.
+* The equal ``DECOMP_CYCLES`` of users 6 and 30 failed on a lost credit bit in
+  lane 0's readout (44,489 against 44,506 cycles), because the readout then
+  runs at one word a cycle instead of four words every six cycles.
+* The full-scale first vector of user 30 failed on a lost scale bit in lane
+  3's update and on a read-data capture fault in its covariance SRAM, and the
+  cleared slot of user 30 failed on a projection that kept a stale
+  eigenvector-valid bit.
+* The streams across the write-back failed on a selection that keeps
+  rescanning after it is done, which overwrites the rank order while the
+  stalled unload still reads it.
 
 Limits of the bench
 -------------------
@@ -278,6 +374,15 @@ and not by their timing. These are the known gaps.
   uses one ratio of the two clocks.
 * The bench prints the latency, interval and decomposition figures but
   does not hold them to their limits. Sign-off judges them as goals.
+* A stream across a write-back stalls the burst only if a projection of the
+  slot is in flight when the first word arrives, which happens about two
+  times in three, and the bench does not check that it did. In the run
+  above, each of the four streamed jobs read a ``DECOMP_CYCLES`` 56 to 82
+  cycles longer than the same job without its stream in the bench run
+  before the streams were added, so all four were stalled. A change of
+  timing in the design can move that.
+* The equal ``DECOMP_CYCLES`` rule compares lane 0 with lane 3 only. A
+  readout fault in lane 1 or 2 that changes only its rate is not seen.
 * The weak-user property is a real test only for user 12, whose scale is
   fixed by a full-scale first vector. User 4 is weak from its first vector,
   gets scale 7 and would not stall even with a truncating average, so it is

@@ -59,6 +59,10 @@ module spe_top_tb;
   localparam int CORE_RESET_MIN = 32;
   localparam int AHB_RESET_MIN = 8;
   localparam int LANE_READY_AFTER_RESET = 8;
+  // The lanes stay in reset through the synchronizer, its two extra stages
+  // and the two registered partition stages, so ing_ready must stay low at
+  // the first six clk edges after rst_n rises.
+  localparam int LANE_RESET_EDGES = 6;
   // hclk cycles; the specification gives no bound for this one
   localparam int AHB_OKAY_AFTER_CORE_RESET = 16;
   localparam int AHB_MAX_WAITS = 256;
@@ -223,6 +227,7 @@ module spe_top_tb;
   int latency_max = -1;
   int latency_min = -1;
   int decomposition_max = -1;
+  logic [31:0] remembered_value = '0;
   bit workload_active = 1'b0;
   int unsigned starved_cycles = 0;
 
@@ -262,6 +267,11 @@ module spe_top_tb;
       egress_index = 0;
       egress_stalled = 1'b0;
     end else begin
+      if (port_checks_armed && ing_ready && cycle - core_release_cycle <= LANE_RESET_EDGES) begin
+        $display("BENCH FAIL cycle %0d: ing_ready high %0d clk edges after rst_n rose, while the lanes are still in reset",
+                 cycle, cycle - core_release_cycle);
+        finish_fail();
+      end
       sample_ingress();
       sample_egress();
     end
@@ -611,6 +621,13 @@ module spe_top_tb;
     end
     if (word[146])
       $display("register %h reads %h", field(word, 3), rdata);
+    if (word[148] && value != remembered_value) begin
+      $display("BENCH FAIL: register %h reads %0d, expected %0d as read before (mask %h)", field(word, 3),
+               value, remembered_value, field(word, 2));
+      finish_fail();
+    end
+    if (word[147])
+      remembered_value = value;
     if (word[145]) begin
       $display("register %h reads %0d", field(word, 3), value);
       if (int'(value) > decomposition_max)

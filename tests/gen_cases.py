@@ -48,6 +48,7 @@ MAGIC = 0x53504542
 
 KIND_EXACT = 0
 KIND_DROP = 1
+KIND_ANY = 2
 
 PROP_REAL_AT_LEAST = 1
 
@@ -76,6 +77,12 @@ JOB_TIMEOUT_KCYCLES = 72
 
 # settling time after the last output, so that every covariance update is done
 SETTLE_CYCLES = 400
+
+# A stream of vectors starts this long after a job has been seen in the eigen
+# partition, so that it runs across the job's write-back (about 41,000 to
+# 44,600 cycles after the job starts).
+STREAM_WAIT_CYCLES = 40000
+STREAM_VECTORS = 40
 
 MAX_ELEMENT = 32767
 
@@ -137,12 +144,14 @@ class Script:
                   fields=(addr, data, 0, 0))
 
     def read(self, addr, value=None, mask=MASK32, low=None, high=None,
-             error=False, size=2, trans=HTRANS_NONSEQ, figure=False, show=False):
+             error=False, size=2, trans=HTRANS_NONSEQ, figure=False, show=False,
+             remember=False, same=False):
         if value is None and low is None:
             value = self.model.read(addr) & mask
         if low is None:
             low = high = value
-        flags = int(error) | (int(figure) << 1) | (int(show) << 2)
+        flags = (int(error) | (int(figure) << 1) | (int(show) << 2)
+                 | (int(remember) << 3) | (int(same) << 4))
         self.emit(OP_READ, flags=flags, arg=size | (trans << 8),
                   fields=(addr, mask, low, high))
 
@@ -168,9 +177,10 @@ class Script:
         count = self.model.void_count
         self.read(REG_VOID_COUNT, value=count)
 
-    def read_decomp_cycles(self):
+    def read_decomp_cycles(self, remember=False, same=False):
         if self.decomposed:
-            self.read(REG_DECOMP_CYCLES, mask=0x1FFFF, low=1, high=0x1FFFF, figure=True)
+            self.read(REG_DECOMP_CYCLES, mask=0x1FFFF, low=1, high=0x1FFFF, figure=True,
+                      remember=remember, same=same)
         else:
             self.read(REG_DECOMP_CYCLES, value=0)
 
@@ -202,7 +212,7 @@ class Script:
 
     # traffic
 
-    def vector(self, user, elements, prop=None):
+    def vector(self, user, elements, prop=None, any_output=False):
         beats = pack_vector(elements)
         result = self.model.vector(user, beats)
         prop_kind = prop_index = prop_min = 0
@@ -211,7 +221,7 @@ class Script:
         if result is None:
             kind, lane, out = KIND_DROP, 0, [0] * 4
         else:
-            kind = KIND_EXACT
+            kind = KIND_ANY if any_output else KIND_EXACT
             lane, _, out = result
             for other in range(4):
                 if other != lane and user in self.pending[other]:
@@ -232,11 +242,15 @@ class Script:
 
     # scheduler phases
 
-    def serve(self, expected_users):
+    def serve(self, expected_users, stream=None):
         """Run the scheduler until every user with data has had one job.
 
         SCHED_ENABLE is cleared while the last wanted job is in the eigen
-        partition, so no further job starts."""
+        partition, so no further job starts. With a single user, stream
+        gives vectors of that user that are sent while its eigenvectors are
+        written back. Their outputs may use the old or the new set, so only
+        their user and order are checked, but they hold projections of the
+        slot in flight and so delay the write-back."""
         ready = self.model.ready_users()
         assert sorted(ready) == sorted(expected_users), (self.name, ready, expected_users)
         start = self.model.decomp_count
@@ -246,13 +260,18 @@ class Script:
                       JOB_TIMEOUT_KCYCLES * len(ready))
         self.poll(REG_STATUS, 2, 2, 2, JOB_TIMEOUT_KCYCLES)
         self.write(REG_CTRL, 0)
-        self.poll(REG_STATUS, 3, 0, 0, JOB_TIMEOUT_KCYCLES)
         self.model.run_round()
+        if stream:
+            assert len(ready) == 1
+            self.wait(STREAM_WAIT_CYCLES)
+            for elements in stream:
+                self.vector(ready[0], elements, any_output=True)
+        self.poll(REG_STATUS, 3, 0, 0, JOB_TIMEOUT_KCYCLES)
         self.decomposed = True
         self.read_decomp_count()
         self.read_decomp_cycles()
 
-    def single_job(self, user):
+    def single_job(self, user, remember_cycles=False, same_cycles=False):
         """Exactly one job, which must be user's."""
         assert self.model.next_job() == user
         self.write(REG_CTRL, 1)
@@ -262,7 +281,7 @@ class Script:
         self.model.run_job(user)
         self.decomposed = True
         self.read_decomp_count()
-        self.read_decomp_cycles()
+        self.read_decomp_cycles(remember=remember_cycles, same=same_cycles)
 
     # resets
 
@@ -609,7 +628,7 @@ def run_latency():
     for index in range(16):
         s.vector(0, random_vector(rng, 8000))
     s.settle()
-    s.serve([0])
+    s.serve([0], stream=[random_vector(rng, 8000) for _ in range(STREAM_VECTORS)])
     s.check_status()
 
     s.phase("no interferer")
@@ -620,10 +639,11 @@ def run_latency():
     s.drain()
     one_at_a_time((0, 21, 25))
 
-    # exactly one job, for user 20, which follows user 0 in round-robin order
+    # exactly one job, for user 20, which follows user 0 in round-robin order;
+    # its first vector at full scale sets its scale to 16
     s.phase("interferer job")
     for index in range(16):
-        s.vector(20, two_beam_vector(rng, 20000))
+        s.vector(20, two_beam_vector(rng, MAX_ELEMENT if index == 0 else 20000))
     s.settle()
     s.single_job(20)
     s.check_status()
@@ -868,16 +888,45 @@ def run_core_reset():
     s.mode()
     s.check_registers()
 
+    # Users 6 and 30 get the same vectors in two lanes that have both just
+    # left reset, so their dither sequences and covariances are equal and
+    # their decompositions must take the same number of cycles. The first
+    # vector is near full scale and sets the scale to 17.
     s.phase("after reset")
-    s.write(REG_USER_ENABLE, all_users(2, 11))
-    for index in range(8):
-        s.vector(2, random_vector(rng, 7000))
+    twins = (6, 30)
+    s.write(REG_USER_ENABLE, all_users(*twins, 11))
+    first = random_vector(rng, 7000)
+    first[9] = (MAX_ELEMENT, -MAX_ELEMENT)
+    s.vector(twins[0], first)
+    s.vector(twins[1], first)
+    for index in range(7):
+        elements = random_vector(rng, 7000)
+        for user in twins:
+            s.vector(user, elements)
     s.settle()
-    s.serve([2])
+    for user in twins:
+        lane, slot = s.model.place(user)
+        s.read(lane_register(lane, LANE_SLOT_SCALE + slot), value=17)
+    assert s.model.lanes[0].slots[6].covariance == s.model.lanes[3].slots[6].covariance
+    s.single_job(twins[0], remember_cycles=True)
+    s.single_job(twins[1], same_cycles=True)
+
+    s.phase("compare")
     s.mode(ready=60, gap=20)
     for index in range(8):
-        s.vector(2, random_vector(rng, 7000))
+        for user in twins:
+            s.vector(user, random_vector(rng, 7000))
         s.vector(11, random_vector(rng, 500))
+    s.drain()
+
+    # a cleared slot must project to zero even though its old set is still stored
+    s.write(REG_USER_ENABLE, all_users(twins[0], 11))
+    s.write(REG_USER_ENABLE, all_users(*twins, 11))
+    s.check_status([0, 3])
+    for index in range(2):
+        for user in twins:
+            out = s.vector(user, random_vector(rng, 7000))
+            assert is_zero(out) == (user == twins[1])
     s.drain()
     s.check_registers()
     return s
@@ -898,7 +947,8 @@ def run_ahb_reset():
     for index in range(8):
         s.vector(10, random_vector(rng, 6000))
     s.settle()
-    s.serve([10])
+    s.serve([10], stream=[random_vector(rng, 6000) for _ in range(STREAM_VECTORS)])
+    s.drain()
     s.check_status()
 
     s.phase("reset mid-flow")
@@ -949,7 +999,7 @@ def run_reset_bridge():
     for index in range(4):
         s.vector(10, random_vector(rng, 6000))
     s.settle()
-    s.serve([10])
+    s.serve([10], stream=[random_vector(rng, 6000) for _ in range(STREAM_VECTORS)])
     for index in range(6):
         s.vector(10, random_vector(rng, 6000))
         s.vector(20, random_vector(rng, 6000))
@@ -1000,7 +1050,7 @@ def run_reset_min():
     for index in range(8):
         s.vector(6, random_vector(rng, 5000))
     s.settle()
-    s.serve([6])
+    s.serve([6], stream=[random_vector(rng, 5000) for _ in range(STREAM_VECTORS)])
     s.mode(ready=60, gap=20)
     for index in range(8):
         s.vector(6, random_vector(rng, 5000))
