@@ -1,0 +1,163 @@
+# Lahnstein-SPE build
+#
+# Flow targets (LEVEL is spe_lane, spe_eigen or spe_top):
+#   make synth-LEVEL floorplan-LEVEL pdn-LEVEL gplace-LEVEL place-LEVEL timing-LEVEL
+#   make views-LEVEL        abstract LEF and Liberty of a placed partition
+#   make picture-LEVEL      PNG of the placed level
+#   make place              every level through detailed placement and timing
+#   make ci-flow            the lane through global placement, with the flow's checks
+#   make ci-early           signoff --early on every level (early-LEVEL for one)
+#   make check-floorplan    floorplan and scan targets on the placed levels
+# A stage reruns only when the content of its inputs or its command changes.
+# BLOCK_VIEWS_READY=1 takes the partitions' views as they are in build/ for the top.
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_THREADS ?= 4
+GPL_TIMING_DRIVEN ?= 1
+LEVELS := spe_lane spe_eigen spe_top
+
+spe_top_JSON ?= design.json
+spe_lane_JSON ?= designs/spe_lane.json
+spe_eigen_JSON ?= designs/spe_eigen.json
+
+include flow/physical.mk
+
+STAGE = $(PYTHON) flow/stage.py
+OPENROAD = openroad -no_init -no_splash -exit
+FLOW_SCRIPTS := flow/scripts/common.tcl flow/scripts/scan.tcl flow/scripts/checks.tcl
+export NUM_THREADS FLOW_HOME
+
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
+# DFFHQx4 has no scan twin, SDF* come in by the scan swap and ICG* only by RTL.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: all place ci-flow ci-early check-floorplan
+all: place
+
+rtl_files = $(shell $(PYTHON) flow/design_files.py $($(1)_JSON))
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
+  DESIGN_JSON=$(abspath $($(1)_JSON)) WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(NUM_THREADS) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+orfs_results = build/$(1)/orfs/results/asap7/$(1)/base
+
+# Synthesis
+$(addprefix synth-,$(LEVELS)): synth-%:
+	@mkdir -p build/$*
+	$(STAGE) synth-$* --log build/$*/logs/synth.log --outputs build/$*/synth.v \
+	  --inputs $(call rtl_files,$*) $($*_JSON) flow/orfs.mk flow/$*.mk flow/design_files.py flow/drop_block_parameters.py constraints/$*.sdc -- \
+	  bash -c '$(call orfs,$*) clean_synth && $(call orfs,$*) $(CURDIR)/$(call orfs_results,$*)/1_2_yosys.v && \
+	    cp $(call orfs_results,$*)/1_2_yosys.v build/$*/synth.v && \
+	    $(PYTHON) flow/drop_block_parameters.py build/$*/synth.v $($*_BLOCKS) && \
+	    cp build/$*/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt'
+
+# Physical stages
+level_env = LEVEL=$(1) FLOW_SRAMS="$($(1)_SRAMS)" FLOW_BLOCKS="$($(1)_BLOCKS)" \
+  UTILIZATION=$($(1)_UTILIZATION) ASPECT=$($(1)_ASPECT) DENSITY=$($(1)_DENSITY) \
+  SRAM_HALO_UM=$(SRAM_HALO_UM) SRAM_CHANNEL_UM=$(SRAM_CHANNEL_UM) \
+  CHANNEL_UM=$(spe_top_CHANNEL_UM) BAND_UM=$(spe_top_BAND_UM) \
+  SCAN="$($(1)_SCAN)" SCAN_MAX_FLOPS=$(SCAN_MAX_FLOPS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN)
+block_views = $(foreach block,$($(1)_BLOCKS),build/$(block)/views/$(block).lef \
+  build/$(block)/views/$(block)_slow.lib build/$(block)/views/$(block)_fast.lib)
+
+# run_stage LEVEL, script, output, inputs, more environment, name suffix
+run_stage = $(STAGE) $(2)$(6)-$(1) --log build/$(1)/logs/$(2)$(6).log --outputs $(3) --inputs $(4) -- \
+  env $(call level_env,$(1)) $(5) $(OPENROAD) flow/scripts/$(2).tcl
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) timing-$(1) views-$(1) picture-$(1)
+
+floorplan-$(1): synth-$(1) $(if $(BLOCK_VIEWS_READY),,$(addprefix views-,$($(1)_BLOCKS)))
+	$$(call run_stage,$(1),floorplan,build/$(1)/floorplan.odb,build/$(1)/synth.v $(FLOW_SCRIPTS) \
+	  flow/scripts/floorplan.tcl flow/scripts/floorplan_$(1).tcl $$(call block_views,$(1)))
+
+pdn-$(1): floorplan-$(1)
+	$$(call run_stage,$(1),pdn,build/$(1)/pdn.odb,build/$(1)/floorplan.odb $(FLOW_SCRIPTS) flow/scripts/pdn.tcl)
+
+gplace-$(1): pdn-$(1)
+	$$(call run_stage,$(1),gplace,build/$(1)/gplace.odb,build/$(1)/pdn.odb $(FLOW_SCRIPTS) \
+	  flow/scripts/gplace.tcl constraints/$(1).sdc $$(call block_views,$(1)))
+
+place-$(1): gplace-$(1)
+	$$(call run_stage,$(1),place,build/$(1)/placed.odb,build/$(1)/gplace.odb $(FLOW_SCRIPTS) \
+	  flow/scripts/place.tcl constraints/$(1).sdc $$(call block_views,$(1)))
+
+timing-$(1): place-$(1)
+	$$(call run_stage,$(1),timing,build/$(1)/reports/timing_func.json,$$(call timing_inputs,$(1),func),MODE=func,_func)
+	$$(call run_stage,$(1),timing,build/$(1)/reports/timing_shift.json,$$(call timing_inputs,$(1),shift),MODE=shift,_shift)
+
+picture-$(1): place-$(1)
+	$$(STAGE) picture-$(1) --log build/$(1)/logs/picture.log --outputs build/$(1)/layout.png \
+	  --inputs build/$(1)/placed.def flow/picture.py $$(call block_views,$(1)) -- \
+	  klayout -zz -rd layout=build/$(1)/placed.def -rd png=build/$(1)/layout.png \
+	  -rd lefs="$$(call picture_lefs,$(1))" -rd gds="$$(CELL_GDS)" -r flow/picture.py
+
+views-$(1): place-$(1)
+	$$(call run_stage,$(1),views,build/$(1)/views/$(1).lef,$$(call view_inputs,$(1)),VIEW=lef,_lef)
+	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_slow.lib,$$(call view_inputs,$(1)),VIEW=slow,_slow)
+	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_fast.lib,$$(call view_inputs,$(1)),VIEW=fast,_fast)
+	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_typical.lib,$$(call view_inputs,$(1)),VIEW=typical,_typical)
+endef
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,$($(1)_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+  $(foreach block,$($(1)_BLOCKS),build/$(block)/views/$(block).lef)
+view_inputs = build/$(1)/placed.odb $(FLOW_SCRIPTS) flow/scripts/views.tcl constraints/$(1).sdc
+timing_inputs = build/$(1)/placed.odb $(FLOW_SCRIPTS) flow/scripts/timing.tcl constraints/$(1).sdc \
+  constraints/$(1)_$(2).sdc $(call block_views,$(1))
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+place: $(addprefix timing-,$(LEVELS))
+
+# Checks for CI
+# The lane runs through global placement, whose stage stops on an unconstrained endpoint,
+# an SDC name that matches nothing, an illegal macro or an unconnected supply. CI places
+# without timing-driven mode, which takes most of the stage's time and judges nothing here.
+ci-flow: GPL_TIMING_DRIVEN = 0
+ci-flow: gplace-spe_lane
+	openroad -python -no_splash -exit flow/check_floorplan.py spe_lane build/spe_lane/gplace.odb
+
+# Each level is judged early on the furthest database that CI builds: the lane's global
+# placement, the other levels' netlists. Run with make -j3 to judge the three side by side.
+early_input = $(if $(filter spe_lane,$(1)),build/spe_lane/gplace.odb,build/$(1)/synth.v)
+
+.PHONY: $(addprefix early-,$(LEVELS))
+early-spe_lane: gplace-spe_lane
+early-spe_eigen: synth-spe_eigen
+early-spe_top: synth-spe_top
+$(addprefix early-,$(LEVELS)): early-%:
+	signoff run signoff/$*.toml --early $(call early_input,$*) --out build/signoff-early/$* -j 2
+
+ci-early: GPL_TIMING_DRIVEN = 0
+ci-early: $(addprefix early-,$(LEVELS))
+
+check-floorplan: place-spe_lane place-spe_eigen place-spe_top
+	status=0; for level in $(LEVELS); do \
+	  openroad -python -no_splash -exit flow/check_floorplan.py $$level build/$$level/placed.odb || status=1; \
+	done; exit $$status
+
+# Tests
+# The committed bench scripts must be what the generator writes from the model today.
+.PHONY: test cases-check unit-tests bench-check ci
+cases-check:
+	rm -rf build/cases-check
+	$(PYTHON) tests/gen_cases.py --out build/cases-check --jobs 3
+	diff -r tests/cases/top build/cases-check
+
+unit-tests:
+	THREADS=2 sh tests/unit/lane/run.sh
+	THREADS=2 sh tests/unit/eigen/run.sh
+	sh tests/unit/top/run.sh
+
+bench-check:
+	signoff run signoff/spe_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-bench
+
+test: cases-check unit-tests bench-check
+
+ci: test ci-flow ci-early

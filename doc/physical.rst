@@ -1,0 +1,298 @@
+Physical design
+===============
+
+The estimator is built as a top level (``spe_top``) that places four copies
+of the lane partition (``spe_lane``, instances ``u_lane0`` to ``u_lane3``) and
+one eigen partition (``spe_eigen``, ``u_eigen``) as hardened macros. Each
+partition is synthesized, placed and abstracted on its own, and the top is
+synthesized with the partitions as black boxes. This chapter derives the
+floorplan, the clocking, the partition port budgets, the M6 reservation, the
+power grid and the scan plan. The scripts that implement it are in ``flow/``
+and the constraints in ``constraints/``.
+
+Each figure names the flow run that made it, and ``runs/runs.csv`` lists the
+runs. Every timing figure rests on the SRAMs' typical-only Liberty view
+(derated by 10%) and, at the top, on the partitions' abstract views, so it is
+an estimate until sign-off.
+
+Floorplan
+---------
+
+Lane partition
+~~~~~~~~~~~~~~
+
+The lane is sized from its synthesized cell area, with every flop already
+swapped for its scan twin, and the three fakeram_256x128 macros
+(16.72 x 84.0 um each). The core is upright at 1.5:1 and the utilization
+counts cells and macros over the core, taps excluded.
+
+=============================== ============== ==========================
+Item                            Plan           Floorplan (run lane-6)
+=============================== ============== ==========================
+cells at synthesis              23,000         52,892
+cell area, scan flops in        3,900 um2      7,259 um2
+macro area                      4,213 um2      4,213 um2
+utilization                     54%            54%
+core                            100 x 150 um   119.23 x 179.28 um
+die (1.08 um margin)                           121.536 x 181.440 um
+=============================== ============== ==========================
+
+For example, (7,259 + 4,213) / 0.54 = 21,244 um2 gives a core width of
+sqrt(21,244 / 1.5) = 119.0 um, which is rounded up to whole sites and rows.
+The die is rounded to the 0.192 um grid of the M6 reservation (see below).
+
+The three SRAMs stand upright against the north edge of the core, since
+their pins are all on one vertical edge (M4). The two covariance SRAMs
+(``g_covariance[0]`` and ``[1]``) face each other across a shared 20 um
+channel beside the update engine, the first mirrored (MY) at the west edge
+and the second in R0. The eigenvector SRAM (``u_eigen_sram``) stands in R0
+at the east edge with its pins facing the projection MACs. Each pin edge
+therefore has about 10 um of channel for the hold buffers that the SRAM
+inputs need. A 2 um keep-out without rows surrounds each SRAM.
+
+All 637 pins of the lane are on its south edge, on M5, facing the top's logic
+band. They are grouped from west to east as covariance readout, vector in,
+clock, reset, test and configuration, eigenvector write-back and vector out,
+each group on a stretch in proportion to its pin count, so that the
+readout sits below the covariance SRAMs and the write-back below the
+eigenvector SRAM.
+
+Eigen partition
+~~~~~~~~~~~~~~~
+
+The eigen partition holds the two fakeram7_64x256 macros
+(33.25 x 46.8 um) at 52% utilization. Its core is wider than tall
+(height over width 0.7), so that it fits under the logic band in the top's
+south-east corner. With the plan's 19,000 cells this was about
+110 x 111 um. The RTL sets ``ROT_PIPES`` = 1, and is larger:
+
+=============================== ============== ==========================
+Item                            Plan           Floorplan (run eigen-6)
+=============================== ============== ==========================
+cells at synthesis              19,000         46,420
+flops                           about 4,750    6,245
+cell area, scan flops in        3,230 um2      6,347 um2
+macro area                      3,112 um2      3,112 um2
+utilization                     52%            52%
+core                                           161.57 x 113.40 um
+die                                            163.776 x 115.584 um
+=============================== ============== ==========================
+
+With two rotation pipelines (72,750 cells) the partition could not be
+stitched into its four chains and stopped at the floorplan (run eigen-fp-2).
+
+The SRAMs stand upright in the two southern corners, pins facing the
+rotation pipelines between them (the west one mirrored), as far as possible
+from the pins. All pins are on the north edge, which faces the logic band:
+job and test pins to the west, covariance in the middle, eigenvectors out
+to the east.
+
+Top level
+~~~~~~~~~
+
+The top is a rectangle close to 1.6:1. The lanes stand in a row along the
+north edge with 10 um channels between them and a strip of the same width
+at the west and east edges, so the die is
+4 x 121.92 + 5 x 10 = 537.7 um wide (537.792 um on the grid). At 1.6:1 it
+is 336.2 um tall, which holds the lanes (182.0 um), a logic band of at least 20 um below them, the eigen
+partition (115.6 um) and 2 um at each edge, and leaves a band of 34.4 um
+(run top-r1). The
+floorplan script stops if the band comes out under 20 um, and grows the die
+instead when the partitions need more height than 1.6:1 gives. The eigen
+partition sits in the south-east corner, 10 um from the east edge. The plan
+had 460 x 288 um for lanes of 100 x 150 um.
+
+============================ =====================================================
+Region                       Contents
+============================ =====================================================
+north row                    ``u_lane0`` to ``u_lane3``, west to east
+logic band below the lanes   egress merge chain, covariance readout chain, bus
+                             pipeline stages
+west strip and south-west    ingress, AHB slave and registers, scheduler, resets
+                             and test logic
+south-east corner            ``u_eigen``
+channels between lanes       repeaters and pipeline flops of the crossing buses
+============================ =====================================================
+
+Ingress pins are on the west edge, egress pins on the east edge above the
+eigen partition, and the AHB, clock, reset and test pins on the south edge
+west of the eigen partition. Plain channels are 10 um wide, inside the
+specification's 12 um. The partitions are placed on the 0.192 um grid so
+that their reserved M6 tracks coincide with the top's.
+
+Clocking
+--------
+
+``clk`` (1017 ps) reaches every level, and ``hclk`` (4069 ps) only the top's
+AHB side. The two are asynchronous. In shift mode both run at 10 ns and
+``scan_en`` is held at 1. The partitions see only ``clk`` and build their own
+trees. The top's tree is to feed each partition's clock pin early by that
+partition's insertion delay, so that flops at both levels see about the
+same arrival, and the SRAM clock pins hang on the register tree.
+
+Port budgets count from the mean clock arrival at the registers, through
+``at_mean_arrival`` in every SDC, so clock insertion cancels out of them.
+Every SDC carries 30 ps of setup and 8 ps of hold uncertainty, 5% early and
+late derates on cells and nets, and 10% on the SRAMs, whose Liberty view is
+typical only.
+
+The crossings between ``clk`` and ``hclk`` are two-flop synchronizers and
+registers that a synchronized request enables. Every path between the two
+clocks is bounded to 1.0 ns with ``set_max_delay -ignore_clock_latency`` and
+has no hold check. ``rst_n`` and ``hresetn`` are asynchronous and reach only
+the reset synchronizers, whose inputs are bounded the same way. The
+partitions' ``rst_n`` is a registered synchronous reset and is timed like
+any other input.
+
+Partition port budgets
+----------------------
+
+Every partition pin is registered inside the partition, so a partition path
+is short: from an input pin through its buffer to a register, or from a
+register through its buffer to an output pin. The top's paths to and from
+partition pins are long, because they cross channels and the logic band.
+The budgets therefore give the top most of the cycle.
+
+Of the 1017 ps cycle, 30 ps go to setup uncertainty, which leaves 987 ps.
+
+============================== ========== ========== =========================
+Path                           Top        Partition  Partition budget in SDC
+============================== ========== ========== =========================
+top register to partition      700 ps     287 ps     input delay 700 ps
+input register
+partition output register to   750 ps     237 ps     output delay 750 ps
+top register
+hold, both directions          0 ps                  -min 0 ps
+shift mode, every port         3.5 ns     6.5 ns     3.5 ns each way
+============================== ========== ========== =========================
+
+Inside a partition an input path is an input buffer, up to about 30 um of
+wire to a register near the pin edge and the setup of an SDFH flop, about
+100 to 150 ps at the slow corner. An output path is a clock-to-output of
+about 60 ps, an output buffer and the wire to the pin. The top's worst case
+is a broadcast bus segment from a pipeline flop in a channel to the farthest
+south-edge pin of a neighbouring lane, about 240 um of repeated M6 and M7,
+which takes about 0.5 ps per micron plus the register's clock-to-output,
+or about 200 ps. So both sides keep margin. In shift mode the top passes
+``scan_in`` and ``scan_out`` of the partitions straight to its own ports,
+whose budget is 3.0 ns. The remaining 0.5 ns cover the top's wiring from
+the port to the partition pin.
+
+A -min of 0 ps makes each partition hold its input pins for the hold time
+of its own registers, so a top register may drive a partition pin with no
+delay of its own. Flat timing across both levels checks the sum at the end.
+
+M6 reservation
+--------------
+
+The top's ingress broadcast and eigenvector write-back buses run east-west
+over the lanes on M6, on every third track. M6 has a pitch of 0.064 um, so a
+lane of 181.44 um has 2,835 tracks, of which 945 are reserved. The two buses
+need about 290 nets, a third of the reserved tracks. The lanes' own outputs
+and readouts leave southward into the logic band and never cross a lane.
+
+The reserved tracks sit at y = 0.016 + 0.192 k in partition coordinates.
+The flow places a routing obstruction exactly one track wide on each of them
+over the whole partition (``floorplan.tcl``). Because the partitions are
+placed at multiples of 0.192 um and never mirrored, the reserved tracks are
+the same tracks at the top. The partition's abstract LEF drops these
+obstructions and instead blocks M6 everywhere except the reserved tracks,
+so the top's router can use only those over a partition.
+
+Power grid
+----------
+
+============================ ==================================================
+Layer                        Partition
+============================ ==================================================
+M1, M2                       rails, 0.018 um on every row
+M5                           VDD and VSS straps, 0.12 um, a pair every 5.4 um,
+                             also over the SRAMs, whose M4 pins they join
+M6                           VDD on track 3k+1 and VSS on 3k+2, one track
+                             (0.032 um) each, a pair every 2.88 um; these
+                             straps are the partition's supply pins
+============================ ==================================================
+
+M6 straps one track wide are the only ones that keep every reserved track
+and its spacing free: a wider strap (0.16 um and up) needs 0.072 um of
+spacing and would cover a reserved track. The flow draws these straps and
+their VIA56 cuts itself, because pdngen makes no via between a 0.12 um M5
+strap and a one-track M6 strap.
+
+============================ ==================================================
+Layer                        Top
+============================ ==================================================
+M1, M2                       rails on every row outside the partitions
+M5, M6                       straps over the top's own logic (0.12 um every
+                             5.4 um on M5, 0.288 um every 5.4 um on M6)
+M7                           0.544 um straps every 10.8 um across the die,
+                             landing on every partition's M6 supply straps
+M8, M9                       1.6 um straps every 21.6 um, fed from the bumps
+============================ ==================================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 0.114 um, because pdngen's default arrays break the cut spacing rules
+there. The platform gives M8 and M9 no resistance, so any drop analysis in
+the flow sets them to the extraction rules' values first. The specification
+allows 2% of static drop on each rail. It is shared out as 0.5% inside a
+partition and 1.5% at the top, because the drops add. The SRAMs are taken as
+3 mW per fakeram_256x128 and 4 mW per fakeram7_64x256.
+
+Scan
+----
+
+Every flop except those of the reset synchronizers is swapped for an SDFH
+scan flop of the same drive at the floorplan, with SE on ``scan_en``. After
+global placement the flops of each clock domain are cut into chains along a
+serpentine through their placed positions (5 um bands, alternating
+direction). SDFH has only QN, so each chain inverts at every stage. No chain
+mixes ``clk`` and ``hclk``, and a chain never ends on the first stage of a
+synchronizer. Clock gates take ``scan_en`` as their test enable.
+
+========= ===================== ======= ============ ==========================
+Level     Scan pins             Chains  Scan flops   Flops a chain
+========= ===================== ======= ============ ==========================
+lane      scan_in/out[3:0]      4       6,536        1,634, room for 664 more
+eigen     scan_in/out[3:0]      4       6,245        1,562
+top, clk  scan_in/out[20], [21] 2       4,801        2,401, over 1,800
+top, hclk scan_in/out[22]       1       101          101
+========= ===================== ======= ============ ==========================
+
+A chain holds at most 1,800 flops. The lane's four chains must keep room for
+600 more flops for the later per-coefficient gains, so the lane may have at
+most 6,600 scan flops. The lane (RTL snapshot 5) and the eigen partition
+(snapshot 6, one rotation pipeline) meet this. The top's core domain does
+not: its 4,801 flops need 2,401 a chain. With two rotation pipelines the
+eigen partition had 8,929 flops, which four chains cannot hold either. The
+floorplan stage stops on a domain that its chains cannot hold, and the
+floorplan check fails on the lane's room. The top's chains 0 to 19 pass
+through to the partitions' own ``scan_in`` and ``scan_out`` pins.
+
+The top has two asynchronously reset flags outside its reset synchronizers
+(``u_resets.core_released`` and ``u_resets.ahb_released``). ASAP7 has no
+scan flop with an asynchronous reset, so they stay off the chains.
+
+Timing at placement
+-------------------
+
+After detailed placement, with ideal clocks, scan flops, clock gates, OCV
+and uncertainty in, setup at the slow corner and hold at the fast one. The
+goal at this stage is a setup WNS no worse than -50 ps at every level.
+
+=========== ========================== ========= ========= ========= ========
+Level       Run                        Mode      Setup WNS Setup TNS Hold WNS
+=========== ========================== ========= ========= ========= ========
+lane        lane-3                     func      -369 ps   -6.93 ns  +0.1 ps
+lane        lane-3                     shift     +5,814 ps 0         +0.1 ps
+eigen       eigen-r1, one pipeline     func      -15.5 ps  -0.15 ns  -0.7 ps
+eigen       eigen-r1, one pipeline     shift     +6,184 ps 0         +4.5 ps
+top         top-r1, on abstracts       func      +5.2 ps   0         +4.1 ps
+top         top-r1, on abstracts       shift     +685 ps   0         +14.2 ps
+=========== ========================== ========= ========= ========= ========
+
+The lane misses the goal on one RTL path: ``vout_ready`` comes from a port
+and drives the increment of ``u_registers.vector_count`` without a register
+between them. Without it the lane would be at -87 ps, set by the partial
+product multipliers (``u_project.u_unit0.u_m3``) and the outer product sums
+of the update (``u_update.u_even.sum_re``). The eigen partition with two
+rotation pipelines was not placed, because its flops do not fit its chains.

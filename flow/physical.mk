@@ -1,0 +1,46 @@
+# Physical settings of each level, by stage of the flow
+
+# Floorplan: utilization counts cells (scan flops in, taps out) and macros over the core.
+# Aspect is core height over width. The top's outline follows from its partitions.
+spe_lane_UTILIZATION := 0.54
+spe_lane_ASPECT := 1.5
+spe_eigen_UTILIZATION := 0.52
+spe_eigen_ASPECT := 0.7
+spe_top_ASPECT := 0.625
+spe_top_CHANNEL_UM := 10
+spe_top_BAND_UM := 20
+
+# Macros
+spe_lane_SRAMS := fakeram_256x128
+spe_eigen_SRAMS := fakeram7_64x256
+spe_top_SRAMS :=
+spe_lane_BLOCKS :=
+spe_eigen_BLOCKS :=
+spe_top_BLOCKS := spe_lane spe_eigen
+SRAM_HALO_UM := 2
+SRAM_CHANNEL_UM := 10
+
+# Pins and routing layers
+spe_lane_PIN_EDGE := bottom
+spe_eigen_PIN_EDGE := top
+spe_lane_MAX_LAYER := M6
+spe_eigen_MAX_LAYER := M6
+spe_top_MAX_LAYER := M7
+MIN_LAYER := M2
+
+# Power grid: the layer of the supply pins
+spe_lane_SUPPLY_LAYER := M6
+spe_eigen_SUPPLY_LAYER := M6
+spe_top_SUPPLY_LAYER := M9
+
+# Placement
+spe_lane_DENSITY := 0.62
+spe_eigen_DENSITY := 0.62
+spe_top_DENSITY := 0.55
+
+# Scan: chains as clock:numbers, at most SCAN_MAX_FLOPS each
+spe_lane_SCAN := clk:0,1,2,3
+spe_eigen_SCAN := clk:0,1,2,3
+spe_top_SCAN := clk:20,21 hclk:22
+SCAN_MAX_FLOPS := 1800
+spe_lane_SCAN_SPARE := 600

@@ -1,0 +1,33 @@
+# Placement repair and detailed placement
+
+source flow/scripts/common.tcl
+source flow/scripts/checks.tcl
+
+load_stage gplace
+read_flow_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Electrical repair
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+
+# Timing repair at both corners
+# Clocks are still ideal, so hold is repaired with a small margin and again after the tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+improve_placement
+check_placement -verbose
+
+global_connect
+check_macros
+check_supplies
+estimate_parasitics -placement
+report_summary place [dict create setup_wns_ps [worst_slack -max] setup_tns_ps [total_negative_slack -max] \
+  hold_wns_ps [worst_slack -min] hold_tns_ps [total_negative_slack -min] \
+  instances [llength [[ord::get_db_block] getInsts]] cell_area_um2 [std_cell_area]]
+save_stage placed
+write_def $build_dir/placed.def

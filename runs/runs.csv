@@ -1,0 +1,30 @@
+run,level,rtl,stage reached,setup wns ps,setup tns ns,hold wns ps,overflow,drc,cell area um2,cells (taps and macros out),record
+synth-1,spe_lane,snapshot 1,synthesis,,,,not run,not run,8002,65401,synthesis.rst
+synth-1,spe_eigen,snapshot 1,synthesis,,,,not run,not run,9925,80159,synthesis.rst
+synth-2,spe_lane,snapshot 2,synthesis,,,,not run,not run,6716,53115,synthesis.rst
+synth-2,spe_eigen,snapshot 2,synthesis,,,,not run,not run,9112,72750,synthesis.rst
+synth-2,spe_top,snapshot 2,synthesis,,,,not run,not run,2455,17391,synthesis.rst
+synth-3,spe_lane,snapshot 3,synthesis,,,,not run,not run,6750,53509,synthesis.rst
+synth-r1,spe_eigen,snapshot 2 with ROT_PIPES = 1,synthesis,,,,not run,not run,5850,46823,synthesis.rst
+lane-gp-1,spe_lane,snapshot 1,global placement,-1241,-3627,-7.2,not run,not run,,,lane-gplace-1.rst
+lane-gp-2,spe_lane,snapshot 2,global placement (stage stopped at save),-382,-37.5,-11.7,not run,not run,,,lane-gplace-1.rst
+eigen-gp-1,spe_eigen,snapshot 1,global placement (stopped by hand),,,,not run,not run,,,eigen-place.rst
+eigen-fp-2,spe_eigen,snapshot 2,floorplan (failed: 8929 flops over 4 chains),,,,not run,not run,,,eigen-place.rst
+lane-3,spe_lane,snapshot 3,global placement,-372,-23.3,-11.8,not run,not run,,,lane-place-3.rst
+lane-3,spe_lane,snapshot 3,detailed placement,-369,-6.93,0.1,not run,not run,8155,62305,lane-place-3.rst
+eigen-r1,spe_eigen,snapshot 2 with ROT_PIPES = 1,global placement,-63,-2.47,-9.8,not run,not run,,,eigen-place.rst
+eigen-r1,spe_eigen,snapshot 2 with ROT_PIPES = 1,detailed placement,-15.5,-0.151,-0.7,not run,not run,6424,46087,eigen-place.rst
+top-r1,spe_top,snapshot 2 with lane-3 and eigen-r1 abstracts,global placement,-27,-0.027,-9.7,not run,not run,,,top-place-r1.rst
+top-r1,spe_top,snapshot 2 with lane-3 and eigen-r1 abstracts,detailed placement,5.2,0,4.1,not run,not run,3002,19229,top-place-r1.rst
+lane-4h,spe_lane,snapshot 4,global placement,-150,-3.85,-12.5,not run,not run,,,lane-synthesis-hierarchy.rst
+lane-4h,spe_lane,snapshot 4,detailed placement,-3.0,-0.006,-1.4,not run,not run,8025,60752,lane-synthesis-hierarchy.rst
+lane-5f,spe_lane,snapshot 5,global placement,-49.7,-0.308,-11.6,not run,not run,,,lane-synthesis-hierarchy.rst
+lane-5f,spe_lane,snapshot 5,detailed placement,-13.4,-0.095,0.5,not run,not run,7538,55095,lane-synthesis-hierarchy.rst
+lane-5h,spe_lane,snapshot 5 with kept hierarchy,global placement,-17.8,-0.074,-13.1,not run,not run,,,lane-synthesis-hierarchy.rst
+lane-5h,spe_lane,snapshot 5 with kept hierarchy,detailed placement,-1.2,-0.004,-1.6,not run,not run,7924,59313,lane-synthesis-hierarchy.rst
+synth-5,spe_lane,snapshot 5,synthesis,,,,not run,not run,6697,52892,synthesis.rst
+synth-6,spe_eigen,snapshot 6 (ROT_PIPES = 1 in the RTL),synthesis,,,,not run,not run,5815,46420,synthesis.rst
+lane-6,spe_lane,snapshot 5,global placement,-49.7,-0.308,-11.6,not run,not run,,,lane-synthesis-hierarchy.rst
+lane-6,spe_lane,snapshot 5,detailed placement,-13.4,-0.095,0.5,not run,not run,7538,55095,lane-synthesis-hierarchy.rst
+eigen-6,spe_eigen,snapshot 6 (ROT_PIPES = 1 in the RTL),global placement,-61.7,-1.0,-11.0,not run,not run,,,eigen-place.rst
+eigen-6,spe_eigen,snapshot 6 (ROT_PIPES = 1 in the RTL),detailed placement,-28.1,-0.095,-2.5,not run,not run,6379,45577,eigen-place.rst

@@ -1,0 +1,50 @@
+include = "signoff/spe_top.limits.toml"
+
+# Flow outputs
+[files]
+synth = "build/spe_top/synth.v"
+odb = "build/spe_top/final.odb"
+gds = "build/spe_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/spe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spe_top_shift.sdc"]
+
+# Partitions, placed from their abstracts
+[[macro]]
+name = "spe_lane"
+lef = "build/spe_lane/views/spe_lane.lef"
+gds = "build/spe_lane/final.gds"
+lib = { slow = "build/spe_lane/views/spe_lane_slow.lib", typical = "build/spe_lane/views/spe_lane_typical.lib", fast = "build/spe_lane/views/spe_lane_fast.lib" }
+
+[[macro]]
+name = "spe_eigen"
+lef = "build/spe_eigen/views/spe_eigen.lef"
+gds = "build/spe_eigen/final.gds"
+lib = { slow = "build/spe_eigen/views/spe_eigen_slow.lib", typical = "build/spe_eigen/views/spe_eigen_typical.lib", fast = "build/spe_eigen/views/spe_eigen_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "outside pins, each synchronized in its own domain"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[20]", "scan_in[21]", "scan_in[22]", "scan_out[20]", "scan_out[21]", "scan_out[22]"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in at the floorplan and stitched after global placement"
