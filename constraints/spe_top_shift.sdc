@@ -46,21 +46,21 @@ set_output_delay {*}$fabric -max 3000 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
 # Test ports
-# Chain 22 runs on hclk and the other chains on clk, and scan_en reaches both domains.
+# Chain 23 runs on hclk and the other chains on clk, and scan_en reaches both domains.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
-  scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
+  scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
-  scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]
+  scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
 set_input_delay {*}$core -max 3000 [concat $core_scan_in [get_ports scan_en]]
 set_input_delay {*}$core -min 0 [concat $core_scan_in [get_ports scan_en]]
-set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[22] scan_en}] -add_delay
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[22] scan_en}] -add_delay
+set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[23] scan_en}] -add_delay
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[23] scan_en}] -add_delay
 set_output_delay {*}$core -max 3000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[22]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[22]}]
+set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[23]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[23]}]
 
 # Resets
 # rst_n and hresetn are asynchronous and reach only the reset synchronizers, whose

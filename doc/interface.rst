@@ -388,13 +388,15 @@ Test
 Port                         Dir   Function
 ============================ ===== ============================================
 ``scan_en``                  in    shift enable, 0 in functional mode
-``scan_in[22:0]``            in    chain inputs
-``scan_out[22:0]``           out   chain outputs
+``scan_in[23:0]``            in    chain inputs
+``scan_out[23:0]``           out   chain outputs
 ============================ ===== ============================================
 
 Chains 0 to 3 belong to ``u_lane0``, 4 to 7 to ``u_lane1``, 8 to 11 to
-``u_lane2``, 12 to 15 to ``u_lane3``, 16 to 19 to ``u_eigen``, 20 and 21 to
-the top's ``clk`` logic and 22 to its ``hclk`` logic. ``scan_en`` also opens
+``u_lane2``, 12 to 15 to ``u_lane3``, 16 to 19 to ``u_eigen``, 20 to 22 to
+the top's ``clk`` logic and 23 to its ``hclk`` logic. The top has three
+``clk`` chains, one more than the plan's two, because its 4,801 ``clk`` flops
+do not fit two chains of at most 1,800. ``scan_en`` also opens
 every clock gate.
 
 Partition ports

@@ -43,7 +43,7 @@ The die is rounded to the 0.192 um grid of the M6 reservation (see below).
 
 The three SRAMs stand upright against the north edge of the core, since
 their pins are all on one vertical edge (M4). The two covariance SRAMs
-(``g_covariance[0]`` and ``[1]``) face each other across a shared 20 um
+(``g_covariance[0]`` and ``[1]``) face each other across a common 20 um
 channel beside the update engine, the first mirrored (MY) at the west edge
 and the second in R0. The eigenvector SRAM (``u_eigen_sram``) stands in R0
 at the east edge with its pins facing the projection MACs. Each pin edge
@@ -93,11 +93,10 @@ Top level
 The top is a rectangle close to 1.6:1. The lanes stand in a row along the
 north edge with 10 um channels between them and a strip of the same width
 at the west and east edges, so the die is
-4 x 121.92 + 5 x 10 = 537.7 um wide (537.792 um on the grid). At 1.6:1 it
-is 336.2 um tall, which holds the lanes (182.0 um), a logic band of at least 20 um below them, the eigen
-partition (115.6 um) and 2 um at each edge, and leaves a band of 34.4 um
-(run top-r1). The
-floorplan script stops if the band comes out under 20 um, and grows the die
+4 x 121.536 + 5 x 10 = 536.1 um wide (536.256 um on the grid). At 1.6:1 it
+is 335.2 um tall, which holds the lanes (181.4 um), a logic band of at least
+20 um below them, the eigen partition (115.6 um) and 2 um at each edge, and
+leaves a band of 34.0 um (run top-r2). The floorplan script stops if the band comes out under 20 um, and grows the die
 instead when the partitions need more height than 1.6:1 gives. The eigen
 partition sits in the south-east corner, 10 um from the east edge. The plan
 had 460 x 288 um for lanes of 100 x 150 um.
@@ -234,7 +233,7 @@ The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
 and M9 0.114 um, because pdngen's default arrays break the cut spacing rules
 there. The platform gives M8 and M9 no resistance, so any drop analysis in
 the flow sets them to the extraction rules' values first. The specification
-allows 2% of static drop on each rail. It is shared out as 0.5% inside a
+allows 2% of static drop on each rail. It is divided into 0.5% inside a
 partition and 1.5% at the top, because the drops add. The SRAMs are taken as
 3 mW per fakeram_256x128 and 4 mW per fakeram7_64x256.
 
@@ -254,15 +253,16 @@ Level     Scan pins             Chains  Scan flops   Flops a chain
 ========= ===================== ======= ============ ==========================
 lane      scan_in/out[3:0]      4       6,536        1,634, room for 664 more
 eigen     scan_in/out[3:0]      4       6,245        1,562
-top, clk  scan_in/out[20], [21] 2       4,801        2,401, over 1,800
-top, hclk scan_in/out[22]       1       101          101
+top, clk  scan_in/out[22:20]     3       4,801        1,601
+top, hclk scan_in/out[23]       1       101          101
 ========= ===================== ======= ============ ==========================
 
 A chain holds at most 1,800 flops. The lane's four chains must keep room for
 600 more flops for the later per-coefficient gains, so the lane may have at
 most 6,600 scan flops. The lane (RTL snapshot 5) and the eigen partition
-(snapshot 6, one rotation pipeline) meet this. The top's core domain does
-not: its 4,801 flops need 2,401 a chain. With two rotation pipelines the
+(snapshot 6, one rotation pipeline) meet this. The top's core domain has
+4,801 flops, which would need 2,401 a chain on the plan's two chains, so the
+top has a third ``clk`` chain and 24 scan pins in all. With two rotation pipelines the
 eigen partition had 8,929 flops, which four chains cannot hold either. The
 floorplan stage stops on a domain that its chains cannot hold, and the
 floorplan check fails on the lane's room. The top's chains 0 to 19 pass
@@ -282,17 +282,14 @@ goal at this stage is a setup WNS no worse than -50 ps at every level.
 =========== ========================== ========= ========= ========= ========
 Level       Run                        Mode      Setup WNS Setup TNS Hold WNS
 =========== ========================== ========= ========= ========= ========
-lane        lane-3                     func      -369 ps   -6.93 ns  +0.1 ps
-lane        lane-3                     shift     +5,814 ps 0         +0.1 ps
-eigen       eigen-r1, one pipeline     func      -15.5 ps  -0.15 ns  -0.7 ps
-eigen       eigen-r1, one pipeline     shift     +6,184 ps 0         +4.5 ps
-top         top-r1, on abstracts       func      +5.2 ps   0         +4.1 ps
-top         top-r1, on abstracts       shift     +685 ps   0         +14.2 ps
+lane        lane-6                     func      -13.4 ps  -0.10 ns  +0.5 ps
+lane        lane-6                     shift     +6,186 ps 0         +4.5 ps
+eigen       eigen-6                    func      -28.1 ps  -0.09 ns  -2.5 ps
+eigen       eigen-6                    shift     +6,188 ps 0         +0.9 ps
+top         top-r2, on abstracts       func      +34.6 ps  0         +3.8 ps
+top         top-r2, on abstracts       shift     +761 ps   0         +5.5 ps
 =========== ========================== ========= ========= ========= ========
 
-The lane misses the goal on one RTL path: ``vout_ready`` comes from a port
-and drives the increment of ``u_registers.vector_count`` without a register
-between them. Without it the lane would be at -87 ps, set by the partial
-product multipliers (``u_project.u_unit0.u_m3``) and the outer product sums
-of the update (``u_update.u_even.sum_re``). The eigen partition with two
-rotation pipelines was not placed, because its flops do not fit its chains.
+Every level meets the goal at placement. The top run is a what-if: its core
+domain has more flops than its two chains may hold, so it was placed with a
+chain limit of 2,500 flops. The worst paths are named in the run records.

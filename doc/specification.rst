@@ -132,8 +132,10 @@ Test
 ----
 
 Every flop except those of the reset synchronizers is on a scan chain: four
-chains in each partition and three at the top (two on ``clk`` and one on
-``hclk``), none longer than 1,800 flops. The lane's four chains keep room for
+chains in each partition and four at the top (three on ``clk`` and one on
+``hclk``), none longer than 1,800 flops. The plan had two ``clk`` chains at
+the top, but the top came out with 4,801 ``clk`` flops, which two chains
+cannot hold. The lane's four chains keep room for
 at least 600 more flops, so that the late change's registers can join them
 without new scan pins.
 

@@ -41,6 +41,6 @@ spe_top_DENSITY := 0.55
 # Scan: chains as clock:numbers, at most SCAN_MAX_FLOPS each
 spe_lane_SCAN := clk:0,1,2,3
 spe_eigen_SCAN := clk:0,1,2,3
-spe_top_SCAN := clk:20,21 hclk:22
+spe_top_SCAN := clk:20,21,22 hclk:23
 SCAN_MAX_FLOPS := 1800
 spe_lane_SCAN_SPARE := 600

@@ -98,8 +98,8 @@ module spe_top_tb;
   logic ahb_hresp;
 
   logic scan_en = 1'b0;
-  logic [22:0] scan_in = '0;
-  logic [22:0] scan_out;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
 
   // a single slave, so the bus ready is this slave's own
   assign ahb_hready = ahb_hreadyout;

@@ -25,8 +25,8 @@ module spe_top (
   output logic [31:0]  ahb_hrdata,
   output logic         ahb_hresp,
   input  logic         scan_en,
-  input  logic [22:0]  scan_in,
-  output logic [22:0]  scan_out
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out
 );
 
   // resets
@@ -579,6 +579,6 @@ module spe_top (
   );
 
   // The top's own chains are stitched by the flow.
-  assign scan_out[22:20] = 3'b000;
+  assign scan_out[23:20] = 4'b0000;
 
 endmodule

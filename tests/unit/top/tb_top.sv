@@ -44,8 +44,8 @@ module tb_top;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
   logic         scan_en = 1'b0;
-  logic [22:0]  scan_in = '0;
-  logic [22:0]  scan_out;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
 
   spe_top dut (
     .clk          (clk),
