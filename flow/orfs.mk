@@ -1,4 +1,4 @@
-# Synthesis settings shared by every level (ORFS, asap7, slow corner)
+# Synthesis settings common to every level (ORFS, asap7, slow corner)
 ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
 
 export PLATFORM = asap7

@@ -14,8 +14,8 @@ lane-3,spe_lane,snapshot 3,global placement,-372,-23.3,-11.8,not run,not run,,,l
 lane-3,spe_lane,snapshot 3,detailed placement,-369,-6.93,0.1,not run,not run,8155,62305,lane-place-3.rst
 eigen-r1,spe_eigen,snapshot 2 with ROT_PIPES = 1,global placement,-63,-2.47,-9.8,not run,not run,,,eigen-place.rst
 eigen-r1,spe_eigen,snapshot 2 with ROT_PIPES = 1,detailed placement,-15.5,-0.151,-0.7,not run,not run,6424,46087,eigen-place.rst
-top-r1,spe_top,snapshot 2 with lane-3 and eigen-r1 abstracts,global placement,-27,-0.027,-9.7,not run,not run,,,top-place-r1.rst
-top-r1,spe_top,snapshot 2 with lane-3 and eigen-r1 abstracts,detailed placement,5.2,0,4.1,not run,not run,3002,19229,top-place-r1.rst
+top-r1,spe_top,snapshot 2 with lane-3 and eigen-r1 abstracts,global placement,-27,-0.027,-9.7,not run,not run,,,top-place.rst
+top-r1,spe_top,snapshot 2 with lane-3 and eigen-r1 abstracts,detailed placement,5.2,0,4.1,not run,not run,3002,19229,top-place.rst
 lane-4h,spe_lane,snapshot 4,global placement,-150,-3.85,-12.5,not run,not run,,,lane-synthesis-hierarchy.rst
 lane-4h,spe_lane,snapshot 4,detailed placement,-3.0,-0.006,-1.4,not run,not run,8025,60752,lane-synthesis-hierarchy.rst
 lane-5f,spe_lane,snapshot 5,global placement,-49.7,-0.308,-11.6,not run,not run,,,lane-synthesis-hierarchy.rst
@@ -28,3 +28,8 @@ lane-6,spe_lane,snapshot 5,global placement,-49.7,-0.308,-11.6,not run,not run,,
 lane-6,spe_lane,snapshot 5,detailed placement,-13.4,-0.095,0.5,not run,not run,7538,55095,lane-synthesis-hierarchy.rst
 eigen-6,spe_eigen,snapshot 6 (ROT_PIPES = 1 in the RTL),global placement,-61.7,-1.0,-11.0,not run,not run,,,eigen-place.rst
 eigen-6,spe_eigen,snapshot 6 (ROT_PIPES = 1 in the RTL),detailed placement,-28.1,-0.095,-2.5,not run,not run,6379,45577,eigen-place.rst
+top-r2,spe_top,snapshot 2 with lane-6 and eigen-6 abstracts,global placement,-31,-0.031,-9.6,not run,not run,,,top-place.rst
+top-r2,spe_top,snapshot 2 with lane-6 and eigen-6 abstracts,detailed placement,34.6,0,3.8,not run,not run,3002,19175,top-place.rst
+top-r3,spe_top,snapshot 7 (24 scan pins) with lane-6 and eigen-6 abstracts,detailed placement,-61.4,-0.061,4.1,not run,not run,3001,,top-place.rst
+top-r4,spe_top,snapshot 7 with a wire-length bound in repair,global placement,-49.8,-0.050,-9.6,not run,not run,,,top-place.rst
+top-r4,spe_top,snapshot 7 with a wire-length bound in repair,detailed placement,-1.0,-0.001,4.1,not run,not run,3334,21009,top-place.rst

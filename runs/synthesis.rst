@@ -40,12 +40,12 @@ Size against the plan
 ================================= =========== ============ ==========================
 Sum                               Plan        Synthesis    Placed, taps out
 ================================= =========== ============ ==========================
-4 lanes                           92,000      214,036      249,220 (lane-3)
-eigen, ``ROT_PIPES`` = 2          19,000      72,750       not placeable (eigen-fp-2)
-eigen, ``ROT_PIPES`` = 1                      46,823       46,087 (eigen-r1)
-top                               11,000      17,391       19,229 (top-r1)
-whole design, ``ROT_PIPES`` = 2   122,000     304,177
-whole design, ``ROT_PIPES`` = 1               278,250      314,536
+4 lanes (snapshot 5)              92,000      211,568      220,380 (lane-6)
+eigen, ``ROT_PIPES`` = 1          19,000      46,420       45,577 (eigen-6)
+eigen, ``ROT_PIPES`` = 2                      72,750       not placeable (eigen-fp-2)
+top                               11,000      17,391       19,175 (top-r2)
+whole design, ``ROT_PIPES`` = 1   122,000     275,379      285,132
+whole design, ``ROT_PIPES`` = 2               301,709
 ================================= =========== ============ ==========================
 
 No setting of ``ROT_PIPES`` brings the design near 122,000 cells. The
@@ -53,10 +53,9 @@ setting nearest it is 1. The lane is 2.3 times its plan, and its 16 partial
 product multipliers (8 in the update's outer products, 8 in the projection's
 complex MACs) make about 56% of its generic cells in a hierarchical Yosys
 count. The two rotation pipelines make about 75% of the eigen partition.
-Both partitions also exceed their chain budgets (see the physical design
-chapter): the lane's 6,682 flops (snapshot 3) leave room for 518 more flops on
-its four chains, under the 600 needed, and the eigen partition's 8,929 flops do not
-fit in four chains of 1,800 at all.
+With two pipelines the eigen partition's 8,929 flops do not fit in four
+chains of 1,800. The lane of snapshot 3 (6,682 flops) left room for only 518
+more flops on its chains, under the 600 needed, and snapshot 5 (6,536) leaves 664.
 
 The hierarchical counts come from ``synth -top`` in plain Yosys on the first
 snapshot, with generic cells, and are shares rather than cell counts.

@@ -1,4 +1,4 @@
-# Set-up shared by the flow's OpenROAD stages, run from the project root
+# Set-up common to the flow's OpenROAD stages, run from the project root
 
 set level $::env(LEVEL)
 set build_dir build/$level

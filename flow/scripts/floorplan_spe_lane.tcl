@@ -16,7 +16,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # SRAMs
 # All three stand upright against the north edge with their pins facing the logic. The
-# covariance SRAMs face each other across a shared channel beside the update engine, and the
+# covariance SRAMs face each other across one channel beside the update engine, and the
 # eigenvector SRAM stands at the east edge facing the projection MACs. Each pin edge keeps
 # a channel of SRAM_CHANNEL_UM for hold buffers.
 set rams [macros_of fakeram_256x128]
@@ -39,9 +39,9 @@ set ram_width [microns [[[lindex $rams 0] getMaster] getWidth]]
 set ram_height [microns [[[lindex $rams 0] getMaster] getHeight]]
 set core_top [expr {$core_margin + $core_height}]
 set ram_y [expr {$core_margin + floor(($core_height - $ram_height) / $row_height) * $row_height}]
-set shared_channel [expr {2 * $::env(SRAM_CHANNEL_UM)}]
+set double_channel [expr {2 * $::env(SRAM_CHANNEL_UM)}]
 place_fixed [lindex $covariance 0] $core_margin $ram_y MY
-place_fixed [lindex $covariance 1] [snap [expr {$core_margin + $ram_width + $shared_channel}] $site_width] $ram_y R0
+place_fixed [lindex $covariance 1] [snap [expr {$core_margin + $ram_width + $double_channel}] $site_width] $ram_y R0
 place_fixed [lindex $eigenvector 0] [expr {floor(($core_margin + $core_width - $ram_width) / $site_width) * $site_width}] $ram_y R0
 
 # Pins

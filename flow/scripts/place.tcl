@@ -10,7 +10,14 @@ estimate_parasitics -placement
 
 # Electrical repair
 buffer_ports -inputs -outputs
-repair_design
+if {[llength [macros_of spe_lane]] > 0} {
+  # The lanes' abstract pins carry no slew limit, so repair_design sees no fault on the
+  # long bus wires that run to them from the logic band. A bound on the wire length puts
+  # repeaters into the band below each lane.
+  repair_design -max_wire_length 100
+} else {
+  repair_design
+}
 detailed_placement
 
 # Timing repair at both corners
