@@ -28,7 +28,11 @@ eigen       spe_eigen   ``u_eigen``               Jacobi eigen decomposition of 
 
 The size parameter is ``ROT_PIPES`` of ``spe_eigen``, the number of rotation
 pipelines (1 to 3, planned 2). It is set on the placed cell count to bring
-the whole design nearest 122,000 cells.
+the whole design nearest 122,000 cells, which gives 1: the design came out at
+about 287,000 placed cells with one pipeline (the synthesis and placement
+records in ``runs/`` give the counts), and a second pipeline adds about
+26,000 cells and more flops than the eigen partition's four scan chains
+hold.
 
 ================ ============ ===============================================
 Level            Cells (plan) Memories
@@ -63,9 +67,10 @@ covariance update uses 128 cycles of its SRAM for each vector (64 reads and
 64 writes), which leaves time for one readout of 64 words between two
 updates. One decomposition takes about 26,200 cycles with two rotation
 pipelines and at most 65,536 cycles (the specification's limit), so all 32
-users are refreshed in about 0.85 ms, within 2.1 ms. With one pipeline a
-decomposition takes about 43,500 cycles, and the refresh 1.4 ms, within the
-2.7 ms allowed for that setting.
+users are refreshed in about 0.85 ms, within 2.1 ms. With one pipeline, the
+setting built, a decomposition takes 44,608 cycles in the eigen unit bench,
+and the refresh of 32 users 1.45 ms, within the 2.7 ms allowed for that
+setting.
 
 Latency budget
 --------------
