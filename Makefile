@@ -2,9 +2,13 @@
 #
 # Flow targets (LEVEL is spe_lane, spe_eigen or spe_top):
 #   make synth-LEVEL floorplan-LEVEL pdn-LEVEL gplace-LEVEL place-LEVEL timing-LEVEL
-#   make views-LEVEL        abstract LEF and Liberty of a placed partition
+#   make cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL gds-LEVEL
+#   make views-LEVEL        abstract LEF and Liberty of a partition (VIEW_SOURCE=final, cts or placed)
 #   make picture-LEVEL      PNG of the placed level
 #   make place              every level through detailed placement and timing
+#   make gds                every level to GDS
+#   make signoff            every level to GDS, the sign-off command on each, and the own checks
+#   make targets-LEVEL clock-report flat-timing scan-sim xcheck   the own checks, one by one
 #   make ci-flow            the lane through global placement, with the flow's checks
 #   make ci-early           signoff --early on every level (early-LEVEL for one)
 #   make check-floorplan    floorplan and scan targets on the placed levels
@@ -16,6 +20,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_THREADS ?= 4
 GPL_TIMING_DRIVEN ?= 1
+VIEW_SOURCE ?= final
 LEVELS := spe_lane spe_eigen spe_top
 
 spe_top_JSON ?= design.json
@@ -27,7 +32,10 @@ include flow/physical.mk
 STAGE = $(PYTHON) flow/stage.py
 OPENROAD = openroad -no_init -no_splash -exit
 FLOW_SCRIPTS := flow/scripts/common.tcl flow/scripts/scan.tcl flow/scripts/checks.tcl
-export NUM_THREADS FLOW_HOME
+# The thread count goes by the environment, so that a stage's command and its stamp stay
+# the same at any count.
+NUM_CORES = $(NUM_THREADS)
+export NUM_THREADS NUM_CORES FLOW_HOME
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
 # DFFHQx4 has no scan twin, SDF* come in by the scan swap and ICG* only by RTL.
@@ -38,7 +46,7 @@ all: place
 
 rtl_files = $(shell $(PYTHON) flow/design_files.py $($(1)_JSON))
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
-  DESIGN_JSON=$(abspath $($(1)_JSON)) WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(NUM_THREADS) \
+  DESIGN_JSON=$(abspath $($(1)_JSON)) WORK_HOME=$(CURDIR)/build/$(1)/orfs \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 orfs_results = build/$(1)/orfs/results/asap7/$(1)/base
 
@@ -67,7 +75,8 @@ run_stage = $(STAGE) $(2)$(6)-$(1) --log build/$(1)/logs/$(2)$(6).log --outputs 
   env $(call level_env,$(1)) $(5) $(OPENROAD) flow/scripts/$(2).tcl
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) timing-$(1) views-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) timing-$(1) views-$(1) picture-$(1) \
+  cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
 
 floorplan-$(1): synth-$(1) $(if $(BLOCK_VIEWS_READY),,$(addprefix views-,$($(1)_BLOCKS)))
 	$$(call run_stage,$(1),floorplan,build/$(1)/floorplan.odb,build/$(1)/synth.v $(FLOW_SCRIPTS) \
@@ -92,28 +101,56 @@ picture-$(1): place-$(1)
 	$$(STAGE) picture-$(1) --log build/$(1)/logs/picture.log --outputs build/$(1)/layout.png \
 	  --inputs build/$(1)/placed.def flow/picture.py $$(call block_views,$(1)) -- \
 	  klayout -zz -rd layout=build/$(1)/placed.def -rd png=build/$(1)/layout.png \
-	  -rd lefs="$$(call picture_lefs,$(1))" -rd gds="$$(CELL_GDS)" -r flow/picture.py
+	  -rd lefs="$$(call gds_lefs,$(1))" -rd gds="$$(CELL_GDS)" -r flow/picture.py
 
-views-$(1): place-$(1)
-	$$(call run_stage,$(1),views,build/$(1)/views/$(1).lef,$$(call view_inputs,$(1)),VIEW=lef,_lef)
-	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_slow.lib,$$(call view_inputs,$(1)),VIEW=slow,_slow)
-	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_fast.lib,$$(call view_inputs,$(1)),VIEW=fast,_fast)
-	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_typical.lib,$$(call view_inputs,$(1)),VIEW=typical,_typical)
+cts-$(1): place-$(1)
+	$$(call run_stage,$(1),cts,build/$(1)/cts.odb,build/$(1)/placed.odb $(FLOW_SCRIPTS) \
+	  flow/scripts/cts.tcl constraints/$(1).sdc $$(call block_views,$(1)))
+
+grt-$(1): cts-$(1)
+	$$(call run_stage,$(1),grt,build/$(1)/grt.odb,build/$(1)/cts.odb $(FLOW_SCRIPTS) \
+	  flow/scripts/grt.tcl constraints/$(1).sdc $$(call block_views,$(1)),MAX_LAYER=$($(1)_MAX_LAYER))
+
+route-$(1): grt-$(1)
+	$$(call run_stage,$(1),route,build/$(1)/routed.odb,build/$(1)/grt.odb flow/scripts/common.tcl flow/scripts/route.tcl,MAX_LAYER=$($(1)_MAX_LAYER))
+
+final-$(1): route-$(1)
+	$$(call run_stage,$(1),final,build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef,\
+	  build/$(1)/routed.odb $(FLOW_SCRIPTS) flow/scripts/final.tcl constraints/$(1).sdc $$(call block_views,$(1)))
+
+gds-$(1): final-$(1) $(addprefix gds-,$($(1)_BLOCKS))
+	$$(STAGE) gds-$(1) --log build/$(1)/logs/gds.log --outputs build/$(1)/final.gds \
+	  --inputs build/$(1)/final.def $$(call gds_lefs,$(1)) $$(call gds_files,$(1)) -- \
+	  bash -c '$$(PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output build/$(1)/klayout.lyt --reference-dir build/$(1) --lef-files $$(call gds_lefs,$(1)) && \
+	    GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	    -rd in_files="$$(call gds_files,$(1))" -rd seal_file= -rd out_file=build/$(1)/final.gds \
+	    -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= -r $$(FLOW_HOME)/util/def2stream.py'
+
+views-$(1): $(VIEW_SOURCE:placed=place)-$(1)
+	$$(call run_stage,$(1),views,build/$(1)/views/$(1).lef,$$(call view_inputs,$(1)),VIEW=lef VIEW_SOURCE=$(VIEW_SOURCE),_lef)
+	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_slow.lib,$$(call view_inputs,$(1)),VIEW=slow VIEW_SOURCE=$(VIEW_SOURCE),_slow)
+	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_fast.lib,$$(call view_inputs,$(1)),VIEW=fast VIEW_SOURCE=$(VIEW_SOURCE),_fast)
+	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_typical.lib,$$(call view_inputs,$(1)),VIEW=typical VIEW_SOURCE=$(VIEW_SOURCE),_typical)
 endef
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach sram,$($(1)_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
   $(foreach block,$($(1)_BLOCKS),build/$(block)/views/$(block).lef)
-view_inputs = build/$(1)/placed.odb $(FLOW_SCRIPTS) flow/scripts/views.tcl constraints/$(1).sdc
+gds_files = $(CELL_GDS) $(foreach block,$($(1)_BLOCKS),build/$(block)/final.gds)
+view_inputs = build/$(1)/$(VIEW_SOURCE).odb $(if $(filter final,$(VIEW_SOURCE)),build/$(1)/final.spef) $(FLOW_SCRIPTS) flow/scripts/views.tcl constraints/$(1).sdc
 timing_inputs = build/$(1)/placed.odb $(FLOW_SCRIPTS) flow/scripts/timing.tcl constraints/$(1).sdc \
   constraints/$(1)_$(2).sdc $(call block_views,$(1))
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+include flow/checks_layout.mk flow/checks_sim.mk
+
 place: $(addprefix timing-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
 
 # Checks for CI
 # The lane runs through global placement, whose stage stops on an unconstrained endpoint,
@@ -136,6 +173,23 @@ $(addprefix early-,$(LEVELS)): early-%:
 
 ci-early: GPL_TIMING_DRIVEN = 0
 ci-early: $(addprefix early-,$(LEVELS))
+
+# Sign-off
+# Every level is built to GDS and judged whole, partitions first, since the top's check
+# 'levels' reads their runs. Each run's verdict is kept, and make fails at the end if any
+# level or own check failed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS ?= check-floorplan $(addprefix targets-,$(LEVELS)) clock-report flat-timing scan-sim xcheck
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+$(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff-$*.log 2>&1; \
+	  status=$$?; tail -3 build/signoff-$*.log; exit $$status
+
+signoff:
+	status=0; \
+	for target in $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target CLOCK_STAGE=final || { echo "signoff: $$target failed"; status=1; }; \
+	done; exit $$status
 
 check-floorplan: place-spe_lane place-spe_eigen place-spe_top
 	status=0; for level in $(LEVELS); do \

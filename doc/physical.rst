@@ -237,6 +237,66 @@ allows 2% of static drop on each rail. It is divided into 0.5% inside a
 partition and 1.5% at the top, because the drops add. The SRAMs are taken as
 3 mW per fakeram_256x128 and 4 mW per fakeram7_64x256.
 
+Clock trees
+-----------
+
+Each partition builds its own tree (``flow/scripts/cts.tcl``) from low-Vt
+buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f root), with the clock
+wires estimated on M5, whose resistance is a third of the platform's
+default estimate. The tree builder would put the SRAMs on a macro tree of
+their own, clocked well ahead of the registers, so their clock pins come off
+the clock net before the tree is built and are joined afterwards to the
+nearest leaf net of the net that they were on. The SDC is then read again
+with ``clock_tree_built`` set, so that every port budget counts from the
+registers' mean arrival, and setup and hold are repaired with propagated
+clocks at both corners (hold with a 10 ps margin, kept for the flat timing
+across the levels).
+
+Each partition's Liberty view carries its insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The top's tree
+builder reads them and feeds every partition clock pin earlier by that
+delay, so that the partitions' registers and the top's see about the same
+arrival. Run top-cts-1 measured the partition pins at 317 to 461 ps and the
+top's registers at 825 ps (median) at the slow corner. The partitions'
+registers still arrive 52 to 124 ps ahead of the top's at the slow corner
+(run clock-cts-1, ``runs/flat-timing.rst``), so ``make clock-report``, which
+allows 30 ps between the levels (the spread that the specification allows
+at the port registers), fails on them.
+
+A clock gate's own clock arrives ahead of the registers below it, by 200 to
+300 ps at the top. A port's ready that reached a gate's enable missed setup
+by 152 ps (run top-cts-1), so the two-entry buffers at the end of the top's
+buses use hold multiplexers on the free clock instead (``runs/top-cts.rst``).
+
+The SDC sets no slew limit on clock paths, so the slew of the clock tree is
+judged by the sign-off command's own clock check alone (60 ps at the typical
+corner). ``make clock-report`` fails if such a limit appears in an SDC
+without the measurement that the specification then asks for.
+
+Routing and GDS
+---------------
+
+Global routing uses M2 to M6 in a partition and M2 to M7 at the top, with
+clocks on M4 and above and a 25% capacity reduction on every layer
+(``flow/scripts/grt.tcl``). The design is repaired on the global-route
+parasitics, for slew and capacitance first and then for setup and hold, and
+re-legalized. Detailed routing runs up to 64 iterations
+(``flow/scripts/route.tcl``). The final stage fills every empty site with
+decap and filler cells, connects the supplies, and writes the database, the
+DEF, the netlist without physical cells and the extracted SPEF
+(``flow/scripts/final.tcl``). The GDS is streamed by KLayout from the DEF,
+with the cells' GDS and, at the top, the partitions' own GDS. The SRAMs
+have no GDS and stay black boxes.
+
+The fakeram pins are 24 nm tall and lie on the macro's own M4 grid, in the
+fakeram7_64x256 on every track. Each SRAM must therefore stand on the
+0.048 um M4 grid, or every pin falls between two tracks and the router
+cannot reach it (``runs/route-1.rst``).
+
+The partitions' views for the top are written from the final database with
+the extracted parasitics, one corner in each session, from the SDC without
+its driving cell (``flow/scripts/views.tcl``).
+
 Scan
 ----
 

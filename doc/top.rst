@@ -47,8 +47,14 @@ signals.
 Wide data registers have no reset and load through a clock gate
 (``spe_clock_gate``, ``test_enable`` from ``scan_en``) rather than through a
 hold multiplexer, because the kit has no enable flop. This applies to the port
-registers, the vector store, the bus stages and buffers, the write-back
-buffer, the bridge registers, the configuration requests and the counters.
+registers, the vector store, the bus stages, the write-back buffer, the bridge
+registers, the configuration requests and the counters. The two-entry buffers
+at the end of each bus are the exception. Their load enables depend on the
+consumer's ready, which at the egress port arrives 560 ps into the cycle, and
+a clock gate's own clock arrives a few hundred picoseconds ahead of its
+registers once the tree is built, so a gate there missed setup by 150 ps
+(run top-cts-1). Their data registers therefore sit on the free clock with a
+hold multiplexer.
 The table entries and the counters have reset values, so their gates also
 open on the core reset. Control state (valid bits, state machines, flags) is
 on the plain clock with a synchronous reset.

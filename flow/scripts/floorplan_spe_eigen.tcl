@@ -20,9 +20,11 @@ set rams [macros_of fakeram7_64x256]
 if {[llength $rams] != 2} {
   error "floorplan: the eigen partition needs two fakeram7_64x256, found [llength $rams]"
 }
+# Their pins lie on every M4 track of the macro, so they stand on the 0.048 um M4 grid.
 set ram_width [microns [[[lindex $rams 0] getMaster] getWidth]]
-place_fixed [lindex $rams 0] $core_margin $core_margin MY
-place_fixed [lindex $rams 1] [expr {floor(($core_margin + $core_width - $ram_width) / $site_width) * $site_width}] $core_margin R0
+set ram_y [snap $core_margin 0.048]
+place_fixed [lindex $rams 0] $core_margin $ram_y MY
+place_fixed [lindex $rams 1] [expr {floor(($core_margin + $core_width - $ram_width) / $site_width) * $site_width}] $ram_y R0
 
 # Pins
 # Every pin is on the north edge, which faces the top's logic band.

@@ -38,7 +38,10 @@ if {[llength $covariance] != 2 || [llength $eigenvector] != 1} {
 set ram_width [microns [[[lindex $rams 0] getMaster] getWidth]]
 set ram_height [microns [[[lindex $rams 0] getMaster] getHeight]]
 set core_top [expr {$core_margin + $core_height}]
+# SRAM pins lie on every M4 track of the macro, so the macros stand on the 0.048 um M4
+# grid. Half a pitch off, every pin falls between two tracks and the router cannot reach it.
 set ram_y [expr {$core_margin + floor(($core_height - $ram_height) / $row_height) * $row_height}]
+set ram_y [expr {floor($ram_y / 0.048 + 1e-9) * 0.048}]
 set double_channel [expr {2 * $::env(SRAM_CHANNEL_UM)}]
 place_fixed [lindex $covariance 0] $core_margin $ram_y MY
 place_fixed [lindex $covariance 1] [snap [expr {$core_margin + $ram_width + $double_channel}] $site_width] $ram_y R0

@@ -192,26 +192,38 @@ proc output_net {inst pin} {
 }
 
 # Move a scan output port off the constant that the RTL ties it to.
+# A scan output port leaves its tie-off behind: the old net and whatever drove it (a tie
+# cell, or a buffer from a tie) go too, so that the netlist does not drive the port twice.
 proc release_port {bterm} {
   set old [$bterm getNet]
   $bterm disconnect
-  if {$old eq "NULL" || [llength [$old getBTerms]]} {
+  remove_dead_net $old
+}
+
+proc remove_dead_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
     return
   }
-  set loads 0
-  set ties {}
-  foreach iterm [$old getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ties [$iterm getInst]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
     } else {
-      incr loads
+      return
     }
   }
-  if {!$loads} {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
+  set inputs {}
+  foreach driver $drivers {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
     }
-    odb::dbNet_destroy $old
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_net $input
   }
 }
 

@@ -1,14 +1,15 @@
-# Abstract views of a placed partition for the top: LEF, or Liberty for one corner
-# (slow and fast for timing, typical for power)
+# Abstract views of a partition for the top: LEF, or Liberty for one corner (slow and fast
+# for timing, typical for power), from the stage named by VIEW_SOURCE
 
 source flow/scripts/common.tcl
 
 set view $::env(VIEW)
+set source_stage $::env(VIEW_SOURCE)
 set views_dir $build_dir/views
 file mkdir $views_dir
 
 if {$view eq "lef"} {
-  read_db $build_dir/placed.odb
+  read_db $build_dir/$source_stage.odb
   set block [ord::get_db_block]
 
   # The reservation obstructions would hide the reserved tracks from the top, so they go,
@@ -46,7 +47,7 @@ if {$view eq "lef"} {
 
 # Liberty for one corner, in a session of its own, from the SDC without its driving cell,
 # which write_timing_model would otherwise count into every arc.
-read_db $build_dir/placed.odb
+read_db $build_dir/$source_stage.odb
 if {$view eq "typical"} {
   source $platform_dir/liberty_suppressions.tcl
   define_corners typical
@@ -67,7 +68,17 @@ foreach line [split $text \n] {
   }
 }
 close $target
+if {$source_stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_constraints $views_dir/${level}_views.sdc
-estimate_parasitics -placement
+if {$source_stage eq "final"} {
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
+if {$source_stage ne "placed"} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib

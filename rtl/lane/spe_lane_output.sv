@@ -88,7 +88,15 @@ module spe_lane_output (
   always_ff @(posedge port_clk) begin
     vout_data <= beats[read_beat];
     vout_user <= user;
-    vout_last <= read_beat == 2'd3;
+  end
+
+  // The last flag is a control output, so it is reset like the valid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vout_last <= 1'b0;
+    end else if (load) begin
+      vout_last <= read_beat == 2'd3;
+    end
   end
 
 endmodule

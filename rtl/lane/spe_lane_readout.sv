@@ -137,7 +137,15 @@ module spe_lane_readout (
 
   always_ff @(posedge port_clk) begin
     cov_rsp_data <= queue[read_pointer];
-    cov_rsp_last <= sent_count == 6'd63;
+  end
+
+  // The last flag is a control output, so it is reset like the valid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cov_rsp_last <= 1'b0;
+    end else if (queue_read) begin
+      cov_rsp_last <= sent_count == 6'd63;
+    end
   end
 
 endmodule

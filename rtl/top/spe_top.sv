@@ -141,6 +141,7 @@ module spe_top (
   logic         evo_last;
 
   logic         egress_valid;
+  logic         egress_last;
 
   spe_top_resets u_resets (
     .clk          (clk),
@@ -299,10 +300,11 @@ module spe_top (
     .egr_ready (egr_ready && core_released),
     .egr_data  (egr_data),
     .egr_user  (egr_user),
-    .egr_last  (egr_last)
+    .egr_last  (egress_last)
   );
 
   assign egr_valid = egress_valid && core_released;
+  assign egr_last = egress_last && core_released;
 
   // refresh
   spe_top_scheduler u_scheduler (

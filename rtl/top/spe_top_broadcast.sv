@@ -51,7 +51,6 @@ module spe_top_broadcast #(
   ) u_end (
     .clk      (clk),
     .reset    (reset),
-    .scan_en  (scan_en),
     .push     (advance && stage_valid),
     .push_data({stage_lane, stage_data}),
     .out_valid(head_valid),

@@ -9,7 +9,6 @@ module spe_top_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset,
-  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             out_valid,
@@ -27,8 +26,6 @@ module spe_top_buffer #(
   logic             head_enable;
   logic             spare_enable;
   logic [WIDTH-1:0] head_next;
-  logic             spare_clk;
-  logic             head_clk;
 
   assign out_valid = head_valid;
   assign head_load = !head_valid || out_ready;
@@ -50,30 +47,23 @@ module spe_top_buffer #(
   end
 
   // data
+  // These two registers take plain enables on the free clock. A clock gate here would take
+  // the consumer's ready into its enable, and a gate's clock comes early, which left too
+  // little of the port budget for it.
   assign head_enable = head_load && (spare_valid || push);
   assign spare_enable = push && (spare_valid || !head_load);
   assign head_next = spare_valid ? spare_data : push_data;
 
-  spe_clock_gate u_spare_gate (
-    .clk        (clk),
-    .enable     (spare_enable),
-    .test_enable(scan_en),
-    .gated_clk  (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= push_data;
+  always_ff @(posedge clk) begin
+    if (spare_enable) begin
+      spare_data <= push_data;
+    end
   end
 
-  spe_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (head_enable),
-    .test_enable(scan_en),
-    .gated_clk  (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    out_data <= head_next;
+  always_ff @(posedge clk) begin
+    if (head_enable) begin
+      out_data <= head_next;
+    end
   end
 
 endmodule

@@ -32,6 +32,7 @@ module spe_top_egress (
   logic         in_vector;
   logic [1:0]   passed;
   logic         granted_ready;
+  logic         port_last;
   logic         taken;
   logic         taken_last;
   logic         found;
@@ -145,17 +146,19 @@ module spe_top_egress (
     end
   end
 
+  // The buffer's data has no reset, so the last flag is qualified by the valid.
+  assign egr_last = port_last && egr_valid;
+
   // port buffer, which is also the merge stage of lane 3
   spe_top_buffer #(
     .WIDTH(134)
   ) u_port (
     .clk      (clk),
     .reset    (reset),
-    .scan_en  (scan_en),
     .push     (advance && stage_valid[3]),
     .push_data(stage_beat[3]),
     .out_valid(egr_valid),
-    .out_data ({egr_last, egr_user, egr_data}),
+    .out_data ({port_last, egr_user, egr_data}),
     .out_ready(egr_ready),
     .space    (advance)
   );

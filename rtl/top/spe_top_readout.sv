@@ -77,7 +77,6 @@ module spe_top_readout (
   ) u_end (
     .clk      (clk),
     .reset    (reset),
-    .scan_en  (scan_en),
     .push     (advance && east_valid),
     .push_data(east_word),
     .out_valid(cov_valid),

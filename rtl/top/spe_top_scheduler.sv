@@ -207,8 +207,11 @@ module spe_top_scheduler (
   end
 
   // job target, latched while the job is offered
+  // The lane is reset because the readout selects by it before the first job.
   always_ff @(posedge clk) begin
-    if (state == JOB) begin
+    if (reset) begin
+      job_lane <= 2'd0;
+    end else if (state == JOB) begin
       job_lane <= job_steer[4:3];
       job_slot <= job_steer[2:0];
     end

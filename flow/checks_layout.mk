@@ -1,0 +1,55 @@
+# Own checks of the layout targets that the sign-off command does not measure
+
+TARGETS_DIR := build/targets
+stage_target = $(if $(filter placed,$(1)),place,$(1))
+
+.PHONY: $(addprefix targets-,$(LEVELS)) clock-report flat-timing
+
+# SLVT share, starting utilization and top channels
+# TARGETS_STAGE=placed counts the SLVT share before the final database exists.
+TARGETS_STAGE ?= final
+
+$(addprefix targets-,$(LEVELS)): targets-%: floorplan-% $(call stage_target,$(TARGETS_STAGE))-%
+	status=0; \
+	openroad -python -no_splash -exit flow/check_targets.py slvt $* build/$*/$(TARGETS_STAGE).odb || status=1; \
+	openroad -python -no_splash -exit flow/check_targets.py floorplan $* build/$*/floorplan.odb || status=1; \
+	exit $$status
+
+# Clock latency and skew
+# Partitions run first at each corner, because the top adds their insertion delay to its
+# arrival at their clock pins. CLOCK_STAGE=final extracts parasitics, cts estimates them.
+CLOCK_STAGE ?= cts
+CLOCK_CORNERS ?= slow fast
+CLOCK_OFFSET_PS ?= 30
+clock_env = $(call level_env,$(1)) CORNER=$(2) MODE=func CLOCK_STAGE=$(CLOCK_STAGE) \
+  REPORT_DIR=$(TARGETS_DIR) CLOCK_OFFSET_PS=$(CLOCK_OFFSET_PS)
+
+clock-report: $(foreach level,$(LEVELS),$(call stage_target,$(CLOCK_STAGE))-$(level))
+	rm -f $(foreach corner,$(CLOCK_CORNERS),$(TARGETS_DIR)/clock_*_$(corner).txt)
+	status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),$(foreach level,$(LEVELS),\
+	  env $(call clock_env,$(level),$(corner)) $(OPENROAD) flow/scripts/clock_report.tcl || status=1;)) \
+	exit $$status
+
+# Flat timing across both levels
+# The netlists and parasitics are those that each level's sign-off run writes. {level} and
+# {corner} are filled in by the script. For a trial before the final files exist, give
+# FLAT_NETLIST='$(TARGETS_DIR)/{level}.placed.v' FLAT_SPEF=none FLAT_CLOCKS=ideal.
+FLAT_NETLIST ?= build/signoff/{level}/layout/final.v
+FLAT_SPEF ?= build/signoff/{level}/parasitics/{corner}.spef
+FLAT_CLOCKS ?= propagated
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+
+flat-timing:
+	status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  env CORNER=$(corner) MODE=$(mode) FLAT_NETLIST='$(FLAT_NETLIST)' FLAT_SPEF='$(FLAT_SPEF)' \
+	  FLAT_CLOCKS=$(FLAT_CLOCKS) REPORT_DIR=$(TARGETS_DIR) \
+	  sta -no_splash -threads $(NUM_THREADS) -exit flow/scripts/flat_timing.tcl || status=1;)) \
+	exit $$status
+
+$(TARGETS_DIR)/%.placed.v: build/%/placed.odb
+	@mkdir -p $(TARGETS_DIR)
+	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' $< $@ > $@.tcl
+	$(OPENROAD) $@.tcl
