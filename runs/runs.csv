@@ -33,3 +33,18 @@ top-r2,spe_top,snapshot 2 with lane-6 and eigen-6 abstracts,detailed placement,3
 top-r3,spe_top,snapshot 7 (24 scan pins) with lane-6 and eigen-6 abstracts,detailed placement,-61.4,-0.061,4.1,not run,not run,3001,,top-place.rst
 top-r4,spe_top,snapshot 7 with a wire-length bound in repair,global placement,-49.8,-0.050,-9.6,not run,not run,,,top-place.rst
 top-r4,spe_top,snapshot 7 with a wire-length bound in repair,detailed placement,-1.0,-0.001,4.1,not run,not run,3334,21009,top-place.rst
+lane-r1,spe_lane,snapshot 5 (lane-6 placement),clock tree,-23.0,-0.024,9.9,not run,not run,8048,,route-1.rst
+lane-r1,spe_lane,snapshot 5 (lane-6 placement),global route,-28.7,-0.076,9.9,0,not run,8112,,route-1.rst
+lane-r1,spe_lane,snapshot 5 (lane-6 placement),detailed route (failed: DRT-0255 at SRAM pins off the M4 grid),,,,,,,,route-1.rst
+eigen-r1,spe_eigen,snapshot 6 (eigen-6 placement),clock tree,-27.5,-0.421,9.5,not run,not run,6860,,route-1.rst
+eigen-r1,spe_eigen,snapshot 6 (eigen-6 placement),global route,-25.1,-0.114,10.0,0,not run,6878,,route-1.rst
+eigen-r1,spe_eigen,snapshot 6 (eigen-6 placement),detailed route (failed: DRT-0255 at SRAM pins off the M4 grid),,,,,,,,route-1.rst
+eigen-r2,spe_eigen,e6eb614 (SRAMs on the M4 grid),clock tree,-29.8,-0.443,9.6,not run,not run,6871,,route-1.rst
+eigen-r2,spe_eigen,e6eb614 (SRAMs on the M4 grid),global route,-12.8,-0.051,9.2,0,not run,6906,,route-1.rst
+top-cts-1,spe_top,snapshot 7 on lane-r1 and eigen-r1 clock-tree views,clock tree,-117.6,-0.244,-68.0,not run,not run,4101,,top-cts.rst
+top-cts-2,spe_top,end buffers on the free clock,clock tree,-0.005,-0.000,8.4,not run,not run,4314,,top-cts.rst
+top-cts-2,spe_top,end buffers on the free clock,global route,-16.8,-0.129,-16.6,0,not run,4697,,top-cts.rst
+targets-1,all,3816c83,own target checks on floorplan placed and clock-tree databases,,,,,,,,flat-timing.rst
+clock-cts-1,all,3816c83,clock report on clock-tree databases (fails: partitions 52 to 124 ps early),,,,,,,,flat-timing.rst
+flat-placed-1,flat,3816c83,flat timing on placed netlists with ideal clocks and no parasitics,71.6,,-16.7,,,,,flat-timing.rst
+flat-cts-1,flat,3816c83,flat timing on clock-tree netlists with estimated parasitics,-73.8,,-69.7,,,,,flat-timing.rst
