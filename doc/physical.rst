@@ -244,9 +244,15 @@ Each partition builds its own tree (``flow/scripts/cts.tcl``) from low-Vt
 buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f root), with the clock
 wires estimated on M5, whose resistance is a third of the platform's
 default estimate. The tree builder would put the SRAMs on a macro tree of
-their own, clocked well ahead of the registers, so their clock pins come off
-the clock net before the tree is built and are joined afterwards to the
-nearest leaf net of the net that they were on. The SDC is then read again
+their own, clocked well ahead of the registers. Each SRAM clock pin therefore
+gets a BUFx4 of its own, placed 4 um beside the pin outside the macro, before
+the tree is built, and the tree builder balances that buffer's input with the
+registers' clock pins. The first routing attempts instead joined the SRAM
+pins to the nearest leaf of the finished tree; in the lane that leaf lay 60
+to 126 um away (the free-clock registers sit at the pins on the south edge,
+the SRAMs at the north edge), and the eigenvector SRAM's clock came 420 ps
+late, with 950 ps of slew, and missed hold by 220 ps at its write data at the fast corner (run lane-r2).
+The SDC is then read again
 with ``clock_tree_built`` set, so that every port budget counts from the
 registers' mean arrival, and setup and hold are repaired with propagated
 clocks at both corners (hold with a 10 ps margin, kept for the flat timing

@@ -48,3 +48,11 @@ targets-1,all,3816c83,own target checks on floorplan placed and clock-tree datab
 clock-cts-1,all,3816c83,clock report on clock-tree databases (fails: partitions 52 to 124 ps early),,,,,,,,flat-timing.rst
 flat-placed-1,flat,3816c83,flat timing on placed netlists with ideal clocks and no parasitics,71.6,,-16.7,,,,,flat-timing.rst
 flat-cts-1,flat,3816c83,flat timing on clock-tree netlists with estimated parasitics,-73.8,,-69.7,,,,,flat-timing.rst
+lane-r2,spe_lane,e6eb614 (SRAMs on the M4 grid),detailed placement,-52.8,-0.260,-0.4,not run,not run,7774,,route-2.rst
+lane-r2,spe_lane,e6eb614 (SRAM clocks joined to the nearest tree leaf),clock tree,-130.5,-3.439,-252.4,not run,not run,8843,,route-2.rst
+lane-r3,spe_lane,SRAM clocks behind their own buffers,clock tree,-58.7,-0.577,-25.2,not run,not run,8343,,route-2.rst
+eigen-r3,spe_eigen,SRAM clocks behind their own buffers,clock tree,-41.0,-0.425,-38.0,not run,not run,6995,,route-2.rst
+eigen-r3,spe_eigen,SRAM clocks behind their own buffers,global route,-13.1,-0.123,-2.6,0,not run,7049,,route-2.rst
+lane-r3,spe_lane,SRAM clocks behind their own buffers,global route,-63.3,-1.022,2.9,0,not run,8424,,route-2.rst
+cts-probe-1,spe_lane,lane-r2 placement; -delay_buffer_derate 0.5,clock tree before repair,-124.9,,-96.9,not run,not run,,,route-2.rst
+cts-probe-2,spe_lane,lane-r2 placement; -delay_buffer_derate 1.0,clock tree before repair,-124.9,,-96.9,not run,not run,,,route-2.rst

@@ -11,17 +11,33 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of
-# the registers that they talk to. They come off the clock net here and join the register
-# tree at its nearest leaf afterwards.
+# The tree builder would put the SRAMs on a macro tree of their own, and a tree leaf
+# chosen afterwards can lie 100 um away from an SRAM (a lane's three SRAMs stand at the
+# north edge, its free-clock registers at the pins on the south edge). Each SRAM clock
+# pin gets a buffer of its own, placed beside the pin, whose input the tree builder then
+# balances with the registers' clock pins.
 set block [ord::get_db_block]
-set held {}
+set index 0
 foreach name $::env(FLOW_SRAMS) {
   foreach inst [macros_of $name] {
     set iterm [$inst findITerm clk]
-    set net [$iterm getNet]
-    dict set held $iterm [$net getName]
-    $iterm disconnect
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "cts: [$inst getName]/clk has no pin shape"
+    }
+    set box [$inst getBBox]
+    # Beside the pin, outside the macro and its halo, on the side the pin faces
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$pin_x < $centre_x} {
+      set x [expr {[microns [$box xMin]] - 4.0}]
+    } else {
+      set x [expr {[microns [$box xMax]] + 4.0}]
+    }
+    set y [microns $pin_y]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+      -location [list $x $y] -buffer_name sram_clkbuf_$index -net_name sram_clk_$index
+    puts [format "cts: %s/clk behind sram_clkbuf_%d at (%.1f, %.1f) um" [$inst getName] $index $x $y]
+    incr index
   }
 }
 
@@ -31,57 +47,6 @@ foreach name $::env(FLOW_SRAMS) {
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers -dont_use_dummy_load \
   -sink_clustering_enable -repair_clock_nets
-
-# The nets that a net's tree buffers drive, down to the leaves
-proc tree_leaves {net} {
-  set leaves {}
-  set below {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend below [$out getNet]
-      }
-    }
-  }
-  if {![llength $below]} {
-    return [list $net]
-  }
-  foreach child $below {
-    lappend leaves {*}[tree_leaves $child]
-  }
-  return $leaves
-}
-
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  return {}
-}
-
-dict for {iterm net_name} $held {
-  set root [$block findNet $net_name]
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach leaf [tree_leaves $root] {
-    set location [driver_location $leaf]
-    if {![llength $location]} continue
-    lassign $location lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "cts: %s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
-}
 
 # Repair
 # The SDC is read again now that the tree is built, so that the port budgets count from
