@@ -13,7 +13,7 @@
 #   make ci-early           signoff --early on every level (early-LEVEL for one)
 #   make check-floorplan    floorplan and scan targets on the placed levels
 # A stage reruns only when the content of its inputs or its command changes.
-# BLOCK_VIEWS_READY=1 takes the partitions' views as they are in build/ for the top.
+# BLOCK_VIEWS_READY=1 takes the partitions' views and GDS as they are in build/ for the top.
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -118,7 +118,7 @@ final-$(1): route-$(1)
 	$$(call run_stage,$(1),final,build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef,\
 	  build/$(1)/routed.odb $(FLOW_SCRIPTS) flow/scripts/final.tcl constraints/$(1).sdc $$(call block_views,$(1)))
 
-gds-$(1): final-$(1) $(addprefix gds-,$($(1)_BLOCKS))
+gds-$(1): final-$(1) $(if $(BLOCK_VIEWS_READY),,$(addprefix gds-,$($(1)_BLOCKS)))
 	$$(STAGE) gds-$(1) --log build/$(1)/logs/gds.log --outputs build/$(1)/final.gds \
 	  --inputs build/$(1)/final.def $$(call gds_lefs,$(1)) $$(call gds_files,$(1)) -- \
 	  bash -c '$$(PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \

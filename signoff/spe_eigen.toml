@@ -44,3 +44,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# The eigen partition's bench is the top-level bench, which also instantiates the lanes.
+[[macro]]
+name = "fakeram_256x128"

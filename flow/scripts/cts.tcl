@@ -58,7 +58,9 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+# The resizer stops at 20% of the instances in hold buffers by default (RSZ-0060); the
+# top's tree, balanced to the partitions' insertion delays, needed more than 7,300.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 
