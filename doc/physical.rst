@@ -27,18 +27,18 @@ swapped for its scan twin, and the three fakeram_256x128 macros
 counts cells and macros over the core, taps excluded.
 
 =============================== ============== ==========================
-Item                            Plan           Floorplan (run lane-6)
+Item                            Plan           Floorplan (run lane-r2)
 =============================== ============== ==========================
-cells at synthesis              23,000         52,892
-cell area, scan flops in        3,900 um2      7,259 um2
+cells at synthesis              23,000         52,668
+cell area, scan flops in        3,900 um2      7,218 um2
 macro area                      4,213 um2      4,213 um2
 utilization                     54%            54%
-core                            100 x 150 um   119.23 x 179.28 um
-die (1.08 um margin)                           121.536 x 181.440 um
+core                            100 x 150 um   118.80 x 178.20 um
+die (1.08 um margin)                           120.960 x 180.480 um
 =============================== ============== ==========================
 
-For example, (7,259 + 4,213) / 0.54 = 21,244 um2 gives a core width of
-sqrt(21,244 / 1.5) = 119.0 um, which is rounded up to whole sites and rows.
+For example, (7,218 + 4,213) / 0.54 = 21,169 um2 gives a core width of
+sqrt(21,169 / 1.5) = 118.8 um, which is rounded up to whole sites and rows.
 The die is rounded to the 0.192 um grid of the M6 reservation (see below).
 
 The three SRAMs stand upright against the north edge of the core, since
@@ -93,10 +93,10 @@ Top level
 The top is a rectangle close to 1.6:1. The lanes stand in a row along the
 north edge with 10 um channels between them and a strip of the same width
 at the west and east edges, so the die is
-4 x 121.536 + 5 x 10 = 536.1 um wide (536.256 um on the grid). At 1.6:1 it
-is 335.2 um tall, which holds the lanes (181.4 um), a logic band of at least
+4 x 120.96 + 5 x 10 = 533.8 um wide (533.952 um on the grid). At 1.6:1 it
+is 333.9 um tall (run top-r5; 335.2 um in run top-r2), which holds the lanes (180.5 um), a logic band of at least
 20 um below them, the eigen partition (115.6 um) and 2 um at each edge, and
-leaves a band of 34.0 um (run top-r2). The floorplan script stops if the band comes out under 20 um, and grows the die
+leaves a band of 33.8 um (run top-r5; 34.0 um in run top-r2). The floorplan script stops if the band comes out under 20 um, and grows the die
 instead when the partitions need more height than 1.6:1 gives. The eigen
 partition sits in the south-east corner, 10 um from the east edge. The plan
 had 460 x 288 um for lanes of 100 x 150 um.

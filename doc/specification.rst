@@ -169,6 +169,26 @@ latency                                   144 cycles
 decomposition                             65,536 cycles
 ========================================= =====================================
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit e6eb614: every file under ``rtl/`` is as
+that commit left it, and later changes come only as ECOs on the layouts. The
+outlines that the utilization targets produced are held from here on, each
+also as a goal on ``die_area_um2`` in the level's sign-off configuration:
+
+=========== ========================= ========================= ==============
+Level       Die                       Core                      Die area
+=========== ========================= ========================= ==============
+spe_lane    120.960 x 180.480 um      118.800 x 178.200 um      21,831 um2
+spe_eigen   163.776 x 115.584 um      161.568 x 113.400 um      18,930 um2
+spe_top     533.952 x 333.888 um      531.792 x 331.560 um      178,281 um2
+=========== ========================= ========================= ==============
+
+The core is 1.08 um inside the die on every side. The partitions' figures
+are those of runs lane-r2 and eigen-r3 and the top's of run top-r5 (the
+physical chapter, Floorplan).
+
 Late change
 -----------
 

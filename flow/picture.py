@@ -1,4 +1,4 @@
-# Layout picture of a placed level from its DEF, for klayout -zz
+# Layout picture of a level from its placed or routed DEF, for klayout -zz
 #   klayout -zz -rd layout=DEF -rd lefs="A.lef B.lef" -rd gds="CELLS.gds" -rd png=OUT.png -r flow/picture.py
 import pya
 

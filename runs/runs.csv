@@ -56,3 +56,9 @@ eigen-r3,spe_eigen,SRAM clocks behind their own buffers,global route,-13.1,-0.12
 lane-r3,spe_lane,SRAM clocks behind their own buffers,global route,-63.3,-1.022,2.9,0,not run,8424,,route-2.rst
 cts-probe-1,spe_lane,lane-r2 placement; -delay_buffer_derate 0.5,clock tree before repair,-124.9,,-96.9,not run,not run,,,route-2.rst
 cts-probe-2,spe_lane,lane-r2 placement; -delay_buffer_derate 1.0,clock tree before repair,-124.9,,-96.9,not run,not run,,,route-2.rst
+lane-r3,spe_lane,SRAM clocks behind their own buffers,detailed route and fill (signoff run so-lane-1),-57.2,,1.6,0,0,8424,52668 at synthesis,signoff-1.rst
+eigen-r3,spe_eigen,SRAM clocks behind their own buffers,detailed route and fill (signoff run so-eigen-1),-13.8,,-3.5,0,0,7049,46418 at synthesis,signoff-1.rst
+top-r5,spe_top,736dbe1 on lane-r3 and eigen-r3 clock-tree views,detailed placement,-23.3,-0.029,4.0,not run,not run,3557,,signoff-1.rst
+top-r5,spe_top,736dbe1 on lane-r3 and eigen-r3 clock-tree views,clock tree (failed: RSZ-0060 after 7307 hold buffers at hold -78.1 ps),,,,,,,,signoff-1.rst
+top-r6,spe_top,8b51af8 (hold buffers up to 50% of the instances; top-r5 placement),clock tree,-27.4,-2.462,8.9,not run,not run,4494,,signoff-1.rst
+top-r6,spe_top,8b51af8 (hold buffers up to 50% of the instances; top-r5 placement),global route,-94.6,-8.083,-13.8,0,not run,4942,,signoff-1.rst

@@ -48,3 +48,14 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 # The eigen partition's bench is the top-level bench, which also instantiates the lanes.
 [[macro]]
 name = "fakeram_256x128"
+
+# Inputs that the partition does not read
+[[allow]]
+what = "unread_input"
+names = ["cov_last"]
+reason = "a covariance load is always 64 beats, so the partition counts them and does not check cov_last (eigen chapter, Operation)"
+
+# The outline at RTL freeze (die and core in the README and the physical chapter)
+[[goal]]
+figure = "die_area_um2"
+max = 18930

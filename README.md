@@ -10,7 +10,7 @@ dominant directions of a paired interferer. It is built in ASAP7 at
 (`u_lane0` to `u_lane3`) and one eigen partition `spe_eigen` (`u_eigen`),
 with 14 SRAMs.
 
-![Placed top level: four lanes along the north, the eigen partition in the south-east](runs/spe_top.png)
+![Placed top level (an earlier pass, run top-r4): four lanes along the north, the eigen partition in the south-east](runs/spe_top.png)
 
 The specification is in `doc/` (reStructuredText): `specification.rst` (the
 plan), `interface.rst` (ports, registers and exact arithmetic), the lane,
@@ -20,80 +20,92 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 
 ## Status
 
-The design is **not signed off**. Every level is built at full size and
-placed at 1017 ps, and the flow now has its clock tree, global and detailed
-routing, fill and GDS stages (`make gds`), the hand-off views from the final
-database, a `make signoff` target, and the own checks that the sign-off
-command does not make. No level has reached GDS yet: the first detailed
-routing of both partitions stopped on SRAM pins that lay off the M4 grid
-(`runs/route-1.rst`), and the floorplan was corrected. The second routing
-was still running when these figures were taken, so no `signoff run` of a
-whole level exists, and `signoff/pending` lists what is open.
+The design is **not signed off**. The RTL is frozen as of e6eb614, with the
+outlines in the table below. Both partitions are routed without a router
+violation, filled and streamed to GDS, and each has had a whole
+`signoff run` (runs so-lane-1 and so-eigen-1 in `runs/signoff-1.rst`): the
+lane fails only `slack` and `clocks`, the eigen partition `slack`, `clocks`,
+`ir` and a `structure` item since listed. The top level has no routed
+layout yet: placed on the partitions' clock-tree views, it reached global
+routing, where hold repair was still running when these figures were taken,
+so `spe_top` has no GDS and no `signoff run`. `signoff/pending` lists every
+miss with its figure.
+
+Figures are from the flow and sign-off runs on the partitions' layouts of
+736dbe1 with the sign-off configuration of 8b51af8; the README, pending list
+and run records are at the commit that carries them.
+
+![Routed lane partition, M1 and M6](runs/spe_lane.png)
+![Routed eigen partition, M1 and M6](runs/spe_eigen.png)
 
 Closed:
 - specification, interface, lane, eigen, top, physical and integration
   chapters, the verification plan and the design-review table;
-- RTL of all three levels with `ROT_PIPES` = 1, the reference model, the unit
-  benches of each level, and the top-level testbench (ten runs, all passing
-  at e6eb614);
-- signoff's `lock`, `design`, `bench`, `coverage` and `mutants` checks on the
-  top, and `--early` on every level;
-- placement of every level with setup WNS within 30 ps of the period;
-- the clock tree stage of every level and global routing without overflow
-  (eigen -12.8 ps at e6eb614, run eigen-r2; top -16.8 ps on the partitions'
-  clock-tree views, run top-cts-2);
-- the four-state simulation (`make xcheck`) passes at e6eb614.
+- RTL of all three levels with `ROT_PIPES` = 1, frozen as of e6eb614, with
+  the reference model, the unit benches of each level and the top-level
+  testbench (ten runs, all passing);
+- coverage in CI: `make ci` runs signoff's `coverage` (90% of lines and
+  branches) with `lock`, `design`, `bench` and `mutants` on the top;
+- routing, fill and GDS of `spe_lane` and `spe_eigen`, with `routing`,
+  `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `crossings`, `electrical`, `power`
+  and the rest passing in their sign-off runs;
+- the scan shift simulation on both partitions' routed netlists (4 chains
+  each, `runs/signoff-1.rst`), and the SLVT and starting-utilization targets
+  on their final databases;
+- each SRAM clock pin behind a buffer of its own, balanced with the
+  registers by the tree builder (`runs/route-2.rst`).
 
-Open:
-- detailed routing, fill, GDS, the final views and the `signoff run` of
-  every level in both modes, flat timing on extracted parasitics, and the
-  scan shift simulation on the routed netlists (it passed on the placed
-  netlists once the left-over `scan_out` ties were removed by hand, and the
-  flow now removes them);
+Open (each in `signoff/pending`):
+- the top: global routing, detailed routing, GDS, its `signoff run` in both
+  modes, flat timing with extracted parasitics, the top's scan shift
+  simulation on a routed netlist and the clock report across the levels;
+- setup at the slow corner: lane -57.2 ps, eigen -13.8 ps; eigen hold
+  -3.5 ps at the fast corner (so-lane-1, so-eigen-1);
+- port-register skew in both partitions (up to 95 and 144 ps against
+  50.85 ps) and the lane's setup miss, both from the tree builder's
+  clock-gate latency balancing, which puts free registers up to 110 ps after
+  gated ones (`runs/route-2.rst`); clock slew over 60 ps at 9 lane and 13
+  eigen register clock pins of unbuffered gated nets;
+- the eigen partition's VSS drop, 0.518% against 0.5%;
 - the size: about 287,000 placed cells against the specification's 122,000,
-  and the clock trees add about 4,000 hold buffers at each partition and
-  4,300 at the top;
-- the partitions' registers see the clock 52 to 124 ps ahead of the top's
-  (`make clock-report` fails, `runs/flat-timing.rst`), and the top's tree has
-  about 180 ps of skew between gated and free branches;
+  and 9,150 hold buffers in the top's clock tree (run top-r6);
+- the partitions' registers were clocked 52 to 124 ps ahead of the top's in
+  the earlier pass (run clock-cts-1), not measured again;
 - the top has three core-clock scan chains instead of the plan's two (24
   scan pins), because it has 4,801 core-clock flops;
 - `egr_valid` and `egr_last` are gated by an asynchronously reset flag, so
   those egress ports are not register outputs;
-- RTL freeze is not declared yet;
-- the locked cell figures are twice the requirements' (listed in
-  `signoff/pending`).
+- no ECO stage yet for the last violations on a routed database;
+- the locked cell figures are twice the requirements'.
 
 ## Targets and measured figures
 
-Figures from the commits named: bench, coverage and mutants from
-`signoff run signoff/spe_top.toml --only lock,design,bench,coverage,mutants`
-(bench at 45790b4 and again at e6eb614 with the same figures, mutants and
-coverage at a5767a8); placement from the flow
-runs in `runs/runs.csv` (lane-6, eigen-6, top-r4 at 5ced138), with ideal
-clocks, scan flops, clock gates, 5% derates, 30 ps setup uncertainty and the
-10% SRAM derate. Placement figures rest on the SRAMs' typical-only view and,
-at the top, on the partitions' abstracts, so they are estimates.
+Bench, coverage and mutants come from signoff's own runs (the bench figures
+again in so-lane-1 and so-eigen-1); layout figures from the runs named, as
+listed in `runs/runs.csv` and `runs/signoff.csv`. Placement figures at the
+top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup WNS lane -13.4 ps, eigen -28.1 ps, top -1.0 ps at placement | lane-6, eigen-6, top-r4 |
-| hold at the fast corner | 0 ps | lane +0.5 ps, eigen -2.5 ps, top +4.1 ps at placement | same |
+| clock | 983.04 MHz (1017 ps) | setup slack lane -57.2 ps, eigen -13.8 ps after routing; top -27.4 ps after its clock tree | so-lane-1, so-eigen-1, top-r6 |
+| hold at the fast corner | 0 ps | lane +1.6 ps, eigen -3.5 ps after routing; top +8.9 ps after its clock tree | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 95 ps, eigen 144 ps (slow) | so-lane-1, so-eigen-1 |
+| clock slew (typical) | 60 ps | lane 132.5 ps, eigen 66.8 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
 | cells as placed | about 122,000 | 286,966 (4 x 55,095 + 45,577 + 21,009) | lane-6, eigen-6, top-r4 |
 | SRAMs | 14 | 14 | RTL |
-| SLVT share | 32% at each level | 12% to 19% at synthesis | `runs/synthesis.rst` |
-| starting utilization | lane 54%, eigen 52% | 54%, 52% | floorplan check |
-| top outline | 1.6:1 | 536.3 x 335.2 um | top-r4 |
+| SLVT share | 32% at each level | lane 16.3%, eigen 11.0% (final) | `make targets-LEVEL` on lane-r3, eigen-r3 |
+| starting utilization | lane 54%, eigen 52% | 54.0%, 51.6% | same |
+| outline, die (core) at RTL freeze | held as a goal | lane 120.960 x 180.480 um (118.800 x 178.200), eigen 163.776 x 115.584 um (161.568 x 113.400), top 533.952 x 333.888 um (531.792 x 331.560) | lane-r2, eigen-r3, top-r5 |
 | plain top channels | 12 um | 10 um | floorplan check |
 | scan chains | 1,800 flops, lane room for 600 | longest 1,634 (lane), 1,601 (top); lane room 664 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
-| setup WNS at global route | 0 ps after routing | eigen -12.8 ps, top -16.8 ps (on clock-tree views) | eigen-r2, top-cts-2 at e6eb614 |
-| static IR drop | 2% per rail | not run | |
-| routing, DRC, LVS | clean | not run | |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane passes, eigen VSS 0.518% | so-lane-1, so-eigen-1 |
+| routing, DRC, LVS | clean | lane and eigen clean; top not routed | same |
+| power (typical) | none set | lane 37.9 mW, eigen 36.0 mW | same |
 
 ## Running the tests
 
