@@ -274,6 +274,15 @@ A clock gate's own clock arrives ahead of the registers below it, by 200 to
 by 152 ps (run top-cts-1), so the two-entry buffers at the end of the top's
 buses use hold multiplexers on the free clock instead (``runs/top-cts.rst``).
 
+The tree builder balances the free branch of each tree against the trees
+below its clock gates with chains of delay buffers (152 in the lane, run
+lane-r3) and overshoots: the lane's free registers see the clock 110 ps
+after the gated registers that they feed, which is the lane's worst setup
+path and spreads the port registers beyond the specification's 5% of the
+period in both partitions (``runs/route-2.rst``, ``runs/signoff-1.rst``).
+Hold repair may use up to half of the instances in buffers; the top's tree
+needed 9,150 (run top-r6).
+
 The SDC sets no slew limit on clock paths, so the slew of the clock tree is
 judged by the sign-off command's own clock check alone (60 ps at the typical
 corner). ``make clock-report`` fails if such a limit appears in an SDC

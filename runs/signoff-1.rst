@@ -99,10 +99,15 @@ routed. Its clock tree stopped at the resizer's default cap of hold buffers
 (RSZ-0060 after 7,307, hold still -78.1 ps at SI pins of the top's scan
 chains). With the cap at 50% of the instances (run top-r6) the tree stage
 met hold with 9,150 buffers (setup -27.4 ps at ``u_lane0/scan_in[1]``, a
-shift path that the flow's SDC times at the core clock). Global routing then
-found 2,625 hold misses down to -78.0 ps, and its hold repair was still
-running at the stop, so the top has no routed layout, no GDS and no sign-off
-run yet (``signoff/pending``: top_layout).
+shift path that the flow's SDC times at the core clock). Global routing
+then found 2,625 hold misses down to -78.0 ps; its repair took about 80
+minutes and ended without overflow at setup -94.6 ps (TNS -8.08 ns) and
+hold -13.8 ps, with 54 hold buffers more (``RSZ-0064``: not every hold
+check within the margin). Detailed routing at 14 threads was still in its
+first pass, at 80% with 12,777 violations after 19 minutes, when the
+session stopped, so the top has no routed layout, no GDS and no sign-off
+run yet (``signoff/pending``: top_layout). The setup miss at global
+routing was not read path by path.
 
 Pictures
 --------

@@ -26,9 +26,10 @@ violation, filled and streamed to GDS, and each has had a whole
 `signoff run` (runs so-lane-1 and so-eigen-1 in `runs/signoff-1.rst`): the
 lane fails only `slack` and `clocks`, the eigen partition `slack`, `clocks`,
 `ir` and a `structure` item since listed. The top level has no routed
-layout yet: placed on the partitions' clock-tree views, it reached global
-routing, where hold repair was still running when these figures were taken,
-so `spe_top` has no GDS and no `signoff run`. `signoff/pending` lists every
+layout yet: placed on the partitions' clock-tree views, it finished global
+routing without overflow (run top-r6: setup -94.6 ps, hold -13.8 ps) and
+was in the first pass of detailed routing when these figures were taken, so
+`spe_top` has no GDS and no `signoff run`. `signoff/pending` lists every
 miss with its figure.
 
 Figures are from the flow and sign-off runs on the partitions' layouts of
@@ -56,9 +57,11 @@ Closed:
   registers by the tree builder (`runs/route-2.rst`).
 
 Open (each in `signoff/pending`):
-- the top: global routing, detailed routing, GDS, its `signoff run` in both
+- the top: detailed routing, GDS, its `signoff run` in both
   modes, flat timing with extracted parasitics, the top's scan shift
   simulation on a routed netlist and the clock report across the levels;
+  the top so far was built on the partitions' clock-tree views
+  (`BLOCK_VIEWS_READY=1`), while `make gds` builds it on their final views;
 - setup at the slow corner: lane -57.2 ps, eigen -13.8 ps; eigen hold
   -3.5 ps at the fast corner (so-lane-1, so-eigen-1);
 - port-register skew in both partitions (up to 95 and 144 ps against
@@ -87,8 +90,8 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack lane -57.2 ps, eigen -13.8 ps after routing; top -27.4 ps after its clock tree | so-lane-1, so-eigen-1, top-r6 |
-| hold at the fast corner | 0 ps | lane +1.6 ps, eigen -3.5 ps after routing; top +8.9 ps after its clock tree | same |
+| clock | 983.04 MHz (1017 ps) | setup slack lane -57.2 ps, eigen -13.8 ps after routing; top -94.6 ps at global routing | so-lane-1, so-eigen-1, top-r6 |
+| hold at the fast corner | 0 ps | lane +1.6 ps, eigen -3.5 ps after routing; top -13.8 ps at global routing | same |
 | port-register skew | 5% of the period (50.85 ps) | lane 95 ps, eigen 144 ps (slow) | so-lane-1, so-eigen-1 |
 | clock slew (typical) | 60 ps | lane 132.5 ps, eigen 66.8 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
