@@ -104,8 +104,8 @@ then found 2,625 hold misses down to -78.0 ps; its repair took about 80
 minutes and ended without overflow at setup -94.6 ps (TNS -8.08 ns) and
 hold -13.8 ps, with 54 hold buffers more (``RSZ-0064``: not every hold
 check within the margin). Detailed routing at 14 threads was still in its
-first pass, at 80% with 12,777 violations after 19 minutes, when the
-session stopped, so the top has no routed layout, no GDS and no sign-off
+first pass, at 80% with 12,777 violations after 19 minutes, when it was
+stopped unfinished, since it could not end in the time left; so the top has no routed layout, no GDS and no sign-off
 run yet (``signoff/pending``: top_layout). The setup miss at global
 routing was not read path by path.
 

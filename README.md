@@ -28,7 +28,7 @@ lane fails only `slack` and `clocks`, the eigen partition `slack`, `clocks`,
 `ir` and a `structure` item since listed. The top level has no routed
 layout yet: placed on the partitions' clock-tree views, it finished global
 routing without overflow (run top-r6: setup -94.6 ps, hold -13.8 ps) and
-was in the first pass of detailed routing when these figures were taken, so
+its detailed routing was stopped unfinished in its first pass, so
 `spe_top` has no GDS and no `signoff run`. `signoff/pending` lists every
 miss with its figure.
 
