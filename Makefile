@@ -105,7 +105,7 @@ picture-$(1): place-$(1)
 
 cts-$(1): place-$(1)
 	$$(call run_stage,$(1),cts,build/$(1)/cts.odb,build/$(1)/placed.odb $(FLOW_SCRIPTS) \
-	  flow/scripts/cts.tcl constraints/$(1).sdc $$(call block_views,$(1)))
+	  flow/scripts/cts.tcl flow/scripts/clock_balance.tcl constraints/$(1).sdc $$(call block_views,$(1)))
 
 grt-$(1): cts-$(1)
 	$$(call run_stage,$(1),grt,build/$(1)/grt.odb,build/$(1)/cts.odb $(FLOW_SCRIPTS) \

@@ -276,10 +276,31 @@ buses use hold multiplexers on the free clock instead (``runs/top-cts.rst``).
 
 The tree builder balances the free branch of each tree against the trees
 below its clock gates with chains of delay buffers (152 in the lane, run
-lane-r3) and overshoots: the lane's free registers see the clock 110 ps
-after the gated registers that they feed, which is the lane's worst setup
-path and spreads the port registers beyond the specification's 5% of the
-period in both partitions (``runs/route-2.rst``, ``runs/signoff-1.rst``).
+lane-r3), and misjudges them: it pads every branch towards the update
+engine's gated trees, which come out the fastest, so that the lane's
+register clock arrivals spread from 248 to 441 ps at the slow corner and its
+free registers see the clock 110 ps after the gated registers that they
+feed. That is the lane's worst setup path, and it spreads the port
+registers beyond the specification's 5% of the period in both partitions
+(``runs/route-2.rst``, ``runs/signoff-1.rst``, ``runs/clock-balance.rst``).
+The same tree left a leaf buffer of the lane 90 um from its nine registers,
+whose clock pins saw 132.5 ps of slew at the typical corner.
+
+In each partition the clock-tree stage therefore buffers every clock wire
+longer than 40 um (``repair_clock_nets``) and then balances the core clock's
+arrivals towards their mean (``flow/scripts/clock_balance.tcl``): it removes
+each of the builder's delay buffers whose removal keeps every register below
+it at or above the mean less 10 ps, and puts BUFx4 cells in front of the
+highest tree cell whose whole cone arrives early, as many as keep its latest
+register within 10 ps above the mean. On the lane's placement this took the
+spread from 263 to 435 ps down to 303 to 367 ps and the worst register
+clock-pin slew from 112 to 40 ps at the slow corner (run cts-probe-5); in
+the eigen partition the balancing took 336 to 517 ps to 353 to 407 ps (run
+cts-probe-4). The mean is kept, so the views' insertion delay, to which the
+top's tree is balanced, moves little. The top does not run either step,
+since its sinks include the partitions' clock pins. The routed partitions of
+lane-r3 and eigen-r3 predate this step.
+
 Hold repair may use up to half of the instances in buffers; the top's tree
 needed 9,150 (run top-r6).
 

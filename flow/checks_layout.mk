@@ -32,11 +32,12 @@ clock-report: $(foreach level,$(LEVELS),$(call stage_target,$(CLOCK_STAGE))-$(le
 	exit $$status
 
 # Flat timing across both levels
-# The netlists and parasitics are those that each level's sign-off run writes. {level} and
-# {corner} are filled in by the script. For a trial before the final files exist, give
-# FLAT_NETLIST='$(TARGETS_DIR)/{level}.placed.v' FLAT_SPEF=none FLAT_CLOCKS=ideal.
+# The netlists and parasitics are those that each level's sign-off run writes. {level},
+# {corner} (slow, fast) and {process} (SS, FF) are filled in by the script. For a trial
+# before the final files exist, give FLAT_NETLIST='$(TARGETS_DIR)/{level}.placed.v'
+# FLAT_SPEF=none FLAT_CLOCKS=ideal.
 FLAT_NETLIST ?= build/signoff/{level}/layout/final.v
-FLAT_SPEF ?= build/signoff/{level}/parasitics/{corner}.spef
+FLAT_SPEF ?= build/signoff/{level}/parasitics/{process}.spef
 FLAT_CLOCKS ?= propagated
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast

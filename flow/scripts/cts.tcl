@@ -48,6 +48,25 @@ set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers -dont_use_dummy_load \
   -sink_clustering_enable -repair_clock_nets
 
+# Partitions only: the top's sinks include the partitions' clock pins, which its tree
+# feeds early by their insertion delay, and neither step knows that.
+# - Clock wires over 40 um get buffers. The tree builder left a lane leaf buffer 90 um
+#   from its nine registers, whose clock pins saw 132 ps of slew at the typical corner
+#   (run so-lane-1); with this step the worst register clock pin of the lane read 40 ps
+#   at the slow corner on the placement estimate (run cts-probe-5).
+# - Latency balancing of the core clock (flow/scripts/clock_balance.tcl).
+if {$::env(FLOW_BLOCKS) eq ""} {
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 40
+  estimate_parasitics -placement
+  source flow/scripts/clock_balance.tcl
+  balance_clock clk 10.0 BUFx4_ASAP7_75t_L 16.0 {estimate_parasitics -placement}
+  detailed_placement
+}
+
 # Repair
 # The SDC is read again now that the tree is built, so that the port budgets count from
 # the registers' mean clock arrival.

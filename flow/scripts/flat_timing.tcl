@@ -13,8 +13,10 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set report $report_dir/flat_${mode}_$corner.txt
 
+# {process} is the corner's name in the sign-off run's files: SS for slow, FF for fast.
 proc level_file {pattern level} {
-  return [string map [list "{level}" $level "{corner}" $::corner] $pattern]
+  set process [dict get {slow SS fast FF} $::corner]
+  return [string map [list "{level}" $level "{corner}" $::corner "{process}" $process] $pattern]
 }
 
 # A step's messages are printed, and any warning among them stops the run.
