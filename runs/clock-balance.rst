@@ -70,3 +70,30 @@ the slew and was not taken. The clock-tree stage now runs the clock-wire
 repair and the balancing in each partition
 (``flow/scripts/clock_balance.tcl``, called from ``flow/scripts/cts.tcl``).
 The routed partitions of lane-r3 and eigen-r3 predate it.
+
+Through global routing
+----------------------
+
+Run lane-r4 took the lane-r3 placement through the clock-tree and
+global-route stages of 579572c (the clock-wire repair and the balancing in
+the tree stage) at 3 threads, in a build folder of its own:
+
+================= =========== =========== =========== ===========
+Figure            lane-r3 CTS lane-r4 CTS lane-r3 GRT lane-r4 GRT
+================= =========== =========== =========== ===========
+setup WNS         -58.7 ps    -42.4 ps    -63.3 ps    -47.2 ps
+setup TNS         -0.577 ns   -0.290 ns   -1.022 ns   -0.524 ns
+hold WNS (fast)   -25.2 ps    +7.4 ps     +2.9 ps     +9.5 ps
+hold buffers      95          598         349         165
+instances         66,289      65,632                  66,277
+overflow                                  0           0
+================= =========== =========== =========== ===========
+
+Figures from each stage's ``reports/*.json`` and log. The balancing
+removed 26 delay buffers and added 10. The worst path at lane-r4's global
+route (an OpenROAD session on its database, slow corner) is no longer a
+skewed one: launch and capture sit on the same gated tree of the projection
+unit, whose leaves reach the launching register at 366 ps and the capturing
+one at 300 ps (38 ps of it credited back as common-path pessimism), through
+a 16x16 multiplier's carry chain of 985 ps, and the clock gates'
+enables of ``u_output`` and ``u_readout`` follow at -35.0 and -24.8 ps.
