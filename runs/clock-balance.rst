@@ -84,16 +84,33 @@ Figure            lane-r3 CTS lane-r4 CTS lane-r3 GRT lane-r4 GRT
 setup WNS         -58.7 ps    -42.4 ps    -63.3 ps    -47.2 ps
 setup TNS         -0.577 ns   -0.290 ns   -1.022 ns   -0.524 ns
 hold WNS (fast)   -25.2 ps    +7.4 ps     +2.9 ps     +9.5 ps
-hold buffers      95          598         349         165
+hold buffers      4,256       3,616       4,602       3,780
 instances         66,289      65,632                  66,277
 overflow                                  0           0
 ================= =========== =========== =========== ===========
 
-Figures from each stage's ``reports/*.json`` and log. The balancing
-removed 26 delay buffers and added 10. The worst path at lane-r4's global
+Figures from each stage's ``reports/*.json``; hold buffers are the
+instances named ``hold*`` in each stage's database, counted by an OpenROAD
+session (the resizer's own RSZ-0032 message gives far fewer: 95 and 349 for
+lane-r3). The balancing removed 26 delay buffers and added 10. The worst path at lane-r4's global
 route (an OpenROAD session on its database, slow corner) is no longer a
 skewed one: launch and capture sit on the same gated tree of the projection
 unit, whose leaves reach the launching register at 366 ps and the capturing
 one at 300 ps (38 ps of it credited back as common-path pessimism), through
 a 16x16 multiplier's carry chain of 985 ps, and the clock gates'
 enables of ``u_output`` and ``u_readout`` follow at -35.0 and -24.8 ps.
+
+Run eigen-r4 took the eigen-r3 placement through the same two stages at
+579572c, 3 threads. The balancing removed 68 delay buffers and added 4
+(arrivals 336 to 517 ps before it, 351 to 406 ps after, mean 377 and 370 ps):
+
+================= ============ ============ ============ ============
+Figure            eigen-r3 CTS eigen-r4 CTS eigen-r3 GRT eigen-r4 GRT
+================= ============ ============ ============ ============
+setup WNS         -41.0 ps     -9.9 ps      -13.1 ps     -3.3 ps
+setup TNS         -0.425 ns    -0.010 ns    -0.123 ns    -0.004 ns
+hold WNS (fast)   -38.0 ps     +9.9 ps      -2.6 ps      +9.5 ps
+hold buffers                                5,343        4,092
+instances         53,073       52,176                    52,384
+overflow                                    0            0
+================= ============ ============ ============ ============

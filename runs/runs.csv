@@ -62,3 +62,7 @@ top-r5,spe_top,736dbe1 on lane-r3 and eigen-r3 clock-tree views,detailed placeme
 top-r5,spe_top,736dbe1 on lane-r3 and eigen-r3 clock-tree views,clock tree (failed: RSZ-0060 after 7307 hold buffers at hold -78.1 ps),,,,,,,,signoff-1.rst
 top-r6,spe_top,8b51af8 (hold buffers up to 50% of the instances; top-r5 placement),clock tree,-27.4,-2.462,8.9,not run,not run,4494,,signoff-1.rst
 top-r6,spe_top,8b51af8 (hold buffers up to 50% of the instances; top-r5 placement),global route,-94.6,-8.083,-13.8,0,not run,4942,,signoff-1.rst
+lane-r4,spe_lane,579572c (clock-wire repair and balancing; lane-r3 placement),clock tree,-42.4,-0.290,7.4,not run,not run,8288,,clock-balance.rst
+lane-r4,spe_lane,579572c (clock-wire repair and balancing; lane-r3 placement),global route,-47.2,-0.524,9.5,0,not run,8352,,clock-balance.rst
+eigen-r4,spe_eigen,579572c (clock-wire repair and balancing; eigen-r3 placement),clock tree,-9.9,-0.010,9.9,not run,not run,6911,,clock-balance.rst
+eigen-r4,spe_eigen,579572c (clock-wire repair and balancing; eigen-r3 placement),global route,-3.3,-0.004,9.5,0,not run,6930,,clock-balance.rst

@@ -26,15 +26,28 @@ violation, filled and streamed to GDS, and each has had a whole
 `signoff run` (runs so-lane-1 and so-eigen-1 in `runs/signoff-1.rst`): the
 lane fails only `slack` and `clocks`, the eigen partition `slack`, `clocks`,
 `ir` and a `structure` item since listed. The top level has no routed
-layout yet: placed on the partitions' clock-tree views, it finished global
-routing without overflow (run top-r6: setup -94.6 ps, hold -13.8 ps) and
-its detailed routing was stopped unfinished in its first pass, so
-`spe_top` has no GDS and no `signoff run`. `signoff/pending` lists every
+layout: placed on the partitions' clock-tree views, it finished global
+routing without overflow (run top-r6: setup -94.6 ps, hold -13.8 ps), and
+its detailed routing, run for 4 h 15 min at 12 threads, still had 532
+violations in its seventh iteration when it was stopped
+(`runs/route-3.rst`). So `spe_top` has no GDS and no `signoff run`, and the
+flat timing, the top's scan shift simulation and the clock report across
+the levels have not run on final layouts. `signoff/pending` lists every
 miss with its figure.
 
+Since those layouts, the clock-tree stage of each partition buffers clock
+wires over 40 um and evens out the register clock arrivals that the tree
+builder's clock-gate balancing spread over 170 to 180 ps
+(`flow/scripts/clock_balance.tcl`, `runs/clock-balance.rst`). Rebuilt with
+it from the same placements, the partitions reached global routing at setup
+-47.2 ps (lane-r4, against -63.3 ps) and -3.3 ps (eigen-r4, against
+-13.1 ps), hold +9.5 ps in both; neither has been routed with it, so every
+sign-off figure below predates it.
+
 Figures are from the flow and sign-off runs on the partitions' layouts of
-736dbe1 with the sign-off configuration of 8b51af8; the README, pending list
-and run records are at the commit that carries them.
+736dbe1 with the sign-off configuration of 8b51af8, and from runs lane-r4
+and eigen-r4 at 579572c; the README, pending list and run records are at the
+commit that carries them.
 
 ![Routed lane partition, M1 and M6](runs/spe_lane.png)
 ![Routed eigen partition, M1 and M6](runs/spe_eigen.png)
@@ -54,21 +67,32 @@ Closed:
   each, `runs/signoff-1.rst`), and the SLVT and starting-utilization targets
   on their final databases;
 - each SRAM clock pin behind a buffer of its own, balanced with the
-  registers by the tree builder (`runs/route-2.rst`).
+  registers by the tree builder (`runs/route-2.rst`);
+- clock-wire buffering and register clock balancing in the partitions'
+  clock-tree stage, judged at global routing (lane-r4, eigen-r4,
+  `runs/clock-balance.rst`).
 
 Open (each in `signoff/pending`):
-- the top: detailed routing, GDS, its `signoff run` in both
-  modes, flat timing with extracted parasitics, the top's scan shift
-  simulation on a routed netlist and the clock report across the levels;
-  the top so far was built on the partitions' clock-tree views
-  (`BLOCK_VIEWS_READY=1`), while `make gds` builds it on their final views;
+- the top: detailed routing (stopped at 532 violations, `runs/route-3.rst`),
+  GDS, its `signoff run` in both modes, flat timing with extracted
+  parasitics, the top's scan shift simulation on a routed netlist and the
+  clock report across the levels; the top so far was built on the
+  partitions' clock-tree views (`BLOCK_VIEWS_READY=1`), while `make gds`
+  builds it on their final views; at its global route the worst setup
+  endpoints are the lanes' `scan_in` pins, fed straight from the top's
+  ports over two buffers, with 239.5 ps of slew at the lane's pin
+  (-113.3 ps);
+- the partitions' routed layouts predate the clock balancing, so `make gds`
+  rebuilds them from the clock tree;
 - setup at the slow corner: lane -57.2 ps, eigen -13.8 ps; eigen hold
   -3.5 ps at the fast corner (so-lane-1, so-eigen-1);
 - port-register skew in both partitions (up to 95 and 144 ps against
   50.85 ps) and the lane's setup miss, both from the tree builder's
   clock-gate latency balancing, which puts free registers up to 110 ps after
   gated ones (`runs/route-2.rst`); clock slew over 60 ps at 9 lane and 13
-  eigen register clock pins of unbuffered gated nets;
+  eigen register clock pins, in the lane behind a leaf buffer 90 um away
+  (`runs/clock-balance.rst`); the clock-tree stage now addresses both, not
+  yet on a routed layout;
 - the eigen partition's VSS drop, 0.518% against 0.5%;
 - the size: about 287,000 placed cells against the specification's 122,000,
   and 9,150 hold buffers in the top's clock tree (run top-r6);
