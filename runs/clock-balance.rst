@@ -114,3 +114,36 @@ hold buffers                                5,343        4,092
 instances         53,073       52,176                    52,384
 overflow                                    0            0
 ================= ============ ============ ============ ============
+
+Lane routed with the balancing
+------------------------------
+
+Run lane-r4 then went on from its global-route database through detailed
+routing (12 threads: 8,354 / 1,122 / 756 / 16 / 0 violations over five
+iterations) and the final stage, and the sign-off command judged it with
+``signoff run signoff/spe_lane.toml --only slack,clocks -j 8`` (run
+so-lane-r4-sc; a partial run, so no sign-off verdict):
+
+===================================== ================ ================
+Figure                                so-lane-1        so-lane-r4-sc
+                                      (lane-r3)        (lane-r4)
+===================================== ================ ================
+setup, slow corner, func              -57.2 ps (39)    -22.7 ps (17)
+output setup, slow corner             -2.5 ps          +6.5 ps
+hold, fast corner                     +1.6 ps          -5.7 ps (2)
+hold, typical corner                                   -0.2 ps (1)
+port-register skew, slow (50.85)      95.1 ps          29.7 ps
+clock-pin slew, typical (60)          132.5 ps         43.3 ps
+register clock skew, slow                              75.4 ps
+mean register clock arrival, slow     299.2 ps         314.3 ps
+``clocks`` check                      FAIL             PASS
+===================================== ================ ================
+
+Endpoint counts that miss in brackets. The worst setup path is now inside
+the projection unit's multipliers (``u_project.u_unit0.d_q[5]`` to
+``u_m2.low[25]``), and the hold misses are at ``evw_data[102]``, an input
+port, into ``u_writeback.sram_write_data[102]``. The lane-r4 database lives
+in a build folder of its own; the committed flow rebuilds it with ``make``
+from the clock tree on. Its views, GDS and a whole sign-off run, the eigen
+partition's routing with the balancing, and the top on the new views, are
+still to come.

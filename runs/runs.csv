@@ -66,3 +66,4 @@ lane-r4,spe_lane,579572c (clock-wire repair and balancing; lane-r3 placement),cl
 lane-r4,spe_lane,579572c (clock-wire repair and balancing; lane-r3 placement),global route,-47.2,-0.524,9.5,0,not run,8352,,clock-balance.rst
 eigen-r4,spe_eigen,579572c (clock-wire repair and balancing; eigen-r3 placement),clock tree,-9.9,-0.010,9.9,not run,not run,6911,,clock-balance.rst
 eigen-r4,spe_eigen,579572c (clock-wire repair and balancing; eigen-r3 placement),global route,-3.3,-0.004,9.5,0,not run,6930,,clock-balance.rst
+lane-r4,spe_lane,579572c (clock-wire repair and balancing; lane-r3 placement),detailed route and fill (signoff run so-lane-r4-sc: slack and clocks only),-22.7,-0.184,-5.7,0,0,8352,,clock-balance.rst

@@ -41,8 +41,11 @@ builder's clock-gate balancing spread over 170 to 180 ps
 (`flow/scripts/clock_balance.tcl`, `runs/clock-balance.rst`). Rebuilt with
 it from the same placements, the partitions reached global routing at setup
 -47.2 ps (lane-r4, against -63.3 ps) and -3.3 ps (eigen-r4, against
--13.1 ps), hold +9.5 ps in both; neither has been routed with it, so every
-sign-off figure below predates it.
+-13.1 ps), hold +9.5 ps in both. The lane was then routed with it, and
+`signoff run --only slack,clocks` passed its clock check (port-register skew
+29.7 ps, clock slew 43.3 ps) with setup -22.7 ps and hold -5.7 ps at the
+fast corner (run so-lane-r4-sc); it has no views, GDS or whole sign-off run
+yet, so the other sign-off figures below predate the balancing.
 
 Figures are from the flow and sign-off runs on the partitions' layouts of
 736dbe1 with the sign-off configuration of 8b51af8, and from runs lane-r4
@@ -69,8 +72,8 @@ Closed:
 - each SRAM clock pin behind a buffer of its own, balanced with the
   registers by the tree builder (`runs/route-2.rst`);
 - clock-wire buffering and register clock balancing in the partitions'
-  clock-tree stage, judged at global routing (lane-r4, eigen-r4,
-  `runs/clock-balance.rst`).
+  clock-tree stage, judged at global routing (lane-r4, eigen-r4) and on the
+  routed lane by `signoff run --only slack,clocks` (`runs/clock-balance.rst`).
 
 Open (each in `signoff/pending`):
 - the top: detailed routing (stopped at 532 violations, `runs/route-3.rst`),
