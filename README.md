@@ -117,10 +117,10 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack lane -57.2 ps, eigen -13.8 ps after routing; top -94.6 ps at global routing | so-lane-1, so-eigen-1, top-r6 |
+| clock | 983.04 MHz (1017 ps) | setup slack lane -57.2 ps, eigen -13.8 ps after routing; lane -22.7 ps with the clock balancing; top -94.6 ps at global routing | so-lane-1, so-eigen-1, so-lane-r4-sc, top-r6 |
 | hold at the fast corner | 0 ps | lane +1.6 ps, eigen -3.5 ps after routing; top -13.8 ps at global routing | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 95 ps, eigen 144 ps (slow) | so-lane-1, so-eigen-1 |
-| clock slew (typical) | 60 ps | lane 132.5 ps, eigen 66.8 ps | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 95 ps, eigen 144 ps (slow); lane 29.7 ps with the clock balancing | so-lane-1, so-eigen-1; so-lane-r4-sc |
+| clock slew (typical) | 60 ps | lane 132.5 ps, eigen 66.8 ps; lane 43.3 ps with the clock balancing | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
