@@ -2,7 +2,7 @@
 #
 # Flow targets (LEVEL is spe_lane, spe_eigen or spe_top):
 #   make synth-LEVEL floorplan-LEVEL pdn-LEVEL gplace-LEVEL place-LEVEL timing-LEVEL
-#   make cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL gds-LEVEL
+#   make cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL final-LEVEL gds-LEVEL
 #   make views-LEVEL        abstract LEF and Liberty of a partition (VIEW_SOURCE=final, cts or placed)
 #   make picture-LEVEL      PNG of the placed level
 #   make place              every level through detailed placement and timing
@@ -76,7 +76,7 @@ run_stage = $(STAGE) $(2)$(6)-$(1) --log build/$(1)/logs/$(2)$(6).log --outputs 
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) timing-$(1) views-$(1) picture-$(1) \
-  cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
+  cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 
 floorplan-$(1): synth-$(1) $(if $(BLOCK_VIEWS_READY),,$(addprefix views-,$($(1)_BLOCKS)))
 	$$(call run_stage,$(1),floorplan,build/$(1)/floorplan.odb,build/$(1)/synth.v $(FLOW_SCRIPTS) \
@@ -112,11 +112,17 @@ grt-$(1): cts-$(1)
 	  flow/scripts/grt.tcl constraints/$(1).sdc $$(call block_views,$(1)),MAX_LAYER=$($(1)_MAX_LAYER))
 
 route-$(1): grt-$(1)
-	$$(call run_stage,$(1),route,build/$(1)/routed.odb,build/$(1)/grt.odb flow/scripts/common.tcl flow/scripts/route.tcl,MAX_LAYER=$($(1)_MAX_LAYER))
+	$$(call run_stage,$(1),route,build/$(1)/routed.odb,build/$(1)/grt.odb flow/scripts/common.tcl flow/scripts/route.tcl,\
+	  MAX_LAYER=$($(1)_MAX_LAYER) $(if $($(1)_ROUTE_END_ITER),ROUTE_END_ITER=$($(1)_ROUTE_END_ITER)))
 
-final-$(1): route-$(1)
+eco-$(1): route-$(1)
+	$$(call run_stage,$(1),eco,build/$(1)/eco.odb,build/$(1)/routed.odb $(FLOW_SCRIPTS) flow/scripts/eco.tcl \
+	  constraints/$(1).sdc $$(call block_views,$(1)),MAX_LAYER=$($(1)_MAX_LAYER) ECO=$($(1)_ECO) \
+	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS))
+
+final-$(1): eco-$(1)
 	$$(call run_stage,$(1),final,build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef,\
-	  build/$(1)/routed.odb $(FLOW_SCRIPTS) flow/scripts/final.tcl constraints/$(1).sdc $$(call block_views,$(1)))
+	  build/$(1)/eco.odb $(FLOW_SCRIPTS) flow/scripts/final.tcl constraints/$(1).sdc $$(call block_views,$(1)))
 
 gds-$(1): final-$(1) $(if $(BLOCK_VIEWS_READY),,$(addprefix gds-,$($(1)_BLOCKS)))
 	$$(STAGE) gds-$(1) --log build/$(1)/logs/gds.log --outputs build/$(1)/final.gds \

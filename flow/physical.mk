@@ -26,6 +26,19 @@ spe_eigen_PIN_EDGE := top
 spe_lane_MAX_LAYER := M6
 spe_eigen_MAX_LAYER := M6
 spe_top_MAX_LAYER := M7
+# The top's router stops after four iterations: at 12 threads they took 3 h of the
+# 4 h 15 min run top-r6 that was stopped in its seventh, with 1,221 violations left
+# (runs/route-3.rst).
+spe_top_ROUTE_END_ITER := 4
+
+# Timing ECO on the routed database (flow/scripts/eco.tcl), off at every level until a run
+# of it has ended and been judged: its one whole run on the lane was stopped in detailed
+# routing (runs/route-4.rst). At the top it stays off while the router stops with
+# violations left, which the ECO's router would go on reworking.
+spe_lane_ECO := 0
+spe_eigen_ECO := 0
+spe_top_ECO := 0
+ECO_HOLD_MARGIN_PS := 5
 MIN_LAYER := M2
 
 # Power grid: the layer of the supply pins

@@ -67,3 +67,6 @@ lane-r4,spe_lane,579572c (clock-wire repair and balancing; lane-r3 placement),gl
 eigen-r4,spe_eigen,579572c (clock-wire repair and balancing; eigen-r3 placement),clock tree,-9.9,-0.010,9.9,not run,not run,6911,,clock-balance.rst
 eigen-r4,spe_eigen,579572c (clock-wire repair and balancing; eigen-r3 placement),global route,-3.3,-0.004,9.5,0,not run,6930,,clock-balance.rst
 lane-r4,spe_lane,579572c (clock-wire repair and balancing; lane-r3 placement),detailed route and fill (signoff run so-lane-r4-sc: slack and clocks only),-22.7,-0.184,-5.7,0,0,8352,,clock-balance.rst
+lane-r4,spe_lane,579572c (clock-wire repair and balancing; lane-r3 placement),detailed route and fill (whole signoff run so-lane-2),-22.7,-0.184,-5.7,0,0,8352,,route-4.rst
+eco-probe-4,spe_lane,lane-r4 routed database (hold-only ECO on extracted wires; stopped before detailed routing),ECO repair,-22.7,,5.0,not run,not run,,,route-4.rst
+top-r6b,spe_top,top-r6 global-route database (router capped at four iterations; 11 threads),detailed route (killed by the out-of-memory killer in iteration 3 at 1852 violations),,,,0,1852,,,route-4.rst

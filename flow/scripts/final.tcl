@@ -3,7 +3,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/checks.tcl
 
-load_stage routed
+load_stage eco
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
