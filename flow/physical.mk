@@ -26,10 +26,11 @@ spe_eigen_PIN_EDGE := top
 spe_lane_MAX_LAYER := M6
 spe_eigen_MAX_LAYER := M6
 spe_top_MAX_LAYER := M7
-# The top's router stops after four iterations: at 12 threads they took 3 h of the
-# 4 h 15 min run top-r6 that was stopped in its seventh, with 1,221 violations left
-# (runs/route-3.rst).
-spe_top_ROUTE_END_ITER := 4
+# The top's router stops after its iteration 3, the fourth: at 12 threads iterations 0 to 3
+# took 3 h of the 4 h 15 min run top-r6 that was stopped in its seventh, with 1,221
+# violations left (runs/route-3.rst). The router counts from 0 and ends after the
+# iteration that ROUTE_END_ITER names: given 1, run top-r6c went on into iteration 1.
+spe_top_ROUTE_END_ITER := 3
 
 # Timing ECO on the routed database (flow/scripts/eco.tcl), off at every level until a run
 # of it has ended and been judged: its one whole run on the lane was stopped in detailed

@@ -74,9 +74,51 @@ Extraction in the stage gave the sign-off run's setup figure exactly
 then run whole on the lane-r4 database (4 threads): its detailed routing of
 the 258 nets went over the whole die in its first iteration and grew to
 21 GB, and the machine's out-of-memory killer then stopped the top's router
-(below). That ECO run was stopped with it, so the stage has not yet been
-seen to end: it is in the flow, off for every level (``spe_*_ECO`` in
-``flow/physical.mk``), and the lane's figures above are without it.
+(below). That ECO run was stopped with it. Run again alone on the same database
+(run lane-eco-2, 8 threads), the repair gave the same 3 buffers and 258 nets,
+but its detailed routing read 556,899 violations at 30% of its first
+iteration (4 min, 21 GB), against none at 20%: the router, given the kept
+wires and fresh guides for every net, did not route only the nets without
+wires. It was stopped; why the kept wires were not taken as they stand was
+not found. The stage is in the flow, off for every level (``spe_*_ECO`` in
+``flow/physical.mk``), and the partitions' figures here are without it.
+
+Eigen-r4: routing and whole sign-off run
+----------------------------------------
+
+The eigen partition's global-route database with the clock balancing (run
+eigen-r4, ``runs/clock-balance.rst``) was routed at 4 threads, beside the
+top's router: 16,021 / 1,881 / 1,282 / 29 / 3 / 1 / 1 / 0 violations over
+its passes, in 3 h 20 min (16.9 GB at most). The ECO stage copied the routed
+database (off), and fill, GDS and the four timing views (one corner a
+session) followed. ``make scan-sim-spe_eigen`` passes on its netlist (4
+chains, 62 clock gates, 1,818 shift cycles); ``make targets-spe_eigen``:
+SLVT 11.1%, starting utilization 51.6%. The sign-off command judged it whole,
+``signoff run signoff/spe_eigen.toml -j 3 --record`` (run so-eigen-2):
+
+=================================== ================ ================
+Figure                              so-eigen-1       so-eigen-2
+                                    (eigen-r3)       (eigen-r4)
+=================================== ================ ================
+verdict                             FAIL             FAIL
+setup, slow corner, func            -13.8 ps (13)    -16.1 ps (24)
+output setup, slow corner           -3.8 ps (7)      passes
+hold, fast corner                   -3.5 ps (9)      +3.0 ps
+port-register skew, slow (50.85)    144 ps           passes
+clock-pin slew, typical (60)        66.8 ps (13)     82.2 ps (22)
+data-pin slew, slow (320)           passes           392.5 ps (58)
+VSS drop (0.5%)                     0.518%           passes
+power, typical                      36.0 mW          35.3 mW
+=================================== ================ ================
+
+It fails ``slack``, ``clocks`` and ``electrical``; ``ir`` failed only on its
+pending row, under which nothing failed any more, and the rows for the
+eigen partition's output setup, hold, port skew and drop were taken out.
+The worst setup path now runs inside the eigenvector selection
+(``u_select.index[1]`` to ``u_select.best_value[15]``). The clock-slew
+misses are again at ``u_angle``'s registers (worst
+``u_angle.double_angle[0]``). The worst data-slew pin hangs on ``net3032``,
+on which one BUFx6f inserted at placement drives 95 gate inputs.
 
 The top's detailed routing
 --------------------------
@@ -91,8 +133,8 @@ machine's 47 GB.
 
 Where the violations lie, from the report after iteration 1 (6,070):
 
-- types: end-of-line keep-out 2,758, metal spacing 1,085, shorts 984 (794
-  of them against VSS or VDD), end-of-line spacing 640, cut spacing 325;
+- types: end-of-line keep-out 2,758, metal spacing 1,085, shorts 984, end-of-line
+  spacing 640, cut spacing 325; VSS or VDD is named as a source 794 times;
 - layers: M2 2,256, M3 1,721, M4 1,429, M5 233, vias 349, M6 59;
 - place: all but a few hundred in the logic band between the lanes and the
   eigen partition (y = 125 to 150 um), and 2,474 in one 25 x 25 um window at
@@ -104,3 +146,10 @@ configuration registers, and about 150 clock buffers of their gated clocks.
 So the top's router is held up by one crowded patch of the band, not by the
 partitions' pins or the M6 tracks over them. The next top placement needs
 that logic spread (padding or a lower density in the band) before routing.
+
+Run top-r6c routed the same database again with ``ROUTE_END_ITER=1`` given
+on make's command line, meant as iteration 0 alone: 19,130 violations after
+it (31.6 min at 11 threads), but the router went on into iteration 1, since
+it ends after the iteration that the setting names, and it was stopped there,
+as that iteration could not end in time for fill, GDS and a sign-off run in
+this pass. The top's setting is now 3 for iterations 0 to 3.

@@ -70,3 +70,6 @@ lane-r4,spe_lane,579572c (clock-wire repair and balancing; lane-r3 placement),de
 lane-r4,spe_lane,579572c (clock-wire repair and balancing; lane-r3 placement),detailed route and fill (whole signoff run so-lane-2),-22.7,-0.184,-5.7,0,0,8352,,route-4.rst
 eco-probe-4,spe_lane,lane-r4 routed database (hold-only ECO on extracted wires; stopped before detailed routing),ECO repair,-22.7,,5.0,not run,not run,,,route-4.rst
 top-r6b,spe_top,top-r6 global-route database (router capped at four iterations; 11 threads),detailed route (killed by the out-of-memory killer in iteration 3 at 1852 violations),,,,0,1852,,,route-4.rst
+eigen-r4,spe_eigen,579572c (clock-wire repair and balancing; eigen-r3 placement),detailed route and fill (whole signoff run so-eigen-2; routed at 4 threads),-16.1,-0.177,3.0,0,0,6930,,route-4.rst
+top-r6c,spe_top,top-r6 global-route database (ROUTE_END_ITER=1 on the command line; 11 threads),detailed route (iteration 0: 19130 violations; stopped in iteration 1),,,,0,19130,,,route-4.rst
+lane-eco-2,spe_lane,lane-r4 routed database (ECO stage whole; 8 threads),ECO detailed route (556899 violations at 30% of iteration 0; stopped),,,,not run,556899,,,route-4.rst

@@ -23,12 +23,13 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 The design is **not signed off**. The RTL is frozen as of e6eb614, with the
 outlines in the table below. Both partitions are routed without a router
 violation, filled and streamed to GDS, and each has had a whole
-`signoff run`. The lane, rebuilt with the clock-tree balancing below (run
-lane-r4), fails only `slack`: setup -22.7 ps in its multipliers and hold
--5.7 ps at one input port (run so-lane-2, `runs/route-4.rst`). The eigen
-partition's sign-off run (so-eigen-1, `runs/signoff-1.rst`) is from before
-the balancing and fails `slack`, `clocks` and `ir`; its rebuild with the
-balancing was being routed when this pass ended. The top level has no
+`signoff run`, both rebuilt with the clock-tree balancing below (runs
+lane-r4 and eigen-r4, `runs/route-4.rst`). The lane fails only `slack`:
+setup -22.7 ps in its multipliers and hold -5.7 ps at one input port (run
+so-lane-2). The eigen partition fails `slack` (setup -16.1 ps), `clocks`
+(clock slew 82.2 ps at 22 register clock pins against 60 ps) and
+`electrical` (data slew up to 392.5 ps against 320 ps, on a net with one
+buffer and 95 loads) (run so-eigen-2). The top level has no
 routed layout: its router leaves thousands of violations in one crowded
 patch of the logic band (`runs/route-4.rst`), so `spe_top` has no GDS and
 no `signoff run`, and the flat timing, the top's scan shift simulation and
@@ -40,18 +41,17 @@ out the register clock arrivals that the tree builder's clock-gate balancing
 spread over 170 to 180 ps (`flow/scripts/clock_balance.tcl`,
 `runs/clock-balance.rst`); with it the lane passes the clock check
 (port-register skew 29.7 ps, clock slew 43.3 ps). A timing ECO stage that
-repairs hold on the routed database is in the flow but off at every level,
-since its one whole run was stopped (`flow/scripts/eco.tcl`,
-`runs/route-4.rst`).
+repairs hold on the routed database is in the flow but off at every level:
+its repair works, but its detailed routing of the touched nets did not keep
+to them (`flow/scripts/eco.tcl`, `runs/route-4.rst`).
 
-Figures are from the lane-r4 layout (flow at 579572c) and its sign-off run
-so-lane-2 with the sign-off configuration of 8b51af8, from the eigen-r3
-layout of 736dbe1 and its run so-eigen-1, and from the runs named in
-`runs/`; the README, pending list and run records are at the commit that
+Figures are from the lane-r4 and eigen-r4 layouts (flow at 579572c) and
+their sign-off runs so-lane-2 and so-eigen-2 with the sign-off configuration
+of 8b51af8, and from the runs named in `runs/`; the README, pending list and run records are at the commit that
 carries them.
 
-![Routed lane partition, M1 and M6](runs/spe_lane.png)
-![Routed eigen partition, M1 and M6](runs/spe_eigen.png)
+![Routed lane partition (run lane-r4), M1 and M6](runs/spe_lane.png)
+![Routed eigen partition (run eigen-r4), M1 and M6](runs/spe_eigen.png)
 
 Closed:
 - specification, interface, lane, eigen, top, physical and integration
@@ -62,17 +62,18 @@ Closed:
 - coverage in CI: `make ci` runs signoff's `coverage` (90% of lines and
   branches) with `lock`, `design`, `bench` and `mutants` on the top;
 - routing, fill and GDS of `spe_lane` and `spe_eigen`, with `routing`,
-  `drc`, `lvs`, `equiv`, `rtl`, `gatesim`, `crossings`, `electrical`, `power`
-  and the rest passing in their sign-off runs; the lane's `clocks` and `ir`
-  too (so-lane-2);
+  `drc`, `lvs`, `equiv`, `gatesim`, `crossings`, `power`, `ir` and the rest
+  passing in their sign-off runs, and the lane's `clocks` and `electrical`
+  (so-lane-2, so-eigen-2);
 - the scan shift simulation on both partitions' routed netlists (4 chains
-  each; lane-r4 in `runs/route-4.rst`, eigen-r3 in `runs/signoff-1.rst`),
-  and the SLVT and starting-utilization targets on their final databases;
+  each, lane-r4 and eigen-r4 in `runs/route-4.rst`), and the SLVT and
+  starting-utilization targets on their final databases;
 - each SRAM clock pin behind a buffer of its own, balanced with the
   registers by the tree builder (`runs/route-2.rst`);
 - clock-wire buffering and register clock balancing in the partitions'
   clock-tree stage (`runs/clock-balance.rst`), with which the lane passes
-  `clocks` (so-lane-2).
+  `clocks`, and the eigen partition port-register skew, hold and its drop
+  (so-lane-2, so-eigen-2).
 
 Open (each in `signoff/pending`):
 - the top: detailed routing, GDS, its `signoff run` in both modes, flat
@@ -86,15 +87,15 @@ Open (each in `signoff/pending`):
   at its global route the worst setup endpoints are the lanes' `scan_in`
   pins, fed straight from the top's ports over two buffers (-113.3 ps);
 - setup at the slow corner: lane -22.7 ps in its multipliers (so-lane-2),
-  eigen -13.8 ps (so-eigen-1); hold at the fast corner: lane -5.7 ps at the
-  input `evw_data[102]`, eigen -3.5 ps;
-- the eigen partition's layout predates the clock balancing: port-register
-  skew up to 144 ps against 50.85 ps, clock slew 66.8 ps at 13 register
-  clock pins, and VSS drop 0.518% against 0.5% (so-eigen-1); its rebuild
-  (eigen-r4) was being routed when this pass ended;
-- the timing ECO stage is off at every level until a run of it has ended
-  and been judged; its repair, run alone on the lane, took hold from -7.4 to
-  +5.0 ps with three buffers (run eco-probe-4);
+  eigen -16.1 ps in its eigenvector selection (so-eigen-2); hold at the fast
+  corner: lane -5.7 ps at the input `evw_data[102]`;
+- the eigen partition's clock slew (82.2 ps at 22 register clock pins of
+  `u_angle`) and data slew (58 pins over 320 ps at the slow corner)
+  (so-eigen-2);
+- the timing ECO stage is off at every level: its repair, run alone on the
+  lane, took hold from -7.4 to +5.0 ps with three buffers (run eco-probe-4),
+  but its detailed routing read 556,899 violations at 30% of its first
+  iteration (run lane-eco-2);
 - the size: about 287,000 placed cells against the specification's 122,000,
   and 9,150 hold buffers in the top's clock tree (run top-r6);
 - the partitions' registers were clocked 52 to 124 ps ahead of the top's in
@@ -114,25 +115,25 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane -22.7 ps, eigen -13.8 ps; top -94.6 ps at global routing | so-lane-2, so-eigen-1, top-r6 |
-| hold at the fast corner | 0 ps | lane -5.7 ps, eigen -3.5 ps after routing; top -13.8 ps at global routing | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 29.7 ps, eigen 144 ps (slow) | so-lane-2, so-eigen-1 |
-| clock slew (typical) | 60 ps | lane 43.3 ps, eigen 66.8 ps | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane -22.7 ps, eigen -16.1 ps; top -94.6 ps at global routing | so-lane-2, so-eigen-2, top-r6 |
+| hold at the fast corner | 0 ps | lane -5.7 ps, eigen +3.0 ps after routing; top -13.8 ps at global routing | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 29.7 ps, eigen passes (slow) | so-lane-2, so-eigen-2 |
+| clock slew (typical) | 60 ps | lane 43.3 ps, eigen 82.2 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
 | cells as placed | about 122,000 | 286,966 (4 x 55,095 + 45,577 + 21,009) | lane-6, eigen-6, top-r4 |
 | SRAMs | 14 | 14 | RTL |
-| SLVT share | 32% at each level | lane 16.0%, eigen 11.0% (final) | `make targets-LEVEL` on lane-r4, eigen-r3 |
+| SLVT share | 32% at each level | lane 16.0%, eigen 11.1% (final) | `make targets-LEVEL` on lane-r4, eigen-r4 |
 | starting utilization | lane 54%, eigen 52% | 54.0%, 51.6% | same |
 | outline, die (core) at RTL freeze | held as a goal | lane 120.960 x 180.480 um (118.800 x 178.200), eigen 163.776 x 115.584 um (161.568 x 113.400), top 533.952 x 333.888 um (531.792 x 331.560) | lane-r2, eigen-r3, top-r5 |
 | plain top channels | 12 um | 10 um | floorplan check |
 | scan chains | 1,800 flops, lane room for 600 | longest 1,634 (lane), 1,601 (top); lane room 664 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.415% (VDD), eigen VSS 0.518% | so-lane-2, so-eigen-1 |
-| routing, DRC, LVS | clean | lane and eigen clean; top not routed | so-lane-2, so-eigen-1 |
-| power (typical) | none set | lane 37.6 mW, eigen 36.0 mW | so-lane-2, so-eigen-1 |
+| static IR drop | 0.5% in each partition, 1.5% at the top | both partitions pass | so-lane-2, so-eigen-2 |
+| routing, DRC, LVS | clean | lane and eigen clean; top not routed | so-lane-2, so-eigen-2 |
+| power (typical) | none set | lane 37.6 mW, eigen 35.3 mW | so-lane-2, so-eigen-2 |
 
 ## Running the tests
 
