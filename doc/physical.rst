@@ -297,12 +297,29 @@ spread from 263 to 435 ps down to 303 to 367 ps and the worst register
 clock-pin slew from 112 to 40 ps at the slow corner (run cts-probe-5); in
 the eigen partition the balancing took 336 to 517 ps to 353 to 407 ps (run
 cts-probe-4). The mean is kept, so the views' insertion delay, to which the
-top's tree is balanced, moves little. The top does not run either step,
-since its sinks include the partitions' clock pins. The routed partitions of
-lane-r3 and eigen-r3 predate this step.
+top's tree is balanced, moves little.
 
-Hold repair may use up to half of the instances in buffers; the top's tree
-needed 9,150 (run top-r6).
+At the top the tree builder did the same with 168 delay buffers that split
+off right after the root, so that each top register sat behind 15 to 26 of
+them and launch and capture shared almost no clock path. With the 5%
+derates on 550 to 750 ps of separate path, and the lanes' registers 20 to
+130 ps ahead of the top's, hold repair needed 9,150 buffers (run top-r6),
+which crowded the logic band. The top's clock-tree stage now puts every
+``clk`` pin but the partitions' behind one buffer (``clock_common``) before
+the tree is built, feeds it from the root of the partitions' tree, takes
+out the builder's delay buffers and the tree buffers below clock gates of
+at most eight registers, buffers long clock wires, and balances ``clk`` and
+``hclk`` as in the partitions, with each partition clock pin counted as a
+register that sees the clock later by its view's insertion delay (the
+midpoint of its minimum and maximum clock tree path). A chain in front of
+``clock_common`` would bring the top's register mean to the partitions'.
+On the top's placement this took the hold buffers from 9,150 to 3,373 and
+the register arrivals from 564 to 875 ps down to 539 to 705 ps at the slow
+corner, with setup and hold met after the stage (run top-cts-2,
+``runs/top-hold.rst``). The gated registers still arrive about 50 ps after
+the free ones.
+
+Hold repair may use up to half of the instances in buffers.
 
 The SDC sets no slew limit on clock paths, so the slew of the clock tree is
 judged by the sign-off command's own clock check alone (60 ps at the typical

@@ -12,7 +12,8 @@
 #    as keep its latest register within the tolerance above the mean.
 # Clock gates, SRAM clock buffers and the registers themselves are not touched. The
 # mean is kept, so that the views' clock latency, to which the top's tree is balanced,
-# stays where it was.
+# stays where it was. At the top, a partition's clock pin counts as a register that
+# sees the clock later by the partition's insertion delay.
 
 proc balance_out_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -28,6 +29,19 @@ proc balance_in_iterm {inst} {
     return [$inst findITerm CLK]
   }
   return [$inst findITerm A]
+}
+
+# Takes a buffer out of the tree: its loads move to its input net.
+proc balance_unbuffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [balance_out_net $inst]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 proc balance_is_tree_cell {inst} {
@@ -77,7 +91,7 @@ proc balance_walk {port} {
 
 # Earliest and latest late rising arrival among the sinks below each tree cell
 proc balance_cones {order} {
-  global balance_children balance_sinks balance_low balance_high
+  global balance_children balance_sinks balance_low balance_high balance_insertion
   array unset balance_low
   array unset balance_high
   foreach name [lreverse $order] {
@@ -86,6 +100,9 @@ proc balance_cones {order} {
     foreach sink $balance_sinks($name) {
       set arrival [get_property [get_pins $sink] arrival_max_rise]
       if {![string is double -strict $arrival]} continue
+      if {[info exists balance_insertion($sink)]} {
+        set arrival [expr {$arrival + $balance_insertion($sink)}]
+      }
       set low [expr {min($low, $arrival)}]
       set high [expr {max($high, $arrival)}]
     }
@@ -98,15 +115,70 @@ proc balance_cones {order} {
   }
 }
 
-proc balance_stats {clock} {
-  set arrivals {}
+# Insertion delay behind each partition clock pin, as inst/pin, for the partitions' slow
+# views. The view gives the earliest and the latest register of the partition (min and
+# max clock tree path), and the midpoint stands for its registers' mean arrival.
+proc balance_read_insertion {} {
+  global balance_insertion
+  array unset balance_insertion
+  foreach name $::env(FLOW_BLOCKS) {
+    set file [open build/$name/views/${name}_slow.lib]
+    set pin ""
+    set type ""
+    array unset paths
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+      } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> type]} {
+      } elseif {$type ne "" && [regexp {values\("([-0-9.eE]+)"\)} $line -> value]} {
+        set paths($pin,$type) $value
+        set type ""
+      }
+    }
+    close $file
+    foreach key [array names paths *,max] {
+      set pin [lindex [split $key ,] 0]
+      if {![info exists paths($pin,min)]} {
+        error "clock_balance: $name pin $pin has no min_clock_tree_path"
+      }
+      foreach inst [macros_of $name] {
+        set balance_insertion([$inst getName]/$pin) [expr {($paths($pin,min) + $paths($pin,max)) / 2.0}]
+      }
+    }
+  }
+}
+
+# Register clock arrivals, and partition registers as their clock pin plus the insertion
+proc balance_arrivals {clock} {
+  global balance_insertion
+  set registers {}
   foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[info exists balance_insertion([get_full_name $pin])]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       error "clock_balance: no clock arrival at [get_full_name $pin]"
     }
-    lappend arrivals $arrival
+    lappend registers $arrival
   }
+  set partitions {}
+  foreach name [array names balance_insertion] {
+    set pin [get_pins $name]
+    set clocks {}
+    foreach pin_clock [get_property $pin clocks] {
+      lappend clocks [get_name $pin_clock]
+    }
+    if {[get_name $clock] ni $clocks} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "clock_balance: no clock arrival at $name"
+    }
+    lappend partitions [expr {$arrival + $balance_insertion($name)}]
+  }
+  return [list $registers $partitions]
+}
+
+proc balance_stats {clock} {
+  set arrivals [concat {*}[balance_arrivals $clock]]
   set arrivals [lsort -real $arrivals]
   set count [llength $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
@@ -124,6 +196,7 @@ proc balance_report {clock what} {
 # that refreshes the parasitics after each edit.
 proc balance_clock {clock_name tolerance buffer_cell buffer_delay estimate} {
   global balance_parent balance_low balance_high
+  balance_read_insertion
   set clock [get_clocks $clock_name]
   set port [get_full_name [lindex [get_property $clock sources] 0]]
   set target [balance_report $clock "before"]

@@ -41,6 +41,37 @@ foreach name $::env(FLOW_SRAMS) {
   }
 }
 
+# Top: common path of the core clock
+# The partitions' clock pins stay on the port's net, and every other clock pin of clk
+# moves behind clock_common. The tree builder then builds one tree for the partitions and
+# one for the top's registers and gates, and the delay that brings the top's registers
+# level with the partitions' goes in front of clock_common, where launch and capture
+# share it (see the common delay below).
+set partition_masters $::env(FLOW_BLOCKS)
+if {[llength $partition_masters]} {
+  set top_pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  set port_net [[$block findBTerm clk] getNet]
+  foreach pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $partition_masters} continue
+    lappend top_pins $pin
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
+  }
+  set common_location [list [expr {$sum_x / [llength $top_pins]}] [expr {$sum_y / [llength $top_pins]}]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $top_pins -location $common_location \
+    -buffer_name clock_common -net_name clk_common
+  foreach inst [$block getInsts] {
+    if {[string match clock_common* [$inst getName]]} {
+      set common $inst
+    }
+  }
+  puts [format "cts: %d clock pins of clk behind %s at (%.1f, %.1f) um" [llength $top_pins] \
+    [$common getName] {*}$common_location]
+}
+
 # Tree
 # Leaves are clustered close to their registers, and the buffers are low-Vt so that the
 # insertion delay stays short.
@@ -48,24 +79,141 @@ set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers -dont_use_dummy_load \
   -sink_clustering_enable -repair_clock_nets
 
-# Partitions only: the top's sinks include the partitions' clock pins, which its tree
-# feeds early by their insertion delay, and neither step knows that.
-# - Clock wires over 40 um get buffers. The tree builder left a lane leaf buffer 90 um
-#   from its nine registers, whose clock pins saw 132 ps of slew at the typical corner
-#   (run so-lane-1); with this step the worst register clock pin of the lane read 40 ps
-#   at the slow corner on the placement estimate (run cts-probe-5).
-# - Latency balancing of the core clock (flow/scripts/clock_balance.tcl).
-if {$::env(FLOW_BLOCKS) eq ""} {
-  set ::clock_tree_built 1
-  read_flow_constraints
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length 40
-  estimate_parasitics -placement
-  source flow/scripts/clock_balance.tcl
-  balance_clock clk 10.0 BUFx4_ASAP7_75t_L 16.0 {estimate_parasitics -placement}
-  detailed_placement
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+source flow/scripts/clock_balance.tcl
+
+# Top: clock_common to the root
+# The builder takes clock_common for one more sink of the partitions' tree and feeds it
+# from a leaf of that tree, 366 ps after the port at the slow corner where the tree's root
+# sees 145 ps (run top-cts-probe-2). Its input moves to the root's net, and a tree buffer
+# left without loads goes.
+if {[llength $partition_masters]} {
+  set root [$block findInst clkbuf_0_[$port_net getName]]
+  if {$root eq "NULL"} {
+    error "cts: no tree root clkbuf_0_[$port_net getName]"
+  }
+  set input [$common findITerm A]
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect [[$root findITerm A] getNet]
+  while {[llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $upstream
+  }
 }
+
+# Top: builder's delay buffers out
+# The builder pads each branch with its own chain of delay buffers right after the root
+# (168 in run top-r6, also in front of the partitions' pins), so launch and capture shared
+# almost no clock path. Its chains are taken out, and the common delay and the balancing
+# below take their place. Its option -delay_buffer_derate 0.0 left 95 of them in place
+# (run top-cts-probe-1).
+if {[llength $partition_masters]} {
+  set unbuffered 0
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf* [$inst getName]]} {
+      balance_unbuffer $inst
+      incr unbuffered
+    }
+  }
+  puts "cts: removed $unbuffered delay buffers of the tree builder"
+}
+
+# Small gated trees
+# The builder puts a root and two leaf buffers below every clock gate, also below the
+# 64 gates of the steering and pairing table that clock five registers each. Those sat
+# in the most crowded patch of the logic band (run top-r6), so below a gate of at most
+# eight registers the builder's buffers are taken out and the gate drives them itself.
+if {[llength $partition_masters]} {
+  set unbuffered 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set cells {}
+    set sinks 0
+    set nets [list [balance_out_net $gate]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend cells $inst
+          lappend nets [balance_out_net $inst]
+        } else {
+          incr sinks
+        }
+      }
+    }
+    if {$sinks > 8 || ![llength $cells]} continue
+    foreach cell [lreverse $cells] {
+      balance_unbuffer $cell
+      incr unbuffered
+    }
+  }
+  puts "cts: removed $unbuffered tree buffers below clock gates of at most eight registers"
+}
+
+# Clock wires and latency balancing
+# Clock wires over 40 um get buffers. The tree builder left a lane leaf buffer 90 um from
+# its nine registers, whose clock pins saw 132 ps of slew at the typical corner (run
+# so-lane-1); with this step the worst register clock pin of the lane read 40 ps at the
+# slow corner on the placement estimate (run cts-probe-5). The core clock's arrivals are
+# then balanced (flow/scripts/clock_balance.tcl).
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 40
+estimate_parasitics -placement
+
+# Common delay
+# Buffers go in front of clock_common until the mean of the top's registers meets that of
+# the partitions' registers, each seen at its clock pin plus the partition's insertion
+# delay. A first pass takes 26 ps a buffer, as a BUFx4 in a chain showed at the slow corner
+# (run top-cts-probe-2), and the next ones use the delay measured.
+if {[llength $partition_masters]} {
+  balance_read_insertion
+  set clock [get_clocks clk]
+  set buffer_delay 26.0
+  set common_count 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    lassign [balance_arrivals $clock] registers partitions
+    set top_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set partition_mean [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
+    puts [format "cts: common delay pass %d, %d buffers, top registers %.1f ps, partition registers %.1f ps" \
+      $pass $common_count $top_mean $partition_mean]
+    if {$pass > 0 && $common_count > 0} {
+      set buffer_delay [expr {max(5.0, ($top_mean - $first_mean) / $common_count)}]
+    } else {
+      set first_mean $top_mean
+    }
+    set count [expr {int(round(($partition_mean - $top_mean) / $buffer_delay))}]
+    if {$count <= 0} break
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$common getName]/A] \
+        -location $common_location -buffer_name clock_delay -net_name clk_delay
+      incr common_count
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %d buffers of common delay, %.1f ps each" $common_count $buffer_delay]
+}
+
+# Balancing
+# At the top a BUFx4 in front of a tree cell adds about 26 ps at the slow corner against
+# 16 ps in the lane, and both clocks are balanced, since the builder's delay buffers of
+# hclk are gone as well.
+if {[llength $partition_masters]} {
+  balance_clock clk 10.0 BUFx4_ASAP7_75t_L 26.0 {estimate_parasitics -placement}
+  balance_clock hclk 10.0 BUFx4_ASAP7_75t_L 26.0 {estimate_parasitics -placement}
+} else {
+  balance_clock clk 10.0 BUFx4_ASAP7_75t_L 16.0 {estimate_parasitics -placement}
+}
+detailed_placement
 
 # Repair
 # The SDC is read again now that the tree is built, so that the port budgets count from
@@ -78,7 +226,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 # The resizer stops at 20% of the instances in hold buffers by default (RSZ-0060); the
-# top's tree, balanced to the partitions' insertion delays, needed more than 7,300.
+# top needed 9,150 with the builder's delay chains (run top-r6) and 3,373 without them
+# (run top-cts-2).
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
