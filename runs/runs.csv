@@ -73,4 +73,4 @@ top-r6b,spe_top,top-r6 global-route database (router capped at four iterations; 
 eigen-r4,spe_eigen,579572c (clock-wire repair and balancing; eigen-r3 placement),detailed route and fill (whole signoff run so-eigen-2; routed at 4 threads),-16.1,-0.177,3.0,0,0,6930,,route-4.rst
 top-r6c,spe_top,top-r6 global-route database (ROUTE_END_ITER=1 on the command line; 11 threads),detailed route (iteration 0: 19130 violations; stopped in iteration 1),,,,0,19130,,,route-4.rst
 lane-eco-2,spe_lane,lane-r4 routed database (ECO stage whole; 8 threads),ECO detailed route (556899 violations at 30% of iteration 0; stopped),,,,not run,556899,,,route-4.rst
-top-cts-2,spe_top,working tree of the top clock-tree change (lane-r4 and eigen-r4 final views; 2 threads),clock tree (3373 hold buffers; global route running),,,9.9,not run,not run,,,top-hold.rst
+top-cts-2,spe_top,9bd6c25 (top clock tree on one common buffer; lane-r4 and eigen-r4 final views; 2 threads),global route (3373 + 1287 hold buffers),-17.7,-0.036,7.0,0,not run,4188,,top-hold.rst

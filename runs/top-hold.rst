@@ -94,7 +94,20 @@ register arrivals, slow, late                   564 to 875 ps    539 to 705 ps
 density in x 225 to 250, y 125 to 150 um        69.1%            60.0%
 =============================================== ================ ================
 
-Lines from the stage's log::
+The same run went on through global routing (19 minutes at 2 threads, no
+overflow), which repaired setup and then hold on the global-route parasitics:
+
+=============================================== ==================== ====================
+After global routing                            top-r6               top-cts-2
+=============================================== ==================== ====================
+setup WNS (TNS)                                 -94.6 ps (-8.08 ns)  -17.7 ps (-0.04 ns)
+hold WNS                                        -13.8 ps             +7.0 ps
+hold buffers inserted at global routing         54                   1,287
+instances                                       51,324               42,165
+cell area                                       4,942 um2            4,188 um2
+=============================================== ==================== ====================
+
+Lines from the clock-tree stage's log::
 
     cts: removed 101 delay buffers of the tree builder
     cts: removed 192 tree buffers below clock gates of at most eight registers
@@ -118,5 +131,5 @@ Open and unchecked
   gates, so the flow leaves the scan shift paths of 3,296 gated ``clk``
   registers and 76 of 105 ``hclk`` registers untimed in that mode. Sign-off
   times them. Whether its shift-mode figures agree was not checked.
-- The top that was routed and signed off in this pass is still top-r6's
-  layout, built with the old stage.
+- Run top-cts-2 has not been routed in detail. The top that was routed and
+  signed off in this pass is still top-r6's layout, built with the old stage.
