@@ -1,4 +1,4 @@
-# Layout picture of a level from its placed or routed DEF, for klayout -zz
+# Layout picture of a level from its placed or routed DEF or its GDS, for klayout -zz
 #   klayout -zz -rd layout=DEF -rd lefs="A.lef B.lef" -rd gds="CELLS.gds" -rd png=OUT.png -r flow/picture.py
 import pya
 
@@ -20,10 +20,13 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 # Cells by their first metal, and the M6 supply straps
 colors = {"M1": 0xa8bce0, "M6": 0xd08030}
+# A GDS names its layers by number
+numbers = {"19/0": "M1", "60/0": "M6"}
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()
-    name = layer.source.split()[0]
+    name = layer.source.split()[0].split("@")[0]
+    name = numbers.get(name, name)
     layer.visible = name in colors
     if name in colors:
         layer.fill_color = colors[name]

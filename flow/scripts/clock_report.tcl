@@ -55,7 +55,12 @@ set ::clock_tree_built 1
 read_constraints $sdc_dir/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 if {$stage eq "final"} {
+  # The extraction reaches the timer only through a SPEF.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file $report_dir/clock_${level}_$corner.spef
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
 } else {
   # Same clock wire estimate as the clock tree stage
   set_wire_rc -clock -layer M5

@@ -1,7 +1,9 @@
 # Timing ECO on the routed database: the last hold misses are repaired on the extracted
 # wires, the nets that the repair touched lose their wires, and the detailed
-# router routes them again, on guides from a new global route, around the wires
-# that stay.
+# router routes them again around the wires that stay. Their guides come from an
+# incremental global route, and every other net keeps its guides. With a full global
+# route in its place the router read 556,899 violations at 30% of its first iteration
+# (run lane-eco-2).
 # ECO=0 copies the routed database unchanged (the top, whose router stops with violations
 # left, would otherwise rework them here).
 
@@ -49,6 +51,12 @@ proc net_signatures {} {
   return $signatures
 }
 set before [net_signatures]
+
+# Incremental global route from the routed database's guides
+set top_layer $::env(MAX_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -start_incremental
 
 # The clock tree stays as routed: the instances on clock nets keep their places, and the
 # tree's buffers and gates their cells.
@@ -99,12 +107,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: $changed nets to route again"
 
-# Guides for them come from a global route of the whole level; the nets that keep their
-# wires keep them.
-set top_layer $::env(MAX_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -congestion_iterations 50
+global_route -end_incremental
 
 global_connect
 check_supplies
