@@ -42,6 +42,28 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "outside pins, each synchronized in its own domain"
 
+# Register bridge between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_registers.ack", "u_resets.u_core_sync.stage4_n"]
+reason = "bridge request, acknowledge and core reset flag, each through a two-flop spe_sync_bit (top chapter, Clock domain crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_addr", "u_ahb.bridge_write", "u_ahb.bridge_wdata"]
+reason = "bridge registers, held while the request is high; the core copies them behind a clock gate enabled by the synchronized request (top chapter, Clock domain crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+reason = "core read data, loaded at the edge that raises the acknowledge; the AHB side copies it behind a clock gate enabled by the synchronized acknowledge (top chapter, Clock domain crossings)"
+
+# Inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer starts on NONSEQ and SEQ alike, so the slave reads only ahb_htrans[1] (interface chapter, AHB-Lite slave)"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
