@@ -219,7 +219,8 @@ propagated clocks, so the four sessions of ``make flat-timing`` take about
 Not run
 -------
 
-* The final databases, extracted parasitics and sign-off netlists. The
+* Until run flat-final-1 below, the final databases, extracted parasitics
+  and sign-off netlists. The
   clock report's extraction path ran only on a database without detailed
   routes, where it failed as it should, and ``make flat-timing`` has not
   read a sign-off ``final.v`` or ``parasitics/CORNER.spef``.
@@ -234,3 +235,27 @@ Not run
   tree, but its timing loses the gated flops as described above.
 * The clock-path slew check reads the level's SDC files as text, so a limit
   set through a variable or from another file is not seen.
+
+Final layouts
+-------------
+
+Run flat-final-1 read the sign-off netlists and SPEF of so-lane-2, so-eigen-2
+and so-top-1 (``make flat-timing NUM_THREADS=2``, 24.6 min for the four
+sessions, 4.3 GB at most). Its figures and its worst setup path are in
+``runs/route-5.rst``. The worst hold path, func at the slow corner::
+
+    Startpoint: egr_ready (input port clocked by clk)
+    Endpoint: u_egress.u_port.out_data[1]$_DFFE_PP_
+                          596.1  596.1   clock network delay (propagated)
+                            0.0  596.1 v input external delay
+                           19.7  639.2 v _27577_/A1 (AO21x2_ASAP7_75t_SL)
+                            0.1  756.7 v u_egress.u_port.out_data[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                          854.6  854.6   clock network delay (propagated)
+                            5.9  868.5   library hold time
+                                -111.7   slack (VIOLATED)
+
+The clock report ran on the final databases as run clock-final-1 (``make
+clock-report CLOCK_STAGE=final``). Its first attempt failed at every level
+with "drivers have no parasitics", because an extraction reaches OpenSTA
+only through a SPEF; the script now writes and reads one.
+
