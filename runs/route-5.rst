@@ -141,12 +141,25 @@ Timing ECO with an incremental global route
 
 ``flow/scripts/eco.tcl`` now starts an incremental global route before the
 repair and ends it after the touched nets lose their wires, so that only
-those nets get new guides. Run lane-eco-3 on the lane-r4 routed database
-(one thread, a 15 GB address-space cap): hold -7.4 to +5.0 ps with three
-buffers, 258 nets to route again, and the router read no violation at 10% of
-its first iteration, where run lane-eco-2 with a full global route had read
-556,899 at 30%. The run then stopped with an abort at the memory cap, 9.6 GB
-resident at its last report, so the stage stays off.
+those nets get new guides. On the lane-r4 routed database it repaired hold
+from -7.4 to +5.0 ps with three buffers and left 258 nets to route again, as
+before. The router's first iteration then read:
+
+============ ================================ ============ ============ ============
+Run          Global route, threads            at 20%       at 30%       at 60%
+============ ================================ ============ ============ ============
+lane-eco-2   full, 8                                       556,899
+lane-eco-3   incremental, 1 (15 GB cap)       not reached  not reached
+lane-eco-4   incremental, 4                   0            556,914      885,646
+============ ================================ ============ ============ ============
+
+Run lane-eco-3 read no violation at 10% and then aborted at the address-space
+cap that kept it from crowding the top's router. Run lane-eco-4 reached 21 GB
+and was stopped. So the guides were not the cause: one stretch of the first
+iteration, between 20 and 30%, brings over half a million violations with
+either global route. The router's log shows only "marker bloat" warnings
+there, on nets such as ``u_readout.sram_read_data[102]`` near the SRAMs. The
+cause is still not found, and the stage stays off.
 
 Top-cts-2 at detailed routing
 -----------------------------
@@ -156,9 +169,12 @@ The top built with the new clock-tree stage (run top-cts-2,
 see whether fewer hold buffers ease the band (run top-cts-2-route). Its
 first iteration read 4,711, 8,455 and 10,962 violations at 30, 60 and 90%,
 against 5,375, 9,483 and 13,165 for top-r6d, and it was stopped
-there to free the machine for the sign-off runs. So the band under the lanes'
-pins, not the hold buffers, holds up the top's router, and the next top
-placement needs room there for the lanes' pin escapes.
+there to free the machine for the sign-off runs. With 45% fewer hold buffers
+the count fell by about a sixth, so the band under the lanes' pins holds up
+the top's router more than the hold buffers do. Each lane brings 638
+pins on M5 to its south edge, so the band holds the escapes of 2,552 lane
+pins and the top's cells that drive them. The next top placement needs room
+there, for example a partial placement blockage along the lanes' edge.
 
 Not done or not checked
 -----------------------

@@ -75,5 +75,6 @@ top-r6c,spe_top,top-r6 global-route database (ROUTE_END_ITER=1 on the command li
 lane-eco-2,spe_lane,lane-r4 routed database (ECO stage whole; 8 threads),ECO detailed route (556899 violations at 30% of iteration 0; stopped),,,,not run,556899,,,route-4.rst
 top-cts-2,spe_top,9bd6c25 (top clock tree on one common buffer; lane-r4 and eigen-r4 final views; 2 threads),global route (3373 + 1287 hold buffers),-17.7,-0.036,7.0,0,not run,4188,,top-hold.rst
 top-r6d,spe_top,top-r6 global-route database (ROUTE_END_ITER=3; 13 threads; finished with lane-r4 and eigen-r4 views and GDS),detailed route and fill (iterations 0 to 3: 19130/6070/5288/1260 violations; whole signoff run so-top-1),123.9,0,-58.3,0,1260,,,route-5.rst
-lane-eco-3,spe_lane,lane-r4 routed database (ECO stage with an incremental global route; 1 thread; 15 GB address-space cap),ECO detailed route (0 violations at 10% of iteration 0; aborted at the memory cap),-22.7,,5.0,not run,not run,,,route-5.rst
+lane-eco-3,spe_lane,lane-r4 routed database (ECO stage with an incremental global route; 1 thread; 15 GB address-space cap),ECO detailed route (0 violations at 10% of iteration 0; aborted at the 15 GB cap),-22.7,,5.0,not run,not run,,,route-5.rst
 top-cts-2-route,spe_top,top-cts-2 global-route database (5 threads),detailed route iteration 0 (10962 violations at 90%; stopped),,,,0,10962,,,route-5.rst
+lane-eco-4,spe_lane,lane-r4 routed database (ECO stage with an incremental global route; 4 threads),ECO detailed route (0 violations at 20% of iteration 0; 556914 at 30%; 885646 at 60%; 21 GB; stopped),-22.7,,5.0,not run,885646,,,route-5.rst

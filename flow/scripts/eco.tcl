@@ -1,9 +1,9 @@
 # Timing ECO on the routed database: the last hold misses are repaired on the extracted
 # wires, the nets that the repair touched lose their wires, and the detailed
 # router routes them again around the wires that stay. Their guides come from an
-# incremental global route, and every other net keeps its guides. With a full global
-# route in its place the router read 556,899 violations at 30% of its first iteration
-# (run lane-eco-2).
+# incremental global route, and every other net keeps its guides. The router still
+# read over half a million violations in its first iteration on the lane, with a full
+# global route (run lane-eco-2) and with this one (run lane-eco-4), so the stage is off.
 # ECO=0 copies the routed database unchanged (the top, whose router stops with violations
 # left, would otherwise rework them here).
 

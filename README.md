@@ -97,9 +97,9 @@ Open (each in `signoff/pending`):
   the raw resets that feed the ports, which `crossings` fails; a second
   stage breaks the first AHB transfer after reset, so the AHB slave must
   change with it;
-- the timing ECO stage is off at every level: with an incremental global
-  route its router read no violation at 10% of its first pass (run
-  lane-eco-3), but that run has not ended;
+- the timing ECO stage is off at every level: its router reads over half a
+  million violations in its first pass on the lane, with a full or an
+  incremental global route (runs lane-eco-2, lane-eco-4);
 - the size: about 287,000 placed cells against the specification's 122,000;
 - the top has three core-clock scan chains instead of the plan's two (24
   scan pins), because it has 4,801 core-clock flops;
