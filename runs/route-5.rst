@@ -39,20 +39,16 @@ Top sign-off run so-top-1
 -------------------------
 
 ``signoff run signoff/spe_top.toml -j 6 --record`` on that GDS, with the
-partitions' runs so-lane-2 and so-eigen-2 in the build folder (about 1 h).
+partitions' runs so-lane-2 and so-eigen-2 in the build folder: 2 h 29 min,
+of which ``drc`` took most (its 368 windows ran from about the 25th minute to the
+end). The top's power with its partitions reads 194.2 mW.
 
 ================ ======= ===============================================================
 Check            Verdict Figure
 ================ ======= ===============================================================
-design, bench,   PASS
-coverage,
-gatesim, rtl,
-equiv, size
-placement, grid  PASS
-parasitics,      PASS
-corners,
-constrained,
-exceptions, sdc
+the rest         PASS    lock, design, bench, coverage, mutants, gatesim, rtl, equiv, size,
+                         placement, grid, parasitics, corners, constrained, exceptions,
+                         sdc, goals
 power            PASS    each lane counted with its 37.58 mW, the eigen partition with 35.32 mW
 structure        FAIL    ``ahb_htrans[0]`` unread and not listed
 crossings        FAIL    79 bridge crossings not listed; release flags on the raw resets
@@ -63,6 +59,8 @@ macros           FAIL    11 implant-layer differences in the eigen abstract
 ir               FAIL    VDD 7.22%, VSS 6.93% against 1.5%, inside ``u_eigen``
 routing          FAIL    1,167 rule violations, all in the band under the lanes
 lvs              FAIL    71 shorts, the router's
+drc              FAIL    118 markers in seven rules in 368 of 1,836 windows, in the band
+levels           FAIL    the partitions' runs so-lane-2 and so-eigen-2 fail
 ================ ======= ===============================================================
 
 The worst setup path runs inside the egress merge (``u_egress.grant[0]`` to
@@ -179,7 +177,5 @@ there, for example a partial placement blockage along the lanes' edge.
 Not done or not checked
 -----------------------
 
-- The top's ``drc`` result is in ``runs/signoff.csv`` and the README only as
-  far as the run had come when this record was written.
 - The partitions' internal paths in the flat run were not read in detail.
 - top-cts-2 was not routed to the end.

@@ -31,12 +31,13 @@ one input port (run so-lane-2). The eigen partition fails `slack` (setup
 The top's layout (run top-r6d) was placed on the partitions' earlier views
 and its router stopped after four iterations with 1,260 violations, all in
 the band under the lanes' pin edge (`runs/route-5.rst`). Its sign-off run
-so-top-1 fails `routing`, `lvs` (71 shorts), `slack` (setup -163.5 ps, hold
--39.3 ps), `clocks` (port-register skew 97.5 ps), `electrical`, `ir` (7.2%
-drop inside the eigen partition against 1.5%), `macros` (an abstract of the
-earlier views) and `crossings` (the release flags on the raw resets), and
-passes `design`, `bench`, `coverage`, `equiv`, `gatesim`, `power` and the
-rest. Flat timing across the levels on the final layouts misses setup by
+so-top-1 fails `routing`, `drc` and `lvs` (71 shorts) in that band, `slack`
+(setup -163.5 ps, hold -39.3 ps), `clocks` (port-register skew 97.5 ps),
+`electrical`, `ir` (7.2% drop inside the eigen partition against 1.5%),
+`macros` (an abstract of the earlier views), `crossings` (the release flags
+on the raw resets) and `levels` (the partitions' runs fail), and passes
+`design`, `bench`, `coverage`, `mutants`, `equiv`, `gatesim`, `power` and
+the rest. Flat timing across the levels on the final layouts misses setup by
 246.9 ps and hold by 111.7 ps, and the scan shift simulation passes on the
 routed netlists of every level. `signoff/pending` lists every miss with its
 figure.
@@ -133,8 +134,8 @@ top rest on the partitions' abstracts and are estimates.
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
 | static IR drop | 0.5% in each partition, 1.5% at the top | both partitions pass; top 7.22% (VDD) inside the eigen partition | so-lane-2, so-eigen-2, so-top-1 |
-| routing, DRC, LVS | clean | lane and eigen clean; top 1,167 routing violations and 71 shorts | so-lane-2, so-eigen-2, so-top-1 |
-| power (typical) | none set | lane 37.6 mW, eigen 35.3 mW | so-lane-2, so-eigen-2 |
+| routing, DRC, LVS | clean | lane and eigen clean; top 1,167 routing violations, 118 DRC markers in seven rules and 71 shorts | so-lane-2, so-eigen-2, so-top-1 |
+| power (typical) | none set | lane 37.6 mW, eigen 35.3 mW, top 194.2 mW with its partitions | so-lane-2, so-eigen-2, so-top-1 |
 
 ## Running the tests
 
