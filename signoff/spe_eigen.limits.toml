@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 4.0
+
+# outline at RTL freeze: 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18930

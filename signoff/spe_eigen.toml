@@ -54,8 +54,3 @@ name = "fakeram_256x128"
 what = "unread_input"
 names = ["cov_last"]
 reason = "a covariance load is always 64 beats, so the partition counts them and does not check cov_last (eigen chapter, Operation)"
-
-# The outline at RTL freeze (die and core in the README and the physical chapter)
-[[goal]]
-figure = "die_area_um2"
-max = 18930

@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
+
+# outline at RTL freeze: 54% starting utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 21831

@@ -54,8 +54,3 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 what = "unread_input"
 names = ["vin_last", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "a vector is always four beats, so the lane counts them and leaves vin_last unused; the lane's configuration words use the low 16 bits of cfg_wdata, and the upper 16 stay free for the late change's gains"
-
-# The outline at RTL freeze (die and core in the README and the physical chapter)
-[[goal]]
-figure = "die_area_um2"
-max = 21831

@@ -80,3 +80,8 @@ max = 144
 [[goal]]
 figure = "bench_decomposition_cycles"
 max = 65536
+
+# outline at RTL freeze: 1.6:1 around the partitions, 10 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 178281

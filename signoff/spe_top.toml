@@ -70,8 +70,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in[20]", "scan_in[21]", "scan_in[22]", "scan_in[23]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]"]
 stage = "layout"
 reason = "the top's own scan flops are swapped in at the floorplan and stitched after global placement"
-
-# The outline at RTL freeze (die and core in the README and the physical chapter)
-[[goal]]
-figure = "die_area_um2"
-max = 178281
