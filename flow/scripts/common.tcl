@@ -108,9 +108,20 @@ proc read_constraints {files} {
 # paths get hold repair. scan_en itself is held at 0 in functional mode and switches at the
 # tester's 10 ns in shift mode, where the shift-mode timing judges it, so its setup is not
 # repaired against the 1017 ps clock.
+# The setup repair's buffer removal took out the partitions' port buffers.
+set setup_repair_flags [expr {$level eq "spe_top" ? {} : {-skip_buffer_removal}}]
+
 proc read_flow_constraints {} {
   read_constraints constraints/$::level.sdc
   set_false_path -setup -from [get_ports scan_en]
+
+  # Repair bounds
+  # The repairs work at the slow corner on estimated wires, where sign-off's 320 ps of data
+  # slew and 60 ps of clock slew at the typical corner left no margin: one BUFx6f of the
+  # eigen partition drove 95 inputs at 392.5 ps once routed (run so-eigen-2).
+  set_max_fanout 24 [current_design]
+  set_max_transition 200 [current_design]
+  set_max_transition -clock_path 50 [all_clocks]
 }
 
 proc snap {value grid} {
@@ -181,8 +192,61 @@ proc spread_pins {edge groups from length} {
   dict for {group names} $counts {
     set to [expr {$from + $length * [llength $names] / $total}]
     set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to]
+    lappend ::pin_groups [list $edge $names $from $to]
     set from $to
   }
+}
+
+# Even pin spacing
+# place_pins packs each group at its minimum spacing near the logic it serves, which left
+# the lanes' pins two M5 tracks apart in clusters and the top's router without room for
+# their escapes. Each group keeps the order that place_pins gave it and is spread evenly
+# over its own stretch of the edge, on the pin layer's tracks.
+proc even_pins {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach group $::pin_groups {
+    lassign $group edge names from to
+    set along [expr {$edge in {top bottom} ? "x" : "y"}]
+    set pins {}
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set layer [[$box getTechLayer] getName]
+      set grid [[ord::get_db_block] findTrackGrid [$box getTechLayer]]
+      if {$along eq "x"} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set across [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [$grid getGridPatternX 0] origin count step
+      } else {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set across [expr {([$box xMin] + [$box xMax]) / 2}]
+        lassign [$grid getGridPatternY 0] origin count step
+      }
+      set size [list [microns [expr {[$box xMax] - [$box xMin]}]] [microns [expr {[$box yMax] - [$box yMin]}]]]
+      lappend pins [list $centre $name $layer $across $origin $step $size]
+    }
+    set pins [lsort -integer -index 0 $pins]
+    set pitch [expr {($to - $from) / [llength $pins]}]
+    set index 0
+    set last -1
+    foreach pin $pins {
+      lassign $pin centre name layer across origin step size
+      set target [dbu [expr {$from + ($index + 0.5) * $pitch}]]
+      set track [expr {max($last + 1, round(double($target - $origin) / $step))}]
+      set last $track
+      set position [microns [expr {$origin + $track * $step}]]
+      if {$along eq "x"} {
+        set location [list $position [microns $across]]
+      } else {
+        set location [list [microns $across] $position]
+      }
+      place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+      incr index
+      incr moved
+    }
+  }
+  puts "even_pins: $moved pins spread over their groups' stretches"
 }
 
 # Scan chains as {clock {chain numbers}}, from the SCAN setting

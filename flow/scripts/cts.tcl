@@ -168,6 +168,44 @@ if {[llength $partition_masters]} {
 # then balanced (flow/scripts/clock_balance.tcl).
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 40
+
+# Large leaves
+# The builder's delay buffers drive up to 53 registers each, and one leaf of 42 registers
+# spread over 34 um read 82 ps of clock slew at the typical corner once routed (run
+# so-eigen-2), against 60 ps. Leaves of more than 24 registers are split along their longer
+# side into groups of at most 16, each behind a buffer of its own at its centre, before the
+# balancing evens out the level that this adds.
+set split 0
+foreach net [$block getNets] {
+  set sinks {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list [$iterm getInst] $x $y]
+    }
+  }
+  if {[llength $sinks] <= 24 || $driver eq "" || ![string match BUF* [$driver getName]]} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set groups [expr {int(ceil([llength $sinks] / 16.0))}]
+  set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
+  for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+    set group [lrange $sinks $first [expr {$first + $size - 1}]]
+    set pins [lmap sink $group {get_pins [[lindex $sink 0] getName]/CLK}]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list [microns $x] [microns $y]] \
+      -buffer_name clksplit_$split -net_name clksplit_net_$split
+    incr split
+  }
+}
+puts "cts: $split buffers split the large clock leaves"
 estimate_parasitics -placement
 
 # Common delay
@@ -224,7 +262,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$setup_repair_flags
 # The resizer stops at 20% of the instances in hold buffers by default (RSZ-0060); the
 # top needed 9,150 with the builder's delay chains (run top-r6) and 3,373 without them
 # (run top-cts-2).

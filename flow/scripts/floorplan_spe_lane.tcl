@@ -59,3 +59,4 @@ set edge_pins {
 }
 spread_pins bottom $edge_pins $core_margin $core_width
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
+even_pins

@@ -65,3 +65,4 @@ spread_pins bottom {
   test  {scan_en scan_in* scan_out*}
 } $channel [expr {$eigen_x - 2 * $channel}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
+even_pins

@@ -27,7 +27,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$setup_repair_flags
 # The resizer stops at 20% of the instances in hold buffers by default (RSZ-0060); the
 # top's tree, balanced to the partitions' insertion delays, needed more than 7,300.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50

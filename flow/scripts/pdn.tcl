@@ -56,12 +56,26 @@ if {$level ne "spe_top"} {
       set low [dbu [expr {$y - 0.016}]]
       set high [dbu [expr {$y + 0.016}]]
       odb::dbSBox_create $swire $m6 [$core xMin] $low [$core xMax] $high STRIPE
-      odb::dbBox_create $bpin $m6 [$core xMin] $low [$core xMax] $high
+      set cuts {}
       foreach column $columns {
         lassign $column x bottom top
         if {$bottom <= $low && $high <= $top} {
           odb::dbSBox_create $swire $via $x [dbu $y] STRIPE
+          lappend cuts $x
         }
+      }
+
+      # The pin is one rectangle for each VIA56 cut, split halfway between cuts. The top's drop
+      # analysis draws a partition's current at the centre of each pin rectangle, and a whole
+      # strap as one rectangle put it all at mid-length, 5 um of one-track M6 from an M7 landing.
+      set edges [list [$core xMin]]
+      set cuts [lsort -integer $cuts]
+      foreach left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
+        lappend edges [expr {($left + $right) / 2}]
+      }
+      lappend edges [$core xMax]
+      foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        odb::dbBox_create $bpin $m6 $left $low $right $high
       }
       incr pairs
     }

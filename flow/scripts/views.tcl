@@ -82,3 +82,28 @@ if {$source_stage ne "placed"} {
 }
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$view -cell_name $level $views_dir/${level}_$view.lib
+
+# Pin limits
+# write_timing_model gives the pins no transition limit, so the top's repair would see no
+# fault at a partition pin. Each data input gets sign-off's 320 ps.
+set file [open $views_dir/${level}_$view.lib]
+set text [read $file]
+close $file
+set limited 0
+set output {}
+set pin ""
+foreach line [split $text \n] {
+  lappend output $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+  if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "clk"} {
+    lappend output "${indent}max_transition : 320;"
+    incr limited
+  }
+}
+if {!$limited} {
+  error "views: no input pin found in the view"
+}
+set file [open $views_dir/${level}_$view.lib w]
+puts -nonewline $file [join $output \n]
+close $file
+puts "views: max_transition on $limited input pins"
