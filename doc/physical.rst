@@ -55,7 +55,11 @@ band. They are grouped from west to east as covariance readout, vector in,
 clock, reset, test and configuration, eigenvector write-back and vector out,
 each group on a stretch in proportion to its pin count, so that the
 readout sits below the covariance SRAMs and the write-back below the
-eigenvector SRAM.
+eigenvector SRAM. Within its stretch a group keeps the order that the pin
+placer gives it and is spread evenly, on M5 tracks. The pin placer alone
+packed each group two tracks apart near the logic it serves, and the top's
+router then had no room for the pins' escapes in the band below (run
+top-r6d). Spread, the pins stand three to four tracks apart (run lane-r5).
 
 Eigen partition
 ~~~~~~~~~~~~~~~
@@ -177,6 +181,16 @@ or about 200 ps. So both sides keep margin. In shift mode the top passes
 whose budget is 3.0 ns. The remaining 0.5 ns cover the top's wiring from
 the port to the partition pin.
 
+Each partition port has its own buffer at the pin, a BUFx4f on an input
+and a BUFx6f on an output, placed against the pin before the electrical
+repair and kept by the setup repair. The partition's view then gives the
+top the load of one buffer at each pin, and the wire from the pin into the
+partition is timed in the partition. Without them the first cell behind
+the lane's ``evw_data[124]`` stood 86 um from the pin, the view gave the pin
+23 fF, and flat timing read 1,328 ps of slew at that cell (run
+flat-final-1). The views also give every input but the clock a transition limit of
+320 ps, the sign-off figure, which the top's repair then honours.
+
 A -min of 0 ps makes each partition hold its input pins for the hold time
 of its own registers, so a top register may drive a partition pin with no
 delay of its own. Flat timing across both levels checks the sum at the end.
@@ -216,7 +230,15 @@ M6 straps one track wide are the only ones that keep every reserved track
 and its spacing free: a wider strap (0.16 um and up) needs 0.072 um of
 spacing and would cover a reserved track. The flow draws these straps and
 their VIA56 cuts itself, because pdngen makes no via between a 0.12 um M5
-strap and a one-track M6 strap.
+strap and a one-track M6 strap. Each supply pin is drawn as one rectangle
+per VIA56 cut, split halfway between cuts, over the same strap. The top's
+drop analysis feeds a partition's current in at the centre of each pin
+rectangle, so with one rectangle per strap the whole partition's current
+entered at mid-length, 5 um of one-track M6 away from the nearest M7
+landing. That step alone was 37 mV of the eigen partition's 50.5 mV (7.2%)
+in run so-top-1. With split pins an analysis of our own on copies of the
+so-top-1 layout read 0.56% on VDD and 0.44% on VSS at the top (not a
+sign-off figure).
 
 ============================ ==================================================
 Layer                        Top
@@ -257,6 +279,19 @@ with ``clock_tree_built`` set, so that every port budget counts from the
 registers' mean arrival, and setup and hold are repaired with propagated
 clocks at both corners (hold with a 10 ps margin, kept for the flat timing
 across the levels).
+
+After the tree is built, every leaf net of more than 24 registers is split
+along its longer side into groups of at most 16, each behind a BUFx8 of its
+own, before the balancing. The builder's delay buffers drive up to 53
+registers, and one leaf of 42 registers over 34 um read 82 ps of clock slew
+at the typical corner once routed, against 60 ps (run so-eigen-2).
+
+The repairs work with a fanout bound of 24 and a data transition bound of
+200 ps at the slow corner, below sign-off's 320 ps, so that long nets are
+split where they are made. A BUFx6f that global placement had put in front
+of 95 inputs read 392.5 ps once routed (run so-eigen-2). A clock transition
+bound of 50 ps was tried as well (run eigen-r5a) and dropped, since it left
+the tree exactly as without it.
 
 Each partition's Liberty view carries its insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The top's tree

@@ -117,11 +117,10 @@ proc read_flow_constraints {} {
 
   # Repair bounds
   # The repairs work at the slow corner on estimated wires, where sign-off's 320 ps of data
-  # slew and 60 ps of clock slew at the typical corner left no margin: one BUFx6f of the
-  # eigen partition drove 95 inputs at 392.5 ps once routed (run so-eigen-2).
+  # slew left no margin: one BUFx6f of the eigen partition drove 95 inputs at 392.5 ps once
+  # routed (run so-eigen-2).
   set_max_fanout 24 [current_design]
   set_max_transition 200 [current_design]
-  set_max_transition -clock_path 50 [all_clocks]
 }
 
 proc snap {value grid} {
