@@ -416,9 +416,11 @@ floorplan stage stops on a domain that its chains cannot hold, and the
 floorplan check fails on the lane's room. The top's chains 0 to 19 pass
 through to the partitions' own ``scan_in`` and ``scan_out`` pins.
 
-The top has two asynchronously reset flags outside its reset synchronizers
-(``u_resets.core_released`` and ``u_resets.ahb_released``). ASAP7 has no
-scan flop with an asynchronous reset, so they stay off the chains.
+The top has two port release chains of two asynchronously set flops each
+outside its reset synchronizers (``u_resets.core_closed`` and
+``u_resets.ahb_closed``). ASAP7 has no scan flop with an asynchronous reset,
+so they stay off the chains. The table above is from the RTL before them,
+and ``spe_top_ahb`` has two more flops on ``hclk`` since.
 
 Timing at placement
 -------------------

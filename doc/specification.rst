@@ -136,7 +136,8 @@ lengths are in the interface specification.
 Test
 ----
 
-Every flop except those of the reset synchronizers is on a scan chain: four
+Every flop except those of the reset synchronizers and the two port release
+chains is on a scan chain: four
 chains in each partition and four at the top (three on ``clk`` and one on
 ``hclk``), none longer than 1,800 flops. The plan had two ``clk`` chains at
 the top, but the top came out with 4,801 ``clk`` flops, which two chains
@@ -172,8 +173,9 @@ decomposition                             65,536 cycles
 RTL freeze
 ----------
 
-The RTL is frozen as of commit e6eb614: every file under ``rtl/`` is as
-that commit left it, and later changes come only as ECOs on the layouts. The
+The RTL is frozen as of commit e6eb614. A later change to ``rtl/`` needs a
+reason from a sign-off report, a review or a failing test, and is listed
+below with it. The late change comes only as an ECO on the layouts. The
 outlines that the utilization targets produced are held from here on, each
 also as a goal on ``die_area_um2`` in the level's sign-off configuration:
 
@@ -188,6 +190,22 @@ spe_top     533.952 x 333.888 um      531.792 x 331.560 um      178,281 um2
 The core is 1.08 um inside the die on every side. The partitions' figures
 are those of runs lane-r2 and eigen-r3 and the top's of run top-r5 (the
 physical chapter, Floorplan).
+
+====================== =======================================================
+Change after freeze    Reason
+====================== =======================================================
+port release chains    Run so-top-1, check ``crossings``. Each domain's single
+                       release flop was merged with its synchronizer's first
+                       stage, which then fed the port logic. The AHB slave
+                       now holds a transfer taken before its release with
+                       ``early_transfer``.
+lane 3 merge stage     Top unit bench. The ``always_comb`` that wrote one
+                       element of ``stage_beat`` was evaluated ahead of the
+                       stage registers, and 9 of 12 runs failed on
+                       ``egr_last`` once the ``ahb_release`` run was added.
+====================== =======================================================
+
+The top chapter gives each change with its checks.
 
 Late change
 -----------

@@ -20,7 +20,7 @@ Module                          Function
 =============================== =================================================
 ``spe_top``                     partition instances, scan wiring, unit wiring
 ``spe_top_resets``              reset synchronizers, registered partition resets,
-                                release flops
+                                port release chains
 ``spe_top_ingress``             port register, framing, vector store, steering
                                 lookup
 ``spe_top_broadcast``           two-stage bus to the lanes (ingress and
@@ -72,12 +72,23 @@ after the top. ``hresetn`` passes through its own ``spe_reset_sync`` on
 
 The ports must not take a transfer while the logic behind them is in reset,
 and this includes the two edges before ``core_reset`` asserts. Each domain
-therefore has a release flop. The reset pin clears it asynchronously and the
-next clock edge after release sets it, exactly like the synchronizer's first
-stage, and synthesis may merge the two. On the core side it gates
-``ing_ready`` and ``egr_valid``. On the AHB side it forces ``ahb_hreadyout``
-high and ``ahb_hresp`` low. The release flops and the synchronizers are not
-on the scan chains.
+therefore has a release chain of two flops of its own (``core_closed`` and
+``ahb_closed``). The reset pin sets both flops at once, and after the pin
+rises they clear one edge after the other, so ``core_released`` and
+``ahb_released`` rise two edges after their reset pins. The chains are set
+where the synchronizers' first stages are cleared. In run so-top-1 each
+domain had a single release flop, which synthesis merged with the
+synchronizer's first stage, and the crossing check failed because that stage
+then fed the port logic. Flops of opposite polarity cannot be merged, and in
+the synthesized netlist (``make synth-spe_top``) each release chain keeps its
+own two flops, of which the first feeds only the second.
+
+On the core side, ``core_released`` gates ``ing_ready``, ``egr_valid`` and
+``egr_last``. On the AHB side, ``ahb_released`` forces ``ahb_hreadyout`` high
+and ``ahb_hresp`` low, except in the data phase of a transfer taken in the
+first cycle after ``hresetn`` rises (see AHB slave and bridge). The release
+chains and the synchronizers are not on the scan chains, because the kit has
+no scan flop with an asynchronous reset.
 
 ``ing_ready`` rises only after the lanes have left reset. A flop copies the
 register that each partition puts on its ``rst_n``, and the ingress enables
@@ -148,6 +159,13 @@ delays only that vector's first beat.
 The top adds no gap inside a vector. If a lane presents its four beats in
 consecutive cycles, they leave the egress in consecutive cycles unless
 ``egr_ready`` is low. Gaps between a lane's beats pass through unchanged.
+
+Lane 3's stage is a pair of plain assignments in front of the port buffer
+(``port_push`` and ``port_beat``). It used to be an ``always_comb`` that
+wrote one element of ``stage_beat`` and one bit of ``stage_valid`` while the
+stage registers drove the others. Verilator evaluated it ahead of the stage
+registers once the unit bench had grown by the ``ahb_release`` run, and 9 of
+its 12 runs failed on ``egr_last`` out of place.
 
 Covariance readout
 ------------------
@@ -316,12 +334,30 @@ therefore never receives the old access's acknowledge, even when the core
 side is still busy with the old access.
 
 A transfer whose address phase falls in the first cycles after ``hresetn``
-rises is captured by the address registers, which have no reset. While the
-release flop shows that ``hresetn`` is high but ``ahb_reset`` is still
-asserted, a captured transfer holds ``ahb_hreadyout`` low with an OKAY
-response. The data phase starts normally at the first edge after
-``ahb_reset`` has fallen. A read in the first cycle after ``hresetn`` rises
-ends after 8 ``hclk`` cycles in the unit bench.
+rises is captured by the address registers, which have no reset. Once
+``ahb_released`` is high and while ``ahb_reset`` is still asserted, a
+captured transfer holds ``ahb_hreadyout`` low with an OKAY response. The data
+phase starts normally at the first edge after ``ahb_reset`` has fallen.
+
+A transfer whose address phase ends at the first edge after ``hresetn`` rises
+needs one more rule, because it is sampled while ``ahb_hreadyout`` is still
+forced high and ``ahb_released`` rises only at the next edge. The flop
+``early_transfer`` marks such a transfer for its first data-phase cycle and
+holds ``ahb_hreadyout`` low there. From the next edge ``ahb_released`` is
+high and the captured transfer holds it low as above. ``early_transfer`` is
+set only when ``ahb_released`` was also low at the edge before, so a transfer
+still on the bus at the first edge after ``hresetn`` falls does not pull
+``ahb_hreadyout`` low during the reset. In the unit bench a read in the first
+cycle after ``hresetn`` rises ends after 8 ``hclk`` cycles (run
+``ahb_reset``), and reads and writes in the first four cycles after it end
+after 5 to 10 cycles (run ``ahb_release``).
+
+Two cases are left open. If ``hresetn`` falls again in the cycle after it
+rose while such a transfer waits, ``ahb_hreadyout`` stays low until the next
+``hclk`` edge. And the flop covers one cycle only, so it relies on
+``ahb_released`` rising at the edge after the transfer was sampled. That holds
+when the master starts its first transfer after an ``hclk`` edge at which it
+saw ``hresetn`` high, as an AHB-Lite master does.
 
 Reset lengths
 -------------
@@ -343,7 +379,7 @@ after ``core_reset`` rose. ``core_reset`` stays asserted for the length of
 cycles. The partitions need their two registered stages and one clock-gate
 cycle on top of the top's own reset edge, which is well within this.
 
-For ``hresetn``, the release flop and the synchronizer clear as soon as
+For ``hresetn``, the release chain and the synchronizer act as soon as
 ``hresetn`` falls. ``ahb_reset`` asserts two edges later and stays asserted
 for four edges after the release, so one ``hclk`` cycle low is enough for the
 AHB side itself. The request falls two edges after ``hresetn`` falls. An
@@ -383,6 +419,11 @@ core reset flag                              ``clk``, ``hclk`` ``spe_sync_bit``
 bridge address, write flag, write data       ``hclk``, ``clk`` request
 core read data                               ``clk``, ``hclk`` acknowledge
 ============================================ ================ =====================
+
+The raw resets reach only the two reset synchronizers and the two release
+chains, each a chain of asynchronously reset flops whose first stage feeds
+only the next. The release chains' outputs are ordinary ``clk`` and ``hclk``
+signals from there on.
 
 The bridge registers load at the ``hclk`` edge that raises the request, and the
 core copies them at the third ``clk`` edge after that at the earliest. The
@@ -426,41 +467,47 @@ four beats with ``vin_last`` on the fourth, whole write-back bursts,
 ``evw_last`` on words 15 and 23, no ``SLOT_CLEAR`` inside a burst, and
 exactly 64 covariance words for each job.
 
-================= =====================================================================
-Run               Contents
-================= =====================================================================
-``registers``     every register, reset values, table write and read back, reserved
-                  and out-of-range words, lane windows, ERROR for size and
-                  alignment, IDLE and BUSY, data-phase lengths
-``traffic``       96 vectors with random stalls on the lanes, the ingress and the
-                  egress, three bad vectors (early last, no last, user change),
-                  disabled drops, steering of every vector, order per lane
-``latency``       ingress and egress latency, one vector at a time
-``merge``         all four lanes at once with a slow egress, whole vectors, order
-                  per lane, six vectors from each lane
-``scheduler``     12 jobs with stalls, own and interferer bursts checked word by
-                  word, a disabled partner, a self-paired user, round-robin order,
-                  ``DECOMP_COUNT`` and ``DECOMP_CYCLES``
-``void``          a job voided by ``USER_ENABLE`` and one by ``STEER``, no write-back,
-                  ``VOID_COUNT``, ``STATUS``
-``clears``        a ``PAIR`` write during a slow burst to the same lane, and the
-                  gathered clears of a ``USER_ENABLE`` and a ``STEER`` write
-``core_reset``    ``rst_n`` in mid-traffic and during an access (ERROR), ERROR
-                  without wait states until the core is out of reset, traffic after
-``ahb_reset``     ``hresetn`` during a write, an access in the first cycle after it,
-                  ``hresetn`` while the core drains for a ``STEER`` write, then a read
-``reset_lengths`` both resets together at the specification's minimum lengths,
-                  ``ing_ready`` 7 cycles after ``rst_n`` rises
-``reset_sweep``   each reset alone at its minimum length, started at every third
-                  ``clk`` cycle of a ``STEER`` write (24 points each)
-================= =====================================================================
+=================== =====================================================================
+Run                 Contents
+=================== =====================================================================
+``registers``       every register, reset values, table write and read back, reserved
+                    and out-of-range words, lane windows, ERROR for size and
+                    alignment, IDLE and BUSY, data-phase lengths
+``traffic``         96 vectors with random stalls on the lanes, the ingress and the
+                    egress, three bad vectors (early last, no last, user change),
+                    disabled drops, steering of every vector, order per lane
+``latency``         ingress and egress latency, one vector at a time
+``merge``           all four lanes at once with a slow egress, whole vectors, order
+                    per lane, six vectors from each lane
+``scheduler``       12 jobs with stalls, own and interferer bursts checked word by
+                    word, a disabled partner, a self-paired user, round-robin order,
+                    ``DECOMP_COUNT`` and ``DECOMP_CYCLES``
+``void``            a job voided by ``USER_ENABLE`` and one by ``STEER``, no write-back,
+                    ``VOID_COUNT``, ``STATUS``
+``clears``          a ``PAIR`` write during a slow burst to the same lane, and the
+                    gathered clears of a ``USER_ENABLE`` and a ``STEER`` write
+``core_reset``      ``rst_n`` in mid-traffic and during an access (ERROR), ERROR
+                    without wait states until the core is out of reset, traffic after
+``ahb_reset``       ``hresetn`` during a write, an access in the first cycle after it,
+                    ``hresetn`` while the core drains for a ``STEER`` write, then a read
+``ahb_release``     ``hresetn`` falling with a read on the bus, ``hreadyout`` high and
+                    ``hresp`` low at both edges throughout the reset, then a read and
+                    a write 0 to 3 cycles after ``hresetn`` rises, each with a wait
+                    state in its first data-phase cycle, OKAY and its own data
+``reset_lengths``   both resets together at the specification's minimum lengths,
+                    ``ing_ready`` 7 cycles after ``rst_n`` rises
+``reset_sweep``     each reset alone at its minimum length, started at every third
+                    ``clk`` cycle of a ``STEER`` write (24 points each)
+=================== =====================================================================
 
-All eleven runs pass. Nine faults were put into copies of the RTL to see the
-bench fail: a clear that does not wait for the burst, an acknowledge
+All twelve runs pass. Eleven faults were put into copies of the RTL to see
+the bench fail: a clear that does not wait for the burst, an acknowledge
 for an abandoned request, no pass rule in the egress arbiter, an interferer
 burst to the job's own user, no size check, no early ERROR during a core
-reset, no user check in framing, and no gating of ``ahb_hreadyout`` and of
-``ing_ready`` by the release flops. Each was caught by at least one run. The
+reset, no user check in framing, no gating of ``ahb_hreadyout`` and of
+``ing_ready`` by the release flops, a second release flop without
+``early_transfer``, and an ``early_transfer`` that is also set at the first
+edge after ``hresetn`` falls. Each was caught by at least one run. The
 bench does not start a run from a random register state, does not drive
 ``scan_en``, and does not test a vector that is still in flight while its
 user is re-steered (the top holds commits, but the lane's side of that race

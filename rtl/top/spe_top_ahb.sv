@@ -52,6 +52,8 @@ module spe_top_ahb (
   logic        resp_core;
   logic        bridge_clk;
   logic        read_clk;
+  logic        released_before;
+  logic        early_transfer;
 
   // address phase
   // These registers have no reset on purpose. A transfer whose address phase
@@ -157,13 +159,24 @@ module spe_top_ahb (
     ahb_hrdata <= core_read_data;
   end
 
+  // transfer taken before the release
+  // A transfer whose address phase ends at the first edge after hresetn rises is
+  // sampled while hreadyout is still forced high, and ahb_released only rises at the
+  // next edge. This flop holds hreadyout low for that one cycle. A transfer sampled
+  // at the first edge after hresetn falls is not held, because the release was still
+  // up at the edge before, so hreadyout stays high throughout the reset.
+  always_ff @(posedge hclk) begin
+    released_before <= ahb_released;
+    early_transfer <= ahb_hready && ahb_hsel && ahb_htrans[1] && !ahb_released && !released_before;
+  end
+
   // outputs
-  // While hresetn is low the release flop forces hreadyout high. After it has
-  // risen, a captured transfer waits with OKAY until ahb_reset has ended.
+  // Until the release, hreadyout is high but for a transfer taken early. After it, a
+  // captured transfer waits with OKAY until ahb_reset has ended.
   assign ready_core = ((state == IDLE) && !phase_valid) || (state == RESPOND) || (state == ERROR_LAST);
   assign resp_core = (phase_start && phase_error && !ahb_reset) || (state == ERROR_FIRST) || (state == ERROR_LAST);
 
-  assign ahb_hreadyout = !ahb_released || ready_core;
+  assign ahb_hreadyout = ahb_released ? ready_core : !early_transfer;
   assign ahb_hresp = ahb_released && resp_core;
 
 endmodule

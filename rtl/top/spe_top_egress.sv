@@ -23,8 +23,10 @@ module spe_top_egress (
 );
 
   logic         advance;
-  logic [3:0]   stage_valid;
-  logic [133:0] stage_beat [4];
+  logic [2:0]   stage_valid;
+  logic [133:0] stage_beat [3];
+  logic         port_push;
+  logic [133:0] port_beat;
   logic [133:0] lane_beat [4];
 
   logic [1:0]   grant;
@@ -54,18 +56,15 @@ module spe_top_egress (
     end
   end
 
-  always_comb begin
-    stage_valid[3] = vout_valid[3] && vout_ready[3];
-    stage_beat[3] = lane_beat[3];
-    if (grant != 2'd3) begin
-      stage_valid[3] = stage_valid[2];
-      stage_beat[3] = stage_beat[2];
-    end
-  end
+  // Lane 3 joins at the port buffer. These are plain assignments because an
+  // always_comb that wrote one element of stage_beat, while the stages drove
+  // the others, was evaluated ahead of the stages in simulation.
+  assign port_push = (grant == 2'd3) ? (vout_valid[3] && vout_ready[3]) : stage_valid[2];
+  assign port_beat = (grant == 2'd3) ? lane_beat[3] : stage_beat[2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid[2:0] <= 3'b000;
+      stage_valid <= 3'b000;
     end else if (advance) begin
       for (int lane = 0; lane < 3; lane++) begin
         if (grant == lane[1:0]) begin
@@ -155,8 +154,8 @@ module spe_top_egress (
   ) u_port (
     .clk      (clk),
     .reset    (reset),
-    .push     (advance && stage_valid[3]),
-    .push_data(stage_beat[3]),
+    .push     (advance && port_push),
+    .push_data(port_beat),
     .out_valid(egr_valid),
     .out_data ({port_last, egr_user, egr_data}),
     .out_ready(egr_ready),

@@ -1,4 +1,4 @@
-// Reset synchronizers, registered partition resets and port gating
+// Reset synchronizers, registered partition resets and port release chains
 module spe_top_resets (
   input  logic       clk,
   input  logic       hclk,
@@ -13,7 +13,9 @@ module spe_top_resets (
   output logic       ahb_released
 );
 
-  logic partition_reset_copy;
+  logic       partition_reset_copy;
+  logic [1:0] core_closed;
+  logic [1:0] ahb_closed;
 
   // core domain
   spe_reset_sync u_core_sync (
@@ -43,24 +45,30 @@ module spe_top_resets (
     .reset_out (ahb_reset)
   );
 
-  // Release flops, cleared at once by their reset pins like a synchronizer's
-  // first stage. They close the ports in the cycles before the synchronized
-  // reset asserts, and tell "in reset" from "just released" on the AHB side.
-  // Neither is on a scan chain.
+  // port release chains
+  // Each port release has two flops of its own. The raw reset sets them at once and
+  // they clear in turn after it ends, so the ports close with the reset pin and open
+  // two edges after it. They are set where the synchronizers' first stages are
+  // cleared, because synthesis merged identical chains into one. Neither chain is on
+  // a scan chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_released <= 1'b0;
+      core_closed <= 2'b11;
     end else begin
-      core_released <= 1'b1;
+      core_closed <= {core_closed[0], 1'b0};
     end
   end
 
+  assign core_released = !core_closed[1];
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      ahb_released <= 1'b0;
+      ahb_closed <= 2'b11;
     end else begin
-      ahb_released <= 1'b1;
+      ahb_closed <= {ahb_closed[0], 1'b0};
     end
   end
+
+  assign ahb_released = !ahb_closed[1];
 
 endmodule

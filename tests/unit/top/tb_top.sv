@@ -994,6 +994,88 @@ module tb_top;
     ahb_check(13'h100 + 13'(4 * 3), 32'd19);
   endtask
 
+  // Transfers sampled while the AHB release is pending. A read left on the bus
+  // as hresetn falls must not pull hreadyout low during the reset. A transfer in
+  // the first cycle after hresetn rises, or in one of the next three, must get
+  // wait states from its first data-phase cycle and end with OKAY and its own
+  // data.
+  bit ahb_reset_watch = 1'b0;
+
+  always @(posedge hclk or negedge hclk) begin
+    if (ahb_reset_watch && !hresetn && (!ahb_hreadyout || ahb_hresp)) begin
+      fail("hreadyout low or hresp high while hresetn is low");
+    end
+  end
+
+  task automatic test_ahb_release();
+    logic [31:0] data;
+    ahb_reset_watch = 1'b1;
+    for (int delay = 0; delay < 4; delay++) begin
+      for (int write = 0; write < 2; write++) begin
+        logic [12:0] addr;
+        logic [4:0]  value;
+        int          waited;
+        addr = 13'h200 + 13'(4 * (8 + 2 * delay + write));
+        value = 5'(17 + 2 * delay + write);
+
+        // reset entry with a read on the bus
+        @(negedge hclk);
+        ahb_hsel = 1'b1;
+        ahb_haddr = ID_ADDR;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'd2;
+        #(300 + 500 * delay);
+        hresetn = 1'b0;
+        #1;
+        if (!ahb_hreadyout || ahb_hresp) begin
+          fail("hreadyout low or hresp high as hresetn falls");
+        end
+        @(negedge hclk);
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        repeat (7) @(negedge hclk);
+
+        // release, and a transfer after delay cycles
+        hresetn = 1'b1;
+        repeat (delay) @(negedge hclk);
+        ahb_hsel = 1'b1;
+        ahb_haddr = addr;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = write[0];
+        ahb_hsize = 3'd2;
+        @(negedge hclk);
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = 32'(value);
+        if (ahb_hreadyout) begin
+          fail($sformatf("transfer %0d cycles after hresetn has no wait state", delay));
+        end
+        waited = 1;
+        while (!ahb_hreadyout) begin
+          if (ahb_hresp) begin
+            fail($sformatf("ERROR in the data phase of a transfer %0d cycles after hresetn", delay));
+          end
+          @(negedge hclk);
+          waited++;
+        end
+        if (ahb_hresp) begin
+          fail($sformatf("transfer %0d cycles after hresetn ended with ERROR", delay));
+        end
+        if (write) begin
+          model_pair[8 + 2 * delay + write] = value;
+        end else if (ahb_hrdata !== 32'(model_pair[8 + 2 * delay])) begin
+          fail($sformatf("read %0d cycles after hresetn returned %h", delay, ahb_hrdata));
+        end
+        $display("%s %0d cycles after hresetn: data phase of %0d cycles", write ? "write" : "read", delay, waited);
+      end
+    end
+    ahb_reset_watch = 1'b0;
+    for (int user = 8; user < 16; user++) begin
+      ahb_check(13'h200 + 13'(4 * user), 32'(model_pair[user]));
+    end
+  endtask
+
   task automatic test_reset_lengths();
     logic [31:0] data;
     bit error;
@@ -1114,6 +1196,7 @@ module tb_top;
       "clears": test_clears();
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
+      "ahb_release": test_ahb_release();
       "reset_lengths": test_reset_lengths();
       "reset_sweep": test_reset_sweep();
       default: fail({"unknown test ", test_name});
