@@ -76,7 +76,7 @@ Test
 
 The block has 24 scan chains, shifted at 100 MHz with ``scan_en`` high. Chains
 0 to 19 run through the partitions and 20 to 23 through the top level
-(chain 23 on ``hclk``). The reset synchronizers and the port release chains
-are left off the chains. The
+(chain 23 on ``hclk``). The reset synchronizers, the port release chains and
+the two egress port flags are left off the chains. The
 die's test controller must hold ``scan_en`` low in functional mode, because
 it also opens every clock gate.

@@ -120,6 +120,9 @@ Port              Dir   Function
 ``egr_last``      out   set on the fourth beat
 ================= ===== ========================================================
 
+``egr_valid``, ``egr_data``, ``egr_user`` and ``egr_last`` come straight
+from registers, and ``egr_last`` is low whenever ``egr_valid`` is low.
+
 Each accepted ingress vector gives one output vector of four beats with the
 same user. The four beats of a vector leave back to back when ``egr_ready``
 allows, and are never interleaved with another vector's. Output vectors of

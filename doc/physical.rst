@@ -416,11 +416,14 @@ floorplan stage stops on a domain that its chains cannot hold, and the
 floorplan check fails on the lane's room. The top's chains 0 to 19 pass
 through to the partitions' own ``scan_in`` and ``scan_out`` pins.
 
-The top has two port release chains of two asynchronously set flops each
-outside its reset synchronizers (``u_resets.core_closed`` and
-``u_resets.ahb_closed``). ASAP7 has no scan flop with an asynchronous reset,
-so they stay off the chains. The table above is from the RTL before them,
-and ``spe_top_ahb`` has two more flops on ``hclk`` since.
+The top has six asynchronously reset flops outside its reset synchronizers:
+the two port release chains (``u_resets.core_closed`` and
+``u_resets.ahb_closed``) and the egress port flags
+(``u_egress.u_port.egr_valid`` and ``u_egress.u_port.egr_last``). ASAP7 has
+no scan flop with an asynchronous reset, so they stay off the chains. The
+table above is from the RTL before these changes, which take two ``clk``
+flops off the chains, add four grant copies on ``clk`` and add two flops on
+``hclk``.
 
 Timing at placement
 -------------------

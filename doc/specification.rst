@@ -136,8 +136,8 @@ lengths are in the interface specification.
 Test
 ----
 
-Every flop except those of the reset synchronizers and the two port release
-chains is on a scan chain: four
+Every flop except those of the reset synchronizers, the two port release
+chains and the two egress port flags is on a scan chain: four
 chains in each partition and four at the top (three on ``clk`` and one on
 ``hclk``), none longer than 1,800 flops. The plan had two ``clk`` chains at
 the top, but the top came out with 4,801 ``clk`` flops, which two chains
@@ -203,6 +203,14 @@ lane 3 merge stage     Top unit bench. The ``always_comb`` that wrote one
                        element of ``stage_beat`` was evaluated ahead of the
                        stage registers, and 9 of 12 runs failed on
                        ``egr_last`` once the ``ahb_release`` run was added.
+egress port flags      Run so-top-1, ``output_setup`` at ``egr_valid``, -10.1 ps
+                       behind the release flag. ``egr_valid`` and
+                       ``egr_last`` now come from flops that the release
+                       clears at once.
+egress grant copies    Run so-top-1, setup -163.5 ps from
+                       ``u_egress.grant[0]`` to
+                       ``u_egress.g_stage[1].beat[60]``. Each merge stage has
+                       its own copy of the grant.
 ====================== =======================================================
 
 The top chapter gives each change with its checks.

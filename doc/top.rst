@@ -26,7 +26,8 @@ Module                          Function
 ``spe_top_broadcast``           two-stage bus to the lanes (ingress and
                                 write-back)
 ``spe_top_buffer``              two-entry buffer at the end of every bus
-``spe_top_egress``              merge chain, vector arbiter, egress port buffer
+``spe_top_egress``              merge chain, vector arbiter
+``spe_top_egress_port``         egress port buffer with registered valid and last
 ``spe_top_readout``             covariance readout chain to the eigen partition
 ``spe_top_scheduler``           refresh scheduler, write-back bursts,
                                 decomposition length
@@ -83,12 +84,13 @@ then fed the port logic. Flops of opposite polarity cannot be merged, and in
 the synthesized netlist (``make synth-spe_top``) each release chain keeps its
 own two flops, of which the first feeds only the second.
 
-On the core side, ``core_released`` gates ``ing_ready``, ``egr_valid`` and
-``egr_last``. On the AHB side, ``ahb_released`` forces ``ahb_hreadyout`` high
-and ``ahb_hresp`` low, except in the data phase of a transfer taken in the
-first cycle after ``hresetn`` rises (see AHB slave and bridge). The release
-chains and the synchronizers are not on the scan chains, because the kit has
-no scan flop with an asynchronous reset.
+On the core side, ``core_released`` gates ``ing_ready`` and clears the egress
+port flags (see Egress merge). On the AHB side, ``ahb_released`` forces
+``ahb_hreadyout`` high and ``ahb_hresp`` low, except in the data phase of a
+transfer taken in the first cycle after ``hresetn`` rises (see AHB slave and
+bridge). The release chains, the synchronizers and the egress port flags are
+not on the scan chains, because the kit has no scan flop with an asynchronous
+reset.
 
 ``ing_ready`` rises only after the lanes have left reset. A flop copies the
 register that each partition puts on its ``rst_n``, and the ingress enables
@@ -166,6 +168,29 @@ wrote one element of ``stage_beat`` and one bit of ``stage_valid`` while the
 stage registers drove the others. Verilator evaluated it ahead of the stage
 registers once the unit bench had grown by the ``ahb_release`` run, and 9 of
 its 12 runs failed on ``egr_last`` out of place.
+
+Besides its two-bit grant, the arbiter keeps a one-hot copy of it
+(``stage_grant``) that is loaded at the same edge. Bit *k* drives only the
+select and valid of stage *k* and lane *k*'s ``vout_ready``, so each bit can
+be placed beside its own stage. In run so-top-1 the single grant register drove the
+selects of about 400 stage bits along the band, and the path from
+``u_egress.grant[0]`` to ``u_egress.g_stage[1].beat[60]`` missed setup by
+163.5 ps. The bits are different functions, so synthesis cannot merge them.
+In the synthesized netlist every register of stage *k* has ``stage_grant[k]``
+and no other grant register in its fan-in.
+
+The port buffer (``spe_top_egress_port``) works like the other end buffers,
+but keeps the last flag out of its data registers, so ``egr_valid`` and
+``egr_last`` each come straight from a flop, as ``egr_data`` and ``egr_user``
+do. Both flags are cleared asynchronously by ``core_released``, so they fall
+with ``rst_n``. The rest of the egress is cleared by ``core_reset`` two edges
+later, and no beat leaves in between because ``egr_valid`` stays low. Gating
+the flags at their inputs instead would keep ``egr_valid`` high up to the
+first edge after ``rst_n`` falls, so a beat could still leave at that edge,
+which the interface specification does not allow. In run so-top-1 both flags were gated after their registers by the
+release flag, whose 277 loads (it also gated ``egr_ready`` into the buffer)
+left ``egr_valid`` 10.1 ps short of its output budget. ``core_released`` now
+has four loads in the synthesized netlist.
 
 Covariance readout
 ------------------
@@ -494,20 +519,26 @@ Run                 Contents
                     ``hresp`` low at both edges throughout the reset, then a read and
                     a write 0 to 3 cycles after ``hresetn`` rises, each with a wait
                     state in its first data-phase cycle, OKAY and its own data
+``egress_release``  a last beat held at the egress while ``egr_ready`` pulses between
+                    edges, with ``egr_valid``, ``egr_last``, ``egr_user`` and
+                    ``egr_data`` unchanged, then ``rst_n`` at four points of the
+                    cycle, with ``egr_valid`` and ``egr_last`` low at once and until
+                    the core is out of reset, traffic after
 ``reset_lengths``   both resets together at the specification's minimum lengths,
                     ``ing_ready`` 7 cycles after ``rst_n`` rises
 ``reset_sweep``     each reset alone at its minimum length, started at every third
                     ``clk`` cycle of a ``STEER`` write (24 points each)
 =================== =====================================================================
 
-All twelve runs pass. Eleven faults were put into copies of the RTL to see
+All thirteen runs pass. Twelve faults were put into copies of the RTL to see
 the bench fail: a clear that does not wait for the burst, an acknowledge
 for an abandoned request, no pass rule in the egress arbiter, an interferer
 burst to the job's own user, no size check, no early ERROR during a core
 reset, no user check in framing, no gating of ``ahb_hreadyout`` and of
 ``ing_ready`` by the release flops, a second release flop without
-``early_transfer``, and an ``early_transfer`` that is also set at the first
-edge after ``hresetn`` falls. Each was caught by at least one run. The
+``early_transfer``, an ``early_transfer`` that is also set at the first edge
+after ``hresetn`` falls, and egress flags gated at their inputs instead of
+cleared at once. Each was caught by at least one run. The
 bench does not start a run from a random register state, does not drive
 ``scan_en``, and does not test a vector that is still in flight while its
 user is re-steered (the top holds commits, but the lane's side of that race

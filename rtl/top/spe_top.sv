@@ -140,9 +140,6 @@ module spe_top (
   logic [4:0]   evo_user;
   logic         evo_last;
 
-  logic         egress_valid;
-  logic         egress_last;
-
   spe_top_resets u_resets (
     .clk          (clk),
     .hclk         (hclk),
@@ -291,20 +288,18 @@ module spe_top (
     .clk       (clk),
     .reset     (core_reset),
     .scan_en   (scan_en),
+    .port_open (core_released),
     .vout_valid(vout_valid),
     .vout_ready(vout_ready),
     .vout_data (vout_data),
     .vout_user (vout_user),
     .vout_last (vout_last),
-    .egr_valid (egress_valid),
-    .egr_ready (egr_ready && core_released),
+    .egr_valid (egr_valid),
+    .egr_ready (egr_ready),
     .egr_data  (egr_data),
     .egr_user  (egr_user),
-    .egr_last  (egress_last)
+    .egr_last  (egr_last)
   );
-
-  assign egr_valid = egress_valid && core_released;
-  assign egr_last = egress_last && core_released;
 
   // refresh
   spe_top_scheduler u_scheduler (

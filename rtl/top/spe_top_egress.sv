@@ -5,11 +5,13 @@
 // otherwise, and the port buffer at the east edge is the stage of lane 3. The
 // arbiter moves the grant only between vectors, round-robin from the lane
 // served last, and a grant that moves east waits until the previous lane's
-// last beat has passed the new lane's stage.
+// last beat has passed the new lane's stage. Each stage reads its own copy of
+// the grant.
 module spe_top_egress (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         port_open,
   input  logic [3:0]   vout_valid,
   output logic [3:0]   vout_ready,
   input  logic [511:0] vout_data,
@@ -30,11 +32,11 @@ module spe_top_egress (
   logic [133:0] lane_beat [4];
 
   logic [1:0]   grant;
+  logic [3:0]   stage_grant;
   logic         grant_open;
   logic         in_vector;
   logic [1:0]   passed;
   logic         granted_ready;
-  logic         port_last;
   logic         taken;
   logic         taken_last;
   logic         found;
@@ -52,22 +54,22 @@ module spe_top_egress (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      vout_ready[lane] = granted_ready && (grant == lane[1:0]);
+      vout_ready[lane] = granted_ready && stage_grant[lane];
     end
   end
 
   // Lane 3 joins at the port buffer. These are plain assignments because an
   // always_comb that wrote one element of stage_beat, while the stages drove
   // the others, was evaluated ahead of the stages in simulation.
-  assign port_push = (grant == 2'd3) ? (vout_valid[3] && vout_ready[3]) : stage_valid[2];
-  assign port_beat = (grant == 2'd3) ? lane_beat[3] : stage_beat[2];
+  assign port_push = stage_grant[3] ? (vout_valid[3] && vout_ready[3]) : stage_valid[2];
+  assign port_beat = stage_grant[3] ? lane_beat[3] : stage_beat[2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= 3'b000;
     end else if (advance) begin
       for (int lane = 0; lane < 3; lane++) begin
-        if (grant == lane[1:0]) begin
+        if (stage_grant[lane]) begin
           stage_valid[lane] <= vout_valid[lane] && vout_ready[lane];
         end else if (lane == 0) begin
           stage_valid[lane] <= 1'b0;
@@ -95,7 +97,7 @@ module spe_top_egress (
       end
     end else begin : g_next
       always_ff @(posedge stage_clk) begin
-        beat <= (grant == lane) ? lane_beat[lane] : stage_beat[lane-1];
+        beat <= stage_grant[lane] ? lane_beat[lane] : stage_beat[lane-1];
       end
     end
 
@@ -119,9 +121,13 @@ module spe_top_egress (
 
   assign distance = candidate - grant;
 
+  // The stages read one-hot copies of the grant, each placed beside its own
+  // stage. A single grant register drove the selects of about 400 stage bits
+  // across the band and missed setup.
   always_ff @(posedge clk) begin
     if (reset) begin
       grant <= 2'd0;
+      stage_grant <= 4'b0001;
       grant_open <= 1'b0;
       in_vector <= 1'b0;
       passed <= 2'd3;
@@ -139,27 +145,26 @@ module spe_top_egress (
         end
         if (!in_vector && !grant_open && found && ((candidate <= grant) || (passed >= distance))) begin
           grant <= candidate;
+          stage_grant <= 4'b0001 << candidate;
           grant_open <= 1'b1;
         end
       end
     end
   end
 
-  // The buffer's data has no reset, so the last flag is qualified by the valid.
-  assign egr_last = port_last && egr_valid;
-
   // port buffer, which is also the merge stage of lane 3
-  spe_top_buffer #(
-    .WIDTH(134)
-  ) u_port (
+  spe_top_egress_port u_port (
     .clk      (clk),
     .reset    (reset),
+    .port_open(port_open),
     .push     (advance && port_push),
-    .push_data(port_beat),
-    .out_valid(egr_valid),
-    .out_data ({port_last, egr_user, egr_data}),
-    .out_ready(egr_ready),
-    .space    (advance)
+    .push_beat(port_beat),
+    .space    (advance),
+    .egr_valid(egr_valid),
+    .egr_ready(egr_ready),
+    .egr_data (egr_data),
+    .egr_user (egr_user),
+    .egr_last (egr_last)
   );
 
 endmodule

@@ -1076,6 +1076,102 @@ module tb_top;
     end
   endtask
 
+  // The egress flags come from registers. With a last beat waiting at the port,
+  // egr_valid, egr_last, egr_user and egr_data hold still through the cycle while
+  // egr_ready pulses between edges, and rst_n, dropped at any point of the cycle,
+  // takes egr_valid and egr_last low at once.
+  task automatic check_egress_still(logic [127:0] data, logic [4:0] user, string where);
+    if (egr_valid !== 1'b1 || egr_last !== 1'b1 || egr_data !== data || egr_user !== user) begin
+      fail($sformatf("waiting last beat changed %s", where));
+    end
+  endtask
+
+  task automatic test_egress_release();
+    logic [31:0] id;
+    bit          error;
+    for (int round = 0; round < 4; round++) begin
+      logic [127:0] data;
+      logic [4:0]   user;
+      set_enable(32'hFFFF_FFFF);
+      egress_ready_percent = 0;
+      send_vector(8 * round + 3);
+      wait_ingress_idle();
+
+      // let three beats go, one a cycle, so that the last beat waits at the port
+      for (int beat = 0; beat < 3; beat++) begin
+        do begin
+          @(posedge clk);
+          #1;
+        end while (!egr_valid);
+        egress_ready_percent = 100;
+        @(posedge clk);
+        #1;
+        egress_ready_percent = 0;
+      end
+      repeat (2) @(posedge clk);
+      #1;
+      data = egr_data;
+      user = egr_user;
+      if (!egr_valid || !egr_last) begin
+        fail("last beat not waiting at the port");
+      end
+
+      // egr_ready pulses between edges
+      for (int step = 0; step < 4; step++) begin
+        @(posedge clk);
+        #(100 + 100 * step);
+        check_egress_still(data, user, "before an egr_ready pulse");
+        egr_ready = 1'b1;
+        #50;
+        check_egress_still(data, user, "during an egr_ready pulse");
+        egr_ready = 1'b0;
+        @(negedge clk);
+        #1;
+        check_egress_still(data, user, "at the falling edge");
+      end
+
+      // rst_n at a point of the cycle that moves with the round
+      @(posedge clk);
+      #(150 + 250 * round);
+      check_egress_still(data, user, "before rst_n");
+      rst_n = 1'b0;
+      #1;
+      if (egr_valid !== 1'b0 || egr_last !== 1'b0) begin
+        fail("egr_valid or egr_last still high after rst_n fell");
+      end
+      repeat (32) begin
+        @(negedge clk);
+        if (egr_valid !== 1'b0 || egr_last !== 1'b0) begin
+          fail("egr_valid or egr_last high while rst_n is low");
+        end
+      end
+      rst_n = 1'b1;
+      repeat (8) begin
+        @(negedge clk);
+        if (egr_valid !== 1'b0 || egr_last !== 1'b0) begin
+          fail("egr_valid or egr_last high as the core leaves reset");
+        end
+      end
+
+      // the port works again
+      send_queue.delete();
+      expected.delete();
+      flush_logs();
+      received_vectors = 0;
+      egress_beat = 0;
+      lane_order = '{0, 0, 0, 0};
+      model_reset();
+      egress_ready_percent = 100;
+      do begin
+        ahb_access(1'b0, ID_ADDR, 32'd0, id, error);
+      end while (error);
+      set_enable(32'hFFFF_FFFF);
+      send_vector(8 * round + 4);
+      wait_ingress_idle();
+      wait_outputs(1);
+    end
+  endtask
+
   task automatic test_reset_lengths();
     logic [31:0] data;
     bit error;
@@ -1197,6 +1293,7 @@ module tb_top;
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "ahb_release": test_ahb_release();
+      "egress_release": test_egress_release();
       "reset_lengths": test_reset_lengths();
       "reset_sweep": test_reset_sweep();
       default: fail({"unknown test ", test_name});
