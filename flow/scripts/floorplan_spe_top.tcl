@@ -44,6 +44,62 @@ foreach lane $lanes {
   place_fixed $lane $x $lane_y R0
   incr index
 }
+
+# Escape strip under each lane
+# A lane's 637 pins all leave its south edge, and their nets run east-west right under it
+# to top cells up to 130 um away, with up to 440 of them across one point (run top-cts-2).
+# M2, M4 and M6 give about 46 tracks per um at the router's 25% derating, so the 10 um
+# under each lane is kept free of cells for those wires and their vias.
+set pin_strip 10.0
+set strips {}
+foreach lane $lanes {
+  set box [$lane getBBox]
+  set strip [list [$box xMin] [expr {[$box yMin] - [dbu $pin_strip]}] [$box xMax] [$box yMin]]
+  odb::dbBlockage_create [ord::get_db_block] {*}$strip
+  lappend strips $strip
+}
+
+# The tap cells would otherwise go into the strips, where the legalizer counts them as
+# outside the rows, so the rows are cut there as well.
+set cut 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach strip $strips {
+    lassign $strip x_low y_low x_high y_high
+    if {[$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece from to
+      if {$to <= $x_low || $from >= $x_high} {
+        lappend kept $piece
+        continue
+      }
+      if {$from < $x_low} { lappend kept [list $from $x_low] }
+      if {$to > $x_high} { lappend kept [list $x_high $to] }
+    }
+    set pieces $kept
+  }
+  if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} continue
+  set site [$row getSite]
+  set site_step [$row getSpacing]
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece from to
+    set first [expr {int(ceil(double($from - [$box xMin]) / $site_step)) * $site_step + [$box xMin]}]
+    set sites [expr {($to - $first) / $site_step}]
+    if {$sites < 10} continue
+    odb::dbRow_create [ord::get_db_block] ${name}_$index $site $first $y $orient HORIZONTAL $sites $site_step
+    incr index
+  }
+  incr cut
+}
+puts [format "floorplan: %.1f um placement blockage under each lane's pin edge, %d rows cut" $pin_strip $cut]
+
 set eigen_x [expr {floor(($die_width - $channel - $eigen_width) / 0.192) * 0.192}]
 set eigen_y [snap $edge_margin 0.192]
 place_fixed $eigen $eigen_x $eigen_y R0
