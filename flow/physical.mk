@@ -32,10 +32,12 @@ spe_top_MAX_LAYER := M7
 # iteration that ROUTE_END_ITER names: given 1, run top-r6c went on into iteration 1.
 spe_top_ROUTE_END_ITER := 3
 
-# Timing ECO on the routed database (flow/scripts/eco.tcl), off at every level until a run
-# of it has ended and been judged: its one whole run on the lane was stopped in detailed
-# routing (runs/route-4.rst). At the top it stays off while the router stops with
-# violations left, which the ECO's router would go on reworking.
+# Timing ECO on the routed database (flow/scripts/eco.tcl): 1 repairs hold, 2 also slew,
+# fanout and setup by sizing, 0 keeps the routed database. It routes every net again from
+# its guide, at the route stage's cost, and its one whole run with the router so far
+# (lane-eco-5) was stopped at a 20 GB memory watch in the router's second iteration
+# (runs/route-6.rst), so it stays off until a run has ended and been judged. At the top it
+# stays off while the router stops with violations left.
 spe_lane_ECO := 0
 spe_eigen_ECO := 0
 spe_top_ECO := 0

@@ -1,14 +1,36 @@
 # Timing ECO on the routed database: the last hold misses are repaired on the extracted
-# wires, the nets that the repair touched lose their wires, and the detailed
-# router routes them again around the wires that stay. Their guides come from an
-# incremental global route, and every other net keeps its guides. The router still
-# read over half a million violations in its first iteration on the lane, with a full
-# global route (run lane-eco-2) and with this one (run lane-eco-4), so the stage is off.
+# wires, only new and resized cells move, the nets whose pins changed or moved get new
+# guides from an incremental global route, and the detailed router routes every signal
+# net again from its guide.
+# ECO=1 repairs hold only, ECO=2 slew, fanout and setup as well.
 # ECO=0 copies the routed database unchanged (the top, whose router stops with violations
 # left, would otherwise rework them here).
 
 source flow/scripts/common.tcl
 source flow/scripts/checks.tcl
+
+# Extraction in a session of its own
+# extract_parasitics rewrites the wire of every routed net in the database that it reads:
+# each wire is reordered and the router's patches are dropped. A router run after it reads
+# hundreds of thousands of violations on nets that the repair never touched, so the stage
+# extracts only in a child session that reads a saved database and writes a SPEF.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $::env(ECO_EXTRACT)
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  exit
+}
+
+proc read_extracted {database} {
+  global build_dir
+  set spef $build_dir/eco_extracted.spef
+  exec env ECO_EXTRACT=$database ECO_SPEF=$spef openroad -no_init -no_splash -exit \
+    flow/scripts/eco.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
 
 if {!$::env(ECO)} {
   read_db $build_dir/routed.odb
@@ -24,14 +46,10 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Timing on the routed wires, extracted as in the final stage. Nets that the repair makes
-# or changes have no parasitics of their own, which leaves their wire delay out: a hold
-# buffer then counts a little less delay than it adds.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
-read_spef $build_dir/eco_before.spef
-file delete $build_dir/eco_before.spef
-puts [format "eco: before, setup %.1f ps, hold %.1f ps (extracted)" [worst_slack -max] [worst_slack -min]]
+read_extracted $build_dir/routed.odb
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps (extracted)" $setup_before $hold_before]
 
 # Each net's connections, and the cell, place and orientation of the instances on it
 proc net_signatures {} {
@@ -51,6 +69,10 @@ proc net_signatures {} {
   return $signatures
 }
 set before [net_signatures]
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Incremental global route from the routed database's guides
 set top_layer $::env(MAX_LAYER)
@@ -58,37 +80,55 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -start_incremental
 
-# The clock tree stays as routed: the instances on clock nets keep their places, and the
-# tree's buffers and gates their cells.
-set held {}
+# The clock tree's buffers and gates keep their cells.
 set tree {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
     if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend tree $inst
     }
   }
 }
-puts "eco: [llength $held] instances on clock nets held in place, [llength $tree] tree cells kept"
+puts "eco: [llength $tree] tree cells kept"
 
-# Repair
-# Hold only. Setup repair on these extracted parasitics had not ended its first pass over
-# the lane's 17 missing endpoints in 20 minutes (run eco-probe-3), and on the global-route
-# estimate it gained 2.8 ps on the lane's multiplier paths (run eco-probe-1).
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 50
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+# Slew and fanout, then setup
+# ECO = 2 adds these to the hold repair. Setup repair with buffering had not ended its
+# first pass over the lane's 17 missing endpoints in 20 minutes (run eco-probe-3), so here
+# it may only swap threshold voltage and size cells, and stops after a fixed number of
+# iterations.
+if {$::env(ECO) >= 2} {
+  repair_design
+  repair_timing -setup -sequence "vt_swap,sizeup" -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_pin_swap -skip_last_gasp -max_iterations 200
+  puts [format "eco: after design and setup repair, setup %.1f ps, hold %.1f ps" \
+    [worst_slack -max] [worst_slack -min]]
 }
+
+# Hold
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 50
 foreach inst $tree {
   $inst setDoNotTouch 0
+}
+
+# Legalization
+# Every cell that was there before and kept its cell is locked, so that only new and
+# resized cells move and few nets need new guides.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED FIRM}} {
+    lappend locked $inst $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
 }
 check_placement -verbose
 
@@ -109,12 +149,34 @@ puts "eco: $changed nets to route again"
 
 global_route -end_incremental
 
+# Every other signal net loses its wires too and is routed again from its kept guide.
+# With the routed wires left in place, the router still ran its pin access, track
+# assignment and first pass over the whole die, marked violations on untouched nets and
+# stopped with DRT-1231 on an untouched scan-enable pin (run eco-probe-5). The router
+# then costs as much time and memory as the route stage (about 20 GB on the lane).
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared more nets cleared"
+
 global_connect
 check_supplies
-puts [format "eco: after, setup %.1f ps, hold %.1f ps (extracted, new nets without wires)" [worst_slack -max] [worst_slack -min]]
 
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
-report_summary eco [dict create changed_nets $changed router_violations $violations \
-  instances [llength [[ord::get_db_block] getInsts]] cell_area_um2 [std_cell_area]]
 save_stage eco
+
+# Timing on the routed result, extracted from the saved database
+read_extracted $build_dir/eco.odb
+set setup_after [worst_slack -max]
+set hold_after [worst_slack -min]
+puts [format "eco: after, setup %.1f ps, hold %.1f ps (extracted)" $setup_after $hold_after]
+report_summary eco [dict create changed_nets $changed router_violations $violations \
+  setup_before_ps $setup_before hold_before_ps $hold_before setup_wns_ps $setup_after hold_wns_ps $hold_after \
+  instances [llength [[ord::get_db_block] getInsts]] cell_area_um2 [std_cell_area]]
