@@ -181,14 +181,21 @@ or about 200 ps. So both sides keep margin. In shift mode the top passes
 whose budget is 3.0 ns. The remaining 0.5 ns cover the top's wiring from
 the port to the partition pin.
 
-Each partition port has its own buffer at the pin, a BUFx4f on an input
-and a BUFx6f on an output, placed against the pin before the electrical
-repair and kept by the setup repair. The partition's view then gives the
-top the load of one buffer at each pin, and the wire from the pin into the
-partition is timed in the partition. Without them the first cell behind
-the lane's ``evw_data[124]`` stood 86 um from the pin, the view gave the pin
-23 fF, and flat timing read 1,328 ps of slew at that cell (run
-flat-final-1). The views also give every input but the clock a transition limit of
+Each partition port is meant to have its own buffer at the pin, so that
+the partition's view gives the top the load of one buffer at each pin, and
+the wire from the pin into the partition is timed in the partition. Without
+one the first cell behind the lane's ``evw_data[124]`` stood 86 um from the
+pin, the view gave the pin 23 fF, and flat timing read 1,328 ps of slew at
+that cell (run flat-final-1). The ports are therefore buffered (BUFx4f on
+inputs, BUFx6f on outputs) before global placement, each buffer is held
+against its pin through it, and the setup repair keeps them. Buffered after
+global placement, as in run lane-r5, only 86 of the lane's 314 read inputs
+ended in a buffer of their own: ``buffer_ports`` skips an input that already
+drives a buffer, and timing-driven global placement had put one on many of
+them, such as ``wire494`` 105 um from ``evw_data[96]``. Buffered before it
+(run lane-pb-1), the first cell behind an input stands a median of 3.1 um
+from its pin, and 90% within 15 um. The hold repair may still put a delay
+cell in front of a port buffer, next to it. The views also give every input but the clock a transition limit of
 320 ps, the sign-off figure, which the top's repair then honours.
 
 A -min of 0 ps makes each partition hold its input pins for the hold time

@@ -78,3 +78,19 @@ top-r6d,spe_top,top-r6 global-route database (ROUTE_END_ITER=3; 13 threads; fini
 lane-eco-3,spe_lane,lane-r4 routed database (ECO stage with an incremental global route; 1 thread; 15 GB address-space cap),ECO detailed route (0 violations at 10% of iteration 0; aborted at the 15 GB cap),-22.7,,5.0,not run,not run,,,route-5.rst
 top-cts-2-route,spe_top,top-cts-2 global-route database (5 threads),detailed route iteration 0 (10962 violations at 90%; stopped),,,,0,10962,,,route-5.rst
 lane-eco-4,spe_lane,lane-r4 routed database (ECO stage with an incremental global route; 4 threads),ECO detailed route (0 violations at 20% of iteration 0; 556914 at 30%; 885646 at 60%; 21 GB; stopped),-22.7,,5.0,not run,885646,,,route-5.rst
+eigen-r5a,spe_eigen,fd74aac (pins spread; port buffers at the pins; fanout 24 and data slew 200 ps bounds; clock slew bound 50 ps; large clock leaves split; split supply pins),clock tree,-7.3,-0.035,-37.6,not run,not run,7032,,route-6.rst
+eigen-r5a,spe_eigen,fd74aac (as above),global route (stopped in detailed routing; same figures as eigen-r5),-40.6,-0.399,-5.9,0,not run,7086,,route-6.rst
+lane-r5,spe_lane,01ddf8d (pins spread; port buffers at the pins; fanout 24 and data slew 200 ps bounds; large clock leaves split; split supply pins),detailed placement,-27.8,-0.234,0.1,not run,not run,7735,,route-6.rst
+lane-r5,spe_lane,01ddf8d (as above),clock tree,-54.4,-0.218,9.9,not run,not run,8285,,route-6.rst
+lane-r5,spe_lane,01ddf8d (as above),global route,-59.1,-0.540,10.0,0,not run,8350,,route-6.rst
+lane-r5,spe_lane,01ddf8d (as above),detailed route and fill (iterations 8104/1152/710/13/0; 64 min at 8 threads),,,,0,0,8350,,route-6.rst
+eigen-r5,spe_eigen,01ddf8d (as lane-r5),detailed placement,-6.8,-0.020,-3.9,not run,not run,6404,,route-6.rst
+eigen-r5,spe_eigen,01ddf8d (as lane-r5),clock tree,-7.3,-0.035,-37.6,not run,not run,7032,,route-6.rst
+eigen-r5,spe_eigen,01ddf8d (as lane-r5),global route,-40.6,-0.399,-5.9,0,not run,7086,,route-6.rst
+eigen-r5,spe_eigen,01ddf8d (as lane-r5),detailed route (7 threads beside the lane's router; iteration 0 ended at 9537 violations; stopped in iteration 1),,,,0,9537,,,route-6.rst
+eco-probe-5,spe_lane,lane-r4 routed database as it stands (router capped at one iteration; 4 threads),detailed route (63 violations at 30% of iteration 0; DRT-1231 on an untouched pin at about 55%),,,,not run,63,,,route-6.rst
+eco-probe-6,spe_lane,lane-r4 routed database after extract_parasitics in the same session (4 threads),detailed route (559244 violations at 30% of iteration 0),,,,not run,559244,,,route-6.rst
+lane-eco-5,spe_lane,lane-r4 routed database (ECO stage with extraction in a child session and every net routed again from its guide; 4 threads),ECO detailed route (iteration 0 ended at 11747 violations; 8475 in iteration 1; stopped by a 20 GB memory watch after 69 min),-22.7,,-3.8,not run,8475,,,route-6.rst
+top-band-1,spe_top,2d1c5c3 with a 10 um cell-free strip under each lane and padded register tables (lane-r4 and eigen-r4 views; 3 threads),global route,0.4,,9.5,0,not run,,,route-6.rst
+so-lane-r5-part,spe_lane,01ddf8d (lane-r5 final layout; signoff --only the layout checks but drc and power),sign-off (slack and ir fail: ir 0.505% against 0.5%),-36.1,,-12.3,0,not run,8350,,route-6.rst
+lane-pb-1,spe_lane,port buffers before global placement (scratch clone; 4 threads),detailed placement,-17.2,-0.167,0.3,not run,not run,7728,,route-6.rst

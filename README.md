@@ -52,14 +52,43 @@ routing reads setup -17.7 ps and hold +7.0 ps (top-r6: -94.6 and -13.8 ps).
 It has not been routed in detail; its router's first iteration showed the
 same crowding under the lanes' pins.
 
+Since those runs, the partitions' flow spreads each pin group evenly along
+its edge, puts a buffer at every port pin, repairs with a fanout bound of 24
+and a data slew bound of 200 ps, splits clock leaves of more than 24
+registers, and draws each M6 supply pin as one rectangle per VIA56 cut,
+because the top's drop analysis fed each partition's current in at the
+middle of its straps (the cause of so-top-1's 7.2%). The partition abstracts
+now leave the reserved M6 tracks open to the top's global router, which had
+read them as full (run top-band-1), and the top's floorplan keeps a 10 um
+strip under each lane free of cells. At the top, the port release flags are
+two-flop chains with an AHB wait state for a transfer taken before the
+release, `egr_valid` and `egr_last` come straight from flops, and each egress
+merge stage has its own grant copy (top unit bench 13 of 13 runs, sign-off's
+design, bench, coverage and mutants pass). The timing ECO stage's router
+read half a million violations because the stage extracted in its own
+session, which rewrites every routed wire; the stage now extracts in a child
+session, but its one run since was stopped at 20 GB in the router's second
+iteration, so it stays off. The lane rebuilt with these changes (run
+lane-r5, flow at 01ddf8d) routed without a violation and passes `clocks`,
+`electrical`, `routing`, `lvs` and `macros` in a sign-off run on its layout
+checks (so-lane-r5-part, drc and power not run), but its slack got worse
+(setup -36.1 ps from an input into a clock-gate enable, hold -12.3 ps at an
+input that had no port buffer) and its drop reads 0.505% against 0.5% at
+the south edge of its core. The port buffers now go in before global
+placement (run lane-pb-1, through placement only). The eigen partition's
+rebuild (eigen-r5) was stopped in detailed routing. None of these changes
+has been through a top layout or a whole sign-off run yet
+(`runs/route-6.rst`).
+
 Figures are from the lane-r4 and eigen-r4 layouts (flow at 579572c), the
 top-r6d layout (flow at 8b51af8 through global routing, routed and finished at 755134c) and their sign-off
-runs so-lane-2, so-eigen-2 and so-top-1, and from the runs named in
+runs so-lane-2, so-eigen-2 and so-top-1 unless a run is named (lane-r5 and
+so-lane-r5-part at 01ddf8d), and from the runs named in
 `runs/`; the README, pending list and run records are at the commit that
 carries them.
 
 ![Routed top level (run top-r6d), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east](runs/spe_top.png)
-![Routed lane partition (run lane-r4), M1 and M6](runs/spe_lane.png)
+![Routed lane partition (run lane-r5), M1 and M6, from its GDS](runs/spe_lane.png)
 ![Routed eigen partition (run eigen-r4), M1 and M6](runs/spe_eigen.png)
 
 Closed:
@@ -94,18 +123,19 @@ Open (each in `signoff/pending`):
 - clock and data slew: eigen clock slew 82.2 ps and data slew 392.5 ps,
   top clock slew 193.2 ps and data slew 576.5 ps; top port-register skew;
 - the top's static drop (7.2% inside the eigen partition against 1.5%);
-- the release flags `core_released` and `ahb_released` are single flops on
-  the raw resets that feed the ports, which `crossings` fails; a second
-  stage breaks the first AHB transfer after reset, so the AHB slave must
-  change with it;
-- the timing ECO stage is off at every level: its router reads over half a
-  million violations in its first pass on the lane, with a full or an
-  incremental global route (runs lane-eco-2, lane-eco-4);
+- the release chains, the AHB wait state and the registered egress flags
+  (RTL since 8187a2e and c9b2e57) have not been through a top layout, so
+  `crossings` and the top's output setup still stand as failed in so-top-1;
+- the timing ECO stage is off at every level: the cause of its router's
+  half a million violations is fixed, but its one whole run since (lane-eco-5)
+  was stopped at a 20 GB memory watch in the router's second iteration;
+- the eigen partition's rebuilt clock tree is about 220 ps longer than
+  eigen-r4's (46 buffers on its root wire, 533 delay buffers), with
+  port-register paths 40.6 ps short at global routing (run eigen-r5); the
+  cause was not found, and its routing was stopped;
 - the size: about 287,000 placed cells against the specification's 122,000;
 - the top has three core-clock scan chains instead of the plan's two (24
   scan pins), because it has 4,801 core-clock flops;
-- `egr_valid` and `egr_last` are gated by the release flag, so those egress
-  ports are not register outputs;
 - the locked cell figures are twice the requirements'.
 
 ## Targets and measured figures
