@@ -1,5 +1,5 @@
 Partitions rebuilt for closure, the ECO stage's router, the top's drop and band
-==============================================================================
+===============================================================================
 
 Partition flow changes (runs lane-r5 and eigen-r5)
 --------------------------------------------------
@@ -7,23 +7,22 @@ Partition flow changes (runs lane-r5 and eigen-r5)
 Both partitions were rebuilt from their floorplans with five changes to the
 flow, each at a cause read in an earlier report.
 
-================================ ============================================ ======================
-Change                           Cause                                        Report
-================================ ============================================ ======================
-pins spread evenly in each group the pin placer packed each group two M5      top-r6d, so-top-1
-                                 tracks apart, and the top's router could not
-                                 escape them in the band below the lanes
-a buffer at every port pin,      the lane's first cell behind ``evw_data[124]`` flat-final-1
-kept by the setup repair         stood 86 um from its pin, the view gave the
-                                 pin 23 fF, and flat timing read 1,328 ps of
-                                 slew there
-fanout 24 and data slew 200 ps   one BUFx6f drove 95 inputs at 392.5 ps         so-eigen-2
-as repair bounds
-clock leaves over 24 registers   a leaf of 42 registers over 34 um read         so-eigen-2
-split into groups of 16          82 ps of clock slew
-one supply pin rectangle per     the top's drop analysis fed each partition's   so-top-1
-VIA56 cut                        current in at mid-strap (below)
-================================ ============================================ ======================
+===================================== =============================================== =================
+Change                                Cause                                           Report
+===================================== =============================================== =================
+pins spread evenly in each group      the pin placer packed each group two M5 tracks  top-r6d, so-top-1
+                                      apart, and the top's router could not escape
+                                      them in the band below the lanes
+a buffer at every port pin, kept by   the lane's first cell behind ``evw_data[124]``  flat-final-1
+the setup repair                      stood 86 um from its pin, the view gave the pin
+                                      23 fF, and flat timing read 1,328 ps of slew
+fanout 24 and data slew 200 ps as     one BUFx6f drove 95 inputs at 392.5 ps          so-eigen-2
+repair bounds
+clock leaves over 24 registers split  a leaf of 42 registers over 34 um read 82 ps of so-eigen-2
+into groups of 16                     clock slew
+one supply pin rectangle per VIA56    the top's drop analysis fed each partition's    so-top-1
+cut                                   current in at mid-strap (below)
+===================================== =============================================== =================
 
 The lane's 637 pins now stand three or four M5 tracks apart (563 gaps of 3
 tracks, 73 of 4), against two before. At placement no data net of either
@@ -185,30 +184,53 @@ and M6 were 73 to 87% used. Run top-band-1 (floorplan to global route on the
 lane-r4 and eigen-r4 views, 3 threads, 87 min) kept a 10 um strip under each
 lane free of cells and padded the register tables at global placement:
 
-=============================================== ========== ==========
-Figure at global route                          top-cts-2  top-band-1
-=============================================== ========== ==========
-setup WNS                                       -17.7 ps   +0.4 ps
-hold WNS                                        +7.0 ps    +9.5 ps
-instances                                       42,165     41,608
-hold buffers at place / cts / grt               496 / 3,373 / 1,287  467 / 3,894 / 540
-M2/M4/M6 gcells over 75%, strip rows            66.7%      59.7%
-M2/M4/M6 gcells over 75%, 10 um below the strip 49.9%      56.4%
-M6 guides over the lanes / in the band          18 / 91,117 um  2 / 88,234 um
-=============================================== ========== ==========
+=============================================== =================== =================
+Figure at global route                          top-cts-2           top-band-1
+=============================================== =================== =================
+setup WNS                                       -17.7 ps            +0.4 ps
+hold WNS                                        +7.0 ps             +9.5 ps
+instances                                       42,165              41,608
+hold buffers at place / cts / grt               496 / 3,373 / 1,287 467 / 3,894 / 540
+M2/M4/M6 gcells over 75%, strip rows            66.7%               59.7%
+M2/M4/M6 gcells over 75%, 10 um below the strip 49.9%               56.4%
+M6 guides over the lanes / in the band          18 / 91,117 um      2 / 88,234 um
+=============================================== =================== =================
 
 No gcell overflowed. The strip is now in the top's floorplan; the padding is
 not yet in the flow. The same run showed why the buses stay in the band: the
-lane abstract blocked M6 with one obstruction over both blocked tracks of
-each 0.192 um period, and the global router counted every M6 gcell over a
-lane as full, reserved tracks included. The same pattern copied to an empty
-area read 8 of 8 tracks used, and obstructions one wire wide on the blocked
-tracks read 7 of 9, so the router sees two of the three reserved tracks. The
-views now write the abstract that way. With M7 as the top routing layer the
-router also gave M7 no capacity over the partitions (1,723,067 resources
-against 2,816,111 with M8 allowed); that was not changed.
+global router counted every M6 gcell over a lane as full, reserved tracks
+included. One sampled gcell suggested that obstructions one wire wide on the
+blocked tracks would leave two of three reserved tracks open, and the views
+wrote them so for run top-band-2 (the top from its floorplan to global
+route on abstracts of lane-r4 and eigen-r4 written that way, with the flow
+at 8d0ffbb and the top netlist from before the RTL changes below; 3 threads,
+88 min). They did not help, and that views change was taken back:
 
-RESULTS_BAND2
+======================================= =================== ================= =================
+Figure at global route                  top-cts-2           top-band-1        top-band-2
+======================================= =================== ================= =================
+M6 guides over the lanes / in the band  18 / 91,117 um      2 / 88,234 um     11 / 78,743 um
+M7 guides over the lanes / in the band  661 / 6,737 um      46 / 819 um       51 / 355 um
+M6 gcells over the lanes at full usage  all                 all               all
+M2/M4/M6 gcells over 75%, strip / below 66.7 / 49.9%        59.7 / 56.4%      60.6 / 55.4%
+setup WNS                               -17.7 ps            +0.4 ps           -47.0 ps
+hold WNS                                +7.0 ps             +9.5 ps           +8.2 ps
+hold buffers at place / cts / grt       496 / 3,373 / 1,287 467 / 3,894 / 540 399 / 4,158 / 706
+======================================= =================== ================= =================
+
+The router's M6 resource count was the same in all three runs. In a small
+test die with one lane abstract and 150 nets across it (probe t10b), the old
+pattern, the new one and even a single one-wire obstruction per period all
+left every M6 gcell over the lane full, and the nets went round it. Only an
+abstract without M6 obstructions and a region adjustment of two thirds on M6
+over the lane let all 150 nets cross on M6; the detailed router would then
+need the blocked tracks from elsewhere, which was not tried. The lane-pin
+escape spans in the band fell from 111,730 um to 80,311 um (at most 363 nets
+across one line against 442), from the other flow changes since top-band-1,
+whose effects were not separated; the setup at global route of -47.0 ps was
+not read. With M7 as the top routing layer the router also gave M7 no
+capacity over the partitions (1,723,067 resources against 2,816,111 with M8
+allowed); that was not changed.
 
 Top RTL changes
 ---------------

@@ -94,3 +94,4 @@ lane-eco-5,spe_lane,lane-r4 routed database (ECO stage with extraction in a chil
 top-band-1,spe_top,2d1c5c3 with a 10 um cell-free strip under each lane and padded register tables (lane-r4 and eigen-r4 views; 3 threads),global route,0.4,,9.5,0,not run,,,route-6.rst
 so-lane-r5-part,spe_lane,01ddf8d (lane-r5 final layout; signoff --only the layout checks but drc and power),sign-off (slack and ir fail: ir 0.505% against 0.5%),-36.1,,-12.3,0,not run,8350,,route-6.rst
 lane-pb-1,spe_lane,port buffers before global placement (scratch clone; 4 threads),detailed placement,-17.2,-0.167,0.3,not run,not run,7728,,route-6.rst
+top-band-2,spe_top,8d0ffbb with abstracts of lane-r4 and eigen-r4 blocking M6 one wire wide per track (top netlist from before 8187a2e; 3 threads),global route (M6 over the lanes still read full),-47.0,-6.227,8.2,0,not run,,,route-6.rst

@@ -22,18 +22,11 @@ if {$view eq "lef"} {
   }
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef.full
 
-  # Each blocked track gets an obstruction one wire wide. One obstruction over both blocked
-  # tracks of a period left the reserved track between them closed to the top's global
-  # router, which counted every M6 gcell over a lane as full and ran the ingress broadcast
-  # and the write-back through the band instead (2 um of M6 over the lanes against 88,234 um
-  # in the band, run top-band-1).
   set die [$block getDieArea]
   set width [microns [$die xMax]]
   set blocked {}
   for {set y 0.064} {$y + 0.096 <= [microns [$die yMax]]} {set y [expr {$y + 0.192}]} {
-    foreach low [list $y [expr {$y + 0.064}]] {
-      lappend blocked [format "      RECT 0 %.3f %.3f %.3f ;" $low $width [expr {$low + 0.032}]]
-    }
+    lappend blocked [format "      RECT 0 %.3f %.3f %.3f ;" $y $width [expr {$y + 0.096}]]
   }
   set source [open $views_dir/$level.lef.full]
   set text [read $source]

@@ -57,10 +57,12 @@ its edge, puts a buffer at every port pin, repairs with a fanout bound of 24
 and a data slew bound of 200 ps, splits clock leaves of more than 24
 registers, and draws each M6 supply pin as one rectangle per VIA56 cut,
 because the top's drop analysis fed each partition's current in at the
-middle of its straps (the cause of so-top-1's 7.2%). The partition abstracts
-now leave the reserved M6 tracks open to the top's global router, which had
-read them as full (run top-band-1), and the top's floorplan keeps a 10 um
-strip under each lane free of cells. At the top, the port release flags are
+middle of its straps (the cause of so-top-1's 7.2%). The top's floorplan
+keeps a 10 um strip under each lane free of cells (run top-band-1). The
+top's global router reads every M6 gcell over a lane as full, reserved
+tracks included, so the buses that the plan puts over the lanes run in the
+band; thinner obstructions in the abstracts did not change that (run
+top-band-2). At the top, the port release flags are
 two-flop chains with an AHB wait state for a transfer taken before the
 release, `egr_valid` and `egr_last` come straight from flops, and each egress
 merge stage has its own grant copy (top unit bench 13 of 13 runs, sign-off's
