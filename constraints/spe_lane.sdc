@@ -29,6 +29,11 @@ set inputs [get_ports {rst_n scan_en scan_in* vin_valid vin_data* vin_slot* vin_
 set outputs [get_ports {scan_out* vin_ready vout_valid vout_data* vout_user* vout_last cov_req_ready
   cov_rsp_valid cov_rsp_data* cov_rsp_last evw_ready cfg_ready cfg_rvalid cfg_rdata*}]
 set_input_delay {*}$outside -max 700 $inputs
+# vout_ready and cov_rsp_ready enable the clock gates of the output registers, which see the
+# clock ahead of the registers' mean by the tree below the gate: 144 ps at the gate behind
+# cov_rsp_ready on the lane-r5 layout, where the 700 ps budget left -36.1 ps (run
+# so-lane-r5-part). Their budget is 600 ps; the top drives both from registers through one gate.
+set_input_delay {*}$outside -max 600 [get_ports {vout_ready cov_rsp_ready}]
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 750 $outputs
 set_output_delay {*}$outside -min 0 $outputs

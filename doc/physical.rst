@@ -163,11 +163,22 @@ Path                           Top        Partition  Partition budget in SDC
 ============================== ========== ========== =========================
 top register to partition      700 ps     287 ps     input delay 700 ps
 input register
+top register to a lane's       600 ps     387 ps     input delay 600 ps
+clock-gate enable
+(``vout_ready``,
+``cov_rsp_ready``)
 partition output register to   750 ps     237 ps     output delay 750 ps
 top register
 hold, both directions          0 ps                  -min 0 ps
 shift mode, every port         3.5 ns     6.5 ns     3.5 ns each way
 ============================== ========== ========== =========================
+
+Two lane inputs are not registered at the pin: ``vout_ready`` and
+``cov_rsp_ready`` enable the clock gates of the output port registers, and
+a gate sees the clock ahead of the registers' mean by the tree below it
+(144 ps behind ``cov_rsp_ready`` on the lane-r5 layout, where the 700 ps
+budget left -36.1 ps in run so-lane-r5-part). They get 600 ps, and the top
+drives both from registers through one gate.
 
 Inside a partition an input path is an input buffer, up to about 30 um of
 wire to a register near the pin edge and the setup of an SDFH flop, about

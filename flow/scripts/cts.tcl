@@ -13,11 +13,17 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins
 # The tree builder would put the SRAMs on a macro tree of their own, and a tree leaf
 # chosen afterwards can lie 100 um away from an SRAM (a lane's three SRAMs stand at the
-# north edge, its free-clock registers at the pins on the south edge). Each SRAM clock
-# pin gets a buffer of its own, placed beside the pin, whose input the tree builder then
-# balances with the registers' clock pins.
+# north edge, its free-clock registers at the pins on the south edge). A buffer put beside
+# each SRAM clock pin on the port's net before the tree made the builder skip that net
+# altogether (CTS-0105, "already has clock buffer"), so that the free-clock registers and
+# the clock gates hung on one net that only its long-wire repair buffered: in run eigen-r5
+# the clock gates sat 18 to 24 buffers deep behind that repair and the registers' mean
+# clock arrival reached 592.6 ps. The SRAM clock pins therefore come off the net before
+# the tree is built, and each is hung on the register tree after it, behind a buffer of
+# its own beside the pin, fed from the input net of the nearest leaf buffer of the free
+# clock, so that the SRAM sees the clock at about the registers' arrival.
 set block [ord::get_db_block]
-set index 0
+set sram_pins {}
 foreach name $::env(FLOW_SRAMS) {
   foreach inst [macros_of $name] {
     set iterm [$inst findITerm clk]
@@ -33,10 +39,51 @@ foreach name $::env(FLOW_SRAMS) {
     } else {
       set x [expr {[microns [$box xMax]] + 4.0}]
     }
-    set y [microns $pin_y]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
-      -location [list $x $y] -buffer_name sram_clkbuf_$index -net_name sram_clk_$index
-    puts [format "cts: %s/clk behind sram_clkbuf_%d at (%.1f, %.1f) um" [$inst getName] $index $x $y]
+    lappend sram_pins [list $iterm [$iterm getNet] $x [microns $pin_y]]
+    $iterm disconnect
+  }
+}
+
+proc hang_srams {sram_pins} {
+  set block [ord::get_db_block]
+  if {![llength $sram_pins]} {
+    return
+  }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $inst [microns $x] [microns $y]]
+    }
+  }
+  if {![llength $leaves]} {
+    error "cts: no leaf buffer of the free clock to hang the SRAMs on"
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set index 0
+  foreach sram $sram_pins {
+    lassign $sram iterm port_net x y
+    set best ""
+    set best_distance 1e9
+    foreach leaf $leaves {
+      lassign $leaf inst leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    set feed [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/clk behind sram_clkbuf_%d at (%.1f, %.1f) um, fed beside %s %.1f um away" \
+      [[$iterm getInst] getName] $index $x $y [$best getName] $best_distance]
     incr index
   }
 }
@@ -78,6 +125,7 @@ if {[llength $partition_masters]} {
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers -dont_use_dummy_load \
   -sink_clustering_enable -repair_clock_nets
+hang_srams $sram_pins
 
 set ::clock_tree_built 1
 read_flow_constraints

@@ -29,12 +29,23 @@ if {$level ne "spe_top"} {
   # A strap wider than one track would take a reserved track or its spacing, so each pair is
   # two single tracks between reserved ones: VDD on track 3k+1 and VSS on 3k+2, every 2.88 um.
   # pdngen makes no via from a 0.12 um M5 strap to a one-track M6 strap, so the straps and
-  # their VIA56 cuts are drawn here. The straps keep 1 um from the core's ends, where the M5
-  # straps stop.
+  # their VIA56 cuts are drawn here. The first pair stands on the lowest pair of tracks that
+  # every M5 strap reaches: with 1 um kept from the core's south end (2.19 um up), the lane's
+  # south edge, where the port and clock buffers stand, dropped 0.505% at 1.35 um up (run
+  # so-lane-r5-part) against 0.5%. The straps keep 1 um from the core's north end.
   set m5 [[ord::get_db_tech] findLayer M5]
   set m6 [[ord::get_db_tech] findLayer M6]
   set via [[ord::get_db_tech] findVia VIA56]
-  set first [expr {0.080 + 0.192 * ceil(([microns [$core yMin]] + 1.0 - 0.080) / 0.192)}]
+  set m5_bottom [$core yMin]
+  foreach net_name {VDD VSS} {
+    foreach wire [[lindex [[$block findNet $net_name] getSWires] 0] getWires] {
+      # Straps that start higher up, above an SRAM, get no cut on the lowest pairs anyway.
+      if {![$wire isVia] && [$wire getTechLayer] eq $m5 && [$wire yMin] < [$core yMin] + [dbu 2.0]} {
+        set m5_bottom [expr {max($m5_bottom, [$wire yMin])}]
+      }
+    }
+  }
+  set first [expr {0.080 + 0.192 * ceil(([microns $m5_bottom] + 0.016 - 0.080) / 0.192)}]
   set pairs 0
   foreach net_name {VDD VSS} offset {0 0.064} {
     set net [$block findNet $net_name]
