@@ -208,6 +208,67 @@ if {[llength $partition_masters]} {
   puts "cts: removed $unbuffered tree buffers below clock gates of at most eight registers"
 }
 
+# Far sinks
+# The builder can give a leaf buffer a register far from the rest of its cluster. In the
+# lane, the gate of the write-back port clocks both the SRAM write registers at the north
+# edge and the port registers at the pins, and one leaf by the SRAMs also drove five port
+# registers 90 um away, which the wire repair then reached over three buffers, 91 ps after
+# the registers' mean (run lane-r6, against 50.85 ps for port registers). A register more
+# than 30 um from its leaf moves to the nearest leaf below the same gate, where one is
+# closer by 15 um or more.
+proc clock_tree_root {inst} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $sinks]} continue
+  lassign [$inst getLocation] x y
+  dict lappend leaves [clock_tree_root $inst] [list $inst $x $y $sinks]
+}
+set moved 0
+dict for {root group} $leaves {
+  foreach leaf $group {
+    lassign $leaf inst x y sinks
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance <= [dbu 30.0]} continue
+      set best $inst
+      set best_distance $distance
+      foreach other $group {
+        lassign $other other_inst other_x other_y
+        set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other_inst
+          set best_distance $other_distance
+        }
+      }
+      if {$best_distance > $distance - [dbu 15.0]} continue
+      $sink disconnect
+      $sink connect [[$best findITerm Y] getNet]
+      incr moved
+    }
+  }
+}
+puts "cts: $moved registers moved to a nearer leaf of their tree"
+
 # Clock wires and latency balancing
 # Clock wires over 40 um get buffers. The tree builder left a lane leaf buffer 90 um from
 # its nine registers, whose clock pins saw 132 ps of slew at the typical corner (run
@@ -289,6 +350,69 @@ if {[llength $partition_masters]} {
   puts [format "cts: %d buffers of common delay, %.1f ps each" $common_count $buffer_delay]
 }
 
+# Late port registers
+# A port register must see the clock within 50.85 ps of the registers' mean. Where the
+# balancing leaves one later than the mean by more than 40 ps, the nearest tree buffer
+# above it that drives nothing but the next buffer goes. In the lane, five write-back port
+# registers by the pins hung on a leaf by the SRAMs behind two wire repeaters, 77 ps after
+# the mean (run lane-r6); with four such buffers gone they read 38 ps.
+proc port_registers {} {
+  set registers {}
+  foreach port [all_inputs -no_clocks] {
+    if {[regexp {^(rst_n|scan_en|scan_in)} [get_full_name $port]]} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[llength [get_pins -quiet $name/CLK]]} {
+        dict set registers $name 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    if {[string match scan_out* [get_full_name $port]]} continue
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [llength [get_pins -quiet [get_full_name $cell]/CLK]]} {
+        dict set registers [get_full_name $cell] 1
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc shorten_late_ports {limit} {
+  set block [ord::get_db_block]
+  set removed 0
+  set registers [port_registers]
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [balance_stats [get_clocks clk]] count low mean high
+    set changed 0
+    foreach name $registers {
+      if {[string match *icg $name]} continue
+      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      if {$arrival <= $mean + $limit} continue
+      set driver [[[[sta::sta_to_db_inst [get_cells $name]] findITerm CLK] getNet] getFirstOutput]
+      while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set above [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$above eq "NULL"} break
+        set upper [$above getInst]
+        set loads [lmap iterm [[$above getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[string match BUF* [[$upper getMaster] getName]] && [llength $loads] == 1} {
+          balance_unbuffer $upper
+          incr removed
+          set changed 1
+          break
+        }
+        set driver $above
+      }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+  }
+  puts "cts: $removed single-load tree buffers removed above late port registers"
+}
+
 # Balancing
 # At the top a BUFx4 in front of a tree cell adds about 26 ps at the slow corner against
 # 16 ps in the lane, and both clocks are balanced, since the builder's delay buffers of
@@ -298,6 +422,7 @@ if {[llength $partition_masters]} {
   balance_clock hclk 10.0 BUFx4_ASAP7_75t_L 26.0 {estimate_parasitics -placement}
 } else {
   balance_clock clk 10.0 BUFx4_ASAP7_75t_L 16.0 {estimate_parasitics -placement}
+  shorten_late_ports 40.0
 }
 detailed_placement
 
