@@ -413,6 +413,49 @@ proc shorten_late_ports {limit} {
   puts "cts: $removed single-load tree buffers removed above late port registers"
 }
 
+# Useful skew
+# The lane's projection multipliers missed setup by 22.7 ps after routing (run so-lane-2)
+# with 240 ps to spare on the paths that start at the same registers, and an input path
+# from vin_valid through five gates met its register 78 ps before the mean arrival that
+# the input budget counts from (run lane-r7, clock-tree stage). A register short of setup
+# at this stage, with time to spare on the paths it launches and on hold at its data
+# input, sees the clock later through up to three buffers in front of its clock pin (the
+# hold repair then mends its scan input). A port register goes no later than 25 ps after
+# the mean, within the 50.85 ps allowed.
+proc skew_short_endpoints {ports} {
+  lassign [balance_stats [get_clocks clk]] count low mean high
+  set short {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max -2.0] {
+    lappend short [list [get_full_name [get_cells -of_objects [get_property $path endpoint]]] [get_property $path slack]]
+  }
+  set index 0
+  set skewed 0
+  foreach item $short {
+    lassign $item name slack
+    if {![llength [get_pins -quiet $name/CLK]] || [string match *icg $name]} continue
+    set count [expr {min(3, int(ceil((10.0 - $slack) / 16.0)))}]
+    if {$name in $ports} {
+      set room [expr {$mean + 25.0 - [get_property [get_pins $name/CLK] arrival_max_rise]}]
+      set count [expr {min($count, int(floor($room / 16.0)))}]
+    }
+    if {$count < 1} continue
+    set delay [expr {$count * 16.0}]
+    set launch [find_timing_paths -from [get_pins $name/CLK] -path_delay max]
+    if {![llength $launch] || [get_property [lindex $launch 0] slack] - $delay < 60.0} continue
+    set hold [find_timing_paths -to [get_pins $name/D] -path_delay min]
+    if {[llength $hold] && [get_property [lindex $hold 0] slack] - $delay < 30.0} continue
+    lassign [[sta::sta_to_db_inst [get_cells $name]] getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+        -location [list [microns $x] [microns $y]] -buffer_name clkskew_$index -net_name clkskew_net_$index
+      incr index
+    }
+    incr skewed
+  }
+  estimate_parasitics -placement
+  puts "cts: $skewed registers clocked later through $index buffers"
+}
+
 # Balancing
 # At the top a BUFx4 in front of a tree cell adds about 26 ps at the slow corner against
 # 16 ps in the lane, and both clocks are balanced, since the builder's delay buffers of
@@ -423,6 +466,7 @@ if {[llength $partition_masters]} {
 } else {
   balance_clock clk 10.0 BUFx4_ASAP7_75t_L 16.0 {estimate_parasitics -placement}
   shorten_late_ports 40.0
+  skew_short_endpoints [port_registers]
 }
 detailed_placement
 
