@@ -221,3 +221,38 @@ bench-check:
 test: cases-check unit-tests bench-check
 
 ci: test ci-flow ci-early
+
+# Late change: coefficient gains
+# eco/lane.patch changes the lane's RTL and eco/bench.patch the benches and case generators.
+# eco-rtl applies both to a copy of the frozen sources in build/eco and writes its cases
+# there, so the frozen design and its targets above stay as they were. eco-test runs the
+# lane unit bench, then the top bench with the new runs gain and gain_workload, coverage
+# and mutants through the sign-off command on the copy, for the top and for the lane.
+ECO_DIR := build/eco
+ECO_SOURCES := rtl tb tests model doc flow constraints signoff designs design.json
+ECO_JOBS ?= 4
+.PHONY: eco-rtl eco-cases-check eco-test eco-unit eco-bench
+
+eco-rtl:
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -r $(ECO_SOURCES) $(ECO_DIR)/
+	patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch < eco/lane.patch
+	patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch < eco/bench.patch
+	cd $(ECO_DIR) && $(PYTHON) tests/gen_cases.py --jobs 3 > gen_cases.log
+	cd $(ECO_DIR) && $(PYTHON) tests/unit/lane/make_cases.py --out tests/cases/lane > make_cases.log
+
+# The committed cases of the new runs must be what the patched generator writes today
+eco-cases-check: eco-rtl
+	for run in gain gain_workload; do diff -q tests/cases/eco/$$run.hex $(ECO_DIR)/tests/cases/top/$$run.hex || exit 1; done
+
+eco-unit: eco-rtl
+	cd $(ECO_DIR) && THREADS=2 sh tests/unit/lane/run.sh
+
+eco-bench: eco-rtl
+	cd $(ECO_DIR) && signoff run signoff/spe_top.toml --only design,bench,coverage,mutants -j $(ECO_JOBS) \
+	  --out build/signoff/eco-top
+	cd $(ECO_DIR) && signoff run signoff/spe_lane.toml --only design,bench,mutants -j $(ECO_JOBS) \
+	  --out build/signoff/eco-lane
+
+eco-test: eco-cases-check eco-unit eco-bench

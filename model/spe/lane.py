@@ -7,6 +7,12 @@ DITHER_RESET = 0xACE1
 DITHER_TAPS = 0xB400
 FORGET_RESET = 6
 LANE_INFO = 0x0801
+LANE_INFO_GAIN = 0x0802
+
+# Coefficient gains of the late change (lane version 2), Q2.10
+GAIN_BITS = 12
+GAIN_FRACTION = 10
+GAIN_UNITY = 1 << GAIN_FRACTION
 
 REG_LANE_INFO = 0x00
 REG_FORGET = 0x01
@@ -14,6 +20,7 @@ REG_SLOT_CLEAR = 0x02
 REG_SLOT_STATUS = 0x03
 REG_VECTOR_COUNT = 0x04
 REG_SLOT_SCALE = 0x08
+REG_GAIN = 0x40
 
 
 def satsym(value):
@@ -27,6 +34,18 @@ def saturate(value, bits):
 
 def rnd14(value):
     return (value + 8192) >> 14
+
+
+def signed_gain(word):
+    """A gain register's 12 bits as a signed integer (1024 is 1.0)."""
+    word &= (1 << GAIN_BITS) - 1
+    return word - (1 << GAIN_BITS) if word >> (GAIN_BITS - 1) else word
+
+
+def apply_gain(coefficient, gain):
+    """sat18((c * g + 512) >>> 10) on each part of a coefficient."""
+    half = 1 << (GAIN_FRACTION - 1)
+    return tuple(saturate((part * gain + half) >> GAIN_FRACTION, 18) for part in coefficient)
 
 
 def dither_step(state):
@@ -99,10 +118,11 @@ def conj_mul(u, x):
     return (u[0] * x[0] + u[1] * x[1], u[0] * x[1] - u[1] * x[0])
 
 
-def project(x, own, interferer, own_valid, interferer_valid):
+def project(x, own, interferer, own_valid, interferer_valid, gains=None):
     """Projection of x onto the slot's own eigenvectors after removing the
     interferer's directions. own is four and interferer two lists of 16
-    (re, im) elements in Q2.14."""
+    (re, im) elements in Q2.14. gains, when given, are the four signed
+    coefficient gains (1024 is 1.0) applied to c before back-projection."""
     if not interferer_valid:
         interferer = [[(0, 0)] * 16, [(0, 0)] * 16]
     if not own_valid:
@@ -125,6 +145,8 @@ def project(x, own, interferer, own_valid, interferer_valid):
         terms = [conj_mul(v[n], y[n]) for n in range(16)]
         coeff_c.append((saturate(rnd14(sum(t[0] for t in terms)), 18),
                         saturate(rnd14(sum(t[1] for t in terms)), 18)))
+    if gains is not None:
+        coeff_c = [apply_gain(c, g) for c, g in zip(coeff_c, gains)]
 
     z = []
     for n in range(16):
@@ -147,10 +169,15 @@ class Slot:
         self.own_valid = False
         self.interferer_valid = False
         self.eigen_words = [0] * 24
+        self.gains = [GAIN_UNITY] * 4
 
 
 class Lane:
-    def __init__(self):
+    """version 1 is the lane as first signed off, version 2 the lane with
+    the coefficient gains of the late change."""
+
+    def __init__(self, version=1):
+        self.version = version
         self.slots = [Slot() for _ in range(SLOTS)]
         self.forget = FORGET_RESET
         self.dither = DITHER_RESET
@@ -162,7 +189,8 @@ class Lane:
 
         own = vectors_from_words(state.eigen_words[0:16], 4)
         interferer = vectors_from_words(state.eigen_words[16:24], 2)
-        z = project(x, own, interferer, state.own_valid, state.interferer_valid)
+        gains = [signed_gain(g) for g in state.gains] if self.version >= 2 else None
+        z = project(x, own, interferer, state.own_valid, state.interferer_valid, gains)
 
         first = not state.covariance_valid
         state.covariance, state.scale = covariance_update(
@@ -203,11 +231,14 @@ class Lane:
             self.forget = data & 0xF
         elif addr == REG_SLOT_CLEAR:
             self.slot_clear(data & 0xFFFF)
+        elif self.version >= 2 and REG_GAIN <= addr < REG_GAIN + 4 * SLOTS:
+            offset = addr - REG_GAIN
+            self.slots[offset >> 2].gains[offset & 3] = data & ((1 << GAIN_BITS) - 1)
 
     def cfg_read(self, addr):
         addr &= 0xFF
         if addr == REG_LANE_INFO:
-            return LANE_INFO
+            return LANE_INFO_GAIN if self.version >= 2 else LANE_INFO
         if addr == REG_FORGET:
             return self.forget
         if addr == REG_SLOT_STATUS:
@@ -221,4 +252,7 @@ class Lane:
             return self.vector_count
         if REG_SLOT_SCALE <= addr < REG_SLOT_SCALE + SLOTS:
             return self.slots[addr - REG_SLOT_SCALE].scale
+        if self.version >= 2 and REG_GAIN <= addr < REG_GAIN + 4 * SLOTS:
+            offset = addr - REG_GAIN
+            return self.slots[offset >> 2].gains[offset & 3]
         return 0

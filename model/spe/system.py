@@ -34,6 +34,7 @@ LANE_SLOT_CLEAR = 0x02
 LANE_SLOT_STATUS = 0x03
 LANE_VECTOR_COUNT = 0x04
 LANE_SLOT_SCALE = 0x08
+LANE_GAIN = 0x40
 
 MASK32 = 0xFFFFFFFF
 
@@ -48,11 +49,14 @@ def eigenvector_words(covariance_words):
 
 
 class System:
-    def __init__(self):
+    """lane_version 2 gives lanes with the coefficient gains of the late change."""
+
+    def __init__(self, lane_version=1):
+        self.lane_version = lane_version
         self.reset_core()
 
     def reset_core(self):
-        self.lanes = [Lane() for _ in range(LANES)]
+        self.lanes = [Lane(self.lane_version) for _ in range(LANES)]
         self.ctrl = 0
         self.user_enable = 0
         self.frame_errors = 0
