@@ -211,6 +211,66 @@ the same schedule and latency. If its eigenvector-valid bit is clear, the
 output vector is zero. The bits are sampled when the projection of the vector
 starts.
 
+Coefficient gains
+~~~~~~~~~~~~~~~~~
+
+The late change gives each of the four coefficients of a user its own real
+gain, applied before back-projection. Lanes that have it are version 2
+(``LANE_INFO`` reads 0x0802). In such a lane ``z`` is formed from the scaled
+coefficients ``c'_m`` instead of ``c_m``::
+
+  c'_m = sat18((c_m * g_m + 512) >>> 10)                  m = 0..3
+  z[n] = sat16(rnd14(sum_m v_m[n] * c'_m))
+
+``g_m`` is register ``GAIN[n][m]`` of the vector's slot ``n``, read as a
+12-bit signed two's complement number with 10 fraction bits (Q2.10). It
+spans -2.0 (0x800) to 2047/1024 (0x7FF) in steps of 1/1024, and 0x400 is
+1.0. The product is exact, and the real and imaginary parts are each rounded
+once (half up, as in ``rnd14``) and saturated to 18 bits. Every gain is
+0x400 after a core reset, and with ``g_m`` = 0x400 the scaled coefficient is
+``c_m`` exactly, so a system that never writes the gains sees the outputs of
+a version 1 lane bit for bit. Some examples for ``c = 100000 - 3i``:
+
+======= ========== ==========================
+``g``   Value      ``c'``
+======= ========== ==========================
+0x400   1.0        ``100000 - 3i``
+0x200   0.5        ``50000 - 1i``
+0x001   1/1024     ``98 + 0i``
+0x000   0          ``0``
+0xC00   -1.0       ``-100000 + 3i``
+0x7FF   2047/1024  ``131071 - 6i`` (saturated)
+0x800   -2.0       ``-131072 + 6i`` (saturated)
+======= ========== ==========================
+
+Note that -1.0 and -2.0 turn ``c = -131072`` into 131071, because the
+positive result saturates. A gain of 0 on all four coefficients gives a zero
+output vector.
+
+The gains belong to the lane's slot, and the steering table makes the slot
+the user's. A steering, pairing or enable write and ``SLOT_CLEAR`` leave the
+gains as they are, so software that steers a user to another slot writes its
+gains there as well. An AHB reset alone leaves them too.
+
+A gain write and the projections of its slot are ordered as follows. The
+lane applies the write in the first cycle in which no projection of that
+slot is in flight, so every vector is projected with one set of its slot's
+gains: a vector whose projection started before the write was applied uses
+the old value, and every vector whose projection starts later uses the new
+one. The AHB write ends when the lane has taken it, which can be up to 100
+``clk`` cycles before it is applied, but the lane takes no other
+configuration access in between, so a later register access to that lane
+sees it applied. A vector whose first beat reaches the ingress after the
+write's data phase has ended always uses the new value. For a vector that
+was already in the estimator when the write was issued, the outcome is free.
+Each write carries one gain, so a vector between two writes to one slot can
+see the first new and the second old. Software that needs the four gains of
+a user to change together writes them while no vector of the user is in
+flight.
+
+The gains add 2 ``clk`` cycles to the latency of every vector, within the
+specification's 144 (the lane chapter, Latency).
+
 Eigen decomposition
 ~~~~~~~~~~~~~~~~~~~
 
@@ -306,6 +366,9 @@ write-back and projection of        order is free; each keeps its own words
 different slots
 ``SLOT_CLEAR`` and a burst to the   the top sends the clear only after the
 same lane                           burst's last word
+``GAIN`` write and projection of    the write waits until no projection of
+its slot (version 2)                the slot is in flight; each vector uses
+                                    one set of the slot's gains
 =================================== ==========================================
 
 AHB-Lite slave
@@ -365,7 +428,10 @@ Address                Name           Access Reset       Fields
 
 After reset user ``u`` is steered to lane ``u[4:3]``, slot ``u[2:0]``, and
 paired with itself. A lane's window of 256 words is forwarded without
-decoding, so new lane registers need no change at the top.
+decoding, so new lane registers need no change at the top. The gain of
+coefficient ``m`` of slot ``n`` in lane ``L`` is therefore at byte address
+``0x500 + 0x400 L + 0x10 n + 4 m`` (for example 0x92C for lane 1, slot 2,
+coefficient 3), and the top's address map is the same in both versions.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -373,7 +439,8 @@ Lane registers
 ====== ================ ====== ======= ============================================
 Word   Name             Access Reset   Fields
 ====== ================ ====== ======= ============================================
-0x00   ``LANE_INFO``    RO     0x0801  [7:0] version 1, [15:8] slots (8)
+0x00   ``LANE_INFO``    RO     0x0801  [7:0] version (1, or 2 with the gains,
+                              0x0802  which reads 0x0802), [15:8] slots (8)
 0x01   ``FORGET``       RW     6       [3:0] forgetting shift k
 0x02   ``SLOT_CLEAR``   WO             [7:0] clear all three bits of slot n,
                                        [15:8] clear the interferer-valid bit of
@@ -382,11 +449,15 @@ Word   Name             Access Reset   Fields
                                        valid, [23:16] interferer valid
 0x04   ``VECTOR_COUNT`` RO     0       [31:0] output vectors, wraps
 0x08+n ``SLOT_SCALE[n]`` RO    0       [4:0] scale s of slot n
+0x40+  ``GAIN[n][m]``   RW     0x400   [11:0] gain of coefficient m of slot n,
+4n+m                                   Q2.10 (version 2 only)
 others reserved         RO     0       read as zero, writes ignored
 ====== ================ ====== ======= ============================================
 
-``SLOT_CLEAR`` reads as zero. Words 0x10 to 0xFF are kept free for later lane
-registers.
+``SLOT_CLEAR`` reads as zero. A ``GAIN`` write takes ``cfg_wdata[11:0]`` and
+ignores the upper 20 bits, which read as zero. In a version 1 lane the
+``GAIN`` words are reserved. Words 0x10 to 0x3F and 0x60 to 0xFF are kept
+free for later lane registers.
 
 Test
 ----
@@ -451,7 +522,9 @@ word 15, which sets the eigenvector-valid bit. An interferer burst writes
 words 16 to 23 with ``evw_last`` on word 23, which sets the interferer-valid
 bit. Word ``w`` of slot ``n`` sits at address ``32n + w`` of the eigenvector
 SRAM. A configuration read returns ``cfg_rvalid`` for one cycle within 8
-cycles of its handshake. The top keeps at most one read outstanding.
+cycles of its handshake. The top keeps at most one read outstanding. After
+a ``GAIN`` write, ``cfg_ready`` can stay low for up to 100 cycles while a
+projection of the gain's slot finishes.
 
 Eigen partition
 ~~~~~~~~~~~~~~~

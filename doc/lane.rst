@@ -219,6 +219,10 @@ coefficients are replaced by zero in steps ``a`` and ``y``, which gives
 coefficients are replaced by zero, which gives a zero vector. The schedule
 does not change.
 
+The steps above are those of version 1. Version 2 scales ``c`` between
+steps ``c`` and ``z`` and runs ``z`` and everything after it two steps later
+(section Coefficient gains).
+
 Latency
 -------
 
@@ -245,6 +249,9 @@ start to first MAC operand (SRAM read and word)  4
 total                                            112
 margin to the budget of 118                      6
 =============================================== =======
+
+Version 2 adds the two cycles of the coefficient gains and takes 114 (section
+Coefficient gains).
 
 The split sums add no cycles to this path. The accumulators and the ``z``
 pair sums resolve their carries in stages that were there before, and the
@@ -291,7 +298,8 @@ Eigenvector SRAM
 
 The projection has priority. A write-back word is written in any cycle in
 which the projection does not read, unless a projection of the word's slot is
-in flight (from its start to its last read request in step 97). A projection
+in flight (from its start to its last read request in step 97, or 99 in
+version 2). A projection
 does not start while a write-back word of its slot is held in the port
 register, or while a burst to its slot has written some but not all of its
 words. The burst's last word sets the eigenvector-valid bit (words 0 to 15)
@@ -310,7 +318,8 @@ its handshake. A write of ``SLOT_CLEAR`` waits until the write-back word that
 the port holds, if any, is written, so a clear always lands after the last
 word of a burst that the top had sent before it. A word offered after the
 clear can only be taken in the cycle in which the clear is applied, so it
-lands after the clear.
+lands after the clear. In version 2 a ``GAIN`` write waits in the same way
+while a projection of its slot is in flight.
 
 ``VECTOR_COUNT`` counts an output vector two cycles after its fourth beat is
 taken, because the handshake that ends the vector is registered first to keep
@@ -357,7 +366,168 @@ Reset
 ``rst_n`` is registered once more inside the lane. The reset clears all
 control state: the engines return to idle, the vector buffer and every queue
 are empty, the three valid bits and the scale of every slot are cleared,
-``FORGET`` is 6, ``L`` is 16'hACE1 and ``VECTOR_COUNT`` is 0. SRAM contents
+``FORGET`` is 6, ``L`` is 16'hACE1 and ``VECTOR_COUNT`` is 0. In version 2
+every gain is 0x400. SRAM contents
 and wide data registers are not reset. From the second cycle of the reset
 until the cycle after it ends, every ready and valid output of the lane is
 low.
+
+Coefficient gains
+-----------------
+
+Version 2 of the lane is the late change. It scales each coefficient ``c_m``
+of a vector by the gain ``g_m`` of its slot before back-projection, as the
+interface specification gives it (section Coefficient gains), and reads 2 in
+``LANE_INFO``. Its RTL is ``eco/lane.patch`` on ``spe_lane.sv``,
+``spe_lane_project.sv`` and ``spe_lane_registers.sv``. ``make eco-rtl``
+applies it to a copy of the sources in ``build/eco``, so ``make`` still
+builds version 1 as it was signed off. The pins, the outline and the M6
+reservation stay. The gains load over the configuration port, and the top
+forwards the new words without decoding, so the top's RTL does not change.
+
+Where the gains live
+~~~~~~~~~~~~~~~~~~~~
+
+A lane serves 8 users (the requirements give 8 users to each lane
+partition) and projects onto four eigenvectors (the four coefficients of the
+plan's projection), so it needs 8 x 4 = 32 gains of 12 bits, 384 bits in
+all. A user's vectors only ever reach its own lane and slot, so there is no
+reason to keep the gains of all 32 users in every lane, which would take
+1,536 flops. The 384 bits are flops in ``spe_lane_registers``, reset to
+0x400.
+
+We also looked at keeping them in the eigenvector SRAM, whose words 24 to 31
+of each slot are unused, which would save about 370 flops. We did not,
+because the SRAM is not reset, so unity gains after reset would need a flag
+for each word, and every gain write would become a read-modify-write on a
+single port that the projection reads in every other cycle and the
+write-back shares.
+
+==================================== ======== ===================
+Registers                            RTL      after synthesis
+==================================== ======== ===================
+gains, 32 x 12 bits                  384      384
+selected gain                        12       12
+partial products, 2 x (25 + 24)      98       86
+stage flags and coefficient index    6        6
+total                                500      488
+==================================== ======== ===================
+
+Synthesis should drop the six low bits of each low partial product, which
+nothing reads. Version 1 has 6,536 scan flops in four chains of 1,634, and
+the plan keeps room for 600 more, so version 2 comes to chains of about
+1,756 of the 1,800 allowed. Version 2 has not been synthesized, so these
+counts come from the RTL.
+
+Multiplier
+~~~~~~~~~~
+
+One multiplier serves the four coefficients in turn and writes each result
+back into the coefficient's own register (``c0`` to ``c3`` in
+``spe_lane_project``), so the gains need no second set of coefficient
+registers. It has two stages. The first registers, for each part of ``c``,
+the partial products ``c * g[11:6]`` (signed) and ``c * g[5:0]`` (unsigned)
+in two ``spe_lane_partial_product`` instances. The second adds the high
+product to the low one shifted right by six, adds 8, shifts right by 4 and
+saturates to 18 bits. This is ``(c * g + 512) >>> 10`` exactly, because the
+high product is zero in bits 5:0, so the low product's six low bits never
+carry into the sum.
+
+We split the multiply because the projection's critical paths are its 17 x
+10 partial products in one cycle (run so-lane-2, setup -22.7 ps inside
+``u_project.u_unit0``). A stage of two 18 x 7 products, or one of a 25-bit
+add and its saturation, is shorter than that path, while a whole 18 x 12
+product with its rounding and saturation would be longer. This is an
+estimate from the structure, since version 2 has had no synthesis or timing
+run.
+
+The gain is selected one step ahead, from the slot latched at the
+projection's start and the coefficient index that the step gives, and held
+in a register. The schedule, in unit 0's steps:
+
+====== ===================================================================
+Step   Action
+====== ===================================================================
+59     ``c_0`` captured, as in version 1; ``g_0`` selected
+60     ``c_0`` partial products; ``c_1`` captured; ``g_1`` selected
+61     ``c_0`` scaled; ``c_1`` partial products
+62     ``c_1`` scaled
+75     ``c_2`` captured; ``g_2`` selected
+76     ``c_2`` partial products; ``c_3`` captured; ``g_3`` selected
+77     ``c_2`` scaled; ``c_3`` partial products
+78     ``c_3`` scaled
+====== ===================================================================
+
+In version 1, ``z`` takes ``c_2`` in the step after its capture, so
+back-projection and everything after it now run two steps later. Unit 0
+forms ``z`` in steps 74 to 105, ``z[4g + e]`` is written to the output store
+in step ``84 + 8g + e``, and a projection is in flight up to step 99. The
+eigenvector words of ``z`` are read two steps later as well, in steps 2 and
+3 mod 4 from step 70, and the word registers and element selects of ``z``
+follow a step count two behind (``z_step``). Write-back writes in any cycle
+in which the projection does not read, so during ``z`` it simply takes steps
+0 and 1 mod 4. In steps 72 and 73 the units work on words that nothing
+uses, and the output store takes no element there.
+
+Gain writes
+~~~~~~~~~~~
+
+A ``GAIN`` write waits in the configuration port's command register while a
+projection of its slot is in flight, which keeps ``cfg_ready`` low for up to
+100 cycles. The gains are selected in steps 59, 60, 75 and 76, well inside
+that window, so every vector uses one set of its slot's gains. A write
+applied in the cycle in which a projection of the slot starts is used by
+that projection. Writes to other slots and all reads go through at once.
+
+Latency
+~~~~~~~
+
+With the lane idle, the fourth output beat is presented 114 cycles after the
+fourth input beat is accepted (unit bench, case ``basic``, both latency
+phases), two more than in version 1 and 4 under the lane's budget of 118.
+At the top every idle vector takes two cycles more than in version 1, for
+example 126 instead of 124 for lane 0 and 123 instead of 121 for lane 3 (run
+``latency``). That run's figure, the largest latency it measures, is 135
+(136 in version 1). It comes from the first vector of a phase, which waits
+behind earlier traffic, and the two versions' schedules line up differently
+there. Of the 8 cycles between version 1's figure of 136 and the
+specification's 144, the gains use 2, which leaves 6.
+
+Tests
+~~~~~
+
+``make eco-test`` checks that the committed scripts of the new runs are
+what the patched generator writes, runs the lane unit bench, and runs the
+sign-off command's design, bench, coverage and mutant checks on the copy,
+for the top and for the lane. In the copy the generator builds every script
+from the lane model of version 2. The ten runs of version 1 then differ
+from their committed scripts only in the ``LANE_INFO`` reads, which shows,
+together with their passing, that unity gains reproduce version 1's
+outputs. The generator also asserts, for every vector of the ``gain`` run
+whose slot has unity gains, that the model gives version 1's output.
+
+The ``gain`` run (``tests/cases/eco/gain.hex``) covers:
+
+- every gain register of every lane at its reset value, a write and read of
+  all 32 gains of lane 3 with ones in the ignored bits, and the reserved
+  words on each side of the gains;
+- unity gains, after decompositions of users 0 and 1 (lane 0) and 9 (lane
+  1);
+- zero gains on user 0, whose outputs are zero, next to user 1, whose
+  outputs are not;
+- the largest gain, 0x7FF, on user 1 and the most negative, 0x800, on user
+  9, with vectors whose parts all take the signs of an eigenvector's, so
+  that ``c`` reaches -131072 and the scaled ``c`` saturates;
+- distinct gains for each coefficient and each user;
+- six times, the four gains of user 0 written 30 to 120 cycles after one of
+  its vectors was sent, and twice one gain of user 9, with the vector
+  before expected with the old gains and the vector after with the new;
+- the latency with gains, one vector at a time (figure 126);
+- an AHB reset swept across a gain write, a core reset swept across a gain
+  write, and a core reset in the middle of loading the gains, after which
+  every gain of lanes 0 and 1 reads 0x400 and a new decomposition gives
+  version 1's outputs.
+
+The ``gain_workload`` run loads random gains into all 128 registers and then
+runs the sustained workload of run ``workload``, with the same vector
+interval of 147 cycles.
