@@ -226,12 +226,14 @@ ci: test ci-flow ci-early
 # eco/lane.patch changes the lane's RTL and eco/bench.patch the benches and case generators.
 # eco-rtl applies both to a copy of the frozen sources in build/eco and writes its cases
 # there, so the frozen design and its targets above stay as they were. eco-test runs the
-# lane unit bench, then the top bench with the new runs gain and gain_workload, coverage
-# and mutants through the sign-off command on the copy, for the top and for the lane.
+# lane unit bench with its new case gain, the four-state check on the changed lane, then the
+# top bench with the new runs gain and gain_workload, coverage and mutants through the
+# sign-off command on the copy, for the top and for the lane.
 ECO_DIR := build/eco
 ECO_SOURCES := rtl tb tests model doc flow constraints signoff designs design.json
 ECO_JOBS ?= 4
-.PHONY: eco-rtl eco-cases-check eco-test eco-unit eco-bench
+ECO_LANE_FILES := $(addprefix $(ECO_DIR)/rtl/lane/,spe_lane.sv spe_lane_project.sv spe_lane_registers.sv)
+.PHONY: eco-rtl eco-cases-check eco-test eco-unit eco-xcheck eco-bench
 
 eco-rtl:
 	rm -rf $(ECO_DIR)
@@ -242,12 +244,16 @@ eco-rtl:
 	cd $(ECO_DIR) && $(PYTHON) tests/gen_cases.py --jobs 3 > gen_cases.log
 	cd $(ECO_DIR) && $(PYTHON) tests/unit/lane/make_cases.py --out tests/cases/lane > make_cases.log
 
-# The committed cases of the new runs must be what the patched generator writes today
+# The committed cases of the new runs must be what the patched generators write today
 eco-cases-check: eco-rtl
-	for run in gain gain_workload; do diff -q tests/cases/eco/$$run.hex $(ECO_DIR)/tests/cases/top/$$run.hex || exit 1; done
+	for run in gain gain_workload; do diff -q tests/cases/eco/top/$$run.hex $(ECO_DIR)/tests/cases/top/$$run.hex || exit 1; done
+	diff -q tests/cases/eco/lane/gain.txt $(ECO_DIR)/tests/cases/lane/gain.txt
 
 eco-unit: eco-rtl
 	cd $(ECO_DIR) && THREADS=2 sh tests/unit/lane/run.sh
+
+eco-xcheck: eco-rtl
+	$(MAKE) --no-print-directory xcheck XCHECK_REPLACE="$(ECO_LANE_FILES)"
 
 eco-bench: eco-rtl
 	cd $(ECO_DIR) && signoff run signoff/spe_top.toml --only design,bench,coverage,mutants -j $(ECO_JOBS) \
@@ -255,4 +261,4 @@ eco-bench: eco-rtl
 	cd $(ECO_DIR) && signoff run signoff/spe_lane.toml --only design,bench,mutants -j $(ECO_JOBS) \
 	  --out build/signoff/eco-lane
 
-eco-test: eco-cases-check eco-unit eco-bench
+eco-test: eco-cases-check eco-unit eco-xcheck eco-bench

@@ -436,23 +436,23 @@ coefficient 3), and the top's address map is the same in both versions.
 Lane registers
 ~~~~~~~~~~~~~~
 
-====== ================ ====== ======= ============================================
-Word   Name             Access Reset   Fields
-====== ================ ====== ======= ============================================
-0x00   ``LANE_INFO``    RO     0x0801  [7:0] version (1, or 2 with the gains,
-                              0x0802  which reads 0x0802), [15:8] slots (8)
-0x01   ``FORGET``       RW     6       [3:0] forgetting shift k
-0x02   ``SLOT_CLEAR``   WO             [7:0] clear all three bits of slot n,
-                                       [15:8] clear the interferer-valid bit of
-                                       slot n
-0x03   ``SLOT_STATUS``  RO     0       [7:0] covariance valid, [15:8] eigenvector
-                                       valid, [23:16] interferer valid
-0x04   ``VECTOR_COUNT`` RO     0       [31:0] output vectors, wraps
-0x08+n ``SLOT_SCALE[n]`` RO    0       [4:0] scale s of slot n
-0x40+  ``GAIN[n][m]``   RW     0x400   [11:0] gain of coefficient m of slot n,
-4n+m                                   Q2.10 (version 2 only)
-others reserved         RO     0       read as zero, writes ignored
-====== ================ ====== ======= ============================================
+========== ================== ====== ======= ============================================
+Word       Name               Access Reset   Fields
+========== ================== ====== ======= ============================================
+0x00       ``LANE_INFO``      RO     0x0801  [7:0] version (1, or 2 with the gains,
+                                     0x0802  which reads 0x0802), [15:8] slots (8)
+0x01       ``FORGET``         RW     6       [3:0] forgetting shift k
+0x02       ``SLOT_CLEAR``     WO             [7:0] clear all three bits of slot n,
+                                             [15:8] clear the interferer-valid bit of
+                                             slot n
+0x03       ``SLOT_STATUS``    RO     0       [7:0] covariance valid, [15:8] eigenvector
+                                             valid, [23:16] interferer valid
+0x04       ``VECTOR_COUNT``   RO     0       [31:0] output vectors, wraps
+0x08+n     ``SLOT_SCALE[n]``  RO     0       [4:0] scale s of slot n
+0x40+4n+m  ``GAIN[n][m]``     RW     0x400   [11:0] gain of coefficient m of slot n,
+                                             Q2.10 (version 2 only)
+others     reserved           RO     0       read as zero, writes ignored
+========== ================== ====== ======= ============================================
 
 ``SLOT_CLEAR`` reads as zero. A ``GAIN`` write takes ``cfg_wdata[11:0]`` and
 ignores the upper 20 bits, which read as zero. In a version 1 lane the

@@ -506,7 +506,7 @@ together with their passing, that unity gains reproduce version 1's
 outputs. The generator also asserts, for every vector of the ``gain`` run
 whose slot has unity gains, that the model gives version 1's output.
 
-The ``gain`` run (``tests/cases/eco/gain.hex``) covers:
+The top bench's ``gain`` run (``tests/cases/eco/top/gain.hex``) covers:
 
 - every gain register of every lane at its reset value, a write and read of
   all 32 gains of lane 3 with ones in the ignored bits, and the reserved

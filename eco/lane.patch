@@ -45,18 +45,21 @@
      .start           (projection_start),
 --- a/rtl/lane/spe_lane_project.sv
 +++ b/rtl/lane/spe_lane_project.sv
-@@ -5,7 +5,9 @@
+@@ -3,9 +3,10 @@
+ // Removes the interferer's two directions from a vector and projects the rest
+ // onto the slot's four eigenvectors, in the steps a, y, c and z of the
  // interface specification, on two complex MAC units. Each unit loads one
- // eigenvector word every four steps and uses one element of it a cycle. Unit
- // 1 runs one step behind unit 0, so their SRAM reads fall in steps 0 and 1
+-// eigenvector word every four steps and uses one element of it a cycle. Unit
+-// 1 runs one step behind unit 0, so their SRAM reads fall in steps 0 and 1
 -// mod 4 and write-back keeps steps 2 and 3.
-+// mod 4 and write-back keeps steps 2 and 3. Each coefficient c is scaled by
-+// its slot's gain in place, and z runs two steps late to wait for the last
-+// one, with its reads in steps 2 and 3 mod 4.
++// eigenvector word every four steps and uses one element of it a cycle, with
++// unit 1 one step behind unit 0, so their SRAM reads leave two steps in four
++// to write-back. Each coefficient c is scaled in place by its slot's gain,
++// and z runs two steps later to wait for the last one.
  module spe_lane_project (
    input  logic         clk,
    input  logic         rst,
-@@ -17,6 +19,7 @@
+@@ -17,6 +18,7 @@
    input  logic [7:0]   own_valid,
    input  logic [7:0]   interferer_valid,
    input  logic [7:0]   writeback_busy,
@@ -64,7 +67,7 @@
    input  logic         output_free,
    input  logic [127:0] sram_read_data,
    output logic         start,
-@@ -41,14 +44,14 @@
+@@ -41,14 +43,14 @@
    // Sequencer
    assign start = ~busy & vector_pending & ~writeback_busy[vector_slot] & output_free;
  
@@ -81,7 +84,7 @@
        step <= step_next;
      end
    end
-@@ -62,7 +65,7 @@
+@@ -62,7 +64,7 @@
      end
    end
  
@@ -90,7 +93,7 @@
    assign vector_released = busy & (step == 7'd44);
  
    spe_clock_gate u_gate (
-@@ -80,13 +83,22 @@
+@@ -80,13 +82,22 @@
    logic [4:0] round_c;
    logic [4:0] round_z;
    logic [4:0] word;
@@ -115,15 +118,17 @@
  
    always_comb begin
      if (round <= 5'd8) begin
-@@ -102,6 +114,7 @@
+@@ -101,7 +112,8 @@
+   assign sram_request = (busy | start) & read_step;
    assign sram_address = {busy ? slot : vector_slot, word};
  
-   // Word registers: unit 0 loads in steps 3 mod 4, unit 1 in steps 0 mod 4
-+  // (z_step in z)
+-  // Word registers: unit 0 loads in steps 3 mod 4, unit 1 in steps 0 mod 4
++  // Word registers: unit 0 loads in steps 3 mod 4, unit 1 in steps 0 mod 4,
++  // counted in z_step from step 72
    logic [127:0] word0;
    logic [127:0] word1;
    logic         word0_clk;
-@@ -109,14 +122,14 @@
+@@ -109,14 +121,14 @@
  
    spe_clock_gate u_gate_word0 (
      .clk        (clk),
@@ -140,7 +145,7 @@
      .test_enable(scan_en),
      .gated_clk  (word1_clk)
    );
-@@ -136,6 +149,8 @@
+@@ -136,6 +148,8 @@
    logic [3:0]  x_index;
    logic [31:0] x_element;
    logic        mask0;
@@ -149,7 +154,7 @@
    logic [31:0] coefficient0;
    logic [35:0] data0;
    logic [35:0] y_element;
-@@ -167,7 +182,9 @@
+@@ -167,7 +181,9 @@
    // are masked there too so that words never written stay out of four-state
    // simulation.
    assign mask0 = (phase_a | phase_y) ? interferer_ok : own_ok;
@@ -160,7 +165,7 @@
  
    always_comb begin
      if (phase_a) begin
-@@ -176,7 +193,7 @@
+@@ -176,7 +192,7 @@
        data0 = a0;
      end else if (phase_c) begin
        data0 = y_element;
@@ -169,7 +174,7 @@
        data0 = c2;
      end else begin
        data0 = c0;
-@@ -198,8 +215,8 @@
+@@ -198,8 +214,8 @@
      phase_a_late <= phase_a;
      phase_y_late <= phase_y;
      phase_c_late <= phase_c;
@@ -180,7 +185,7 @@
      mask_late <= mask0;
    end
  
-@@ -332,6 +349,8 @@
+@@ -332,6 +348,8 @@
    logic [35:0] coefficient1_next;
    logic [5:0]  capture;
    logic [5:0]  capture_clk;
@@ -189,7 +194,7 @@
  
    assign coefficient0_next = {round_sat18(accumulator0_re_high, accumulator0_re_carry, accumulator0_re_low),
                                round_sat18(accumulator0_im_high, accumulator0_im_carry, accumulator0_im_low)};
-@@ -339,10 +358,15 @@
+@@ -339,10 +357,15 @@
                                round_sat18(accumulator1_im_high, accumulator1_im_carry, accumulator1_im_low)};
    assign capture = {capture_c3, capture_c1, capture_a1, capture_c2, capture_c0, capture_a0};
  
@@ -206,7 +211,7 @@
        .test_enable(scan_en),
        .gated_clk  (capture_clk[index])
      );
-@@ -353,11 +377,11 @@
+@@ -353,11 +376,11 @@
    end
  
    always_ff @(posedge capture_clk[1]) begin
@@ -220,7 +225,7 @@
    end
  
    always_ff @(posedge capture_clk[3]) begin
-@@ -365,11 +389,76 @@
+@@ -365,11 +388,76 @@
    end
  
    always_ff @(posedge capture_clk[4]) begin
@@ -299,7 +304,7 @@
    end
  
    // Pair sums for y and z, with unit 0 delayed to meet unit 1. A pair sum is
-@@ -387,7 +476,7 @@
+@@ -387,7 +475,7 @@
    logic        pair_round;
  
    // The rounding constant goes into every y sum and the first half of each z element
@@ -308,7 +313,7 @@
  
    always_ff @(posedge datapath_clk) begin
      product0_late_re_low <= product0_re_low;
-@@ -482,11 +571,11 @@
+@@ -482,11 +570,11 @@
      return shifted[15:0];
    endfunction
  
