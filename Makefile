@@ -255,10 +255,11 @@ eco-unit: eco-rtl
 eco-xcheck: eco-rtl
 	$(MAKE) --no-print-directory xcheck XCHECK_REPLACE="$(ECO_LANE_FILES)"
 
+# The reports go to build/signoff, outside the copy that eco-rtl clears.
 eco-bench: eco-rtl
 	cd $(ECO_DIR) && signoff run signoff/spe_top.toml --only design,bench,coverage,mutants -j $(ECO_JOBS) \
-	  --out build/signoff/eco-top
+	  --out $(CURDIR)/build/signoff/eco-top
 	cd $(ECO_DIR) && signoff run signoff/spe_lane.toml --only design,bench,mutants -j $(ECO_JOBS) \
-	  --out build/signoff/eco-lane
+	  --out $(CURDIR)/build/signoff/eco-lane
 
 eco-test: eco-cases-check eco-unit eco-xcheck eco-bench

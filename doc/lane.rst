@@ -497,9 +497,10 @@ Tests
 ~~~~~
 
 ``make eco-test`` checks that the committed scripts of the new runs are
-what the patched generator writes, runs the lane unit bench, and runs the
-sign-off command's design, bench, coverage and mutant checks on the copy,
-for the top and for the lane. In the copy the generator builds every script
+what the patched generators write, runs the lane unit bench and the
+four-state check on the changed files, and runs the sign-off command's
+design, bench, coverage and mutant checks on the copy, for the top and for
+the lane. In the copy the generator builds every script
 from the lane model of version 2. The ten runs of version 1 then differ
 from their committed scripts only in the ``LANE_INFO`` reads, which shows,
 together with their passing, that unity gains reproduce version 1's
@@ -512,7 +513,8 @@ The top bench's ``gain`` run (``tests/cases/eco/top/gain.hex``) covers:
   all 32 gains of lane 3 with ones in the ignored bits, and the reserved
   words on each side of the gains;
 - unity gains, after decompositions of users 0 and 1 (lane 0) and 9 (lane
-  1);
+  1), where the readout of user 0's covariance meets the updates of user
+  1's, which lives in the same covariance SRAM;
 - zero gains on user 0, whose outputs are zero, next to user 1, whose
   outputs are not;
 - the largest gain, 0x7FF, on user 1 and the most negative, 0x800, on user
@@ -524,10 +526,82 @@ The top bench's ``gain`` run (``tests/cases/eco/top/gain.hex``) covers:
   before expected with the old gains and the vector after with the new;
 - the latency with gains, one vector at a time (figure 126);
 - an AHB reset swept across a gain write, a core reset swept across a gain
-  write, and a core reset in the middle of loading the gains, after which
-  every gain of lanes 0 and 1 reads 0x400 and a new decomposition gives
-  version 1's outputs.
+  write, and a core reset in the middle of loading the gains, as soon as a
+  job is seen in the eigen partition, after which every gain of lanes 0 and
+  1 reads 0x400 and a new decomposition gives version 1's outputs.
 
 The ``gain_workload`` run loads random gains into all 128 registers and then
-runs the sustained workload of run ``workload``, with the same vector
-interval of 147 cycles.
+runs the sustained workload of run ``workload`` until one decomposition has
+finished, not three, to keep the twelve runs under the 40 seconds that
+sign-off asks of them together. Its vector interval is 147 cycles, as in
+version 1.
+
+The lane unit bench has a case ``gain`` (``tests/cases/eco/lane/gain.txt``,
+run with two seeds). It reads and writes every gain, checks outputs with
+gains that differ for every slot and coefficient and with the largest, most
+negative and zero gains on extreme vectors, and writes three gains of a slot
+at a random point of a stream of its vectors, 16 times. Each of those
+vectors must match the model with the gains before the writes, after the
+first, the second or the third, in that order. A reset in the middle of
+loading the gains leaves them all at 0x400.
+
+Both the lane unit case and the top run ``gain`` fail when the wait of a
+gain write for the projection of its slot is removed from the RTL, which we
+tried once by hand.
+
+Results
+~~~~~~~
+
+These are the figures of one ``make eco-test`` at 4 threads, with the
+sign-off reports in ``build/signoff/eco-top`` and ``build/signoff/eco-lane``
+(runs eco-top and eco-lane).
+
+=========================================== ==================================
+Check                                       Result
+=========================================== ==================================
+lane unit bench, 11 runs                    all pass, latency 114 cycles
+four-state check (``make xcheck``)          pass
+top bench, 12 runs (eco-top)                all pass in 38 s together
+``latency_cycles``, run ``latency``         135 (version 1: 136)
+``latency_cycles``, run ``gain``            126
+``vector_interval_cycles``                  147 in ``workload`` and
+                                            ``gain_workload``
+coverage (eco-top)                          pass
+mutants drawn over the whole design         28 of 30 and 20 of 20 caught
+(eco-top)
+mutants drawn in the lane (eco-lane)        26 of 30 and 19 of 20 caught
+=========================================== ==================================
+
+Both mutant checks pass their bars, and every mutant drawn in the new logic
+was caught. The survivors are all in logic that version 1 already had:
+
+- ``spe_lane_output`` with ``read_beat == 0`` stuck at 1 in
+  ``store_empty``. The term is redundant, because beat 2 is never loaded
+  before element 15 marks beat 3 full, so no store can be empty with the
+  read pointer away from beat 0.
+- ``spe_top_readout`` with the reset of its two valid flags lost. The
+  stages keep advancing while the core is in reset, because the end buffer
+  behind them is reset and has room, so they empty within a few cycles of
+  the reset, which lasts at least 32.
+- ``spe_lane_update`` with its clock gate always open, and
+  ``spe_lane_output`` setting a beat's full flag when the element is not
+  valid, which sets the flags early within a projection but changes nothing
+  that leaves the lane.
+- ``spe_lane_readout`` writing queue entry 1 on every write. This needs
+  back-pressure on ``cov_rsp_ready``, which the top never applies, because
+  the eigen partition takes a word in every cycle. The lane unit bench,
+  which stalls that port, fails on it (tried by hand), but it is not among
+  the benches of the lane's sign-off configuration.
+- ``spe_lane_writeback`` with ``evw_ready`` high during reset, which the top
+  cannot see because its write-back is in reset at the same time.
+- bit 22 of ``VECTOR_COUNT`` stuck, which only a run of 2^22 vectors reaches.
+
+None of these was proved equivalent by the sign-off command. The reasons
+above are our own. An earlier draw on the lane left one more survivor, a
+readout that ignored the update engine's hold on its SRAM, and the ``gain``
+run's setup now catches it.
+
+Not run for version 2: synthesis, the flow, gate-level simulation, the scan
+shift simulation, equivalence, timing and the sign-off checks other than
+design, bench, coverage and mutants. The flop counts and the timing of the
+multiplier stages are therefore estimates.
