@@ -255,7 +255,7 @@ gains there as well. An AHB reset alone leaves them too.
 A gain write and the projections of its slot are ordered as follows. The
 lane applies the write in the first cycle in which no projection of that
 slot is in flight, so every vector is projected with one set of its slot's
-gains: a vector whose projection started before the write was applied uses
+gains. A vector whose projection started before the write was applied uses
 the old value, and every vector whose projection starts later uses the new
 one. The AHB write ends when the lane has taken it, which can be up to 100
 ``clk`` cycles before it is applied, but the lane takes no other
@@ -367,8 +367,8 @@ different slots
 ``SLOT_CLEAR`` and a burst to the   the top sends the clear only after the
 same lane                           burst's last word
 ``GAIN`` write and projection of    the write waits until no projection of
-its slot (version 2)                the slot is in flight; each vector uses
-                                    one set of the slot's gains
+its slot (version 2)                the slot is in flight, so each vector
+                                    uses one set of the slot's gains
 =================================== ==========================================
 
 AHB-Lite slave

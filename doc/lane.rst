@@ -448,13 +448,13 @@ in a register. The schedule, in unit 0's steps:
 ====== ===================================================================
 Step   Action
 ====== ===================================================================
-59     ``c_0`` captured, as in version 1; ``g_0`` selected
-60     ``c_0`` partial products; ``c_1`` captured; ``g_1`` selected
-61     ``c_0`` scaled; ``c_1`` partial products
+59     ``c_0`` captured as in version 1, ``g_0`` selected
+60     ``c_0`` partial products, ``c_1`` captured, ``g_1`` selected
+61     ``c_0`` scaled, ``c_1`` partial products
 62     ``c_1`` scaled
-75     ``c_2`` captured; ``g_2`` selected
-76     ``c_2`` partial products; ``c_3`` captured; ``g_3`` selected
-77     ``c_2`` scaled; ``c_3`` partial products
+75     ``c_2`` captured, ``g_2`` selected
+76     ``c_2`` partial products, ``c_3`` captured, ``g_3`` selected
+77     ``c_2`` scaled, ``c_3`` partial products
 78     ``c_3`` scaled
 ====== ===================================================================
 
@@ -509,26 +509,26 @@ whose slot has unity gains, that the model gives version 1's output.
 
 The top bench's ``gain`` run (``tests/cases/eco/top/gain.hex``) covers:
 
-- every gain register of every lane at its reset value, a write and read of
+- Every gain register of every lane at its reset value, a write and read of
   all 32 gains of lane 3 with ones in the ignored bits, and the reserved
-  words on each side of the gains;
-- unity gains, after decompositions of users 0 and 1 (lane 0) and 9 (lane
-  1), where the readout of user 0's covariance meets the updates of user
-  1's, which lives in the same covariance SRAM;
-- zero gains on user 0, whose outputs are zero, next to user 1, whose
-  outputs are not;
-- the largest gain, 0x7FF, on user 1 and the most negative, 0x800, on user
+  words on each side of the gains.
+- Unity gains, after decompositions of users 0 and 1 (lane 0) and 9 (lane
+  1). The readout of user 0's covariance meets the updates of user 1's,
+  which lives in the same covariance SRAM.
+- Zero gains on user 0, whose outputs are zero, next to user 1, whose
+  outputs are not.
+- The largest gain (0x7FF) on user 1 and the most negative (0x800) on user
   9, with vectors whose parts all take the signs of an eigenvector's, so
-  that ``c`` reaches -131072 and the scaled ``c`` saturates;
-- distinct gains for each coefficient and each user;
-- six times, the four gains of user 0 written 30 to 120 cycles after one of
-  its vectors was sent, and twice one gain of user 9, with the vector
-  before expected with the old gains and the vector after with the new;
-- the latency with gains, one vector at a time (figure 126);
-- an AHB reset swept across a gain write, a core reset swept across a gain
+  that ``c`` reaches -131072 and the scaled ``c`` saturates.
+- Distinct gains for each coefficient and each user.
+- Six times, the four gains of user 0 written 30 to 120 cycles after one of
+  its vectors was sent, and twice one gain of user 9. The vector before the
+  writes must show the old gains and the vector after them the new.
+- The latency with gains, one vector at a time (figure 126).
+- An AHB reset swept across a gain write, a core reset swept across a gain
   write, and a core reset in the middle of loading the gains, as soon as a
-  job is seen in the eigen partition, after which every gain of lanes 0 and
-  1 reads 0x400 and a new decomposition gives version 1's outputs.
+  job is seen in the eigen partition. Every gain of lanes 0 and 1 then reads
+  0x400, and a new decomposition gives version 1's outputs.
 
 The ``gain_workload`` run loads random gains into all 128 registers and then
 runs the sustained workload of run ``workload`` until one decomposition has
@@ -562,7 +562,7 @@ Check                                       Result
 lane unit bench, 11 runs                    all pass, latency 114 cycles
 four-state check (``make xcheck``)          pass
 top bench, 12 runs (eco-top)                all pass in 38 s together
-``latency_cycles``, run ``latency``         135 (version 1: 136)
+``latency_cycles``, run ``latency``         135 (136 in version 1)
 ``latency_cycles``, run ``gain``            126
 ``vector_interval_cycles``                  147 in ``workload`` and
                                             ``gain_workload``
@@ -601,7 +601,7 @@ above are our own. An earlier draw on the lane left one more survivor, a
 readout that ignored the update engine's hold on its SRAM, and the ``gain``
 run's setup now catches it.
 
-Not run for version 2: synthesis, the flow, gate-level simulation, the scan
-shift simulation, equivalence, timing and the sign-off checks other than
+Version 2 has had no synthesis, flow, gate-level simulation, scan shift
+simulation, equivalence or timing run, and no sign-off check other than
 design, bench, coverage and mutants. The flop counts and the timing of the
 multiplier stages are therefore estimates.
