@@ -414,9 +414,10 @@ total                                500      488
 ==================================== ======== ===================
 
 Synthesis should drop the six low bits of each low partial product, which
-nothing reads. Version 1 has 6,536 scan flops in four chains of 1,634, and
-the plan keeps room for 600 more, so version 2 comes to chains of about
-1,756 of the 1,800 allowed. Version 2 has not been synthesized, so these
+nothing reads. That is 104 flops more than the 384 that the design review
+counted for the gains alone (item 9), and 112 under the 600 that the chains
+keep room for. Version 1 has 6,536 scan flops in four chains of 1,634, so
+version 2 comes to chains of about 1,756 of the 1,800 allowed. Version 2 has not been synthesized, so these
 counts come from the RTL.
 
 Multiplier
@@ -477,7 +478,8 @@ projection of its slot is in flight, which keeps ``cfg_ready`` low for up to
 100 cycles. The gains are selected in steps 59, 60, 75 and 76, well inside
 that window, so every vector uses one set of its slot's gains. A write
 applied in the cycle in which a projection of the slot starts is used by
-that projection. Writes to other slots and all reads go through at once.
+that projection. Gain writes to other slots and all reads go through at
+once.
 
 Latency
 ~~~~~~~
