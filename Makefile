@@ -12,6 +12,7 @@
 #   make ci-flow            the lane through global placement, with the flow's checks
 #   make ci-early           signoff --early on every level (early-LEVEL for one)
 #   make check-floorplan    floorplan and scan targets on the placed levels
+#   make eco-rtl eco-test   the late change's coefficient gains, patched into a copy in build/eco
 # A stage reruns only when the content of its inputs or its command changes.
 # BLOCK_VIEWS_READY=1 takes the partitions' views and GDS as they are in build/ for the top.
 
