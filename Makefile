@@ -12,6 +12,7 @@
 #   make ci-flow            the lane through global placement, with the flow's checks
 #   make ci-early           signoff --early on every level (early-LEVEL for one)
 #   make check-floorplan    floorplan and scan targets on the placed levels
+#   make eco-rtl eco-test   the late change's coefficient gains, patched into a copy in build/eco
 # A stage reruns only when the content of its inputs or its command changes.
 # BLOCK_VIEWS_READY=1 takes the partitions' views and GDS as they are in build/ for the top.
 
@@ -221,3 +222,45 @@ bench-check:
 test: cases-check unit-tests bench-check
 
 ci: test ci-flow ci-early
+
+# Late change: coefficient gains
+# eco/lane.patch changes the lane's RTL and eco/bench.patch the benches and case generators.
+# eco-rtl applies both to a copy of the frozen sources in build/eco and writes its cases
+# there, so the frozen design and its targets above stay as they were. eco-test runs the
+# lane unit bench with its new case gain, the four-state check on the changed lane, then the
+# top bench with the new runs gain and gain_workload, coverage and mutants through the
+# sign-off command on the copy, for the top and for the lane.
+ECO_DIR := build/eco
+ECO_SOURCES := rtl tb tests model doc flow constraints signoff designs design.json
+ECO_JOBS ?= 4
+ECO_LANE_FILES := $(addprefix $(ECO_DIR)/rtl/lane/,spe_lane.sv spe_lane_project.sv spe_lane_registers.sv)
+.PHONY: eco-rtl eco-cases-check eco-test eco-unit eco-xcheck eco-bench
+
+eco-rtl:
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -r $(ECO_SOURCES) $(ECO_DIR)/
+	patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch < eco/lane.patch
+	patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch < eco/bench.patch
+	cd $(ECO_DIR) && $(PYTHON) tests/gen_cases.py --jobs 3 > gen_cases.log
+	cd $(ECO_DIR) && $(PYTHON) tests/unit/lane/make_cases.py --out tests/cases/lane > make_cases.log
+
+# The committed cases of the new runs must be what the patched generators write today
+eco-cases-check: eco-rtl
+	for run in gain gain_workload; do diff -q tests/cases/eco/top/$$run.hex $(ECO_DIR)/tests/cases/top/$$run.hex || exit 1; done
+	diff -q tests/cases/eco/lane/gain.txt $(ECO_DIR)/tests/cases/lane/gain.txt
+
+eco-unit: eco-rtl
+	cd $(ECO_DIR) && THREADS=2 sh tests/unit/lane/run.sh
+
+eco-xcheck: eco-rtl
+	$(MAKE) --no-print-directory xcheck XCHECK_REPLACE="$(ECO_LANE_FILES)"
+
+# The reports go to build/signoff, outside the copy that eco-rtl clears.
+eco-bench: eco-rtl
+	cd $(ECO_DIR) && signoff run signoff/spe_top.toml --only design,bench,coverage,mutants -j $(ECO_JOBS) \
+	  --out $(CURDIR)/build/signoff/eco-top
+	cd $(ECO_DIR) && signoff run signoff/spe_lane.toml --only design,bench,mutants -j $(ECO_JOBS) \
+	  --out $(CURDIR)/build/signoff/eco-lane
+
+eco-test: eco-cases-check eco-unit eco-xcheck eco-bench
