@@ -181,3 +181,59 @@ Second review
        rate.
      - ``+test=workload``: ``DECOMP_COUNT`` keeps rising while every lane is
        offered vectors back to back
+
+Late change
+-----------
+
+The coefficient gains (lane version 2) were reviewed apart from their
+design, against the requirements and the specification, with the RTL and
+bench patches applied to a copy by ``make eco-rtl``. Cases were worked
+through the lane unit bench and the top bench in simulation only. Version 2
+has had no synthesis, layout, timing, gate-level or scan shift run, so its
+timing, scan chains and flop counts were checked by reading the RTL alone.
+The change's own figures were recomputed and agree: 500 new flops in the RTL
+(488 once the unread low product bits are dropped), chains of about 1,756
+flops, 2 cycles of added latency, the Q2.10 range and the table of examples.
+Finding 17 is open. Its failing run stays in the bench until the change is
+corrected, so ``make eco-bench`` fails on it. Finding 18 is answered by a new
+lane unit case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - A re-steered slot keeps the old user's gains, although the gains are
+       the user's. User 5 has all four gains at 0 when users 5 and 13 swap
+       slots. User 13, whose gains were never written, then gets an all-zero
+       output for every vector once its eigenvectors arrive, because it
+       inherits user 5's gains. This is the case of item 6 for the new
+       state.
+     - medium
+     - Open. A slot clear of all three bits (sent by the top for a
+       steering write or a disable) should also set the slot's four gains
+       to 0x400, and the interface specification should say that software
+       writes a user's gains after steering or enabling it. With that
+       change tried on a copy of the RTL, the whole ``gain`` run passes.
+     - ``+test=gain``, phase ``re-steered gains``, which fails at user 13's
+       first vector (expected ``fb27096e...``, seen zero)
+   * - 18
+     - No committed test reaches c = -131072 with a gain of -1.0 (0xC00),
+       the case that the specification names. A lane whose saturation bound
+       is 131072 instead of 131071 returns -131072 there instead of 131071.
+       Such a lane passes the lane unit case ``gain`` with both seeds and
+       the top runs ``gain`` (before phase ``re-steered gains`` was added),
+       ``gain_workload`` and ``latency``, which were the runs tried.
+     - low
+     - A lane unit case whose eigenvectors set each c exactly. It drives c
+       from -131072 to 131071 with gains at both ends of the range, puts
+       -1.0 on c = -131072 (8 times) and +-0.5 and +-1.5 on odd c (35
+       products at the half LSB). It passes on the design, and fails on
+       that bound and on rounding the half LSB down.
+     - lane unit bench case ``gain_limits``, seeds 12 and 13
+       (``make eco-unit``)
