@@ -75,15 +75,15 @@ low until the next ``hclk`` edge.
 Vector ingress
 --------------
 
-================= ===== ========================================================
-Port              Dir   Function
-================= ===== ========================================================
-``ing_valid``     in    beat valid
-``ing_ready``     out   beat accepted when both are high
-``ing_data[127:0]`` in  four beams of the vector
-``ing_user[4:0]`` in    user of the vector, constant over its four beats
-``ing_last``      in    set on the fourth beat
-================= ===== ========================================================
+=================== ===== ========================================================
+Port                Dir   Function
+=================== ===== ========================================================
+``ing_valid``       in    beat valid
+``ing_ready``       out   beat accepted when both are high
+``ing_data[127:0]`` in    four beams of the vector
+``ing_user[4:0]``   in    user of the vector, constant over its four beats
+``ing_last``        in    set on the fourth beat
+=================== ===== ========================================================
 
 A vector is the 16-beam SRS channel estimate of one user. It arrives as four
 beats. Beam ``4k+j`` of beat ``k`` sits in bits ``32j+31:32j``, with I (the
@@ -110,15 +110,15 @@ lane cannot take it, and so do the vectors behind it.
 Vector egress
 -------------
 
-================= ===== ========================================================
-Port              Dir   Function
-================= ===== ========================================================
-``egr_valid``     out   beat valid
-``egr_ready``     in    beat accepted when both are high
-``egr_data[127:0]`` out projected vector, same packing as the ingress
-``egr_user[4:0]`` out   user of the vector
-``egr_last``      out   set on the fourth beat
-================= ===== ========================================================
+=================== ===== ========================================================
+Port                Dir   Function
+=================== ===== ========================================================
+``egr_valid``       out   beat valid
+``egr_ready``       in    beat accepted when both are high
+``egr_data[127:0]`` out   projected vector, same packing as the ingress
+``egr_user[4:0]``   out   user of the vector
+``egr_last``        out   set on the fourth beat
+=================== ===== ========================================================
 
 ``egr_valid``, ``egr_data``, ``egr_user`` and ``egr_last`` come straight
 from registers, and ``egr_last`` is low whenever ``egr_valid`` is low.
@@ -408,23 +408,23 @@ Addresses are byte addresses. Reserved addresses below 0x1400 read as zero
 and ignore writes, with OKAY. Addresses from 0x1400 up read as zero and
 ignore writes as well.
 
-====================== ============== ====== =========== =======================================
-Address                Name           Access Reset       Fields
-====================== ============== ====== =========== =======================================
-0x000                  ``ID``         RO     0x53504501  identification
-0x004                  ``CTRL``       RW     0           [0] ``SCHED_ENABLE``
-0x008                  ``STATUS``     RO                 [0] job running, [1] eigen partition
-                                                         busy
-0x00C                  ``USER_ENABLE`` RW    0           [31:0] one bit a user
-0x010                  ``FRAME_ERRORS`` RO   0           [31:0] bad ingress vectors, wraps
-0x014                  ``DISABLED_DROPS`` RO 0           [31:0] vectors of disabled users, wraps
-0x018                  ``DECOMP_COUNT`` RO   0           [31:0] finished jobs, wraps
-0x01C                  ``DECOMP_CYCLES`` RO  0           [16:0] cycles of the last decomposition
-0x020                  ``VOID_COUNT`` RO     0           [31:0] voided jobs, wraps
-0x100 + 4u             ``STEER[u]``   RW     u           [4:3] lane, [2:0] slot
-0x200 + 4u             ``PAIR[u]``    RW     u           [4:0] paired user
-0x400 + 0x400L + 4a    lane L word a  per lane           forwarded to lane L (L = 0..3)
-====================== ============== ====== =========== =======================================
+====================== ================== ======== =========== =======================================
+Address                Name               Access   Reset       Fields
+====================== ================== ======== =========== =======================================
+0x000                  ``ID``             RO       0x53504501  identification
+0x004                  ``CTRL``           RW       0           [0] ``SCHED_ENABLE``
+0x008                  ``STATUS``         RO                   [0] job running, [1] eigen partition
+                                                               busy
+0x00C                  ``USER_ENABLE``    RW       0           [31:0] one bit a user
+0x010                  ``FRAME_ERRORS``   RO       0           [31:0] bad ingress vectors, wraps
+0x014                  ``DISABLED_DROPS`` RO       0           [31:0] vectors of disabled users, wraps
+0x018                  ``DECOMP_COUNT``   RO       0           [31:0] finished jobs, wraps
+0x01C                  ``DECOMP_CYCLES``  RO       0           [16:0] cycles of the last decomposition
+0x020                  ``VOID_COUNT``     RO       0           [31:0] voided jobs, wraps
+0x100 + 4u             ``STEER[u]``       RW       u           [4:3] lane, [2:0] slot
+0x200 + 4u             ``PAIR[u]``        RW       u           [4:0] paired user
+0x400 + 0x400L + 4a    lane L word a      per lane             forwarded to lane L (L = 0..3)
+====================== ================== ======== =========== =======================================
 
 After reset user ``u`` is steered to lane ``u[4:3]``, slot ``u[2:0]``, and
 paired with itself. A lane's window of 256 words is forwarded without
@@ -489,30 +489,30 @@ ingress.
 Lane
 ~~~~
 
-==================================== ===== =====================================================
-Port                                 Dir   Function
-==================================== ===== =====================================================
+==================================== ====== =====================================================
+Port                                 Dir    Function
+==================================== ====== =====================================================
 ``vin_valid``, ``vin_ready``         in/out vector beat handshake
-``vin_data[127:0]``                  in    vector beat
-``vin_slot[2:0]``, ``vin_user[4:0]`` in    slot and user, constant over the vector
-``vin_last``                         in    fourth beat
+``vin_data[127:0]``                  in     vector beat
+``vin_slot[2:0]``, ``vin_user[4:0]`` in     slot and user, constant over the vector
+``vin_last``                         in     fourth beat
 ``vout_valid``, ``vout_ready``       out/in output beat handshake
-``vout_data[127:0]``                 out   projected beat
-``vout_user[4:0]``, ``vout_last``    out   user, fourth beat
+``vout_data[127:0]``                 out    projected beat
+``vout_user[4:0]``, ``vout_last``    out    user, fourth beat
 ``cov_req_valid``, ``cov_req_ready`` in/out readout request handshake
-``cov_req_slot[2:0]``                in    slot to read
+``cov_req_slot[2:0]``                in     slot to read
 ``cov_rsp_valid``, ``cov_rsp_ready`` out/in covariance word handshake
-``cov_rsp_data[127:0]``              out   covariance word (64 a readout, in word order)
-``cov_rsp_last``                     out   64th word
+``cov_rsp_data[127:0]``              out    covariance word (64 a readout, in word order)
+``cov_rsp_last``                     out    64th word
 ``evw_valid``, ``evw_ready``         in/out eigenvector word handshake
-``evw_data[127:0]``                  in    eigenvector word
-``evw_slot[2:0]``, ``evw_word[4:0]`` in    slot, word 0..23 (constant slot in a burst)
-``evw_last``                         in    last word of a burst
+``evw_data[127:0]``                  in     eigenvector word
+``evw_slot[2:0]``, ``evw_word[4:0]`` in     slot, word 0..23 (constant slot in a burst)
+``evw_last``                         in     last word of a burst
 ``cfg_valid``, ``cfg_ready``         in/out configuration access handshake
-``cfg_write``, ``cfg_addr[7:0]``     in    write, word address
-``cfg_wdata[31:0]``                  in    write data
-``cfg_rvalid``, ``cfg_rdata[31:0]``  out   read data, one cycle, no back-pressure
-==================================== ===== =====================================================
+``cfg_write``, ``cfg_addr[7:0]``     in     write, word address
+``cfg_wdata[31:0]``                  in     write data
+``cfg_rvalid``, ``cfg_rdata[31:0]``  out    read data, one cycle, no back-pressure
+==================================== ====== =====================================================
 
 A lane takes a new readout request only after the 64th word of the previous
 one has been taken. It presents the four beats of an output vector on
@@ -529,17 +529,17 @@ projection of the gain's slot finishes.
 Eigen partition
 ~~~~~~~~~~~~~~~
 
-==================================== ===== =====================================================
-Port                                 Dir   Function
-==================================== ===== =====================================================
+==================================== ====== =====================================================
+Port                                 Dir    Function
+==================================== ====== =====================================================
 ``job_valid``, ``job_ready``         in/out job handshake, ready only when idle
-``job_user[4:0]``                    in    user of the job
+``job_user[4:0]``                    in     user of the job
 ``cov_valid``, ``cov_ready``         in/out covariance word handshake
-``cov_data[127:0]``, ``cov_last``    in    64 covariance words, last on the 64th
+``cov_data[127:0]``, ``cov_last``    in     64 covariance words, last on the 64th
 ``evo_valid``, ``evo_ready``         out/in eigenvector word handshake
-``evo_data[127:0]``                  out   16 words, four eigenvectors in rank order
-``evo_user[4:0]``, ``evo_last``      out   the job's user, 16th word
-==================================== ===== =====================================================
+``evo_data[127:0]``                  out    16 words, four eigenvectors in rank order
+``evo_user[4:0]``, ``evo_last``      out    the job's user, 16th word
+==================================== ====== =====================================================
 
 Both partitions also have ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]``
 and ``scan_out[3:0]``.

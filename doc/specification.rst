@@ -17,14 +17,14 @@ budgets, power grid and scan plan.
 Levels
 ------
 
-=========== =========== ========================= =====================================================
-Level       Module      Instances                 Function
-=========== =========== ========================= =====================================================
-top         spe_top     1                         ingress and steering, pairing, refresh scheduler,
-                                                  readout and write-back, egress merge, AHB registers
+=========== =========== ========================== =====================================================
+Level       Module      Instances                  Function
+=========== =========== ========================== =====================================================
+top         spe_top     1                          ingress and steering, pairing, refresh scheduler,
+                                                   readout and write-back, egress merge, AHB registers
 lane        spe_lane    ``u_lane0`` .. ``u_lane3`` covariance update and projection for 8 users each
-eigen       spe_eigen   ``u_eigen``               Jacobi eigen decomposition of one covariance at a time
-=========== =========== ========================= =====================================================
+eigen       spe_eigen   ``u_eigen``                Jacobi eigen decomposition of one covariance at a time
+=========== =========== ========================== =====================================================
 
 The size parameter is ``ROT_PIPES`` of ``spe_eigen``, the number of rotation
 pipelines (1 to 3, planned 2). It is set on the placed cell count to bring
@@ -97,8 +97,12 @@ kept for a later per-coefficient gain            6
 margin to 144                                    8
 ================================================ ======
 
-The lane and top chapters give the latencies that the RTL achieves, and the
-testbench measures the total (``FIGURE latency_cycles``).
+The late change (lane version 2) uses 2 of the 6 cycles kept for it,
+because its coefficient gains make every vector through an idle lane two
+cycles longer. That leaves 4 of them, and the margin of 8 to the limit is
+untouched (the lane chapter, section Coefficient gains). The lane and top
+chapters give the latencies that the RTL achieves, and the testbench measures
+the total (``FIGURE latency_cycles``).
 
 Clocks and modes
 ----------------
@@ -221,6 +225,6 @@ Late change
 After first sign-off each of the four projection coefficients gets a 12-bit
 real gain per user, applied before back-projection and loaded through the
 lane's configuration window. The lane keeps what the change needs: free
-configuration words (0x10 to 0xFF), 6 cycles of latency, room on its scan
-chains and in its utilization. It is made as an ECO on the signed-off lane
-that keeps its outline, pins and M6 reservation.
+configuration words (0x10 to 0xFF), 6 cycles of latency (of which it uses
+2), room on its scan chains and in its utilization. It is made as an ECO on
+the signed-off lane that keeps its outline, pins and M6 reservation.

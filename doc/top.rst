@@ -418,14 +418,14 @@ answers it only after it has finished the old access.
 Latency
 -------
 
-================================================= =========== ========
-Path                                              Cycles      Limit
-================================================= =========== ========
-last ingress beat to the lane's fourth ``vin``    7           10
+================================================= ============= ========
+Path                                              Cycles        Limit
+================================================= ============= ========
+last ingress beat to the lane's fourth ``vin``    7             10
 beat
-lane's last ``vout`` beat to the last egress      4 (lane 0)  6
+lane's last ``vout`` beat to the last egress      4 (lane 0)    6
 beat                                              to 1 (lane 3)
-================================================= =========== ========
+================================================= ============= ========
 
 Each figure counts ``clk`` edges between the two handshakes, with the lane
 idle and ``egr_ready`` high (unit bench run ``latency``). With the lane's 112
@@ -435,15 +435,15 @@ beat for a vector of lane 0, against the specification's 144.
 Clock domain crossings
 ----------------------
 
-============================================ ================ =====================
-Signal                                       From, to         Held by
-============================================ ================ =====================
+============================================ ================= =====================
+Signal                                       From, to          Held by
+============================================ ================= =====================
 bridge request                               ``hclk``, ``clk`` ``spe_sync_bit``
 bridge acknowledge                           ``clk``, ``hclk`` ``spe_sync_bit``
 core reset flag                              ``clk``, ``hclk`` ``spe_sync_bit``
 bridge address, write flag, write data       ``hclk``, ``clk`` request
 core read data                               ``clk``, ``hclk`` acknowledge
-============================================ ================ =====================
+============================================ ================= =====================
 
 The raw resets reach only the two reset synchronizers and the two release
 chains, each a chain of asynchronously reset flops whose first stage feeds

@@ -387,3 +387,168 @@ and not by their timing. These are the known gaps.
   fixed by a full-scale first vector. User 4 is weak from its first vector,
   gets scale 7 and would not stall even with a truncating average, so it is
   compared with the model but does not exercise the dither.
+
+Late change
+-----------
+
+The coefficient gains of lane version 2 (interface specification, section
+Coefficient gains) are tested on a patched copy of the sources, so the frozen
+design and the runs above stay as they are. ``make eco-test`` runs the targets
+below in this order and stops at the first one that fails.
+
+======================= =======================================================
+Target                  What it runs
+======================= =======================================================
+``eco-rtl``             copies the sources to ``build/eco``, applies
+                        ``eco/lane.patch`` and ``eco/bench.patch`` there, and
+                        writes every top script and lane unit case from the
+                        version 2 lane model
+``eco-cases-check``     compares the committed scripts of the new runs
+                        (``tests/cases/eco/top/gain.hex``,
+                        ``tests/cases/eco/top/gain_workload.hex`` and
+                        ``tests/cases/eco/lane/gain.txt``) with what the
+                        patched generators have just written
+``eco-unit``            the lane unit bench on the copy: the model self-test,
+                        the vector count bench and 11 runs, among them case
+                        ``gain`` with seeds 10 and 11
+``eco-xcheck``          the four-state check (``make xcheck``) with the
+                        changed ``spe_lane.sv``, ``spe_lane_project.sv`` and
+                        ``spe_lane_registers.sv`` in place of the frozen files
+``eco-bench``           the sign-off command on the copy, with design, bench,
+                        coverage and mutants for ``spe_top`` (reports in
+                        ``build/signoff/eco-top``), then design, bench and
+                        mutants for ``spe_lane`` (``build/signoff/eco-lane``)
+======================= =======================================================
+
+In the copy the top bench has twelve runs, the ten above and two new ones.
+The ten old runs are generated from the version 2 model as well, so they run
+with every gain at its reset value of 0x400. Their scripts differ from the
+committed ones only in the header line and in the ``LANE_INFO`` reads, which
+return 0x0802. Passing them shows that unity gains give the outputs of
+version 1. The generator also asserts, for every vector of the ``gain`` run
+whose slot has unity gains, that the model gives version 1's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 32 24
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``gain`` (top)
+     - Reads of every gain of every lane after reset, and a write and read
+       of all 32 gains of lane 3 with ones in the ignored bits, and of the
+       reserved words 0x3F and 0x60 of lane 2. Users 0, 1 (lane 0) and 9
+       (lane 1) are decomposed, with user 1's updates running while user
+       0's covariance is read out of the same SRAM. Then, in phases: unity gains, zero gains
+       on user 0, 0x7FF on user 1 and 0x800 on user 9 with vectors aligned
+       to each eigenvector at full scale, distinct gains for every
+       coefficient, gain writes 30 to 120 cycles after a vector of the slot
+       (six times for user 0, twice for user 9), single vectors into an idle
+       design, an AHB reset and a core reset swept across a gain write, and
+       a core reset while a job loads the eigen partition.
+     - Register values and ignored bits; outputs bit for bit with gains,
+       including zero outputs for user 0 next to nonzero ones for user 1 and
+       saturated coefficients (the generator asserts that a scaled ``c`` of
+       user 1 saturates and that ``c`` of user 9 reaches -131072); the
+       vector before a gain write uses the old gains and the one after it
+       the new; every gain of lanes 0 and 1 reads 0x400 after
+       the core reset, and a new decomposition gives version 1's outputs.
+       Prints ``latency_cycles`` over the single vectors.
+     - coefficient gains, their write order against projections, reset
+       values and resets during gain writes
+   * - ``gain_workload`` (top)
+     - Random gains in all 128 gain registers, then the sustained workload
+       of run ``workload`` with the same pairing, until one decomposition
+       has finished instead of three.
+     - As ``workload``: per-lane order, user and count, and the handshake
+       rules. Prints ``vector_interval_cycles``.
+     - the rate of one vector per lane per 256 cycles with gains
+   * - case ``gain`` (lane unit bench)
+     - Reads and writes of every gain, random gains on every slot and
+       coefficient, the largest, most negative, zero and -1.0 gains on
+       extreme vectors, 16 rounds in which three gains of a slot are written
+       at a random point of a stream of that slot's vectors, and a reset
+       while the gains load.
+     - Every output against the lane model. A vector in a race round must
+       match the model with the gains before the writes, or after the first,
+       second or third, in the order of the writes. After the reset every
+       gain reads 0x400.
+     - gain registers and their write order at the lane's ports
+
+The figures below come from one ``make eco-test ECO_JOBS=3 NUM_THREADS=3``
+(run eco-test-1), which took 31 minutes on a machine shared with other runs.
+Every step passed.
+
+=========================================== ===================================
+Item                                        Result
+=========================================== ===================================
+committed scripts of the new runs           equal to the generated ones
+lane unit bench, 11 runs and vector count   all pass, latency 114 cycles
+                                            (case ``basic``, both phases)
+four-state check                            pass, 20 vectors in and 20 out
+top bench, 12 runs (eco-top)                all pass, 46 s of simulation
+``latency_cycles``, run ``latency``         135
+``latency_cycles``, run ``gain``            126
+``vector_interval_cycles``                  147 in ``workload`` and
+                                            ``gain_workload``
+``decomposition_cycles``                    44,438
+line coverage (eco-top)                     99.7% (1,741 of 1,747)
+branch coverage (eco-top)                   99.0% (776 of 784)
+mutants, general draw (eco-top)             28 of 30
+mutants, control draw (eco-top)             20 of 20
+top bench through the lane (eco-lane)       all 12 runs pass, 48 s of
+                                            simulation
+mutants, general draw (eco-lane)            26 of 30
+mutants, control draw (eco-lane)            19 of 20
+=========================================== ===================================
+
+Both mutant checks pass their bars (at least 85% of the general draw and 70%
+of the control draw), the lane's general draw by one mutant. Every mutant
+drawn in the gain logic was caught, and every survivor lies in logic that
+version 1 already had. The reasons below are argued from the RTL and were not
+proved.
+
+=========================================== =================================================
+Mutant (report)                             Why it survives
+=========================================== =================================================
+``spe_lane_output``: ``read_beat == 2'd0``  as in the table of the frozen bench above
+stuck at 1 in ``store_empty`` (eco-top)
+``spe_top_readout``: the core reset lost    as in the table of the frozen bench above
+on ``east_valid`` (eco-top)
+``spe_lane_update``: ``start`` stuck at 1   The update engine's clock gate stays open. Its
+in the gate enable (eco-lane)               registers then also load while the engine is
+                                            idle, and every update overwrites them before
+                                            use.
+``spe_lane_readout``: queue entry 1         A second queued word needs a low
+written on every queue write (eco-lane)     ``cov_rsp_ready``, which the top never applies,
+                                            because the eigen partition takes a word in
+                                            every cycle.
+``spe_lane_writeback``: ``evw_ready`` high  The top's write-back is in reset at the same
+during reset (eco-lane)                     time, so no word is offered.
+``spe_lane_output``: ``element_valid``      A beat's full flag is set early within a
+inverted in ``beat_full`` (eco-lane)        projection, which changes nothing that leaves
+                                            the lane.
+``spe_lane_registers``: bit 22 of           The upper half of the count steps only after
+``VECTOR_COUNT`` stuck at 0 (eco-lane,      65,536 vectors of one lane, which no run
+control draw)                               reaches.
+=========================================== =================================================
+
+Limits of the late change's tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outputs of ``gain_workload`` are checked for order, user and count
+  only, as in ``workload``. Gains other than unity are compared bit for bit
+  only in run ``gain`` and in the lane unit bench.
+* ``eco-bench`` runs no coverage check for the lane, whose sign-off bench
+  is the top bench reaching it through the four lane instances. The lane unit
+  bench, which stalls ``cov_rsp_ready``, is not among the benches of either
+  configuration, so it counts for no mutant.
+* In eco-test-1 the twelve runs took 46 s (eco-top) and 48 s (eco-lane)
+  together, over the 40 s that the sign-off command asks of them. The check
+  passed with a note. The cause was not looked into, and the machine was
+  shared with other runs at the time.
+* Version 2 has had no synthesis, flow, gate-level simulation, scan shift
+  simulation, equivalence or timing run, and ``make eco-test`` runs no
+  sign-off check other than design, bench, coverage and mutants.
