@@ -284,14 +284,26 @@ Each partition builds its own tree (``flow/scripts/cts.tcl``) from low-Vt
 buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f root), with the clock
 wires estimated on M5, whose resistance is a third of the platform's
 default estimate. The tree builder would put the SRAMs on a macro tree of
-their own, clocked well ahead of the registers. Each SRAM clock pin therefore
-gets a BUFx4 of its own, placed 4 um beside the pin outside the macro, before
-the tree is built, and the tree builder balances that buffer's input with the
-registers' clock pins. The first routing attempts instead joined the SRAM
-pins to the nearest leaf of the finished tree; in the lane that leaf lay 60
-to 126 um away (the free-clock registers sit at the pins on the south edge,
-the SRAMs at the north edge), and the eigenvector SRAM's clock came 420 ps
-late, with 950 ps of slew, and missed hold by 220 ps at its write data at the fast corner (run lane-r2).
+their own, clocked well ahead of the registers. A BUFx4 placed beside each
+SRAM clock pin on the port's net before the tree was built kept them off it,
+but the builder then skipped the port's net altogether (CTS-0105, "already
+has clock buffer"), so the free registers and the clock gates hung on one
+net that only its long-wire repair buffered, 18 to 24 buffers deep in the
+eigen partition (run eigen-r5, ``runs/route-7.rst``). The SRAM clock pins
+therefore come off the net before the tree is built, and afterwards each
+hangs on the free clock's tree behind a BUFx4 of its own, 4 um beside the
+pin, fed from the input net of the nearest free-clock leaf, so that the SRAM
+sees about the registers' arrival. An earlier attempt joined the SRAM pins
+straight to the nearest leaf; in the lane that leaf lay 60 to 126 um away
+(the free-clock registers sit at the pins on the south edge, the SRAMs at
+the north edge), and the eigenvector SRAM's clock came 420 ps late, with
+950 ps of slew, and missed hold by 220 ps at its write data at the fast
+corner (run lane-r2).
+
+The builder can give a leaf buffer a register far from the rest of its
+cluster. A register more than 30 um from its leaf moves to the nearest leaf
+below the same clock gate when that one is at least 15 um closer (14
+registers in the lane, run lane-r8).
 The SDC is then read again
 with ``clock_tree_built`` set, so that every port budget counts from the
 registers' mean arrival, and setup and hold are repaired with propagated
@@ -351,6 +363,22 @@ clock-pin slew from 112 to 40 ps at the slow corner (run cts-probe-5); in
 the eigen partition the balancing took 336 to 517 ps to 353 to 407 ps (run
 cts-probe-4). The mean is kept, so the views' insertion delay, to which the
 top's tree is balanced, moves little.
+
+Two steps follow the balancing in the partitions. Above a port register
+still more than 40 ps after the mean, a tree buffer that drives nothing but
+the next buffer is removed (4 in the lane, whose write-back port registers
+by the pins hung on a leaf by the SRAMs 77 ps after the mean, run lane-r8).
+Then a register short of setup that is not a port register, and has time to
+spare on the paths that it launches and on hold at its data input, gets up
+to three BUFx4 cells in front of its clock pin, and a port register as many
+as keep it within 25 ps after the mean. The lane's projection multipliers
+missed setup by 22.7 ps after routing with 240 ps to spare on the paths
+that start at the same registers (run so-lane-2), and an input path from
+``vin_valid`` met a register that saw the clock 78 ps before the budget's
+mean. In run lane-r8 the step clocked 86 registers later through 159
+buffers, and the lane's setup read -0.5 ps after the clock-tree stage's
+repair and -9.5 ps at global routing, against -27.9 and -43.9 ps without it
+(run lane-r7).
 
 At the top the tree builder did the same with 168 delay buffers that split
 off right after the root, so that each top register sat behind 15 to 26 of
