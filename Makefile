@@ -227,9 +227,9 @@ ci: test ci-flow ci-early
 # eco/lane.patch changes the lane's RTL and eco/bench.patch the benches and case generators.
 # eco-rtl applies both to a copy of the frozen sources in build/eco and writes its cases
 # there, so the frozen design and its targets above stay as they were. eco-test runs the
-# lane unit bench with its new case gain, the four-state check on the changed lane, then the
-# top bench with the new runs gain and gain_workload, coverage and mutants through the
-# sign-off command on the copy, for the top and for the lane.
+# lane unit bench with its new cases gain, gain_limits and gain_clear, the four-state
+# check on the changed lane, then the top bench with the new runs gain and gain_workload,
+# coverage and mutants through the sign-off command on the copy, for the top and for the lane.
 ECO_DIR := build/eco
 ECO_SOURCES := rtl tb tests model doc flow constraints signoff designs design.json
 ECO_JOBS ?= 4
@@ -248,7 +248,7 @@ eco-rtl:
 # The committed cases of the new runs must be what the patched generators write today
 eco-cases-check: eco-rtl
 	for run in gain gain_workload; do diff -q tests/cases/eco/top/$$run.hex $(ECO_DIR)/tests/cases/top/$$run.hex || exit 1; done
-	diff -q tests/cases/eco/lane/gain.txt $(ECO_DIR)/tests/cases/lane/gain.txt
+	for case in gain gain_limits gain_clear; do diff -q tests/cases/eco/lane/$$case.txt $(ECO_DIR)/tests/cases/lane/$$case.txt || exit 1; done
 
 eco-unit: eco-rtl
 	cd $(ECO_DIR) && THREADS=2 sh tests/unit/lane/run.sh

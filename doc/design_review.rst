@@ -194,9 +194,9 @@ timing, scan chains and flop counts were checked by reading the RTL alone.
 The change's own figures were recomputed and agree: 500 new flops in the RTL
 (488 once the unread low product bits are dropped), chains of about 1,756
 flops, 2 cycles of added latency, the Q2.10 range and the table of examples.
-Finding 17 is open. Its failing run stays in the bench until the change is
-corrected, so ``make eco-bench`` fails on it. Finding 18 is answered by a new
-lane unit case.
+Finding 17 was fixed in the specification, the lane model and the RTL patch,
+and its failing phase now passes with its checks unchanged. Finding 18 is answered by a new
+lane unit case, which ``make eco-cases-check`` compares with its generator.
 
 .. list-table::
    :header-rows: 1
@@ -215,13 +215,17 @@ lane unit case.
        inherits user 5's gains. This is the case of item 6 for the new
        state.
      - medium
-     - Open. A slot clear of all three bits (sent by the top for a
-       steering write or a disable) should also set the slot's four gains
-       to 0x400, and the interface specification should say that software
-       writes a user's gains after steering or enabling it. With that
-       change tried on a copy of the RTL, the whole ``gain`` run passes.
-     - ``+test=gain``, phase ``re-steered gains``, which fails at user 13's
-       first vector (expected ``fb27096e...``, seen zero)
+     - Fixed. A clear of all three bits of a slot, which the top sends for
+       a steering write or a disable, also sets the slot's four gains to
+       0x400, in the lane model and in the RTL. Software writes a user's
+       gains after steering or enabling it. A projection that has started
+       when the clear lands keeps the old gains, like the valid bits it
+       sampled, so the reset is held until it ends (8 flops, one a slot).
+     - ``+test=gain``, phase ``re-steered gains`` as the review wrote it,
+       which failed at user 13's first vector (expected ``fb27096e...``,
+       seen zero) and passes since the fix (run eco-test-2), and phases
+       ``disabled gains``, ``every slot`` and ``every slot busy``; lane
+       unit bench case ``gain_clear``, seeds 14 and 15
    * - 18
      - No committed test reaches c = -131072 with a gain of -1.0 (0xC00),
        the case that the specification names. A lane whose saturation bound

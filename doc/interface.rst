@@ -247,10 +247,19 @@ Note that -1.0 and -2.0 turn ``c = -131072`` into 131071, because the
 positive result saturates. A gain of 0 on all four coefficients gives a zero
 output vector.
 
-The gains belong to the lane's slot, and the steering table makes the slot
-the user's. A steering, pairing or enable write and ``SLOT_CLEAR`` leave the
-gains as they are, so software that steers a user to another slot writes its
-gains there as well. An AHB reset alone leaves them too.
+The gains are the user's, like the slot's covariance and eigenvectors. The
+full clear of a slot that the top sends for a ``STEER`` write or for a
+disable (see Clears and races) therefore also sets the slot's four gains to
+0x400, so a user that is steered into the slot, or enabled again, starts at
+unity gain and never inherits the gains of the slot's previous user. The
+gains do not move with the user. Software writes a user's gains after its
+``STEER`` write or after enabling it. Gains written before the user's first
+decomposition has finished apply to every output that is not zero, because
+the slot gives zero outputs until its eigenvectors arrive. A ``PAIR`` write
+only clears the interferer-valid bit and leaves the gains as they are, and so
+does an AHB reset alone. For example, after users 5 and 13 swap slots, the
+gains of both slots read 0x400, and software writes user 5's gains again at
+their new address.
 
 A gain write and the projections of its slot are ordered as follows. The
 lane applies the write in the first cycle in which no projection of that
@@ -267,6 +276,13 @@ Each write carries one gain, so a vector between two writes to one slot can
 see the first new and the second old. Software that needs the four gains of
 a user to change together writes them while no vector of the user is in
 flight.
+
+A full clear is ordered against the projections of its slot in the same way
+as the valid bits, which a projection samples when it starts. A vector whose
+projection started before the clear was applied, including one that starts
+in the cycle in which it is applied, is projected with the old gains. Every
+later vector of the slot sees the cleared slot. A ``GAIN`` read that follows
+the clear returns 0x400 even while such a vector is still in flight.
 
 The gains add 2 ``clk`` cycles to the latency of every vector, within the
 specification's 144 (the lane chapter, Latency).
@@ -315,12 +331,14 @@ These register writes clear slot state in the lanes (through each lane's
 =============================== ==============================================
 Write                           Effect
 =============================== ==============================================
-``USER_ENABLE`` bit u 1 to 0    clears all three bits of u's slot, clears the
+``USER_ENABLE`` bit u 1 to 0    clears all three bits of u's slot (and sets
+                                its gains to 0x400 in version 2), clears the
                                 interferer-valid bit of every slot whose user
                                 has ``PAIR`` = u, clears u's has-data flag,
                                 voids a running job of u
 ``STEER[u]`` (any value)        clears all three bits of u's old and new
-                                slots, clears the interferer-valid bit of
+                                slots (and sets their gains to 0x400 in
+                                version 2), clears the interferer-valid bit of
                                 every slot whose user has ``PAIR`` = u, clears
                                 u's has-data flag, voids a running job of u
 ``PAIR[u]`` (any value)         clears the interferer-valid bit of u's slot
@@ -369,6 +387,10 @@ same lane                           burst's last word
 ``GAIN`` write and projection of    the write waits until no projection of
 its slot (version 2)                the slot is in flight, so each vector
                                     uses one set of the slot's gains
+full ``SLOT_CLEAR`` and projection  the clear is applied at once; a projection
+of its slot (version 2)             that has started keeps the old gains, and
+                                    the gains return to 0x400 when it is no
+                                    longer in flight
 =================================== ==========================================
 
 AHB-Lite slave
@@ -442,7 +464,8 @@ Word       Name               Access Reset   Fields
 0x00       ``LANE_INFO``      RO     0x0801  [7:0] version (1, or 2 with the gains,
                                      0x0802  which reads 0x0802), [15:8] slots (8)
 0x01       ``FORGET``         RW     6       [3:0] forgetting shift k
-0x02       ``SLOT_CLEAR``     WO             [7:0] clear all three bits of slot n,
+0x02       ``SLOT_CLEAR``     WO             [7:0] clear all three bits of slot n
+                                             (version 2: and set its gains to 0x400),
                                              [15:8] clear the interferer-valid bit of
                                              slot n
 0x03       ``SLOT_STATUS``    RO     0       [7:0] covariance valid, [15:8] eigenvector

@@ -319,7 +319,8 @@ the port holds, if any, is written, so a clear always lands after the last
 word of a burst that the top had sent before it. A word offered after the
 clear can only be taken in the cycle in which the clear is applied, so it
 lands after the clear. In version 2 a ``GAIN`` write waits in the same way
-while a projection of its slot is in flight.
+while a projection of its slot is in flight, and a clear of all three bits
+also sets the slot's gains to 0x400 (section Coefficient gains, Slot clears).
 
 ``VECTOR_COUNT`` counts an output vector two cycles after its fourth beat is
 taken, because the handshake that ends the vector is registered first to keep
@@ -367,10 +368,9 @@ Reset
 control state: the engines return to idle, the vector buffer and every queue
 are empty, the three valid bits and the scale of every slot are cleared,
 ``FORGET`` is 6, ``L`` is 16'hACE1 and ``VECTOR_COUNT`` is 0. In version 2
-every gain is 0x400. SRAM contents
-and wide data registers are not reset. From the second cycle of the reset
-until the cycle after it ends, every ready and valid output of the lane is
-low.
+every gain is 0x400 and no gain reset is held. SRAM contents and wide data
+registers are not reset. From the second cycle of the reset until the cycle
+after it ends, every ready and valid output of the lane is low.
 
 Coefficient gains
 -----------------
@@ -407,18 +407,19 @@ write-back shares.
 Registers                            RTL      after synthesis
 ==================================== ======== ===================
 gains, 32 x 12 bits                  384      384
+held gain resets, one a slot         8        8
 selected gain                        12       12
 partial products, 2 x (25 + 24)      98       86
 stage flags and coefficient index    6        6
-total                                500      488
+total                                508      496
 ==================================== ======== ===================
 
 Synthesis should drop the six low bits of each low partial product, which
-nothing reads. That is 104 flops more than the 384 that the design review
-counted for the gains alone (item 9), and 112 under the 600 that the chains
+nothing reads. That is 112 flops more than the 384 that the design review
+counted for the gains alone (item 9), and 104 under the 600 that the chains
 keep room for. Version 1 has 6,536 scan flops in four chains of 1,634, so
-version 2 comes to chains of about 1,756 of the 1,800 allowed. Version 2 has not been synthesized, so these
-counts come from the RTL.
+version 2 comes to chains of about 1,758 of the 1,800 allowed. Version 2 has
+not been synthesized, so these counts come from the RTL.
 
 Multiplier
 ~~~~~~~~~~
@@ -481,6 +482,30 @@ applied in the cycle in which a projection of the slot starts is used by
 that projection. Gain writes to other slots and all reads go through at
 once.
 
+Slot clears
+~~~~~~~~~~~
+
+The gains are the user's, so a clear of all three bits of a slot (bits 7:0
+of ``SLOT_CLEAR``) also sets its four gains to 0x400. The top sends that
+clear for every ``STEER`` write and every disable, so a slot never hands its
+gains on to the next user (design review, item 17).
+
+The clear itself does not wait for a projection of its slot. A projection
+that has started when the clear is applied, or starts in that very cycle,
+has sampled the old valid bits and must use the old gains too. For that slot
+the reset is held in a flag (``gain_reset_held``, one a slot) and applied in
+the first cycle in which no projection of the slot is starting or in flight.
+That is step 100 of the projection, at least 12 cycles before the next one
+can start. While the flag is set a ``GAIN`` read of the slot returns 0x400,
+so the register behaves as if the reset had been applied at once. A ``GAIN``
+write that waited for the same projection is applied in the same cycle as
+the held reset and wins for its own word, because it came later.
+
+We did not let the clear wait for the projection as a gain write does. While
+it waited, the write-back port would take and write words that the top sent
+after the clear, so a burst to another slot of the same clear could finish
+first and then lose its valid bit to the clear.
+
 Latency
 ~~~~~~~
 
@@ -531,6 +556,22 @@ The top bench's ``gain`` run (``tests/cases/eco/top/gain.hex``) covers:
   write, and a core reset in the middle of loading the gains, as soon as a
   job is seen in the eigen partition. Every gain of lanes 0 and 1 then reads
   0x400, and a new decomposition gives version 1's outputs.
+- Users 5 and 13 swapping slots while user 5 has zero gains (phase
+  ``re-steered gains``, from the design review, item 17). User 13 is then
+  decomposed in user 5's old slot and must give outputs that are not zero,
+  and both slots' gains read 0x400.
+- User 13 disabled 30 cycles after one of its vectors was sent, with gains
+  other than 1.0 (phase ``disabled gains``). The clear lands while that
+  vector is projected, and the vector must show the old gains. The gains
+  then read 0x400, also after user 13 is enabled again.
+- A different gain in each of the 128 gain words, a ``STEER`` write of
+  every user with its own entry, and then every gain word reading 0x400
+  (phase ``every slot``).
+- For every user in turn, a gain write, a vector, and 30 cycles later a
+  ``STEER`` write with its own entry, so that the clear lands while the
+  vector is projected. The slots have no eigenvectors, but the projection
+  runs all the same. The gain must read 0x400 at once and again after the
+  vectors have left (phase ``every slot busy``).
 
 The ``gain_workload`` run loads random gains into all 128 registers and then
 runs the sustained workload of run ``workload`` until one decomposition has
@@ -547,61 +588,125 @@ vectors must match the model with the gains before the writes, after the
 first, the second or the third, in that order. A reset in the middle of
 loading the gains leaves them all at 0x400.
 
-Both the lane unit case and the top run ``gain`` fail when the wait of a
-gain write for the projection of its slot is removed from the RTL, which we
-tried once by hand.
+The case ``gain_limits`` (seeds 12 and 13) uses eigenvectors that set each
+``c`` exactly. It drives ``c`` from -131072 to 131071 with gains at both
+ends of the range, puts -1.0 on ``c`` = -131072, and puts +-0.5 and +-1.5 on
+odd values of ``c``, so that the products fall on the half LSB.
+
+The case ``gain_clear`` (seeds 14 and 15) gives every slot gains other than
+1.0 and then, 16 times, clears a slot at a random point of a stream of its
+vectors. Each of them must match the model either with the slot as it was,
+gains included, or with the cleared slot (a zero output), in that order. The
+slot's gains are read straight after the clear and again later, and one of
+them is written in between. A second part sends, for every slot, one vector
+with nothing else going on and lets the clear follow one to five words of a
+burst to the next slot and up to two writes, which steps it across the cycle
+in which the vector's projection starts.
+
+Both the lane unit case ``gain`` and the top run ``gain`` fail when the wait
+of a gain write for the projection of its slot is removed from the RTL,
+which we tried once by hand. For the slot clear we tried these faults by
+hand, each on its own:
+
+============================================== ==============================
+Fault                                          Caught by
+============================================== ==============================
+the RTL before the fix                         top run ``gain``, phase
+                                               ``re-steered gains``
+no gain reset on a clear                       ``gain_clear``
+reset applied at once, never held              ``gain_clear``; top run
+                                               ``gain``, phase ``disabled
+                                               gains``
+start cycle of a projection not counted        ``gain_clear`` (second part
+                                               only)
+held reset never applied                       ``gain_clear``; top run
+                                               ``gain``, phase ``disabled
+                                               gains``
+reads not forced to 0x400 while a reset is     ``gain_clear``
+held
+held reset winning over a gain write           ``gain_clear``
+============================================== ==============================
 
 Results
 ~~~~~~~
 
-These are the figures of one ``make eco-test`` at 4 threads, with the
-sign-off reports in ``build/signoff/eco-top`` and ``build/signoff/eco-lane``
-(runs eco-top and eco-lane).
+These are the figures of ``make eco-test ECO_JOBS=3`` (run eco-test-2, 28.6
+minutes), with the sign-off reports in ``build/signoff/eco-top`` and
+``build/signoff/eco-lane``. It ran on the RTL as committed and on the bench
+before the phases ``every slot`` and ``every slot busy`` of the ``gain`` run
+were added and before the second part of ``gain_clear`` covered every slot.
 
 =========================================== ==================================
 Check                                       Result
 =========================================== ==================================
-lane unit bench, 11 runs                    all pass, latency 114 cycles
+lane unit bench, 15 runs and the count      all pass, latency 114 cycles
+bench
 four-state check (``make xcheck``)          pass
-top bench, 12 runs (eco-top)                all pass in 38 s together
+top bench, 12 runs (eco-top)                all pass, 47 s together
 ``latency_cycles``, run ``latency``         135 (136 in version 1)
 ``latency_cycles``, run ``gain``            126
 ``vector_interval_cycles``                  147 in ``workload`` and
                                             ``gain_workload``
 coverage (eco-top)                          pass
-mutants drawn over the whole design         28 of 30 and 20 of 20 caught
+mutants drawn over the whole design         27 of 30 and 19 of 20 caught
 (eco-top)
-mutants drawn in the lane (eco-lane)        26 of 30 and 19 of 20 caught
+mutants drawn in the lane (eco-lane)        26 of 30 and 18 of 20 caught
 =========================================== ==================================
 
-Both mutant checks pass their bars, and every mutant drawn in the new logic
-was caught. The survivors are all in logic that version 1 already had:
+The twelve top runs took 47 s together, over the 40 s that sign-off asks
+for, on a machine with a load of about 11 on 15 cores. The change's first
+``make eco-test`` had them at 38 s. The ``gain`` run now simulates 282 us
+against 266 us in eco-test-2, about 0.4 s more at the speed seen in
+eco-check-3. Sign-off notes the 47 s but passes the bench check.
+
+Both mutant checks pass their bars. Four survivors were in the new logic of
+the slot clear, and we answered them with better tests after the run:
+
+- eco-top 92 (the clear of slot 3 in ``u_lane3`` no longer resets its gains
+  at once) and eco-lane 108 (slot 2 resets only while it is projecting).
+  Both leave a gain unchanged after a clear with no projection in flight.
+  The phase ``every slot`` now catches them.
+- eco-lane 104 (no reset is ever held). The phase ``every slot busy`` now
+  catches it.
+- eco-top 16 (slot 2 of ``u_lane3`` takes the start of a projection of slot
+  3 as its own). It shows only when a clear lands in the very cycle in which
+  a projection of slot 2 starts, which the top bench cannot place. The
+  second part of the lane unit case ``gain_clear`` fails on the same fault
+  made by hand in the RTL.
+
+For the three that are now caught we ran each survivor's own simulation
+from eco-test-2 with the new ``gain`` script, and ``gain`` fails on each of
+them. eco-top 16 passes it, as expected. After that, ``make eco-cases-check
+eco-unit`` and the sign-off command's design and bench checks on the copy
+passed with the final bench (run eco-check-3, 2.3 minutes, twelve top runs
+in 43 s together). The mutant checks have not been run again as a whole.
+
+The other survivors are in logic that version 1 already had:
 
 - ``spe_lane_output`` with ``read_beat == 0`` stuck at 1 in
-  ``store_empty``. The term is redundant, because beat 2 is never loaded
-  before element 15 marks beat 3 full, so no store can be empty with the
-  read pointer away from beat 0.
-- ``spe_top_readout`` with the reset of its two valid flags lost. The
-  stages keep advancing while the core is in reset, because the end buffer
-  behind them is reset and has room, so they empty within a few cycles of
-  the reset, which lasts at least 32.
-- ``spe_lane_update`` with its clock gate always open, and
+  ``store_empty`` (eco-top 0). The term is redundant, because beat 2 is
+  never loaded before element 15 marks beat 3 full, so no store can be
+  empty with the read pointer away from beat 0.
+- ``spe_top_readout`` with the reset of its valid flags lost (eco-top 9).
+  The stages keep advancing while the core is in reset, because the end
+  buffer behind them is reset and has room, so they empty within a few
+  cycles of the reset, which lasts at least 32.
+- ``spe_lane_update`` with its clock gate always open (eco-lane 14), and
   ``spe_lane_output`` setting a beat's full flag when the element is not
-  valid, which sets the flags early within a projection but changes nothing
-  that leaves the lane.
-- ``spe_lane_readout`` writing queue entry 1 on every write. This needs
-  back-pressure on ``cov_rsp_ready``, which the top never applies, because
-  the eigen partition takes a word in every cycle. The lane unit bench,
-  which stalls that port, fails on it (tried by hand), but it is not among
-  the benches of the lane's sign-off configuration.
-- ``spe_lane_writeback`` with ``evw_ready`` high during reset, which the top
-  cannot see because its write-back is in reset at the same time.
-- bit 22 of ``VECTOR_COUNT`` stuck, which only a run of 2^22 vectors reaches.
+  valid (eco-lane 27), which sets the flags early within a projection but
+  changes nothing that leaves the lane.
+- ``spe_lane_readout`` writing queue entry 1 on every write (eco-lane 18).
+  This needs back-pressure on ``cov_rsp_ready``, which the top never
+  applies, because the eigen partition takes a word in every cycle. The
+  lane unit bench, which stalls that port, fails on it (tried by hand in an
+  earlier draw), but it is not among the benches of the lane's sign-off
+  configuration.
+- ``spe_lane_writeback`` with ``evw_ready`` high during reset (eco-lane 25),
+  which the top cannot see because its write-back is in reset at the same
+  time.
 
 None of these was proved equivalent by the sign-off command. The reasons
-above are our own. An earlier draw on the lane left one more survivor, a
-readout that ignored the update engine's hold on its SRAM, and the ``gain``
-run's setup now catches it.
+above are our own.
 
 Version 2 has had no synthesis, flow, gate-level simulation, scan shift
 simulation, equivalence or timing run, and no sign-off check other than

@@ -10,10 +10,11 @@
  
    spe_lane_registers u_registers (
      .clk             (clk),
-@@ -194,11 +197,14 @@
+@@ -194,11 +197,15 @@
      .interferer_set  (interferer_set),
      .writeback_empty (writeback_empty),
      .vector_done     (vector_done),
++    .projection_start(projection_start),
 +    .projection_in_flight(projection_in_flight),
 +    .projection_slot (projection_slot),
      .forget          (forget),
@@ -26,7 +27,7 @@
    );
  
    // Covariance update
-@@ -284,8 +290,6 @@
+@@ -284,8 +291,6 @@
    end
  
    // Projection
@@ -35,7 +36,7 @@
    logic [4:0]   projection_user;
    logic         projection_request;
    logic [7:0]   projection_address;
-@@ -307,6 +311,7 @@
+@@ -307,6 +312,7 @@
      .own_valid       (own_valid),
      .interferer_valid(interferer_valid),
      .writeback_busy  (writeback_busy),
@@ -336,10 +337,11 @@
  module spe_lane_registers (
    input  logic        clk,
    input  logic        rst,
-@@ -18,11 +18,14 @@
+@@ -18,11 +18,15 @@
    input  logic [7:0]  interferer_set,
    input  logic        writeback_empty,
    input  logic        vector_done,
++  input  logic        projection_start,
 +  input  logic        projection_in_flight,
 +  input  logic [2:0]  projection_slot,
    output logic [3:0]  forget,
@@ -352,7 +354,7 @@
  );
  
    localparam logic [7:0] ADDRESS_LANE_INFO = 8'h00;
-@@ -30,13 +33,15 @@
+@@ -30,13 +34,15 @@
    localparam logic [7:0] ADDRESS_SLOT_CLEAR = 8'h02;
    localparam logic [7:0] ADDRESS_SLOT_STATUS = 8'h03;
    localparam logic [7:0] ADDRESS_VECTOR_COUNT = 8'h04;
@@ -369,7 +371,7 @@
    logic        command_done;
    logic        accept;
    logic        vector_counted;
-@@ -45,11 +50,15 @@
+@@ -45,11 +51,15 @@
  
    assign accept = cfg_valid & cfg_ready;
    assign command_clear = command_write & (command_address == ADDRESS_SLOT_CLEAR);
@@ -386,17 +388,43 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -104,6 +113,17 @@
+@@ -104,6 +114,43 @@
      end
    end
  
-+  // Coefficient gains, word 0x40 + 4n + k for slot n and coefficient k
++  // A full clear returns the slot's gains to 0x400. If a projection of the
++  // slot has started, the reset is held until the projection is no longer in
++  // flight, because that vector sampled the old valid bits and must keep the
++  // old gains too. Reads see 0x400 at once.
++  logic [7:0] gain_reset;
++  logic [7:0] gain_reset_held;
++
++  for (genvar index = 0; index < 8; index++) begin : g_gain_reset
++    logic projecting;
++
++    assign projecting = (projection_start & (update_slot == 3'(index)))
++                      | (projection_in_flight & (projection_slot == 3'(index)));
++    assign gain_reset[index] = (clear_all[index] | gain_reset_held[index]) & ~projecting;
++
++    always_ff @(posedge clk) begin
++      if (rst) begin
++        gain_reset_held[index] <= 1'b0;
++      end else begin
++        gain_reset_held[index] <= (clear_all[index] | gain_reset_held[index]) & projecting;
++      end
++    end
++  end
++
++  // Coefficient gains, word 0x40 + 4n + k for slot n and coefficient k. A
++  // write wins over a held reset, which always comes from an earlier clear.
 +  for (genvar index = 0; index < 32; index++) begin : g_gain
 +    always_ff @(posedge clk) begin
 +      if (rst) begin
 +        gains[12 * index +: 12] <= GAIN_UNITY;
 +      end else if (write_done & command_gain & (command_address[4:0] == 5'(index))) begin
 +        gains[12 * index +: 12] <= command_data[11:0];
++      end else if (gain_reset[index / 4]) begin
++        gains[12 * index +: 12] <= GAIN_UNITY;
 +      end
 +    end
 +  end
@@ -404,12 +432,13 @@
    // Slot state. A clear wins over a set in the same cycle.
    for (genvar index = 0; index < 8; index++) begin : g_slot
      logic update_here;
-@@ -145,6 +165,9 @@
+@@ -145,6 +192,10 @@
          if (command_address[7:3] == 5'b00001) begin
            read_value = {27'd0, slot_scale[5 * command_address[2:0] +: 5]};
          end
 +        if (command_address[7:5] == 3'b010) begin
-+          read_value = {20'd0, gains[12 * command_address[4:0] +: 12]};
++          read_value = {20'd0, gain_reset_held[command_address[4:2]] ? GAIN_UNITY
++                                                                     : gains[12 * command_address[4:0] +: 12]};
 +        end
        end
      endcase

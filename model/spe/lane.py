@@ -222,6 +222,7 @@ class Lane:
                 state.own_valid = False
                 state.interferer_valid = False
                 state.scale = 0
+                state.gains = [GAIN_UNITY] * 4
             if value >> (8 + n) & 1:
                 self.slots[n].interferer_valid = False
 
