@@ -415,7 +415,17 @@ clocks on M4 and above and a 25% capacity reduction on every layer
 (``flow/scripts/grt.tcl``). The design is repaired on the global-route
 parasitics, for slew and capacitance first and then for setup and hold, and
 re-legalized. Detailed routing runs up to 64 iterations
-(``flow/scripts/route.tcl``). The final stage fills every empty site with
+(``flow/scripts/route.tcl``). A timing ECO stage on the routed database
+(``flow/scripts/eco.tcl``) follows. With ``ECO`` = 3, the setting of the eigen
+partition, it moves no cell and no wire: on each path that the extracted
+parasitics show within 5 ps of a hold miss, data-path cells go to the next
+slower threshold voltage of the same size, whose layout differs only in the
+implant layers, where setup through them keeps 30 ps. The eigen partition
+missed hold by 0.6 ps at one input (run so-eigen-r6), and the stage moved
+nine cells (run eigen-r6). ``ECO`` = 1 and 2 repair hold, and slew and setup
+as well, with new cells, and then route every signal net again from its
+guide; they stay off, since their router costs as much as the route stage.
+The final stage fills every empty site with
 decap and filler cells, connects the supplies, and writes the database, the
 DEF, the netlist without physical cells and the extracted SPEF
 (``flow/scripts/final.tcl``). The GDS is streamed by KLayout from the DEF,

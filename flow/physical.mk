@@ -33,13 +33,14 @@ spe_top_MAX_LAYER := M7
 spe_top_ROUTE_END_ITER := 3
 
 # Timing ECO on the routed database (flow/scripts/eco.tcl): 1 repairs hold, 2 also slew,
-# fanout and setup by sizing, 0 keeps the routed database. It routes every net again from
-# its guide, at the route stage's cost, and its one whole run with the router so far
+# fanout and setup by sizing, 3 only swaps hold-short cells to a slower threshold voltage
+# and keeps every wire, 0 keeps the routed database. Modes 1 and 2 route every net again
+# from its guide, at the route stage's cost, and their one whole run with the router so far
 # (lane-eco-5) was stopped at a 20 GB memory watch in the router's second iteration
-# (runs/route-6.rst), so it stays off until a run has ended and been judged. At the top it
-# stays off while the router stops with violations left.
+# (runs/route-6.rst), so they stay off until a run has ended and been judged. At the top
+# the stage stays off while the router stops with violations left.
 spe_lane_ECO := 0
-spe_eigen_ECO := 0
+spe_eigen_ECO := 3
 spe_top_ECO := 0
 ECO_HOLD_MARGIN_PS := 5
 MIN_LAYER := M2

@@ -2,7 +2,8 @@
 # wires, only new and resized cells move, the nets whose pins changed or moved get new
 # guides from an incremental global route, and the detailed router routes every signal
 # net again from its guide.
-# ECO=1 repairs hold only, ECO=2 slew, fanout and setup as well.
+# ECO=1 repairs hold only, ECO=2 slew, fanout and setup as well. ECO=3 only swaps cells on
+# hold-short paths to a slower threshold voltage, and keeps every wire.
 # ECO=0 copies the routed database unchanged (the top, whose router stops with violations
 # left, would otherwise rework them here).
 
@@ -50,6 +51,53 @@ read_extracted $build_dir/routed.odb
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps (extracted)" $setup_before $hold_before]
+
+# Threshold-voltage swaps
+# ECO=3 moves no cell and no wire. The cells on the data path of each hold miss go to the
+# next slower threshold voltage of the same size (SLVT to LVT to RVT), whose layout differs
+# only in the implant layers, where setup through the cell keeps 30 ps. The eigen partition
+# missed hold by 0.6 ps at one input (run so-eigen-r6), which did not warrant routing the
+# whole partition again.
+if {$::env(ECO) == 3} {
+  set margin $::env(ECO_HOLD_MARGIN_PS)
+  set swapped 0
+  for {set round 0} {$round < 4} {incr round} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} continue
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+    set count 0
+    foreach name [dict keys $cells] {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      set master [[$inst getMaster] getName]
+      if {[llength [get_pins -quiet $name/CLK]] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} continue
+      set target [[ord::get_db] findMaster $base[dict get {SL L L R} $flavour]]
+      if {$target eq "NULL"} continue
+      set setup [find_timing_paths -through [get_pins -of_objects [get_cells $name] -filter "direction == output"] \
+        -path_delay max]
+      if {[llength $setup] && [get_property [lindex $setup 0] slack] < 30.0} continue
+      $inst swapMaster $target
+      incr count
+    }
+    incr swapped $count
+    puts [format "eco: round %d, %d cells to a slower threshold voltage, hold %.1f ps" $round $count [worst_slack -min]]
+    if {!$count} break
+  }
+  save_stage eco
+  set setup_after [worst_slack -max]
+  set hold_after [worst_slack -min]
+  puts [format "eco: after, setup %.1f ps, hold %.1f ps (extracted, wires unchanged)" $setup_after $hold_after]
+  report_summary eco [dict create changed_nets 0 swapped_cells $swapped \
+    setup_before_ps $setup_before hold_before_ps $hold_before setup_wns_ps $setup_after hold_wns_ps $hold_after \
+    instances [llength [[ord::get_db_block] getInsts]] cell_area_um2 [std_cell_area]]
+  exit
+}
 
 # Each net's connections, and the cell, place and orientation of the instances on it
 proc net_signatures {} {
