@@ -230,6 +230,18 @@ the same tracks at the top. The partition's abstract LEF drops these
 obstructions and instead blocks M6 everywhere except the reserved tracks,
 so the top's router can use only those over a partition.
 
+The top's global router, though, counts an M6 gcell that holds any
+obstruction of a block as full, reserved tracks included, and it gave M7
+over the partitions no capacity either (runs top-band-1 and top-band-2). For
+global routing only, the top's stage therefore swaps each partition for a
+copy of its abstract without M6 obstructions and with the same timing
+views, and takes two thirds of M6's capacity over each partition away, which
+leaves the reserved tracks. The real abstracts come back before the
+database is saved, so that the detailed router sees every blocked track.
+In a probe on the top's earlier placement this raised the router's M6
+resources from 1,179,639 to 1,510,248 and its M7 resources from 1,163,043 to
+2,913,564, without overflow (run top-band-3, ``runs/route-7.rst``).
+
 Power grid
 ----------
 

@@ -134,4 +134,5 @@ still mostly run in the band, since nothing there overflows: the router now
 may cross the lanes, but has no reason to. The probe used the old top
 netlist and the lane-r4 and eigen-r4 views, and its setup and hold at global
 route (-0.8 ps, -18.4 ps after 31 hold buffers with RSZ-0064) were not read
-further. The swap is not yet in the flow's global-route stage.
+further. The swap is now part of the top's global-route stage
+(``flow/scripts/grt.tcl``); no top run has used it yet.

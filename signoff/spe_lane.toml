@@ -17,8 +17,65 @@ name = "shift"
 sdc = ["constraints/spe_lane_shift.sdc"]
 
 # Partition port budgets, derived from the top's paths in the physical design chapter
+# vout_ready and cov_rsp_ready enable clock gates and have 0.6 ns, every other input 0.7 ns.
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "vin_*"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cov_req_*"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "evw_*"
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 0.70]
 output_ns = [0.0, 0.75]

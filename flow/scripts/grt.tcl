@@ -16,6 +16,50 @@ set top_layer $::env(MAX_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# Reserved M6 tracks over the partitions
+# The global router counts an M6 gcell that holds any obstruction of a block as full, so
+# the ingress broadcast and the write-back went round the lanes through the band (run
+# top-band-1). For global routing each partition stands on a copy of its abstract without
+# M6 obstructions, and M6 over it keeps a third of its capacity, the reserved tracks. The
+# real abstracts come back before the database is saved, for the detailed router.
+set swapped {}
+foreach name $::env(FLOW_BLOCKS) {
+  set source [open build/$name/views/$name.lef]
+  set text [read $source]
+  close $source
+  set obs [string first "\n  OBS\n" $text]
+  set head [string range $text 0 $obs]
+  set tail [string range $text [expr {$obs + 1}] end]
+  if {$obs < 0 || ![regsub {\n\s*LAYER M6 ;\n(\s*RECT[^\n]*\n)+} $tail "\n" tail]} {
+    error "grt: the $name abstract has no M6 obstruction"
+  }
+  set text [regsub -all "(MACRO|FOREIGN|END) $name\\y" $head$tail "\\1 ${name}_grt"]
+  set copy [open $build_dir/${name}_grt.lef w]
+  puts -nonewline $copy $text
+  close $copy
+  read_lef $build_dir/${name}_grt.lef
+  # The timing engine swaps a master only for one with the same timing arcs.
+  foreach corner {slow fast} {
+    set source [open build/$name/views/${name}_$corner.lib]
+    set text [read $source]
+    close $source
+    regsub {^library \(\w+\)} $text "library (${name}_grt_$corner)" text
+    regsub "cell \\(\"$name\"\\)" $text "cell (\"${name}_grt\")" text
+    set copy [open $build_dir/${name}_grt_$corner.lib w]
+    puts -nonewline $copy $text
+    close $copy
+    read_liberty -corner $corner $build_dir/${name}_grt_$corner.lib
+  }
+  set grt_master [[ord::get_db] findMaster ${name}_grt]
+  foreach inst [macros_of $name] {
+    lappend swapped $inst [$inst getMaster]
+    $inst swapMaster $grt_master
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] \
+      [microns [$box xMax]] [microns [$box yMax]]] -layer M6 -adjustment 0.67
+  }
+}
+
 set report $build_dir/reports/congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $report -verbose
 
@@ -35,6 +79,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report
 check_placement -verbose
+
+set copies {}
+foreach {inst master} $swapped {
+  lappend copies [[$inst getMaster] getLib]
+  $inst swapMaster $master
+}
+foreach lib [lsort -unique $copies] {
+  odb::dbLib_destroy $lib
+}
 
 global_connect
 check_supplies

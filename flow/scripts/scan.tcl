@@ -194,6 +194,19 @@ proc output_net {inst pin} {
 # Move a scan output port off the constant that the RTL ties it to.
 # A scan output port leaves its tie-off behind: the old net and whatever drove it (a tie
 # cell, or a buffer from a tie) go too, so that the netlist does not drive the port twice.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
 proc release_port {bterm} {
   set old [$bterm getNet]
   $bterm disconnect
@@ -271,9 +284,26 @@ proc scan_stitch {domains max_length band} {
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst QN]
       }
+      # A scan output keeps the buffer that synthesis put behind its tie, which now takes
+      # the chain's end and moves to the pin. Released with its tie, the lane's scan_out[1]
+      # met the last flop's output and an inverter with no buffer between (run so-lane-r8).
       set port [$block findBTerm "scan_out\[$chain\]"]
-      release_port $port
-      $port connect $previous
+      set buffer [port_buffer $port]
+      if {$buffer ne ""} {
+        set input [$buffer findITerm A]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $previous
+        remove_dead_net $old
+        lassign [$port getFirstPinLocation] found x y
+        set core [$block getCoreArea]
+        set master [$buffer getMaster]
+        $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+          [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      } else {
+        release_port $port
+        $port connect $previous
+      }
       lappend report "chain $chain on $domain: [llength $members] flops, first [[lindex $members 0] getName], last [[lindex $members end] getName]"
       dict set ::scan_lengths $chain [llength $members]
     }
