@@ -136,3 +136,76 @@ netlist and the lane-r4 and eigen-r4 views, and its setup and hold at global
 route (-0.8 ps, -18.4 ps after 31 hold buffers with RSZ-0064) were not read
 further. The swap is now part of the top's global-route stage
 (``flow/scripts/grt.tcl``); no top run has used it yet.
+
+Routing and sign-off of the partitions
+--------------------------------------
+
+Both partitions were routed on these trees beside each other: eigen-r6 in
+seven iterations (15,614 / 1,793 / 1,136 / 13 / 2 / 2 / 0, 2 h 13 min at 6
+threads, 17.2 GB at its peak, flow at 6aaf947, before the far-sink, late-port
+and useful-skew steps), lane-r8 in five (12,158 / 1,381 / 783 / 14 / 0,
+70 min at 8 threads, 18.3 GB, flow at 69f0302).
+
+The eigen partition's first whole sign-off run (so-eigen-r6) failed only on
+a hold miss of 0.6 ps at the fast corner, from ``rst_n`` to the register
+``reset``, and on pending rows that it no longer needed (clock slew, data
+slew and setup now pass). That miss did not warrant routing the partition
+again, so the timing ECO stage got a third mode: cells on the data path of a
+path within 5 ps of a hold miss go to the next slower threshold voltage of
+the same size, which changes only implant layers, where setup through them
+keeps 30 ps. It swapped nine cells (among them ``place6436`` on the
+``rst_n`` path, LVT to RVT), and the second whole run passed:
+
+::
+
+   SIGNOFF PASS spe_eigen: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.002502 hold_slack_ns=0.001175 ... power_mw=34.652
+
+Run so-eigen-r6b recorded its figures in ``runs/signoff.csv``. The scan
+shift simulation passes on eigen-r6's routed netlist (4 chains, 62 clock
+gates), and the SLVT and starting-utilization targets pass (10.7% SLVT,
+51.6%).
+
+The lane's whole run (so-lane-r8) passes 25 checks, ``clocks``, ``drc``,
+``lvs`` and ``routing`` among them, and ``ir`` now passes its drop (the
+run failed ``ir`` only on the pending row that the strap change cleared):
+
+=============== =============================================================
+Check           lane-r8 (so-lane-r8)
+=============== =============================================================
+slack, setup    -8.3 ps at 9 of 13,515 endpoints, worst ``u_update.step[4]``
+                to ``u_update.g_entry[2].difference_im[16]``; the
+                multipliers and the clock-gate inputs pass
+slack, hold     -14.0 ps at the fast corner (30 endpoints), -13.3 ps at the
+                slow (19), from ``evw_data[83]`` through its port buffer and
+                one more to ``u_writeback.sram_write_data[83]``, a port
+                register behind the write-back port gate, 53 ps after the
+                budget's mean at the fast corner
+electrical      ``scan_out[1]`` meets the last scan flop and an inverter
+                with no buffer between
+sdc             the configuration gave ``vout_ready`` and ``cov_rsp_ready``
+                0.7 ns while the SDC gives them 0.6 ns
+=============== =============================================================
+
+The scan stitch released each scan output together with the buffer that
+synthesis had put behind its tie, and only where the chain's end lay far
+from the pin did the repair add one; the stitch now keeps that buffer and
+moves it to the pin (tested on the lane's grid database, not yet through a
+layout). The configuration now gives the two inputs 0.6 ns, and a partial
+run of ``sdc`` alone on the same layout passes (so-lane-r8-sdc). The hold
+and setup misses need new cells and so a route of the lane; the ECO stage's
+routing modes have still not ended a run. The scan shift simulation passes
+on lane-r8's routed netlist (4 chains, 29 clock gates), as do the SLVT and
+starting-utilization targets (12.9%, 54.0%).
+
+What was not run
+----------------
+
+- No top run used the new partition views, the reserved-track swap or the
+  top RTL of 8187a2e and c9b2e57; the top's rows in the pending list still
+  stand on so-top-1.
+- Flat timing and the clock report were not run on the new layouts.
+- The lane was not rebuilt with the scan-output fix, and the ECO stage's
+  modes 1 and 2 did not run.
+- eigen-r6 was built before the far-sink, late-port and useful-skew steps
+  (20c7d91, 69f0302); a rebuild from the committed flow will differ from it.

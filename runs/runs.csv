@@ -95,3 +95,21 @@ top-band-1,spe_top,2d1c5c3 with a 10 um cell-free strip under each lane and padd
 so-lane-r5-part,spe_lane,01ddf8d (lane-r5 final layout; signoff --only the layout checks but drc and power),sign-off (slack and ir fail: ir 0.505% against 0.5%),-36.1,,-12.3,0,not run,8350,,route-6.rst
 lane-pb-1,spe_lane,port buffers before global placement (scratch clone; 4 threads),detailed placement,-17.2,-0.167,0.3,not run,not run,7728,,route-6.rst
 top-band-2,spe_top,8d0ffbb with abstracts of lane-r4 and eigen-r4 blocking M6 one wire wide per track (top netlist from before 8187a2e; 3 threads),global route (M6 over the lanes still read full),-47.0,-6.227,8.2,0,not run,,,route-6.rst
+eigen-r6,spe_eigen,6aaf947 (free clock built as a tree; SRAM clock pins hung on it after the tree; first M6 strap pair lower),detailed placement,-16.2,-0.044,-2.2,not run,not run,6392,,route-7.rst
+eigen-r6,spe_eigen,6aaf947 (as above),clock tree,-7.7,-0.040,8.4,not run,not run,6943,,route-7.rst
+eigen-r6,spe_eigen,6aaf947 (as above),global route,-14.7,-0.134,10.0,0,not run,6958,,route-7.rst
+eigen-r6,spe_eigen,6aaf947 (as above),detailed route and fill (iterations 15614/1793/1136/13/2/2/0; 2 h 13 min at 6 threads; 17.2 GB peak),,,,0,0,6958,,route-7.rst
+eigen-r6,spe_eigen,2e85a2b (ECO stage mode 3 on eigen-r6's routed database),timing ECO (9 cells to a slower threshold voltage; no wire changed; hold 0.7 to 1.2 ps on the stage's extraction),2.5,,1.2,0,0,6958,,route-7.rst
+lane-r6,spe_lane,6aaf947 (as eigen-r6),detailed placement,-15.5,-0.119,1.7,not run,not run,7730,,route-7.rst
+lane-r6,spe_lane,6aaf947 (as eigen-r6),clock tree (five write-back port registers 91 ps after the mean),-27.9,-0.119,4.6,not run,not run,8258,,route-7.rst
+lane-r6,spe_lane,6aaf947 (as eigen-r6),global route (stopped before detailed routing),-46.6,-0.228,2.6,0,not run,,,route-7.rst
+lane-r7,spe_lane,20c7d91 (far clock sinks to a nearer leaf; single-load buffers out above late port registers; lane-r6 placement),clock tree (port registers -25 to +38 ps from the mean),-27.9,-0.119,9.8,not run,not run,8255,,route-7.rst
+lane-r7,spe_lane,20c7d91 (as above),global route (detailed routing stopped in iteration 0),-43.9,-0.215,9.2,0,not run,8330,,route-7.rst
+lane-r8,spe_lane,69f0302 (useful skew at the clock-tree stage; lane-r6 placement),clock tree (86 registers behind 159 skew buffers),-0.5,-0.001,-11.0,not run,not run,8260,,route-7.rst
+lane-r8,spe_lane,69f0302 (as above),global route,-9.5,-0.054,10.0,0,not run,8307,,route-7.rst
+lane-r8,spe_lane,69f0302 (as above),detailed route and fill (iterations 12158/1381/783/14/0; 70 min at 8 threads beside the eigen router; 18.3 GB peak),,,,0,0,8307,,route-7.rst
+top-band-3,spe_top,top-band-1 clock-tree database (global route on partition abstracts without M6 obstructions and M6 reduced by two thirds over the partitions; lane-r4 and eigen-r4 views; old top netlist; 4 threads),global route (M6 guides over the lanes 557 um),-0.8,-0.001,-18.4,0,not run,4330,,route-7.rst
+so-eigen-r6,spe_eigen,6aaf947 (eigen-r6 final layout; whole signoff run),sign-off (fails slack on a 0.6 ps hold miss at rst_n; clocks and electrical only on stale pending rows; record on wire length),2.5,0,-0.6,0,0,6958,,route-7.rst
+so-eigen-r6b,spe_eigen,2e85a2b (eigen-r6 after the ECO stage's threshold-voltage swaps; whole signoff run with --record),sign-off (SIGNOFF PASS),2.5,0,1.2,0,0,6958,,route-7.rst
+so-lane-r8,spe_lane,69f0302 (lane-r8 final layout; whole signoff run),sign-off (fails electrical at scan_out[1] and sdc on the configuration's budget of two inputs; slack open; ir only on a stale pending row),-8.3,-0.031,-14.0,0,0,8307,,route-7.rst
+so-lane-r8-sdc,spe_lane,8bc5fe7 (lane-r8 final layout; signoff --only sdc with the configuration's new input budgets),sign-off partial (sdc passes),,,,not run,not run,8307,,route-7.rst

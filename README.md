@@ -18,80 +18,59 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen as of e6eb614, with the
-outlines in the table below. Every level now has a routed layout and a GDS,
-and each has had a whole `signoff run` in both modes (`func`, `shift`) at
-the slow, typical and fast corners. The partitions are routed without a
-router violation (runs lane-r4 and eigen-r4, `runs/route-4.rst`). The lane
-fails only `slack`: setup -22.7 ps in its multipliers and hold -5.7 ps at
-one input port (run so-lane-2). The eigen partition fails `slack` (setup
--16.1 ps), `clocks` (clock slew 82.2 ps against 60 ps) and `electrical`
-(data slew up to 392.5 ps against 320 ps) (run so-eigen-2).
+**spe_eigen is signed off**: its whole `signoff run` says SIGNOFF PASS
+(run so-eigen-r6b on layout eigen-r6, flow at 6aaf947 with the ECO stage of
+2e85a2b; setup +2.5 ps, hold +1.2 ps). The lane and the top are **not signed
+off**. The RTL of the frozen design is as of e6eb614 at the partitions; the
+top's RTL has the release chains, the AHB wait state and the registered
+egress flags of 8187a2e and c9b2e57.
 
-The top's layout (run top-r6d) was placed on the partitions' earlier views
-and its router stopped after four iterations with 1,260 violations, all in
-the band under the lanes' pin edge (`runs/route-5.rst`). Its sign-off run
-so-top-1 fails `routing`, `drc` and `lvs` (71 shorts) in that band, `slack`
-(setup -163.5 ps, hold -39.3 ps), `clocks` (port-register skew 97.5 ps),
-`electrical`, `ir` (7.2% drop inside the eigen partition against 1.5%),
-`macros` (an abstract of the earlier views), `crossings` (the release flags
-on the raw resets) and `levels` (the partitions' runs fail), and passes
-`design`, `bench`, `coverage`, `mutants`, `equiv`, `gatesim`, `power` and
-the rest. Flat timing across the levels on the final layouts misses setup by
-246.9 ps and hold by 111.7 ps, and the scan shift simulation passes on the
-routed netlists of every level. `signoff/pending` lists every miss with its
-figure.
+The lane (layout lane-r8, flow at 69f0302, run so-lane-r8) passes 25 checks,
+among them `clocks`, `drc`, `lvs`, `routing` and the drop, and misses
+setup by 8.3 ps at 9 endpoints in its update engine, hold by 14.0 ps at the
+fast corner from `evw_data` into the write-back port registers, and
+`electrical` at `scan_out[1]`, which had no buffer (fixed in the scan
+stitch, not yet through a layout). Closing its timing needs new cells and a
+route of the lane, which the ECO stage's routing modes have not yet done in
+one run. The top's last layout (top-r6d, run so-top-1) stands on the
+partitions' earlier views and fails as listed in `signoff/pending`; no top
+run has used the new partition views, the top RTL changes or the
+reserved-track global route yet.
 
-The top's clock tree had padded each branch with its own chain of delay
-buffers, which cost 9,150 hold buffers and left the top's registers 82 to
-222 ps behind the partitions'. The clock-tree stage now builds the top's
-tree on one common buffer and balances it with the partitions' insertion
-delay counted in (`runs/top-hold.rst`). Run top-cts-2 with it meets setup
-and hold at the clock-tree stage with 3,373 hold buffers, and at global
-routing reads setup -17.7 ps and hold +7.0 ps (top-r6: -94.6 and -13.8 ps).
-It has not been routed in detail; its router's first iteration showed the
-same crowding under the lanes' pins.
+This session's flow changes, each at a cause read in a report
+(`runs/route-7.rst`):
+- the partitions' free clock is built as a tree again (a buffer put on the
+  port's net for each SRAM had made the tree builder skip it, so the eigen
+  partition's clock gates sat 18 to 24 repeaters deep); SRAM clock pins now
+  hang on the finished tree;
+- far clock sinks move to a nearer leaf, a serial tree buffer above a late
+  port register goes, and registers short of setup with time to spare
+  downstream are clocked later (useful skew), port registers only within
+  25 ps of the mean;
+- the first M6 strap pair of a partition stands on the lowest tracks that
+  the M5 straps reach (the lane's edge drop passes now);
+- the lane's `vout_ready` and `cov_rsp_ready`, which enable clock gates,
+  have a 600 ps input budget;
+- the ECO stage's mode 3 swaps cells on hold-short paths to a slower
+  threshold voltage without touching a wire (closed the eigen partition);
+- the top's global route sees the reserved M6 tracks over the partitions
+  (probe top-band-3);
+- scan outputs keep a buffer at the pin.
 
-Since those runs, the partitions' flow spreads each pin group evenly along
-its edge, puts a buffer at every port pin, repairs with a fanout bound of 24
-and a data slew bound of 200 ps, splits clock leaves of more than 24
-registers, and draws each M6 supply pin as one rectangle per VIA56 cut,
-because the top's drop analysis fed each partition's current in at the
-middle of its straps (the cause of so-top-1's 7.2%). The top's floorplan
-keeps a 10 um strip under each lane free of cells (run top-band-1). The
-top's global router reads every M6 gcell over a lane as full, reserved
-tracks included, so the buses that the plan puts over the lanes run in the
-band; thinner obstructions in the abstracts did not change that (run
-top-band-2). At the top, the port release flags are
-two-flop chains with an AHB wait state for a transfer taken before the
-release, `egr_valid` and `egr_last` come straight from flops, and each egress
-merge stage has its own grant copy (top unit bench 13 of 13 runs, sign-off's
-design, bench, coverage and mutants pass). The timing ECO stage's router
-read half a million violations because the stage extracted in its own
-session, which rewrites every routed wire; the stage now extracts in a child
-session, but its one run since was stopped at 20 GB in the router's second
-iteration, so it stays off. The lane rebuilt with these changes (run
-lane-r5, flow at 01ddf8d) routed without a violation and passes `clocks`,
-`electrical`, `routing`, `lvs` and `macros` in a sign-off run on its layout
-checks (so-lane-r5-part, drc and power not run), but its slack got worse
-(setup -36.1 ps from an input into a clock-gate enable, hold -12.3 ps at an
-input that had no port buffer) and its drop reads 0.505% against 0.5% at
-the south edge of its core. The port buffers now go in before global
-placement (run lane-pb-1, through placement only). The eigen partition's
-rebuild (eigen-r5) was stopped in detailed routing. None of these changes
-has been through a top layout or a whole sign-off run yet
-(`runs/route-6.rst`).
+The late change is specified (coefficient gains, Q2.10 per user and
+coefficient) and written as an RTL and test patch in `eco/` with its design
+review; `make eco-test` passes on the patched copy (latency 135 cycles).
+Its ECO layout stage, configurations and hand-off views wait for a
+signed-off lane.
 
-Figures are from the lane-r4 and eigen-r4 layouts (flow at 579572c), the
-top-r6d layout (flow at 8b51af8 through global routing, routed and finished at 755134c) and their sign-off
-runs so-lane-2, so-eigen-2 and so-top-1 unless a run is named (lane-r5 and
-so-lane-r5-part at 01ddf8d), and from the runs named in
-`runs/`; the README, pending list and run records are at the commit that
-carries them.
+Figures are from the runs named; eigen-r6 and so-eigen-r6b, lane-r8 and
+so-lane-r8 are in `runs/route-7.rst`, the top's figures from top-r6d and
+so-top-1 (`runs/route-5.rst`, `runs/signoff-1.rst`). The README, pending
+list and run records are at the commit that carries them.
 
 ![Routed top level (run top-r6d), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east](runs/spe_top.png)
-![Routed lane partition (run lane-r5), M1 and M6, from its GDS](runs/spe_lane.png)
-![Routed eigen partition (run eigen-r4), M1 and M6](runs/spe_eigen.png)
+![Routed lane partition (run lane-r8), M1 and M6, from its GDS](runs/spe_lane.png)
+![Routed eigen partition (run eigen-r6), M1 and M6, from its GDS](runs/spe_eigen.png)
 
 Closed:
 - specification, interface, lane, eigen, top, physical and integration
@@ -101,40 +80,35 @@ Closed:
   testbench (ten runs, all passing);
 - coverage in CI: `make ci` runs signoff's `coverage` (90% of lines and
   branches) with `lock`, `design`, `bench` and `mutants` on the top;
+- **sign-off of the eigen partition** (so-eigen-r6b: SIGNOFF PASS), with
+  its scan shift simulation and its SLVT and utilization targets on eigen-r6;
+- the lane's clocks, drop, DRC, LVS and routing on lane-r8 (so-lane-r8), its
+  scan shift simulation and its SLVT and utilization targets;
+- the late change's specification, model, RTL patch and tests, with its
+  design review (`eco/`, `make eco-test`);
 - routing, fill and GDS of every level, and a whole `signoff run` of each
-  (so-lane-2, so-eigen-2, so-top-1);
-- the scan shift simulation on the routed netlists of all three levels (24
-  chains at the top, `runs/route-5.rst`), and the SLVT, starting-utilization
-  and channel targets on the final databases;
-- flat timing and the clock report across the levels on the final layouts
-  with extracted parasitics (runs flat-final-1 and clock-final-1);
+  (so-lane-r8, so-eigen-r6b, so-top-1);
+- flat timing and the clock report across the levels on the earlier final
+  layouts (runs flat-final-1 and clock-final-1, both failing);
 - the top's bridge crossings and its unread `ahb_htrans[0]` listed in its
-  configuration (checked on the top-r6d layout, run so-top-1-config);
-- each SRAM clock pin behind a buffer of its own, and clock-wire buffering
-  and register clock balancing in the partitions' clock-tree stage
-  (`runs/clock-balance.rst`).
+  configuration (checked on the top-r6d layout, run so-top-1-config).
 
 Open (each in `signoff/pending`):
-- the top's layout: routing violations and shorts in the band under the
-  lanes' pins, which the next placement must leave room in; a top rebuilt
-  with the new clock-tree stage on the partitions' final views;
-- timing: top setup -163.5 ps and hold -39.3 ps (so-top-1), flat setup
-  -246.9 ps and hold -111.7 ps (flat-final-1), lane setup -22.7 ps and hold
-  -5.7 ps, eigen setup -16.1 ps; the partitions' registers 82 to 222 ps
-  ahead of the top's on the top-r6d tree;
-- clock and data slew: eigen clock slew 82.2 ps and data slew 392.5 ps,
-  top clock slew 193.2 ps and data slew 576.5 ps; top port-register skew;
-- the top's static drop (7.2% inside the eigen partition against 1.5%);
-- the release chains, the AHB wait state and the registered egress flags
-  (RTL since 8187a2e and c9b2e57) have not been through a top layout, so
-  `crossings` and the top's output setup still stand as failed in so-top-1;
-- the timing ECO stage is off at every level: the cause of its router's
-  half a million violations is fixed, but its one whole run since (lane-eco-5)
-  was stopped at a 20 GB memory watch in the router's second iteration;
-- the eigen partition's rebuilt clock tree is about 220 ps longer than
-  eigen-r4's (46 buffers on its root wire, 533 delay buffers), with
-  port-register paths 40.6 ps short at global routing (run eigen-r5); the
-  cause was not found, and its routing was stopped;
+- the lane: setup -8.3 ps, hold -14.0 ps and the unbuffered `scan_out[1]`
+  (so-lane-r8); its sign-off configuration's new input budgets have passed
+  `sdc` alone (so-lane-r8-sdc) but no whole run;
+- the top, rebuilt from synthesis on the final partition views with the
+  reserved-track global route: its band under the lanes' pins (1,260 router
+  violations in top-r6d), setup -163.5 ps and hold -39.3 ps, port-register
+  skew, clock and data slew, the drop (7.2%), `crossings` and the output
+  setup at `egr_valid` (so-top-1; the RTL fixes of the last two have not
+  been through a layout);
+- flat timing and the clock report on the new layouts (the last runs read
+  setup -246.9 ps and hold -111.7 ps flat, and the partitions' registers 82
+  to 222 ps ahead of the top's);
+- the ECO stage's routing modes (1 and 2), which have not ended a run;
+- the late change's ECO stage on the lane's database, its sign-off
+  configurations, the hand-off views target and release 1.0;
 - the size: about 287,000 placed cells against the specification's 122,000;
 - the top has three core-clock scan chains instead of the plan's two (24
   scan pins), because it has 4,801 core-clock flops;
@@ -149,25 +123,25 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane -22.7 ps, eigen -16.1 ps, top -163.5 ps; flat -246.9 ps | so-lane-2, so-eigen-2, so-top-1, flat-final-1 |
-| hold at the fast corner | 0 ps | lane -5.7 ps, eigen +3.0 ps, top -39.3 ps; flat -78.8 ps (-111.7 ps at the slow corner) | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 29.7 ps, eigen passes, top 97.5 ps (slow) | so-lane-2, so-eigen-2, so-top-1 |
-| clock slew (typical) | 60 ps | lane 43.3 ps, eigen 82.2 ps, top 193.2 ps | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane -8.3 ps, eigen +2.5 ps, top -163.5 ps; flat -246.9 ps (earlier layouts) | so-lane-r8, so-eigen-r6b, so-top-1, flat-final-1 |
+| hold | 0 ps | lane -14.0 ps, eigen +1.2 ps, top -39.3 ps; flat -78.8 ps (-111.7 ps at the slow corner, earlier layouts) | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 45.5 ps, eigen 31.4 ps, top 97.5 ps (slow) | so-lane-r8, so-eigen-r6b, so-top-1 |
+| clock slew (typical) | 60 ps | lane 34.1 ps, eigen 25.5 ps, top 193.2 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
 | cells as placed | about 122,000 | 286,966 (4 x 55,095 + 45,577 + 21,009) | lane-6, eigen-6, top-r4 |
 | SRAMs | 14 | 14 | RTL |
-| SLVT share | 32% at each level | lane 16.0%, eigen 11.1%, top 3.4% (final) | `make targets-LEVEL` on lane-r4, eigen-r4, top-r6d |
+| SLVT share | 32% at each level | lane 12.9%, eigen 10.7%, top 3.4% (final) | `flow/check_targets.py` on lane-r8 and eigen-r6, `make targets-spe_top` on top-r6d |
 | starting utilization | lane 54%, eigen 52% | 54.0%, 51.6% | same |
 | outline, die (core) at RTL freeze | held as a goal | lane 120.960 x 180.480 um (118.800 x 178.200), eigen 163.776 x 115.584 um (161.568 x 113.400), top 533.952 x 333.888 um (531.792 x 331.560) | lane-r2, eigen-r3, top-r5 |
 | plain top channels | 12 um | 10 um | floorplan check |
 | scan chains | 1,800 flops, lane room for 600 | longest 1,634 (lane), 1,601 (top); lane room 664 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | both partitions pass; top 7.22% (VDD) inside the eigen partition | so-lane-2, so-eigen-2, so-top-1 |
-| routing, DRC, LVS | clean | lane and eigen clean; top 1,167 routing violations, 118 DRC markers in seven rules and 71 shorts | so-lane-2, so-eigen-2, so-top-1 |
-| power (typical) | none set | lane 37.6 mW, eigen 35.3 mW, top 194.2 mW with its partitions | so-lane-2, so-eigen-2, so-top-1 |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.31%, eigen 0.45%; top 7.22% (VDD) inside the eigen partition | so-lane-r8, so-eigen-r6b, so-top-1 |
+| routing, DRC, LVS | clean | lane and eigen clean; top 1,167 routing violations, 118 DRC markers in seven rules and 71 shorts | so-lane-r8, so-eigen-r6b, so-top-1 |
+| power (typical) | none set | lane 37.1 mW, eigen 34.7 mW, top 194.2 mW with its partitions | so-lane-r8, so-eigen-r6b, so-top-1 |
 
 ## Running the tests
 
@@ -194,4 +168,7 @@ shift and four-state simulations), Python 3 and KLayout.
 The own checks outside CI are `make scan-sim`, `make xcheck`,
 `make targets-LEVEL`, `make clock-report`, `make flat-timing` and
 `make check-floorplan`; `make signoff` builds every level to GDS, runs
-`signoff run` on each and then these checks.
+`signoff run` on each and then these checks. `make eco-test` applies the
+late change's patches in `eco/` to a copy under `build/eco/` and runs its
+case check, the lane unit bench, the four-state check, and the top bench
+with coverage and mutants on the changed RTL.
