@@ -44,6 +44,21 @@ foreach name $::env(FLOW_SRAMS) {
   }
 }
 
+# Leaf buffer nearest to a point, as {inst distance}, from a list of {inst x y ...}
+proc nearest_leaf {leaves x y} {
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 proc hang_srams {sram_pins} {
   set block [ord::get_db_block]
   if {![llength $sram_pins]} {
@@ -63,16 +78,7 @@ proc hang_srams {sram_pins} {
   set index 0
   foreach sram $sram_pins {
     lassign $sram iterm port_net x y
-    set best ""
-    set best_distance 1e9
-    foreach leaf $leaves {
-      lassign $leaf inst leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
+    lassign [nearest_leaf $leaves $x $y] best best_distance
     set feed [[$best findITerm A] getNet]
     set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
     set net [odb::dbNet_create $block sram_clk_$index]
@@ -250,16 +256,7 @@ dict for {root group} $leaves {
       lassign [$sink getAvgXY] found sink_x sink_y
       set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
       if {$distance <= [dbu 30.0]} continue
-      set best $inst
-      set best_distance $distance
-      foreach other $group {
-        lassign $other other_inst other_x other_y
-        set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
-        if {$other_distance < $best_distance} {
-          set best $other_inst
-          set best_distance $other_distance
-        }
-      }
+      lassign [nearest_leaf $group $sink_x $sink_y] best best_distance
       if {$best_distance > $distance - [dbu 15.0]} continue
       $sink disconnect
       $sink connect [[$best findITerm Y] getNet]
