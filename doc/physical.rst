@@ -426,7 +426,10 @@ Global routing uses M2 to M6 in a partition and M2 to M7 at the top, with
 clocks on M4 and above and a 25% capacity reduction on every layer
 (``flow/scripts/grt.tcl``). The design is repaired on the global-route
 parasitics, for slew and capacitance first and then for setup and hold, and
-re-legalized. Detailed routing runs up to 64 iterations
+re-legalized. A partition repairs hold with a 25 ps margin and the top with
+10 ps: the lane's worst hold read +10.0 ps at global routing and -14.0 ps at
+sign-off, from ``evw_data`` into the write-back port registers (runs lane-r8
+and so-lane-r8). Detailed routing runs up to 64 iterations
 (``flow/scripts/route.tcl``). A timing ECO stage on the routed database
 (``flow/scripts/eco.tcl``) follows. With ``ECO`` = 3, the setting of the eigen
 partition, it moves no cell and no wire: on each path that the extracted
