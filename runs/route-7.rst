@@ -193,6 +193,9 @@ from the pin did the repair add one; the stitch now keeps that buffer and
 moves it to the pin (tested on the lane's grid database, not yet through a
 layout). The configuration now gives the two inputs 0.6 ns, and a partial
 run of ``sdc`` alone on the same layout passes (so-lane-r8-sdc). The hold
+miss arose between global routing (+10.0 ps after a repair with 10 ps of
+margin) and sign-off, so the partitions now repair hold at global routing
+with 25 ps. The hold
 and setup misses need new cells and so a route of the lane; the ECO stage's
 routing modes have still not ended a run. The scan shift simulation passes
 on lane-r8's routed netlist (4 chains, 29 clock gates), as do the SLVT and
