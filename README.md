@@ -37,7 +37,7 @@ partitions' earlier views and fails as listed in `signoff/pending`; no top
 run has used the new partition views, the top RTL changes or the
 reserved-track global route yet.
 
-This session's flow changes, each at a cause read in a report
+The latest flow changes, each at a cause read in a report
 (`runs/route-7.rst`):
 - the partitions' free clock is built as a tree again (a buffer put on the
   port's net for each SRAM had made the tree builder skip it, so the eigen
@@ -55,7 +55,8 @@ This session's flow changes, each at a cause read in a report
   threshold voltage without touching a wire (closed the eigen partition);
 - the top's global route sees the reserved M6 tracks over the partitions
   (probe top-band-3);
-- scan outputs keep a buffer at the pin.
+- scan outputs keep a buffer at the pin, and the partitions repair hold at
+  global routing with a 25 ps margin (neither yet through a layout).
 
 The late change is specified (coefficient gains, Q2.10 per user and
 coefficient) and written as an RTL and test patch in `eco/` with its design
