@@ -346,6 +346,37 @@ bench, and each was seen to fail on its mutant:
   rescanning after it is done, which overwrites the rank order while the
   stalled unload still reads it.
 
+The partitions' own sign-off runs draw their mutants in the partition's RTL
+and run the same bench. In runs so-lane-r8 and so-eigen-r6b both pass their
+bars, and these mutants survive. They have not yet been examined, and no
+check has been added for them:
+
+============ ======== ===========================================================
+Run          Mutant   Change
+============ ======== ===========================================================
+so-lane-r8   14       ``spe_lane_update``: ``start`` stuck at 1 in ``busy | start``
+                      (clock-gate enable)
+so-lane-r8   16       ``spe_lane_readout``: ``write_pointer == entry`` stuck at 1
+                      in the queue entries' clock-gate enable
+so-lane-r8   20       ``spe_lane_writeback``: reset value of ``evw_ready`` inverted
+so-lane-r8   22       ``spe_lane_output``: ``element_valid`` inverted in the
+                      beat-full condition
+so-lane-r8   96       ``spe_lane_readout``: the update engine's SRAM hold ignored
+                      in ``sram_request`` (control draw)
+so-lane-r8   106      ``spe_lane_project``: ``step <= 97`` inverted in
+                      ``in_flight`` (control draw)
+so-lane-r8   108      ``spe_lane_registers``: bit 22 of ``VECTOR_COUNT`` stuck at 0
+                      (control draw)
+so-eigen-r6b 3        ``spe_eigen_select``: ``rank[1]`` stuck at 0 in the order
+                      update
+so-eigen-r6b 15       ``spe_eigen_rotator``: a bit of the lower saturation bound
+                      inverted
+so-eigen-r6b 94       ``spe_eigen_rotator``: ``busy | valid[stage]`` inverted
+                      (control draw)
+so-eigen-r6b 95, 98   ``spe_eigen_rotator``: ``valid[stage]`` stuck at 1 in
+                      ``busy`` (control draw)
+============ ======== ===========================================================
+
 Limits of the bench
 -------------------
 
