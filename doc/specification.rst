@@ -27,22 +27,33 @@ eigen       spe_eigen   ``u_eigen``                Jacobi eigen decomposition of
 =========== =========== ========================== =====================================================
 
 The size parameter is ``ROT_PIPES`` of ``spe_eigen``, the number of rotation
-pipelines (1 to 3, planned 2). It is set on the placed cell count to bring
-the whole design nearest 122,000 cells, which gives 1: the design came out at
-about 287,000 placed cells with one pipeline (the synthesis and placement
-records in ``runs/`` give the counts), and a second pipeline adds about
-26,000 cells and more flops than the eigen partition's four scan chains
-hold.
+pipelines (1 to 3, planned 2). It is set to 1, the setting that brings the
+design nearest the first estimate of about 122,000 placed cells. The design as
+built is larger, about 300,000 placed cells with one pipeline, because the
+lane's sixteen 16x16 multipliers and the eigen partition's CORDIC pipeline
+need far more cells than that estimate allowed, and no function may be cut. A
+second pipeline would add about 26,000 cells and more flops than the eigen
+partition's four scan chains hold.
 
-================ ============ ===============================================
-Level            Cells (plan) Memories
-================ ============ ===============================================
-spe_lane (each)  23,000       3 x fakeram_256x128 (two covariance, one
-                              eigenvector)
-spe_eigen        19,000       2 x fakeram7_64x256 (double buffer for A and W)
-spe_top          11,000       none
-total            122,000      14
-================ ============ ===============================================
+The table gives the first estimate, the count as built, and the cap on the
+synthesized count. The cap is 1.5 times the ``cells`` figure of each level's
+limits, and it is what sign-off's size check holds the synthesized netlist to
+(buffers and ties aside).
+
+================ ========== ============ ================ ============= ===============================================
+Level            Estimate   Synthesized  Cap (synthesis)  Placed        Memories
+================ ========== ============ ================ ============= ===============================================
+spe_lane (each)  23,000     49,711       69,000           58,261        3 x fakeram_256x128 (two covariance, one
+                                                                        eigenvector)
+spe_eigen        19,000     42,882       57,000           46,335        2 x fakeram7_64x256 (double buffer for A and W)
+spe_top          11,000     17,424       33,000           21,009        none
+total            122,000                                  about 300,000 14
+================ ========== ============ ================ ============= ===============================================
+
+The synthesized counts are those of sign-off's size check in runs so-lane-r8,
+so-eigen-r6b and top-r7 (the top's present RTL), the placed counts (taps and
+macros out) those of the detailed placements of layouts lane-r8 and eigen-r6
+and of run top-r4.
 
 Data flow
 ---------

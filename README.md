@@ -110,10 +110,10 @@ Open (each in `signoff/pending`):
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
 - the late change's ECO stage on the lane's database, its sign-off
   configurations, the hand-off views target and release 1.0;
-- the size: about 287,000 placed cells against the specification's 122,000;
+- the size: about 300,000 placed cells against the first estimate of about
+  122,000 (the specification's size table gives both per level);
 - the top has three core-clock scan chains instead of the plan's two (24
-  scan pins), because it has 4,801 core-clock flops;
-- the locked cell figures are twice the requirements'.
+  scan pins), because it has 4,801 core-clock flops.
 
 ## Targets and measured figures
 
@@ -131,7 +131,8 @@ top rest on the partitions' abstracts and are estimates.
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
-| cells as placed | about 122,000 | 286,966 (4 x 55,095 + 45,577 + 21,009) | lane-6, eigen-6, top-r4 |
+| cells as placed | first estimate about 122,000 | about 300,000 (4 x 58,261 + 46,335 + 21,009) | lane-r8, eigen-r6, top-r4 |
+| cells as synthesized | lane 69,000, eigen 57,000, top 33,000 (1.5 x the limits' `cells`) | 49,711, 42,882, 17,424 | so-lane-r8, so-eigen-r6b, top-r7 |
 | SRAMs | 14 | 14 | RTL |
 | SLVT share | 32% at each level | lane 12.9%, eigen 10.7%, top 3.4% (final) | `flow/check_targets.py` on lane-r8 and eigen-r6, `make targets-spe_top` on top-r6d |
 | starting utilization | lane 54%, eigen 52% | 54.0%, 51.6% | same |
