@@ -119,7 +119,7 @@ route-$(1): grt-$(1)
 eco-$(1): route-$(1)
 	$$(call run_stage,$(1),eco,build/$(1)/eco.odb,build/$(1)/routed.odb $(FLOW_SCRIPTS) flow/scripts/eco.tcl \
 	  constraints/$(1).sdc $$(call block_views,$(1)),MAX_LAYER=$($(1)_MAX_LAYER) ECO=$($(1)_ECO) \
-	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS))
+	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS))
 
 final-$(1): eco-$(1)
 	$$(call run_stage,$(1),final,build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef,\

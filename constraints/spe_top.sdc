@@ -43,6 +43,8 @@ set_output_delay {*}$fabric -min 0 $ahb_out
 
 # Test ports
 # Chain 23 runs on hclk and the other chains on clk, and scan_en reaches both domains.
+# The lanes' Liberty views time scan_in against clk whatever scan_en holds, so sign-off's
+# func mode does too. The shift paths into the lanes are therefore closed at the core clock.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
   scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]

@@ -33,16 +33,17 @@ spe_top_MAX_LAYER := M7
 spe_top_ROUTE_END_ITER := 3
 
 # Timing ECO on the routed database (flow/scripts/eco.tcl): 1 repairs hold, 2 also slew,
-# fanout and setup by sizing, 3 only swaps hold-short cells to a slower threshold voltage
-# and keeps every wire, 0 keeps the routed database. Modes 1 and 2 route every net again
+# fanout and setup by sizing, 3 only swaps threshold voltages (hold-short cells slower,
+# setup-short cells faster) and keeps every wire, 0 keeps the routed database. Modes 1 and 2 route every net again
 # from its guide, at the route stage's cost, and their one whole run with the router so far
 # (lane-eco-5) was stopped at a 20 GB memory watch in the router's second iteration
 # (runs/route-6.rst), so they stay off until a run has ended and been judged. At the top
 # the stage stays off while the router stops with violations left.
-spe_lane_ECO := 0
+spe_lane_ECO := 3
 spe_eigen_ECO := 3
 spe_top_ECO := 0
 ECO_HOLD_MARGIN_PS := 5
+ECO_SETUP_MARGIN_PS := 3
 MIN_LAYER := M2
 
 # Power grid: the layer of the supply pins

@@ -468,13 +468,16 @@ if {[llength $partition_masters]} {
 detailed_placement
 
 # Repair
-# The SDC is read again now that the tree is built, so that the port budgets count from
-# the registers' mean clock arrival.
+# The SDC is read again now that the tree is built and its wires are estimated. The port
+# budgets count from the register nearest the mean clock arrival, which the SDC picks as it
+# is read: picked on the tree without wires, the lane's reference register sat 20 ps off the
+# fast corner's mean, and its input hold read +5.5 ps where sign-off read -14.0 ps (lane-r8).
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
 read_flow_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 {*}$setup_repair_flags
 # The resizer stops at 20% of the instances in hold buffers by default (RSZ-0060); the

@@ -30,6 +30,13 @@ proc read_extracted {database} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+
+  # Port budgets from the mean clock arrival on the extracted wires, then the loads again
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
   file delete $spef
 }
 
@@ -57,37 +64,50 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps (extracted)" $setup_befor
 # next slower threshold voltage of the same size (SLVT to LVT to RVT), whose layout differs
 # only in the implant layers, where setup through the cell keeps 30 ps. The eigen partition
 # missed hold by 0.6 ps at one input (run so-eigen-r6), which did not warrant routing the
-# whole partition again.
+# whole partition again. Setup misses get the opposite swap (RVT to LVT to SLVT) where hold
+# through the cell keeps 15 ps, since the lane missed setup by 8.3 ps at nine endpoints
+# inside its update engine (run so-lane-r8).
+proc path_cells {delay margin} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} continue
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+proc swap_flavour {names flavours check keep} {
+  set count 0
+  foreach name $names {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    if {[llength [get_pins -quiet $name/CLK]] || ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} continue
+    if {![dict exists $flavours $flavour]} continue
+    set target [[ord::get_db] findMaster $base[dict get $flavours $flavour]]
+    if {$target eq "NULL"} continue
+    set other [find_timing_paths -through [get_pins -of_objects [get_cells $name] -filter "direction == output"] \
+      -path_delay $check]
+    if {[llength $other] && [get_property [lindex $other 0] slack] < $keep} continue
+    $inst swapMaster $target
+    incr count
+  }
+  return $count
+}
+
 if {$::env(ECO) == 3} {
-  set margin $::env(ECO_HOLD_MARGIN_PS)
   set swapped 0
-  for {set round 0} {$round < 4} {incr round} {
-    set cells {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $margin] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq "" || [get_property $pin direction] ne "output"} continue
-        dict set cells [get_full_name $cell] 1
-      }
-    }
-    set count 0
-    foreach name [dict keys $cells] {
-      set inst [sta::sta_to_db_inst [get_cells $name]]
-      set master [[$inst getMaster] getName]
-      if {[llength [get_pins -quiet $name/CLK]] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} continue
-      set target [[ord::get_db] findMaster $base[dict get {SL L L R} $flavour]]
-      if {$target eq "NULL"} continue
-      set setup [find_timing_paths -through [get_pins -of_objects [get_cells $name] -filter "direction == output"] \
-        -path_delay max]
-      if {[llength $setup] && [get_property [lindex $setup 0] slack] < 30.0} continue
-      $inst swapMaster $target
-      incr count
-    }
-    incr swapped $count
-    puts [format "eco: round %d, %d cells to a slower threshold voltage, hold %.1f ps" $round $count [worst_slack -min]]
-    if {!$count} break
+  for {set round 0} {$round < 6} {incr round} {
+    set slower [swap_flavour [path_cells min $::env(ECO_HOLD_MARGIN_PS)] {SL L L R} max 30.0]
+    set faster [swap_flavour [path_cells max $::env(ECO_SETUP_MARGIN_PS)] {R L L SL} min 15.0]
+    incr swapped [expr {$slower + $faster}]
+    puts [format "eco: round %d, %d cells slower and %d faster, setup %.1f ps, hold %.1f ps" \
+      $round $slower $faster [worst_slack -max] [worst_slack -min]]
+    if {!$slower && !$faster} break
   }
   save_stage eco
   set setup_after [worst_slack -max]

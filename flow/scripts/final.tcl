@@ -30,6 +30,11 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 
+# Port budgets from the mean clock arrival on the extracted wires
+read_flow_constraints
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+
 report_summary final [dict create setup_wns_ps [worst_slack -max] setup_tns_ps [total_negative_slack -max] \
   hold_wns_ps [worst_slack -min] hold_tns_ps [total_negative_slack -min] \
   instances [llength [[ord::get_db_block] getInsts]] cell_area_um2 [std_cell_area]]

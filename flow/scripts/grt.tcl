@@ -70,6 +70,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report
 
+# Port budgets from the mean clock arrival on the routed wires
+estimate_parasitics -global_routing
+read_flow_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 {*}$setup_repair_flags
 # The resizer stops at 20% of the instances in hold buffers by default (RSZ-0060); the
