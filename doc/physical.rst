@@ -427,19 +427,33 @@ clocks on M4 and above and a 25% capacity reduction on every layer
 (``flow/scripts/grt.tcl``). The design is repaired on the global-route
 parasitics, for slew and capacitance first and then for setup and hold, and
 re-legalized. A partition repairs hold with a 25 ps margin and the top with
-10 ps: the lane's worst hold read +10.0 ps at global routing and -14.0 ps at
-sign-off, from ``evw_data`` into the write-back port registers (runs lane-r8
-and so-lane-r8). Detailed routing runs up to 64 iterations
-(``flow/scripts/route.tcl``). A timing ECO stage on the routed database
-(``flow/scripts/eco.tcl``) follows. With ``ECO`` = 3, the setting of the eigen
-partition, it moves no cell and no wire: on each path that the extracted
-parasitics show within 5 ps of a hold miss, data-path cells go to the next
-slower threshold voltage of the same size, whose layout differs only in the
-implant layers, where setup through them keeps 30 ps. The eigen partition
-missed hold by 0.6 ps at one input (run so-eigen-r6), and the stage moved
-nine cells (run eigen-r6). ``ECO`` = 1 and 2 repair hold, and slew and setup
+10 ps.
+
+The port budgets count from the register whose clock arrival is nearest the
+mean, and the SDC picks that register when it is read. Every stage that
+repairs timing therefore reads the SDC again once its wires are estimated or
+extracted. Picked on the tree alone, before any wire was estimated, the
+lane's reference register sat 20 ps after the fast corner's mean on the
+routed lane, so the flow read the input hold from ``evw_data`` into the
+write-back port registers as +5.5 ps where sign-off read -14.0 ps (layout
+lane-r8, run so-lane-r8). Read after the extraction, the flow gives -14.0 ps
+as well.
+
+Detailed routing runs up to 64 iterations (``flow/scripts/route.tcl``). A
+timing ECO stage on the routed database (``flow/scripts/eco.tcl``) follows.
+With ``ECO`` = 3, the setting of both partitions, it moves no cell and no
+wire. On each path that the extracted parasitics show within 5 ps of a hold
+miss, data-path cells go to the next slower threshold voltage of the same
+size, whose layout differs only in the implant layers, where setup through
+them keeps 30 ps. On each path within 3 ps of a setup miss, cells go to the
+next faster threshold voltage where hold through them keeps 15 ps. The eigen
+partition missed hold by 0.6 ps at one input (run so-eigen-r6), and the
+stage moved nine cells (run eigen-r6). On the routed lane-r8 the stage took
+setup from -8.3 to +3.3 ps with 101 cells made faster, and hold from -13.7
+to -9.4 ps with 59 made slower, where the input paths have no slower cell
+left (run eco-lane-r8b). ``ECO`` = 1 and 2 repair hold, and slew and setup
 as well, with new cells, and then route every signal net again from its
-guide; they stay off, since their router costs as much as the route stage.
+guide. They stay off, since their router costs as much as the route stage.
 The final stage fills every empty site with
 decap and filler cells, connects the supplies, and writes the database, the
 DEF, the netlist without physical cells and the extracted SPEF

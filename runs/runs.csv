@@ -113,3 +113,5 @@ so-eigen-r6,spe_eigen,6aaf947 (eigen-r6 final layout; whole signoff run),sign-of
 so-eigen-r6b,spe_eigen,2e85a2b (eigen-r6 after the ECO stage's threshold-voltage swaps; whole signoff run with --record),sign-off (SIGNOFF PASS),2.5,0,1.2,0,0,6958,,route-7.rst
 so-lane-r8,spe_lane,69f0302 (lane-r8 final layout; whole signoff run),sign-off (fails electrical at scan_out[1] and sdc on the configuration's budget of two inputs; slack open; ir only on a stale pending row),-8.3,-0.031,-14.0,0,0,8307,,route-7.rst
 so-lane-r8-sdc,spe_lane,8bc5fe7 (lane-r8 final layout; signoff --only sdc with the configuration's new input budgets),sign-off partial (sdc passes),,,,not run,not run,8307,,route-7.rst
+eco-lane-r8,spe_lane,snapshot 8 (lane-r8 routed database),timing ECO mode 3 with setup swaps (SDC read before extraction),3.3,,-0.7,not run,not run,,,route-8.rst
+eco-lane-r8b,spe_lane,snapshot 8 (lane-r8 routed database),timing ECO mode 3 with setup swaps (SDC read again after extraction),3.3,,-9.4,not run,not run,,,route-8.rst
