@@ -1,0 +1,60 @@
+Port budgets on estimated wires, threshold-voltage swaps for setup
+==================================================================
+
+The flow's input hold was 20 ps too kind
+----------------------------------------
+
+Sign-off failed the lane's hold by 14.0 ps at the fast corner, from
+``evw_data[83]`` through its port buffer into the write-back port register
+``u_writeback.sram_write_data[83]`` (run so-lane-r8), while the flow's own
+analysis of the same routed database, extracted by the ECO stage, read
+-0.7 ps for the whole lane and a positive slack on that path (run
+eco-lane-r8). The port budgets count from the register whose clock arrival
+is nearest the mean, and ``at_mean_arrival`` picks that register as the SDC
+is read. The flow read the SDC right after the tree was built, or right
+after loading a routed database, with no wire estimated yet. Sign-off reads
+its SPEF first. The two picked different registers:
+
+::
+
+   sign-off, FF:  u_output.beats[253]$_DFF_P_/CLK              arrival 183.4 ps
+   flow, fast:    u_writeback.sram_write_data[112]$_DFF_P_/CLK  arrival 202.9 ps
+
+The same session with only the fast corner, the SDC read after the lane's
+final SPEF, gives sign-off's figure to the picosecond:
+
+::
+
+   u_writeback.sram_write_data[83]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  248.61  234.62  -13.99 (VIOLATED)
+
+Reading the SDC a second time after the SPEF gives the same, so a stage
+can pick the register again once its wires are known. The clock-tree,
+global-route, ECO and final stages now read the SDC again on the estimated
+or extracted wires before they repair or report (7bdf09d). Every input
+hold repair before this ran against a reference up to 20 ps late, which is
+also why the lane's hold moved by 24 ps from global routing to sign-off
+(runs lane-r8, so-lane-r8).
+
+Threshold-voltage swaps for setup
+---------------------------------
+
+The lane's last setup miss, -8.3 ps at nine endpoints inside the update
+engine (so-lane-r8), sits on paths whose cells are mostly RVT and LVT. The
+ECO stage's mode 3, which swapped hold-short cells to a slower threshold
+voltage, now also swaps setup-short cells to the next faster one, where
+hold through the cell keeps 15 ps. Neither moves a cell or a wire.
+
+============================ ============ ============ ============
+lane-r8 routed, extracted    before       eco-lane-r8  eco-lane-r8b
+============================ ============ ============ ============
+SDC read                     before SPEF  before SPEF  after SPEF
+setup                        -8.3 ps      +3.3 ps      +3.3 ps
+hold                         -0.7 ps      -0.7 ps      -9.4 ps
+hold before the stage                     -0.7 ps      -13.7 ps
+cells made faster                         101          101
+cells made slower                         3            59
+============================ ============ ============ ============
+
+The hold misses that remain are the input paths, whose two buffers are
+already RVT. They need the hold repair at global routing with the right
+reference, which the rebuilt lane gets.
