@@ -3,7 +3,7 @@
 # Flow targets (LEVEL is spe_lane, spe_eigen or spe_top):
 #   make synth-LEVEL floorplan-LEVEL pdn-LEVEL gplace-LEVEL place-LEVEL timing-LEVEL
 #   make cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL final-LEVEL gds-LEVEL
-#   make views-LEVEL        abstract LEF and Liberty of a partition (VIEW_SOURCE=final, cts or placed)
+#   make views-LEVEL        abstract LEF and Liberty of a level (VIEW_SOURCE=final, cts or placed)
 #   make picture-LEVEL      PNG of the placed level
 #   make place              every level through detailed placement and timing
 #   make gds                every level to GDS
@@ -13,8 +13,11 @@
 #   make ci-early           signoff --early on every level (early-LEVEL for one)
 #   make check-floorplan    floorplan and scan targets on the placed levels
 #   make eco-rtl eco-test   the late change's coefficient gains, patched into a copy in build/eco
+#   make handoff-before     GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/handoff/before
+#   make handoff-after      the same from the ECO's layouts, in build/handoff/after (handoff: both)
 # A stage reruns only when the content of its inputs or its command changes.
 # BLOCK_VIEWS_READY=1 takes the partitions' views and GDS as they are in build/ for the top.
+# LAYOUTS_READY=1 takes every level's final layout files as they are in build/ for the views.
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -76,7 +79,7 @@ run_stage = $(STAGE) $(2)$(6)-$(1) --log build/$(1)/logs/$(2)$(6).log --outputs 
   env $(call level_env,$(1)) $(5) $(OPENROAD) flow/scripts/$(2).tcl
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) timing-$(1) views-$(1) picture-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) timing-$(1) picture-$(1) \
   cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
 
 floorplan-$(1): synth-$(1) $(if $(BLOCK_VIEWS_READY),,$(addprefix views-,$($(1)_BLOCKS)))
@@ -133,12 +136,6 @@ gds-$(1): final-$(1) $(if $(BLOCK_VIEWS_READY),,$(addprefix gds-,$($(1)_BLOCKS))
 	    GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
 	    -rd in_files="$$(call gds_files,$(1))" -rd seal_file= -rd out_file=build/$(1)/final.gds \
 	    -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= -r $$(FLOW_HOME)/util/def2stream.py'
-
-views-$(1): $(VIEW_SOURCE:placed=place)-$(1)
-	$$(call run_stage,$(1),views,build/$(1)/views/$(1).lef,$$(call view_inputs,$(1)),VIEW=lef VIEW_SOURCE=$(VIEW_SOURCE),_lef)
-	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_slow.lib,$$(call view_inputs,$(1)),VIEW=slow VIEW_SOURCE=$(VIEW_SOURCE),_slow)
-	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_fast.lib,$$(call view_inputs,$(1)),VIEW=fast VIEW_SOURCE=$(VIEW_SOURCE),_fast)
-	$$(call run_stage,$(1),views,build/$(1)/views/$(1)_typical.lib,$$(call view_inputs,$(1)),VIEW=typical VIEW_SOURCE=$(VIEW_SOURCE),_typical)
 endef
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -148,16 +145,101 @@ gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach sram,$($(1)_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
   $(foreach block,$($(1)_BLOCKS),build/$(block)/views/$(block).lef)
 gds_files = $(CELL_GDS) $(foreach block,$($(1)_BLOCKS),build/$(block)/final.gds)
-view_inputs = build/$(1)/$(VIEW_SOURCE).odb $(if $(filter final,$(VIEW_SOURCE)),build/$(1)/final.spef) $(FLOW_SCRIPTS) flow/scripts/views.tcl constraints/$(1).sdc
 timing_inputs = build/$(1)/placed.odb $(FLOW_SCRIPTS) flow/scripts/timing.tcl constraints/$(1).sdc \
   constraints/$(1)_$(2).sdc $(call block_views,$(1))
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Views
+# Each level's views are written in its folder: LEF and Liberty for the top (VIEW_SOURCE sets
+# the stage), and for the hand-off the SDC of each mode as read on the final layout. The
+# ECO writes the changed lane to build/spe_lane_eco and the top with four changed lanes to
+# build/spe_top_eco, and their views are written the same way, the changed top's from the
+# changed lane's. layout-NAME stops when a folder lacks one of its final files.
+# view_stage LEVEL, folder, view, output, partitions' folders, source stage, more environment
+view_stage = $(STAGE) $(2)/views/$(4) --log $(2)/logs/views-$(4).log --outputs $(2)/views/$(4) \
+  --inputs $(call view_inputs,$(1),$(2),$(3),$(5),$(6)) -- \
+  env $(call level_env,$(1)) LEVEL_DIR=$(2) BLOCK_DIRS="$(5)" MAX_LAYER=$($(1)_MAX_LAYER) \
+  VIEW=$(3) VIEW_SOURCE=$(6) $(7) $(OPENROAD) flow/scripts/views.tcl
+view_inputs = $(2)/$(5).odb $(if $(filter final,$(5)),$(2)/final.spef) $(FLOW_SCRIPTS) flow/scripts/views.tcl \
+  constraints/$(1).sdc $(if $(filter sdc,$(3)),constraints/$(1)_func.sdc constraints/$(1)_shift.sdc) \
+  $(if $(filter-out lef,$(3)),$(foreach corner,slow typical fast,\
+    $(join $(addsuffix /views/,$(4)),$(addsuffix _$(corner).lib,$($(1)_BLOCKS)))))
+
+# views_rules NAME, LEVEL, partitions' names, source stage, prerequisites of the views
+define views_rules
+.PHONY: views-$(1) sdc-$(1) layout-$(1)
+views-$(1): $(5) $(if $(BLOCK_VIEWS_READY),,$(addprefix views-,$(3)))
+	$$(call view_stage,$(2),build/$(1),lef,$(2).lef,$(addprefix build/,$(3)),$(4))
+	$$(call view_stage,$(2),build/$(1),slow,$(2)_slow.lib,$(addprefix build/,$(3)),$(4))
+	$$(call view_stage,$(2),build/$(1),fast,$(2)_fast.lib,$(addprefix build/,$(3)),$(4))
+	$$(call view_stage,$(2),build/$(1),typical,$(2)_typical.lib,$(addprefix build/,$(3)),$(4))
+
+sdc-$(1): layout-$(1) $(if $(BLOCK_VIEWS_READY),,$(addprefix views-,$(3)))
+	$$(call view_stage,$(2),build/$(1),sdc,$(2)_func.sdc,$(addprefix build/,$(3)),final,MODE=func)
+	$$(call view_stage,$(2),build/$(1),sdc,$(2)_shift.sdc,$(addprefix build/,$(3)),final,MODE=shift)
+
+layout-$(1): $(if $(filter $(1),$(LEVELS)),$(if $(LAYOUTS_READY),,gds-$(1)))
+	@for file in final.odb final.v final.spef final.gds; do \
+	  test -f build/$(1)/$$$$file || { echo "layout-$(1): build/$(1)/$$$$file does not exist"; exit 1; }; \
+	done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level),$(level),$($(level)_BLOCKS),$(VIEW_SOURCE),\
+  $(if $(LAYOUTS_READY),layout-$(level),$(VIEW_SOURCE:placed=place)-$(level)))))
+$(eval $(call views_rules,spe_lane_eco,spe_lane,,final,layout-spe_lane_eco))
+$(eval $(call views_rules,spe_top_eco,spe_top,spe_lane_eco spe_eigen,final,layout-spe_top_eco))
+
 include flow/checks_layout.mk flow/checks_sim.mk
 
 place: $(addprefix timing-,$(LEVELS))
 gds: $(addprefix gds-,$(LEVELS))
+
+# Hand-off views
+# Each level's GDS, LEF, Liberty, netlist, SPEF and SDC go to build/handoff/before/LEVEL/,
+# and after the late change's ECO (changed lane, eigen partition as it is, changed top) to
+# build/handoff/after/LEVEL/, each half with a MANIFEST of the files and their sources.
+# After make gds, make handoff-before finds every stage up to date and only writes the views.
+# handoff-after takes build/spe_lane_eco and build/spe_top_eco as the ECO left them and
+# stops if they are missing. LAYOUTS_READY=1 skips the stages of the frozen levels.
+HANDOFF_DIR := build/handoff
+handoff_before := spe_lane:spe_lane spe_eigen:spe_eigen spe_top:spe_top
+handoff_after := spe_lane:spe_lane_eco spe_eigen:spe_eigen spe_top:spe_top_eco
+
+# handoff_files LEVEL, folder: each file of the hand-off as name=source
+handoff_files = $(1).gds=$(2)/final.gds $(1).lef=$(2)/views/$(1).lef \
+  $(foreach corner,slow typical fast,$(1)_$(corner).lib=$(2)/views/$(1)_$(corner).lib) \
+  $(1).v=$(2)/final.v $(1).spef=$(2)/final.spef \
+  $(foreach mode,func shift,$(1)_$(mode).sdc=$(2)/views/$(1)_$(mode).sdc)
+level_of = $(firstword $(subst :, ,$(1)))
+folder_of = $(lastword $(subst :, ,$(1)))
+
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+ifneq ($(VIEW_SOURCE),final)
+$(error the hand-off views come from the final layout, not from VIEW_SOURCE=$(VIEW_SOURCE))
+endif
+endif
+
+# handoff_rules HALF, LEVEL, NAME
+define handoff_rules
+.PHONY: handoff-$(1)-$(2)
+handoff-$(1)-$(2): layout-$(3) views-$(3) sdc-$(3)
+	rm -rf $(HANDOFF_DIR)/$(1)/$(2)
+	mkdir -p $(HANDOFF_DIR)/$(1)/$(2)
+	for pair in $(call handoff_files,$(2),build/$(3)); do \
+	  cp $$$${pair#*=} $(HANDOFF_DIR)/$(1)/$(2)/$$$${pair%%=*} || exit 1; \
+	done
+endef
+
+$(foreach half,before after,$(foreach entry,$(handoff_$(half)),\
+  $(eval $(call handoff_rules,$(half),$(call level_of,$(entry)),$(call folder_of,$(entry))))))
+
+.PHONY: handoff handoff-before handoff-after
+handoff: handoff-before handoff-after
+
+handoff-before handoff-after: handoff-%: $(addprefix handoff-%-,$(LEVELS))
+	$(PYTHON) flow/handoff_manifest.py --half $* --out $(HANDOFF_DIR)/$*/MANIFEST \
+	  $(foreach entry,$(handoff_$*),$(foreach pair,$(call handoff_files,$(call level_of,$(entry)),build/$(call folder_of,$(entry))),$(call level_of,$(entry))/$(pair)))
 
 # Checks for CI
 # The lane runs through global placement, whose stage stops on an unconstrained endpoint,
