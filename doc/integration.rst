@@ -55,21 +55,211 @@ users involved.
 Hand-off views
 --------------
 
-``make`` builds every view from the repository and the installed tools. The
-views are written under ``build/``; none of them is committed.
+The views are built from the repository and the installed tools, and none
+of them is committed. ``make handoff-before`` writes every level as the
+flow builds it, and ``make handoff-after`` every level after the late
+change's ECO (``make handoff`` does both). Each level gets a folder of its
+own under ``build/handoff/before/`` or ``build/handoff/after/``, and each half
+gets a ``MANIFEST`` that lists every file with its size, its SHA-256, the
+build file it was copied from and the script that wrote it. The RTL, the
+reference model (``model/spe``) and the commented constraints stay in the
+repository itself.
 
-============================ ====================================================
-View                         Content
-============================ ====================================================
-RTL                          ``rtl/`` (SystemVerilog, one module per file)
-reference model              ``model/spe`` (Python, bit-accurate)
-constraints                  ``constraints/``: one SDC per level and mode
-                             (``func``, ``shift``)
-netlists                     synthesized and placed netlists per level
-abstracts                    LEF and Liberty (slow and fast corner) of each
-                             partition, for the top
-GDS, SPEF                    after routing (not built yet, see the README)
-============================ ====================================================
+============================= ================================================
+File                          Content
+============================= ================================================
+``LEVEL.gds``                 layout of the routed and filled level, streamed
+                              from its DEF, with the partitions' own GDS
+                              merged in at the top
+``LEVEL.lef``                 abstract: outline, pins, supply pins and
+                              obstructions
+``LEVEL_slow.lib``,           timing model of the level's ports at the slow
+``LEVEL_fast.lib``            and fast corners, from the final layout with
+                              its extracted parasitics
+``LEVEL_typical.lib``         the same at the typical corner, for power
+``LEVEL.v``                   final netlist without tap, filler and decap
+                              cells
+``LEVEL.spef``                parasitics of the final layout
+``LEVEL_func.sdc``,           constraints of functional and scan shift mode,
+``LEVEL_shift.sdc``           as read on the final layout
+============================= ================================================
+
+The SDC files are the committed ones (``constraints/LEVEL_func.sdc`` and
+``constraints/LEVEL_shift.sdc``) read on the final layout at all three
+corners and written out again by OpenSTA. Every port budget then names the
+register clock pin whose arrival is nearest the level's mean, so the file
+needs nothing but an STA tool, but it keeps none of the comments. The
+reasons for each exception are in the committed files. Note that the
+sign-off command reads the committed SDC once for each corner and picks
+that corner's pin, while the written file names one pin for all three
+corners. On the lane-r8 layout in functional mode at the slow corner, the
+written file gave the same setup slack (-8.3 ps) and a hold slack of
+-12.8 ps against -13.3 ps from the committed file, because the worst hold
+path is an input path whose budget counts from that pin.
+
+The ECO changes the lane and keeps its outline, pins and M6 reservation.
+After it, ``spe_lane`` is the changed lane, ``spe_eigen`` is the same
+partition as before, and ``spe_top`` is the top with its four lanes
+changed. The changed lane's LEF and Liberty are written from its own
+final database in the same way as the frozen lane's, and the changed top's
+Liberty reads the changed lane's views. ``make handoff-after`` stops with
+an error when the ECO's layouts are missing.
+
+So far the target has been run with ``LAYOUTS_READY=1`` on the lane-r8,
+eigen-r6 and top-r6d layouts. The partitions' LEF and Liberty came out
+identical to the views that the flow had written for the top from the same
+layouts. The top-r6d layout was built on earlier partition views, so its
+views show that the target works and do not describe a consistent top.
+The after half has run only on copies of these layouts in the ECO's
+folders, and has not yet seen a changed lane.
+
+How the top uses the partitions
+-------------------------------
+
+The top places four copies of the lane and one eigen partition as hard
+macros and reads a different view of them in each step.
+
+=============================== ================================================
+Step at the top                 Partition view
+=============================== ================================================
+floorplan, placement, detailed  LEF abstract with the M6 reservation
+routing
+global routing                  a copy of the LEF without M6 obstructions, with
+                                two thirds of the M6 capacity over each
+                                partition taken away
+timing and repair at every      Liberty of the slow and fast corners
+stage
+power                           Liberty of the typical corner
+GDS stream-out                  the partition's own GDS, merged by cell name
+flat timing                     netlists of all three levels, the top's SPEF,
+                                and each partition's SPEF read under its
+                                instance
+=============================== ================================================
+
+A partition routes up to M6 and leaves every third M6 track to the top's
+ingress and write-back buses. Its abstract blocks M6 everywhere except
+those tracks, which sit at y = 0.016 + 0.192k um in partition coordinates.
+The top must place the partitions at multiples of 0.192 um and never mirror
+them, so that the reserved tracks fall on its own M6 tracks. The top routes
+up to M7. Its own abstract, for the die, blocks every layer from M1 to M9
+over the whole block and gives the supply pins as its M9 straps.
+
+The Liberty views are written by ``write_timing_model``, one corner in each
+session, because with several corners loaded the tool gives every view the
+slow clock-to-output. The driving cell is taken out of the SDC first, since the
+tool would otherwise count it into every arc. Every data input carries a
+``max_transition`` of 320 ps, so that the top's repair keeps the slew at a
+partition pin within the sign-off limit. Note that ``write_timing_model``
+lists ``VDD`` and ``VSS`` as plain input pins without ``pg_pin`` groups,
+and that they get the same limit.
+
+The partitions' Liberty views time only the path from a pin to the first
+register and from the last register to a pin. Paths inside a partition are
+judged at the top only by flat timing (``make flat-timing``), which links
+the three netlists and reads each partition's SPEF under each of its
+instances.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's own
+registers. An input delay is the part of the cycle that the outside uses
+before the pin, and an output delay the part that it uses after the pin,
+up to the setup of its register. Every port is driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The hold budget is 0 ps at
+every port (``-min 0``), so each side holds its own inputs for the hold
+time of its registers. In shift mode every clock runs at 10 ns.
+
+=========== ============================================ ======== =========
+Level       Ports                                        Input    Output
+=========== ============================================ ======== =========
+spe_lane    ``vout_ready``, ``cov_rsp_ready``            600 ps
+spe_lane    every other input, every output              700 ps   750 ps
+spe_eigen   every input, every output                    700 ps   750 ps
+spe_lane,   every port in shift mode                     3.5 ns   3.5 ns
+spe_eigen
+spe_top     ``ing_*`` (from the beamformer)              410 ps   410 ps
+spe_top     ``egr_*`` (to the weight calculator)         560 ps   560 ps
+spe_top     ``ahb_*`` (on ``hclk``)                      2.0 ns   2.0 ns
+spe_top     ``scan_in``, ``scan_en``, ``scan_out``       410 ps   410 ps
+spe_top     every port in shift mode                     3.0 ns   3.0 ns
+=========== ============================================ ======== =========
+
+``vout_ready`` and ``cov_rsp_ready`` enable the clock gates of the lane's
+output registers, which see the clock ahead of the registers' mean, so
+they have 100 ps less than the other inputs. At the top, ``rst_n`` and
+``hresetn`` are asynchronous. Their delay to the reset synchronizers is
+bounded to 1.0 ns without clock latency and they have no hold check.
+``scan_in[23]``, ``scan_out[23]`` and ``scan_en`` are timed on ``hclk`` as
+well as ``clk``.
+
+Clock arrival
+-------------
+
+A partition builds its own clock tree, and its budgets count from the mean
+arrival at its registers. The user of a partition must therefore drive its
+``clk`` pin early by the partition's insertion delay, so that the
+partition's registers see the clock together with the user's own. The mean
+of the partition's registers must lie within 30 ps of the mean of the
+user's registers, which ``make clock-report`` checks on the top at the slow
+and fast corners. Each Liberty view carries the insertion delay as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, and
+the top's clock-tree stage aims at their midpoint.
+
+=========== ======== ============================ ============================
+Partition   Corner   Insertion delay, rise        Midpoint
+=========== ======== ============================ ============================
+spe_lane    slow     263.9 to 420.6 ps            342.2 ps
+spe_lane    typical  200.6 to 312.7 ps            256.7 ps
+spe_lane    fast     165.4 to 252.3 ps            208.8 ps
+spe_eigen   slow     337.9 to 435.6 ps            386.7 ps
+spe_eigen   typical  254.5 to 324.5 ps            289.5 ps
+spe_eigen   fast     207.3 to 262.5 ps            234.9 ps
+=========== ======== ============================ ============================
+
+These figures are read from the views of the lane-r8 and eigen-r6 layouts.
+They move with every layout of a partition, so a top must be balanced to
+the views that it is timed with. On the top-r6 layout the partitions'
+registers still saw the clock 82 to 222 ps ahead of the top's at the slow
+corner (run clock-final-1), which is listed as an open item.
+
+The top is used in the die in the same way. Its budgets count from the
+mean arrival at its own registers, and its Liberty view carries the
+insertion delay of ``clk`` and ``hclk``.
+
+Parasitics
+----------
+
+``final.spef`` is extracted once by OpenRCX with the ASAP7 platform's rules
+(``flow/scripts/final.tcl``). Those rules hold a single model and no
+process corners, so one extraction serves the slow, typical and fast
+timing alike, and no SPEF is written per corner. The sign-off command
+extracts again from the final database and writes one file per corner. On
+the lane-r8 layout its three files (run so-lane-r8) were identical to each
+other and to the flow's ``final.spef`` except for the date line.
+
+Estimates
+---------
+
+Some figures rest on models that are not silicon-accurate, and should be
+read as estimates:
+
+* The SRAMs (``fakeram_256x128`` in the lane, ``fakeram7_64x256`` in the
+  eigen partition) have one Liberty view, characterized at the typical
+  corner (0.7 V, 25 C). The flow and sign-off use it at the slow and fast
+  corners with a 10% derate each way. Every path into or out of an SRAM is
+  therefore an estimate, in the partitions' own timing and in flat timing.
+  The partitions' Liberty views hold no such path, since a register stands
+  between every partition pin and the SRAMs.
+* The SRAMs' power is taken as 3 mW per ``fakeram_256x128`` and 4 mW per
+  ``fakeram7_64x256``. The power of every level and its static IR drop
+  rest on these values.
+* The SRAMs are abstracts with a LEF and no layout. They stay empty cells
+  in the GDS, so DRC and LVS see them only through their pins and
+  obstructions, and the die's own SRAM layout must replace them.
+* The top is placed, routed and timed on the partitions' abstracts and
+  Liberty views. Its slack leaves out the paths inside the partitions,
+  which only flat timing covers.
 
 Test
 ----

@@ -61,8 +61,7 @@ The latest flow changes, each at a cause read in a report
 The late change is specified (coefficient gains, Q2.10 per user and
 coefficient) and written as an RTL and test patch in `eco/` with its design
 review; `make eco-test` passes on the patched copy (latency 135 cycles).
-Its ECO layout stage, configurations and hand-off views wait for a
-signed-off lane.
+Its ECO layout stage and configurations wait for a signed-off lane.
 
 Figures are from the runs named; eigen-r6 and so-eigen-r6b, lane-r8 and
 so-lane-r8 are in `runs/route-7.rst`, the top's figures from top-r6d and
@@ -109,7 +108,8 @@ Open (each in `signoff/pending`):
   to 222 ps ahead of the top's);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
 - the late change's ECO stage on the lane's database, its sign-off
-  configurations, the hand-off views target and release 1.0;
+  configurations and release 1.0; the hand-off views target is written,
+  and its after half waits for the ECO's layouts;
 - the size: about 300,000 placed cells against the first estimate of about
   122,000 (the specification's size table gives both per level);
 - the top has three core-clock scan chains instead of the plan's two (24
@@ -174,3 +174,11 @@ The own checks outside CI are `make scan-sim`, `make xcheck`,
 late change's patches in `eco/` to a copy under `build/eco/` and runs its
 case check, the lane unit bench, the four-state check, and the top bench
 with coverage and mutants on the changed RTL.
+
+`make handoff-before` writes the hand-off views of every level (GDS, LEF,
+Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of
+each mode) to `build/handoff/before/`, and `make handoff-after` those of
+the levels after the late change's ECO to `build/handoff/after/`, each with
+a `MANIFEST` of the files and their sources; `make handoff` does both.
+After a full build, `LAYOUTS_READY=1` takes the final layouts in `build/`
+as they are. The integration notes describe the views.
