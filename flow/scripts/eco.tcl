@@ -66,7 +66,8 @@ puts [format "eco: before, setup %.1f ps, hold %.1f ps (extracted)" $setup_befor
 # missed hold by 0.6 ps at one input (run so-eigen-r6), which did not warrant routing the
 # whole partition again. Setup misses get the opposite swap (RVT to LVT to SLVT) where hold
 # through the cell keeps 15 ps, since the lane missed setup by 8.3 ps at nine endpoints
-# inside its update engine (run so-lane-r8).
+# inside its update engine (run so-lane-r8). Launching flops swap too, since those paths
+# are SLVT already but for the flop. Clock gates keep their cell.
 proc path_cells {delay margin} {
   set cells {}
   foreach path [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 \
@@ -86,7 +87,7 @@ proc swap_flavour {names flavours check keep} {
   foreach name $names {
     set inst [sta::sta_to_db_inst [get_cells $name]]
     set master [[$inst getMaster] getName]
-    if {[llength [get_pins -quiet $name/CLK]] || ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} continue
+    if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} continue
     if {![dict exists $flavours $flavour]} continue
     set target [[ord::get_db] findMaster $base[dict get $flavours $flavour]]
     if {$target eq "NULL"} continue

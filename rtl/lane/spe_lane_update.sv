@@ -229,11 +229,14 @@ module spe_lane_update (
   assign p_re[3] = entry_odd_re;
   assign p_im[3] = entry_odd_im;
 
-  // Difference with the stored word and dither, then the forgetting shift
+  // Difference with the stored word and dither, then the forgetting shift.
+  // The dither of a step depends only on the step, so it is formed from
+  // step_next and registered: from the step counter through the index decode
+  // and the three-operand adder the path missed setup by 8.3 ps (so-lane-r8).
   logic [5:0] word_index;
   logic [3:0] word_row;
 
-  assign word_index = 6'(step[7:1] - 7'd9);
+  assign word_index = 6'(step_next[7:1] - 7'd9);
   assign word_row = word_index[5:2];
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_entry
@@ -241,6 +244,8 @@ module spe_lane_update (
     logic               below;
     logic [3:0]         index_a;
     logic [3:0]         index_b;
+    logic [14:0]        dither_next;
+    logic               below_q;
     logic [14:0]        dither_re;
     logic [14:0]        dither_im;
     logic signed [15:0] stored_re;
@@ -254,8 +259,16 @@ module spe_lane_update (
     assign below = word_row > column;
     assign index_a = below ? column : word_row;
     assign index_b = below ? word_row : column;
-    assign dither_re = 15'(dither_used ^ {index_a, index_b, index_a, index_b}) & mask;
-    assign dither_im = below ? (mask & ~dither_re) : dither_re;
+    assign dither_next = 15'(dither_used ^ {index_a, index_b, index_a, index_b});
+
+    // dither_used and mask load with start and hold for the whole update, so
+    // the registered dither of every step from the second on is current.
+    always_ff @(posedge datapath_clk) begin
+      below_q <= below;
+      dither_re <= dither_next & mask;
+    end
+
+    assign dither_im = below_q ? (mask & ~dither_re) : dither_re;
     // R + (P - R) would give P anyway, but a word that was never written is
     // unknown in four-state simulation, so the first update masks it.
     assign stored_re = first ? 16'sd0 : sram_read_data[32 * entry + 16 +: 16];
