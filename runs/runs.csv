@@ -115,3 +115,4 @@ so-lane-r8,spe_lane,69f0302 (lane-r8 final layout; whole signoff run),sign-off (
 so-lane-r8-sdc,spe_lane,8bc5fe7 (lane-r8 final layout; signoff --only sdc with the configuration's new input budgets),sign-off partial (sdc passes),,,,not run,not run,8307,,route-7.rst
 eco-lane-r8,spe_lane,snapshot 8 (lane-r8 routed database),timing ECO mode 3 with setup swaps (SDC read before extraction),3.3,,-0.7,not run,not run,,,route-8.rst
 eco-lane-r8b,spe_lane,snapshot 8 (lane-r8 routed database),timing ECO mode 3 with setup swaps (SDC read again after extraction),3.3,,-9.4,not run,not run,,,route-8.rst
+lane-r9,spe_lane,4853346 (scan stitch keeps the port buffer; SDC read again on estimated wires; hold margin 25 ps),global route (route stopped for lane-r10),-23.5,-0.383,13.6,0,not run,8801,,route-8.rst
