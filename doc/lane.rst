@@ -147,6 +147,12 @@ after the power pass. Reads fall on odd and writes on even steps, so the
 single-port macro carries one read and one write every two cycles from step
 15 to step 146.
 
+The dither of each step depends only on the step, the latched dither seed and
+the forgetting mask, so it is formed a step ahead from the sequencer's next
+step and registered. The difference adders then start from registers, which
+keeps the step counter's decode out of their path. The dither of step 1,
+formed before the seed and mask are latched, is never used.
+
 When the slot's covariance was not valid, the stored word and the dither are
 forced to zero and the shift to zero, so the new word is ``P``. The result
 would be ``P`` without forcing the stored word, but a word that was never
