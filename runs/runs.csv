@@ -116,3 +116,6 @@ so-lane-r8-sdc,spe_lane,8bc5fe7 (lane-r8 final layout; signoff --only sdc with t
 eco-lane-r8,spe_lane,snapshot 8 (lane-r8 routed database),timing ECO mode 3 with setup swaps (SDC read before extraction),3.3,,-0.7,not run,not run,,,route-8.rst
 eco-lane-r8b,spe_lane,snapshot 8 (lane-r8 routed database),timing ECO mode 3 with setup swaps (SDC read again after extraction),3.3,,-9.4,not run,not run,,,route-8.rst
 lane-r9,spe_lane,4853346 (scan stitch keeps the port buffer; SDC read again on estimated wires; hold margin 25 ps),global route (route stopped for lane-r10),-23.5,-0.383,13.6,0,not run,8801,,route-8.rst
+top-r7,spe_top,7bdf09d (RTL 8187a2e and c9b2e57) on the lane-r8 and eigen-r6 views,detailed placement,-6.6,-0.012,-2.0,not run,not run,3586,24734,route-8.rst
+top-r7,spe_top,7bdf09d (RTL 8187a2e and c9b2e57) on the lane-r8 and eigen-r6 views,clock tree,-6.3,-0.007,9.8,not run,not run,4069,,route-8.rst
+top-r7,spe_top,7bdf09d (RTL 8187a2e and c9b2e57) on the lane-r8 and eigen-r6 views,global route,-11.0,-0.374,9.4,0,not run,4217,,route-8.rst
