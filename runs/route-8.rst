@@ -58,3 +58,43 @@ cells made slower                         3            59
 The hold misses that remain are the input paths, whose two buffers are
 already RVT. They need the hold repair at global routing with the right
 reference, which the rebuilt lane gets.
+
+The top on the new RTL and the reserved-track global route
+----------------------------------------------------------
+
+Run top-r7 took the top's present RTL (release chains, an AHB hold before
+the release, egress valid and last from registers, one grant copy per merge
+stage) and the flow of 7bdf09d to global routing on the lane-r8 and eigen-r6
+views. Those are not the final views, so the run judges the top's own
+changes and is not routed.
+
+=============================== ============== ==============
+Top, global route               top-r6         top-r7
+=============================== ============== ==============
+setup                           -94.6 ps       -11.0 ps
+setup TNS                       -8.083 ns      -0.374 ns
+hold                            -13.8 ps       +9.4 ps
+hold buffers at this stage                     734
+overflow                        0              0
+M6 demand / resources                          134,441 / 1,510,248
+=============================== ============== ==============
+
+The egress grant paths that failed by 163.5 ps at sign-off (so-top-1) are
+gone from the worst list. What remains are two kinds of path:
+
+::
+
+   PATH -12.9 egr_ready -> u_egress.u_port.space$_SDFF_PN1_/D (16 points)
+   PATH -9.9 u_lane0/evw_ready -> u_writeback_bus.u_end.out_data[37]$_DFFE_PP_/D (28 points)
+
+The second group (16 endpoints under 0 ps, placement estimate) starts at a
+lane output whose arc in the lane's view is 524 ps after the lane's clock
+pin, and ends at write-back end registers that see the clock about 85 ps
+before the top's register mean (536 against 620 ps at the slow corner). The
+top's balancing raises early registers at the clock-tree stage (its minimum
+was 555 ps there), and the end registers fell back by global routing.
+
+The global router read no overflow. Its M6 guides run 1,316 um over the
+lanes, 69,070 um in the 25 um under their pin edge and 4,805 um elsewhere,
+so the write-back and broadcast buses still run in the band, on M6 now
+rather than M4 and M5.
