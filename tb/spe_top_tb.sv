@@ -13,7 +13,8 @@ module spe_top_tb;
   // A script line is 160 bits: the operation in [159:152], flags in
   // [151:144], an argument in [143:128] and four 32-bit fields below, the
   // first in [127:96]. A vector line is followed by its four input beats
-  // and its four expected output beats.
+  // and its four expected output beats, and a vector that may give either of
+  // two outputs by the four beats of the other.
   localparam int SCRIPT_WORDS = 1 << 17;
   localparam logic [31:0] MAGIC = 32'h5350_4542;
 
@@ -40,6 +41,7 @@ module spe_top_tb;
   localparam int KIND_EXACT = 0;
   localparam int KIND_DROP = 1;
   localparam int KIND_ANY = 2;
+  localparam int KIND_EITHER = 3;
 
   localparam int PROP_REAL_AT_LEAST = 1;
 
@@ -175,6 +177,7 @@ module spe_top_tb;
 
   typedef struct packed {
     logic [511:0] beats;
+    logic [511:0] other_beats;
     logic [31:0] line;
     logic [31:0] prop_min;
     logic [7:0] prop_index;
@@ -218,6 +221,7 @@ module spe_top_tb;
   int egress_lane = -1;
   logic [4:0] egress_user = '0;
   logic [511:0] egress_beats = '0;
+  logic [1:0] egress_matches = '0;
   bit egress_stalled = 1'b0;
   logic [127:0] held_data = '0;
   logic [4:0] held_user = '0;
@@ -355,6 +359,25 @@ module spe_top_tb;
         $display("  expected %h", expected.beats[128 * egress_index +: 128]);
         $display("  seen     %h", egr_data);
         finish_fail();
+      end
+      // the whole vector must be one of the two, not a mix of their beats
+      if (int'(expected.kind) == KIND_EITHER) begin
+        if (egress_index == 0)
+          egress_matches = 2'b11;
+        if (egr_data != expected.beats[128 * egress_index +: 128])
+          egress_matches[0] = 1'b0;
+        if (egr_data != expected.other_beats[128 * egress_index +: 128])
+          egress_matches[1] = 1'b0;
+        if (egress_matches == 2'b00) begin
+          $display("BENCH FAIL cycle %0d: lane %0d user %0d beat %0d matches neither expected vector (script line %0d)",
+                   cycle, egress_lane, egr_user, egress_index, expected.line);
+          for (int k = 0; k <= egress_index; k++) begin
+            $display("  beat %0d expected %h", k, expected.beats[128 * k +: 128]);
+            $display("        or       %h", expected.other_beats[128 * k +: 128]);
+            $display("        seen     %h", egress_beats[128 * k +: 128]);
+          end
+          finish_fail();
+        end
       end
     end
 
@@ -763,6 +786,7 @@ module spe_top_tb;
     ingress_queue.push_back(beat);
   endtask
 
+  // A vector of kind EITHER has four more lines, the other output that it may give
   task automatic op_vector(input int at);
     logic [159:0] header;
     expect_t expected;
@@ -779,6 +803,10 @@ module spe_top_tb;
     expected.line = 32'(at + 1);
     for (int k = 0; k < 4; k++)
       expected.beats[128 * k +: 128] = script[at + 5 + k][127:0];
+    expected.other_beats = '0;
+    if (kind == KIND_EITHER)
+      for (int k = 0; k < 4; k++)
+        expected.other_beats[128 * k +: 128] = script[at + 9 + k][127:0];
     if (kind != KIND_DROP)
       lane_expect[lane].push_back(expected);
     for (int k = 0; k < 4; k++)
@@ -1405,7 +1433,7 @@ module spe_top_tb;
         end
         OP_VECTOR: begin
           op_vector(int'(at));
-          at = at + 8;
+          at = at + (int'(word[151:144]) == KIND_EITHER ? 12 : 8);
         end
         OP_BEAT: push_beat(word[127:0], word[132:128], word[144], 0);
         OP_DRAIN: begin

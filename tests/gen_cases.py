@@ -7,6 +7,7 @@ scripts are deterministic: each run uses its own fixed seed.
 
 import argparse
 import concurrent.futures
+import copy
 import pathlib
 import random
 import sys
@@ -49,6 +50,7 @@ MAGIC = 0x53504542
 KIND_EXACT = 0
 KIND_DROP = 1
 KIND_ANY = 2
+KIND_EITHER = 3
 
 PROP_REAL_AT_LEAST = 1
 
@@ -103,6 +105,7 @@ class Script:
         self.extra_jobs = 0
         self.decomposed = False
         self.pending = {lane: [] for lane in range(4)}
+        self.either_differ = 0
 
     def emit(self, op, flags=0, arg=0, fields=(0, 0, 0, 0)):
         f3, f2, f1, f0 = [value & MASK32 for value in fields]
@@ -212,16 +215,22 @@ class Script:
 
     # traffic
 
-    def vector(self, user, elements, prop=None, any_output=False):
+    def vector(self, user, elements, prop=None, before=None):
+        """One vector. With before, a copy of the model from before a job,
+        the output may also be the one that the copy gives."""
         beats = pack_vector(elements)
         result = self.model.vector(user, beats)
+        alternative = None
+        if before is not None:
+            alternative = before.vector(user, beats)
+            assert (alternative is None) == (result is None)
         prop_kind = prop_index = prop_min = 0
         if prop is not None:
             prop_kind, prop_index, prop_min = prop
         if result is None:
             kind, lane, out = KIND_DROP, 0, [0] * 4
         else:
-            kind = KIND_ANY if any_output else KIND_EXACT
+            kind = KIND_EXACT if alternative is None else KIND_EITHER
             lane, _, out = result
             for other in range(4):
                 if other != lane and user in self.pending[other]:
@@ -233,6 +242,10 @@ class Script:
             self.emit_data(beat)
         for beat in out:
             self.emit_data(beat)
+        if kind == KIND_EITHER:
+            for beat in alternative[2]:
+                self.emit_data(beat)
+            self.either_differ += int(alternative[2] != out)
         return None if result is None else unpack_vector(out)
 
     def beat(self, data, user, last):
@@ -248,9 +261,7 @@ class Script:
         SCHED_ENABLE is cleared while the last wanted job is in the eigen
         partition, so no further job starts. With a single user, stream
         gives vectors of that user that are sent while its eigenvectors are
-        written back. Their outputs may use the old or the new set, so only
-        their user and order are checked, but they hold projections of the
-        slot in flight and so delay the write-back."""
+        written back (see stream_across)."""
         ready = self.model.ready_users()
         assert sorted(ready) == sorted(expected_users), (self.name, ready, expected_users)
         start = self.model.decomp_count
@@ -260,25 +271,40 @@ class Script:
                       JOB_TIMEOUT_KCYCLES * len(ready))
         self.poll(REG_STATUS, 2, 2, 2, JOB_TIMEOUT_KCYCLES)
         self.write(REG_CTRL, 0)
+        before = copy.deepcopy(self.model)
         self.model.run_round()
         if stream:
             assert len(ready) == 1
-            self.wait(STREAM_WAIT_CYCLES)
-            for elements in stream:
-                self.vector(ready[0], elements, any_output=True)
+            self.stream_across(ready[0], stream, before)
         self.poll(REG_STATUS, 3, 0, 0, JOB_TIMEOUT_KCYCLES)
         self.decomposed = True
         self.read_decomp_count()
         self.read_decomp_cycles()
 
-    def single_job(self, user, remember_cycles=False, same_cycles=False):
+    def stream_across(self, user, stream, before):
+        """Vectors of user sent while its new eigenvectors are written back.
+        A projection that is in flight when the write-back reaches the slot
+        holds it off, so each output is the projection on the old set or on
+        the new one, never on a mix of the two. The covariance updates of
+        these vectors come after the job's readout, so the model applies
+        them after the job."""
+        self.wait(STREAM_WAIT_CYCLES)
+        differ = self.either_differ
+        for elements in stream:
+            self.vector(user, elements, before=before)
+        assert self.either_differ > differ, (self.name, "the two sets give the same outputs")
+
+    def single_job(self, user, remember_cycles=False, same_cycles=False, stream=None):
         """Exactly one job, which must be user's."""
         assert self.model.next_job() == user
         self.write(REG_CTRL, 1)
         self.poll(REG_STATUS, 2, 2, 2, JOB_TIMEOUT_KCYCLES)
         self.write(REG_CTRL, 0)
-        self.poll(REG_STATUS, 3, 0, 0, JOB_TIMEOUT_KCYCLES)
+        before = copy.deepcopy(self.model)
         self.model.run_job(user)
+        if stream:
+            self.stream_across(user, stream, before)
+        self.poll(REG_STATUS, 3, 0, 0, JOB_TIMEOUT_KCYCLES)
         self.decomposed = True
         self.read_decomp_count()
         self.read_decomp_cycles(remember=remember_cycles, same=same_cycles)
@@ -869,7 +895,7 @@ def run_reconfig():
 
 
 def run_core_reset():
-    s = Script("core_reset", watchdog_kcycles=200)
+    s = Script("core_reset", watchdog_kcycles=250)
     rng = random.Random(61)
 
     s.phase("traffic")
@@ -927,6 +953,29 @@ def run_core_reset():
         for user in twins:
             out = s.vector(user, random_vector(rng, 7000))
             assert is_zero(out) == (user == twins[1])
+    s.drain()
+
+    # User 7 shares the covariance SRAM of user 6, and its updates run when
+    # user 6's readout is asked for, so the readout must wait for the running
+    # one. User 6 then streams across the write-back of its second set while
+    # the first is still valid.
+    s.phase("readout waits")
+    assert s.model.place(7)[0] == s.model.place(twins[0])[0]
+    assert s.model.place(7)[1] >> 2 == s.model.place(twins[0])[1] >> 2
+    s.write(REG_USER_ENABLE, all_users(*twins, 7, 11))
+    for index in range(6):
+        s.vector(twins[0], random_vector(rng, 7000))
+    s.settle()
+    for index in range(4):
+        s.vector(7, random_vector(rng, 7000))
+    s.single_job(twins[0], stream=[random_vector(rng, 7000) for _ in range(STREAM_VECTORS)])
+    s.drain()
+
+    s.phase("second set")
+    s.mode(ready=60, gap=20)
+    for index in range(4):
+        for user in (twins[0], 7):
+            s.vector(user, random_vector(rng, 7000))
     s.drain()
     s.check_registers()
     return s
