@@ -594,6 +594,21 @@ module spe_lane_tb;
     end
   end
 
+  // The update engine's clock gate must stay shut while the engine is idle, or
+  // the idle lane burns clock power in its widest registers. The condition is
+  // taken at the falling edge, where the gate's latch opens.
+  logic update_clock_wanted;
+
+  always @(negedge clk) begin
+    update_clock_wanted = dut.u_update.busy || dut.u_update.start || dut.rst;
+  end
+
+  always @(posedge dut.u_update.datapath_clk) begin
+    if (!update_clock_wanted) begin
+      fail("update engine clock ticks while the engine is idle");
+    end
+  end
+
   // Readies change just after a rising edge and hold for the whole cycle. Now and then
   // a long stall holds one of them low for a few hundred cycles.
   int vout_hold;

@@ -59,7 +59,9 @@ module vector_count_tb;
     last <= rst ? 32'd0 : dut.vector_count;
   end
 
-  // A vector ends every third cycle, 66,667 times
+  // A vector ends every third cycle, 66,667 times, and then in every cycle
+  // until the count has passed 2^23, so that every bit of the upper half up to
+  // bit 22 has been set and bit 22 has been cleared again by a carry.
   initial begin
     pulses = 0;
     errors = 0;
@@ -71,6 +73,11 @@ module vector_count_tb;
       @(posedge clk);
       vector_done <= cycle % 3 == 0;
       pulses += (cycle % 3 == 0) ? 1 : 0;
+    end
+    while (pulses < (1 << 23) + 100) begin
+      @(posedge clk);
+      vector_done <= 1'b1;
+      pulses++;
     end
     @(posedge clk);
     vector_done <= 1'b0;
