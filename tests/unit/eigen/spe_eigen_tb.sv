@@ -112,6 +112,24 @@ module spe_eigen_tb;
     evo_data_before <= evo_data;
   end
 
+  // The rotation pipelines' clock gate must stay shut outside the rounds, or
+  // the idle partition burns clock power in the pipeline registers. Rounds run
+  // only in state RUN, and the gate also opens in reset. The condition is taken
+  // at the falling edge, where the gate's latch opens.
+  localparam logic [2:0] STATE_RUN = 3'd2;
+  logic pipes_clock_wanted;
+
+  always @(negedge clk) begin
+    pipes_clock_wanted = dut.state == STATE_RUN || dut.reset;
+  end
+
+  always @(posedge dut.pipes_clock) begin
+    if (!in_reset && !pipes_clock_wanted) begin
+      $display("ERROR cycle %0d: rotation pipeline clock ticks outside the rounds", cycle);
+      errors++;
+    end
+  end
+
   // ---------------------------------------------------------------
   // drivers
   // rst_n is registered inside, so the port checks resume two cycles after it rises
