@@ -18,7 +18,8 @@ written by ``tests/gen_cases.py``, which steps the block-level model
 on the lane and eigen models and adds framing, steering, pairing, the user
 enables, the scheduler's write-back and the clears. A script line is a
 register access with its expected response and value, a vector with its four
-expected output beats, a raw ingress beat, a wait, or one of a few
+expected output beats (or two sets of four, where either output is
+allowed), a raw ingress beat, a wait, or one of a few
 procedures that need cycle-exact control and live in the bench itself: the
 reset sweeps, the random start state and the sustained workload.
 
@@ -49,11 +50,14 @@ is seen in the eigen partition, the bench waits 40,000 cycles and then sends
 (41,000 to 44,600 cycles after the start in our runs) with about 5,900
 cycles of traffic. A projection of the slot is then in flight for about two
 thirds of the time, and the lane holds the first eigenvector word until it
-has finished, so the write-back is stalled for up to 98 cycles. The outputs
-of these vectors may use the old or the new set, so they are checked for
-user and order only. Their covariance updates come long after the job's
-readout has ended, so the model applies them after the job, and the vectors
-that follow are again compared bit for bit.
+has finished, so the write-back is stalled for up to 98 cycles. Each of
+these vectors may be projected on the old set or on the new one, so the
+generator computes both outputs (the old one from a copy of the model taken
+before the job) and the bench accepts a vector that equals either of them
+whole. A vector that mixes words of the two sets fails. Where the user had no
+set before the job, the old output is zero. Their covariance updates come
+long after the job's readout has ended, so the model applies them after the
+job, and the vectors that follow are again compared bit for bit.
 
 Every run starts with both resets asserted together at their minimum length
 (32 ``clk`` cycles of ``rst_n`` and 8 ``hclk`` cycles of ``hresetn``), so the
@@ -219,15 +223,25 @@ The plusargs of each run are ``+test=NAME``. The figures are printed as
        after it. Then users 6 (lane 0) and 30 (lane 3) get the same eight
        vectors, the first with (32,767, -32,767) in beam 9, and are
        decomposed one after the other. User 30 is then disabled and enabled
-       again while user 6 keeps its eigenvectors.
+       again while user 6 keeps its eigenvectors. User 6 then gets six new
+       vectors, and user 7, whose slot lies in the same covariance SRAM,
+       sends four vectors just before ``SCHED_ENABLE`` is set, so that user
+       6's readout is asked for while user 7's update runs. User 6 streams
+       across the write-back of this second job while its first set is
+       still valid.
      - ERROR during the reset; the port rules; the first vector taken
        within 8 cycles and counted in ``DISABLED_DROPS`` (every user is
        disabled after reset); every register at its reset value; no output
        of a vector from before the reset; ``SLOT_SCALE`` 17 for both users,
        the same ``DECOMP_CYCLES`` for both jobs, outputs bit for bit, and
-       zero outputs for user 30 once its slot is cleared.
+       zero outputs for user 30 once its slot is cleared. After the second
+       job of user 6, every streamed output is its projection on the first
+       set or on the second, and the outputs of users 6 and 7 that follow
+       are bit for bit.
      - core reset alone in mid-traffic; access in the first cycle after it;
-       covariance readout rate; a full-scale first vector in lanes 0 and 3
+       covariance readout rate; a full-scale first vector in lanes 0 and 3;
+       a readout that waits for a running update of its SRAM; a write-back
+       held off by a projection of its slot that uses the old set
    * - ``ahb_reset``
      - User 10 decomposed with its own vectors streaming across the
        write-back. Three users streaming (one with eigenvectors, one with its
@@ -288,6 +302,12 @@ The figures below come from one run of ``signoff run signoff/spe_top.toml
 --only lock,design,bench,mutants,coverage -j 6`` on the scripts in the
 repository. Every run passed, and the ten runs took 25.8 seconds of
 simulation together (a bench-only run on a busier machine took 28.4).
+That run came before the old-or-new check of streamed outputs and the
+readout phase of ``core_reset``. With them, the bench-only runs
+so-bench-lane and so-bench-eigen (``--only bench`` through the lane and eigen
+configurations) passed all ten runs in 31.8 and 32.5 seconds on a shared
+machine, with the same figures. Coverage and mutants of the top have not been
+run again since.
 
 ================================= ===========
 Item                              Result
@@ -346,36 +366,145 @@ bench, and each was seen to fail on its mutant:
   rescanning after it is done, which overwrites the rank order while the
   stalled unload still reads it.
 
-The partitions' own sign-off runs draw their mutants in the partition's RTL
-and run the same bench. In runs so-lane-r8 and so-eigen-r6b both pass their
-bars, and these mutants survive. They have not yet been examined, and no
-check has been added for them:
+Mutants of the partitions' sign-off runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============ ======== ===========================================================
-Run          Mutant   Change
-============ ======== ===========================================================
-so-lane-r8   14       ``spe_lane_update``: ``start`` stuck at 1 in ``busy | start``
-                      (clock-gate enable)
-so-lane-r8   16       ``spe_lane_readout``: ``write_pointer == entry`` stuck at 1
-                      in the queue entries' clock-gate enable
-so-lane-r8   20       ``spe_lane_writeback``: reset value of ``evw_ready`` inverted
-so-lane-r8   22       ``spe_lane_output``: ``element_valid`` inverted in the
-                      beat-full condition
-so-lane-r8   96       ``spe_lane_readout``: the update engine's SRAM hold ignored
-                      in ``sram_request`` (control draw)
-so-lane-r8   106      ``spe_lane_project``: ``step <= 97`` inverted in
-                      ``in_flight`` (control draw)
-so-lane-r8   108      ``spe_lane_registers``: bit 22 of ``VECTOR_COUNT`` stuck at 0
-                      (control draw)
-so-eigen-r6b 3        ``spe_eigen_select``: ``rank[1]`` stuck at 0 in the order
-                      update
-so-eigen-r6b 15       ``spe_eigen_rotator``: a bit of the lower saturation bound
-                      inverted
-so-eigen-r6b 94       ``spe_eigen_rotator``: ``busy | valid[stage]`` inverted
-                      (control draw)
-so-eigen-r6b 95, 98   ``spe_eigen_rotator``: ``valid[stage]`` stuck at 1 in
-                      ``busy`` (control draw)
-============ ======== ===========================================================
+The partitions' own sign-off runs draw their mutants in the partition's RTL
+and run the same bench. Runs so-lane-r8 and so-eigen-r6b both passed their
+bars, and twelve mutants survived. We looked at each one in the run's mutated
+netlist and in the RTL around it, and either found an input that shows it and
+a check that fails on it, or showed that it changes nothing that leaves the
+partition. In the table, "lane unit" and "eigen unit" are the partition
+benches that ``make unit-tests`` runs, and "proof" is
+``tests/formal/prove_mutants.py``. Every check listed was run on the mutant
+and on the RTL. A mutant was run from the sign-off run's mutated netlist with
+its ``+signoff_mutant`` number, except where the check reaches into the
+partition, whose mutated netlist is flattened. There the change was written
+into a copy of the RTL by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 36 28
+
+   * - Mutant
+     - Change
+     - Finding
+     - Check and result
+   * - so-lane-r8 14
+     - ``spe_lane_update``: ``start`` stuck at 1 in the clock-gate enable
+       ``busy | start | rst``
+     - The datapath clock of the update engine runs in every cycle. Every
+       register behind it is a pipeline stage that the next update writes
+       before it is used (the scale and its rounding constant are cleared at
+       the start, the power OR is restarted at step 5), so no port shows a
+       difference. The cost is clock power while the lane is idle.
+     - Lane unit: new assertion that the update engine's gated clock has no
+       edge in a cycle in which the engine is not starting, not busy and not
+       in reset. Fails in all nine runs with the change, passes on the RTL.
+   * - so-lane-r8 16
+     - ``spe_lane_readout``: queue entry 1 written on every queue write
+     - A word that waits in entry 1 is overwritten, which needs
+       ``cov_rsp_ready`` low during a readout. The top never lowers it then,
+       because the eigen partition takes a word in every cycle and the end
+       buffer keeps its space flag set, so the top bench cannot show it.
+     - Lane unit as it was, which stalls ``cov_rsp_ready`` and compares every
+       readout with the model: fails in 8 of the 9 runs ("readout of slot 4:
+       64 words match none of 3 states").
+   * - so-lane-r8 20
+     - ``spe_lane_writeback``: ``evw_ready`` high during reset
+     - A ready at a port while the lane is in reset. In the top the
+       write-back bus is in reset at the same time and offers no word.
+     - Lane unit as it was (no ready output high in reset): fails in all nine
+       runs.
+   * - so-lane-r8 22
+     - ``spe_lane_output``: ``element_valid`` inverted in the beat-full
+       condition
+     - The beats are marked full early in a projection and after their last
+       element instead of with it. A beat is loaded only once element 12 has
+       arrived, when beats 0 to 2 are complete, and beat 3 three loads later,
+       after element 15. The store is empty again when the projection ends,
+       and the projection engine reads ``store_empty`` only when it is idle.
+       Equivalent.
+     - Proof ``output_beat_full``: PDR on the projection engine with the
+       output store against the changed copy, from a reset, asserting equal
+       ``start``, ``vout_valid`` and ``vout_last`` (equal valids mean equal
+       loads of the port register, so the data follows). Holds in 11 s. Its
+       control ``output_presenting`` (``element_valid`` inverted where
+       presenting starts) gives a counterexample.
+   * - so-lane-r8 96
+     - ``spe_lane_readout``: a readout no longer waits for a running update
+       of its SRAM
+     - A readout that is asked for while an update of another slot in the
+       same SRAM runs reads while the update owns the macro, and the eigen
+       partition gets wrong words. No top run had such a readout with its
+       outputs compared.
+     - Top bench, run ``core_reset``, phase ``readout waits``: fails (user
+       6's streamed output matches neither set), passes on the RTL. The lane
+       unit bench caught it before, in 8 of its 9 runs.
+   * - so-lane-r8 106
+     - ``spe_lane_project``: ``step <= 97`` inverted in ``in_flight``
+     - The write-back is no longer held off by a projection of its slot, so
+       a projection can read old and new words. The streams were checked for
+       user and order only, and in every stream the user had no set before
+       the job, so an output in flight was zero anyway.
+     - Top bench: streamed outputs must equal the old or the new projection
+       whole, and run ``core_reset`` streams across a second set. Fails on
+       the mutant, passes on the RTL. The lane unit bench caught it before,
+       in its two ``race`` runs.
+   * - so-lane-r8 108
+     - ``spe_lane_registers``: bit 22 of ``VECTOR_COUNT`` held at 0
+     - Shows after 4,194,304 vectors of one lane, about 617 million cycles,
+       far beyond a top run.
+     - Lane unit, ``vector_count_tb``: the count now runs on with a vector in
+       every cycle until it passes 2^23 (8.4 million cycles, 8 s). Fails with
+       the change ("VECTOR_COUNT jumped from 4194303 to 0"), passes on the
+       RTL.
+   * - so-eigen-r6b 3
+     - ``spe_eigen_select``: ``rank[1]`` stuck at 0 in the compare of case
+       item 2
+     - In the netlist this compare only keeps the default branch off, so at
+       rank 2 the winner is written to the rank-3 field as well, and the
+       rank-3 scan writes that field again 16 cycles later. The unload reads
+       the order only after ``done``. Equivalent.
+     - Proof ``select_rank2``: the change as an extra write of
+       ``order[15:12]`` at rank 2, k-induction to depth 72 on the selection
+       against its copy, asserting equal ``done`` and, while it is high,
+       equal ``order``. Holds in 21 minutes on yices. Its control
+       ``select_rank2_lost`` (rank 2 written to the rank-3 field only) gives
+       a counterexample.
+   * - so-eigen-r6b 15
+     - ``spe_eigen_rotator``: a negative saturation of ``out_x_im`` gives 0
+       instead of -32,768
+     - Shows at the partition's ports with a covariance far from positive
+       semidefinite. The lanes deliver averaged outer products. In the
+       model the rotated x elements stayed above -20,000 in the
+       decompositions of runs ``decomposition``, ``latency``, ``weak_user``
+       and ``core_reset``, and above -27,871 in the first sweep of 1,038
+       random single-vector lane covariances of one to sixteen beams, about
+       half of them with a scale low enough for entries to saturate. No
+       top-level case was found.
+     - Eigen unit as it was, case 9 (random Hermitian entries): fails in 3 of
+       the 5 runs. Still a survivor of the top bench.
+   * - so-eigen-r6b 94, 95, 98
+     - ``spe_eigen_rotator``: ``busy`` held high (95 from stage 14, 98 from
+       stage 20) or its OR inverted after stage 10 (94)
+     - ``busy`` only opens the pipelines' clock gate. With 95 and 98 the gate
+       stays open. With 94 it is open whenever no pair is in stages 0 to 10,
+       and it would close on pairs in flight only after a feed of fewer than
+       12 pairs, while every angle feeds at least two slots of eight pairs
+       back to back (argued from the issue logic, not proved). The cost is
+       clock power while idle.
+     - Eigen unit: new assertion that the rotation pipelines' clock has no
+       edge outside state ``RUN`` except in reset. Fails in all five runs for
+       each of the three changes, with no other error, and passes on the RTL.
+
+The unit benches are not benches of the sign-off configurations, and the top
+bench can neither see the lanes' own ports nor reach into a partition. A new
+sign-off run will therefore still count 14, 16, 20 and 108 of the lane and
+15, 94, 95 and 98 of the eigen partition as survivors, and 22 and 3 unless
+its own proof decides them. Only 96 and 106 are caught by the bench that
+sign-off runs. The proofs run with ``python3 tests/formal/prove_mutants.py``,
+which writes into ``build/formal``, and are not part of ``make`` or CI.
 
 Limits of the bench
 -------------------
