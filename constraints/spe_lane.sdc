@@ -30,10 +30,11 @@ set outputs [get_ports {scan_out* vin_ready vout_valid vout_data* vout_user* vou
   cov_rsp_valid cov_rsp_data* cov_rsp_last evw_ready cfg_ready cfg_rvalid cfg_rdata*}]
 set_input_delay {*}$outside -max 700 $inputs
 # vout_ready and cov_rsp_ready enable the clock gates of the output registers, which see the
-# clock ahead of the registers' mean by the tree below the gate: 144 ps at the gate behind
-# cov_rsp_ready on the lane-r5 layout, where the 700 ps budget left -36.1 ps (run
-# so-lane-r5-part). Their budget is 600 ps; the top drives both from registers through one gate.
-set_input_delay {*}$outside -max 600 [get_ports {vout_ready cov_rsp_ready}]
+# clock ahead of the registers' mean by the tree below the gate (140 ps behind cov_rsp_ready
+# on lane-r10) and take 68 ps of setup at the gate. The 600 ps budget left -24.2 ps after the
+# clock-tree stage of lane-r10, so they get 500 ps; the top drives both from registers
+# through one gate.
+set_input_delay {*}$outside -max 500 [get_ports {vout_ready cov_rsp_ready}]
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 750 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -173,7 +173,7 @@ time of its registers. In shift mode every clock runs at 10 ns.
 =========== ============================================ ======== =========
 Level       Ports                                        Input    Output
 =========== ============================================ ======== =========
-spe_lane    ``vout_ready``, ``cov_rsp_ready``            600 ps
+spe_lane    ``vout_ready``, ``cov_rsp_ready``            500 ps
 spe_lane    every other input, every output              700 ps   750 ps
 spe_eigen   every input, every output                    700 ps   750 ps
 spe_lane,   every port in shift mode                     3.5 ns   3.5 ns

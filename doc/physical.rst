@@ -163,7 +163,7 @@ Path                           Top        Partition  Partition budget in SDC
 ============================== ========== ========== =========================
 top register to partition      700 ps     287 ps     input delay 700 ps
 input register
-top register to a lane's       600 ps     387 ps     input delay 600 ps
+top register to a lane's       500 ps     487 ps     input delay 500 ps
 clock-gate enable
 (``vout_ready``,
 ``cov_rsp_ready``)
@@ -176,9 +176,13 @@ shift mode, every port         3.5 ns     6.5 ns     3.5 ns each way
 Two lane inputs are not registered at the pin: ``vout_ready`` and
 ``cov_rsp_ready`` enable the clock gates of the output port registers, and
 a gate sees the clock ahead of the registers' mean by the tree below it
-(144 ps behind ``cov_rsp_ready`` on the lane-r5 layout, where the 700 ps
-budget left -36.1 ps in run so-lane-r5-part). They get 600 ps, and the top
-drives both from registers through one gate.
+(144 ps behind ``cov_rsp_ready`` on the lane-r5 layout, 140 ps on lane-r10)
+and takes 68 ps of setup at its enable. Of 487 ps, about 280 ps are then
+left for the input buffer and the enable logic, which took 205 ps after the
+clock-tree stage of lane-r10, where a 600 ps budget left -24.2 ps. They get
+500 ps, and the top drives both from registers through one gate, which with
+a clock-to-output of about 60 ps and 200 ps of repeated wire to the farthest
+lane pin fits its side.
 
 Inside a partition an input path is an input buffer, up to about 30 um of
 wire to a register near the pin edge and the setup of an SDFH flop, about

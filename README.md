@@ -50,7 +50,7 @@ The latest flow changes, each at a cause read in a report
 - the first M6 strap pair of a partition stands on the lowest tracks that
   the M5 straps reach (the lane's edge drop passes now);
 - the lane's `vout_ready` and `cov_rsp_ready`, which enable clock gates,
-  have a 600 ps input budget;
+  have a 500 ps input budget;
 - the ECO stage's mode 3 swaps cells on hold-short paths to a slower
   threshold voltage without touching a wire (closed the eigen partition);
 - the top's global route sees the reserved M6 tracks over the partitions
