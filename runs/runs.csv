@@ -119,3 +119,4 @@ lane-r9,spe_lane,4853346 (scan stitch keeps the port buffer; SDC read again on e
 top-r7,spe_top,7bdf09d (RTL 8187a2e and c9b2e57) on the lane-r8 and eigen-r6 views,detailed placement,-6.6,-0.012,-2.0,not run,not run,3586,24734,route-8.rst
 top-r7,spe_top,7bdf09d (RTL 8187a2e and c9b2e57) on the lane-r8 and eigen-r6 views,clock tree,-6.3,-0.007,9.8,not run,not run,4069,,route-8.rst
 top-r7,spe_top,7bdf09d (RTL 8187a2e and c9b2e57) on the lane-r8 and eigen-r6 views,global route,-11.0,-0.374,9.4,0,not run,4217,,route-8.rst
+lane-r10,spe_lane,5a6586a (registered dither in the update engine),clock tree (stopped: cov_rsp_ready into the readout port gate -24.2 ps on the 600 ps budget),-24.2,-0.044,9.6,not run,not run,8053,,route-8.rst
