@@ -98,3 +98,42 @@ The global router read no overflow. Its M6 guides run 1,316 um over the
 lanes, 69,070 um in the 25 um under their pin edge and 4,805 um elsewhere,
 so the write-back and broadcast buses still run in the band, on M6 now
 rather than M4 and M5.
+
+The lane's update engine and its clock-gate enables
+---------------------------------------------------
+
+With the SDC read on estimated wires, lane-r9 (the flow of 4853346) read
+-23.5 ps at global routing, worst from the update engine's step counter into
+the difference adders:
+
+::
+
+   PATH -13.7 u_update.step[4]$_SDFF_PP0_/QN -> u_update.g_entry[3].difference_re[15]$_DFF_P_/D (60 points)
+
+The path runs from the counter's flop through the word-index subtract, the
+row and column compare, the index swap and the dither XOR into a
+three-operand adder, 830 ps of logic that is SLVT already but for the flop,
+and its launching register sees the clock 70 ps after the capturing ones.
+It is the same path that failed sign-off on lane-r8 (-8.3 ps, so-lane-r8).
+The dither of a step depends only on the step and on values latched when the
+update starts, so it is now formed from the sequencer's next step and
+registered (64 flops, 5a6586a). The lane and top benches, the lane unit
+cases and the four-state check pass, and sign-off's equivalence check passes
+between the new RTL and the previous netlist. The scan chains keep room for
+exactly 600 flops.
+
+lane-r10, built on that RTL, read -24.2 ps after its clock-tree stage at a
+single endpoint, the enable of the readout port's clock gate:
+
+::
+
+   cov_rsp_ready (in)            978.7  (600 ps budget after the reference register at 378.7 ps)
+   ... input buffer, NOR2, AO21, INV and five repeaters ...
+                                1184.1   data arrival time
+   u_readout.u_gate_port.u_icg   CLK at 238.8 ps, setup 68.4 ps
+                                  -24.2   slack (VIOLATED)
+
+The gate sees the clock 140 ps ahead of the reference and takes 68 ps of
+setup, so a 600 ps budget leaves about 180 ps for the enable logic. Both
+clock-gate enables of the lane (``vout_ready``, ``cov_rsp_ready``) now get
+500 ps, and the run was stopped for lane-r11 on the new SDC (44428ce).
