@@ -250,15 +250,19 @@ ci-flow: gplace-spe_lane
 	openroad -python -no_splash -exit flow/check_floorplan.py spe_lane build/spe_lane/gplace.odb
 
 # Each level is judged early on the furthest database that CI builds: the lane's global
-# placement, the other levels' netlists. Run with make -j3 to judge the three side by side.
+# placement, the other levels' netlists. The lane's run comes last on CI's longest path, so
+# it gets more cores than the two that start while the bench is still running.
 early_input = $(if $(filter spe_lane,$(1)),build/spe_lane/gplace.odb,build/$(1)/synth.v)
+EARLY_JOBS ?= 2
+EARLY_LANE_JOBS ?= 4
 
 .PHONY: $(addprefix early-,$(LEVELS))
 early-spe_lane: gplace-spe_lane
 early-spe_eigen: synth-spe_eigen
 early-spe_top: synth-spe_top
 $(addprefix early-,$(LEVELS)): early-%:
-	signoff run signoff/$*.toml --early $(call early_input,$*) --out build/signoff-early/$* -j 2
+	signoff run signoff/$*.toml --early $(call early_input,$*) --out build/signoff-early/$* \
+	  -j $(if $(filter spe_lane,$*),$(EARLY_LANE_JOBS),$(EARLY_JOBS))
 
 ci-early: GPL_TIMING_DRIVEN = 0
 ci-early: $(addprefix early-,$(LEVELS))
@@ -287,23 +291,28 @@ check-floorplan: place-spe_lane place-spe_eigen place-spe_top
 
 # Tests
 # The committed bench scripts must be what the generator writes from the model today.
-.PHONY: test cases-check unit-tests bench-check ci
+.PHONY: test cases-check unit-tests unit-lane unit-eigen unit-top bench-check ci
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) tests/gen_cases.py --out build/cases-check --jobs 3
 	diff -r tests/cases/top build/cases-check
 
-unit-tests:
-	THREADS=2 sh tests/unit/lane/run.sh
-	THREADS=2 sh tests/unit/eigen/run.sh
-	sh tests/unit/top/run.sh
+# Each unit bench builds its own model in its own folder, so the three can run side by side.
+UNIT_THREADS ?= 2
+unit-tests: unit-lane unit-eigen unit-top
+unit-lane unit-eigen unit-top: unit-%:
+	THREADS=$(UNIT_THREADS) sh tests/unit/$*/run.sh
 
+# The mutants are most of CI's work, and they use every core that they are given.
+BENCH_JOBS ?= 8
 bench-check:
-	signoff run signoff/spe_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-bench
+	signoff run signoff/spe_top.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out build/signoff/ci-bench
 
-test: cases-check unit-tests bench-check
+test: bench-check cases-check unit-tests
 
-ci: test ci-flow ci-early
+# CI runs these side by side (make -j, see .ci/run). The lane's synthesis heads the longest
+# path, through its placement and early run, so it is named first and starts first.
+ci: ci-flow test ci-early
 
 # Late change: coefficient gains
 # eco/lane.patch changes the lane's RTL and eco/bench.patch the benches and case generators.

@@ -9,7 +9,7 @@ tests="registers traffic latency merge scheduler void clears core_reset ahb_rese
 command -v verilator >/dev/null || { echo "verilator not found"; exit 1; }
 mkdir -p "$work"
 
-verilator --binary --timing -j 2 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${THREADS:-2}" -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_top -Mdir "$work/obj" -o tb_top \
   "$root/rtl/common/spe_clock_gate.sv" \
   "$root/rtl/common/spe_reset_sync.sv" \
