@@ -304,7 +304,7 @@ unit-lane unit-eigen unit-top: unit-%:
 	THREADS=$(UNIT_THREADS) sh tests/unit/$*/run.sh
 
 # The mutants are most of CI's work, and they use every core that they are given.
-BENCH_JOBS ?= 8
+BENCH_JOBS ?= 6
 bench-check:
 	signoff run signoff/spe_top.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out build/signoff/ci-bench
 
