@@ -157,7 +157,12 @@ model generates, runs the lane, eigen and top unit benches, runs
 takes the lane through global placement with the flow's own checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies, and the floorplan and scan targets), and runs
-`signoff run --early` on every level. `make place` builds every level through
+`signoff run --early` on every level. `.ci/run` runs these side by side
+with `make -j` (`CI_JOBS`, 6 by default), and `BENCH_JOBS`, `EARLY_LANE_JOBS`
+and `EARLY_JOBS` give the signoff runs their cores. On 4 cores of the shared
+build machine CI took 19.0 minutes (run ci-par-1) against 35.3 minutes one
+target at a time (ci-serial-1); see `runs/ci-time.rst`.
+`make place` builds every level through
 placement from the committed files, and `make check-floorplan` holds the
 placed levels to the floorplan and scan targets.
 
