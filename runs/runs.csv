@@ -120,7 +120,7 @@ top-r7,spe_top,7bdf09d (RTL 8187a2e and c9b2e57) on the lane-r8 and eigen-r6 vie
 top-r7,spe_top,7bdf09d (RTL 8187a2e and c9b2e57) on the lane-r8 and eigen-r6 views,clock tree,-6.3,-0.007,9.8,not run,not run,4069,,route-8.rst
 top-r7,spe_top,7bdf09d (RTL 8187a2e and c9b2e57) on the lane-r8 and eigen-r6 views,global route,-11.0,-0.374,9.4,0,not run,4217,,route-8.rst
 lane-r10,spe_lane,5a6586a (registered dither in the update engine),clock tree (stopped: cov_rsp_ready into the readout port gate -24.2 ps on the 600 ps budget),-24.2,-0.044,9.6,not run,not run,8053,,route-8.rst
-eigen-r7,spe_eigen,7bdf09d (SDC read again on estimated wires; hold margin 25 ps at global route),detailed placement,-30.6,-0.057,-4.1,not run,not run,6391,46335,route-8.rst
+eigen-r7,spe_eigen,7bdf09d (SDC read again on estimated wires; hold margin 25 ps at global route),detailed placement,-30.6,-0.057,-4.1,not run,not run,6391,46338,route-8.rst
 eigen-r7,spe_eigen,7bdf09d,clock tree,-7.1,-0.056,-12.0,not run,not run,6898,,route-8.rst
 eigen-r7,spe_eigen,7bdf09d,global route,-22.7,-0.392,16.4,0,not run,7349,,route-8.rst
 eigen-r7,spe_eigen,7bdf09d with the ECO stage of 5a6586a (threshold-voltage swaps both ways; 11 cells faster),detailed route and timing ECO (6 threads; 0 violations after 7 iterations),4.5,0,6.8,0,0,7349,,route-8.rst
