@@ -264,3 +264,74 @@ eco-bench: eco-rtl
 	  --out $(CURDIR)/build/signoff/eco-lane
 
 eco-test: eco-cases-check eco-unit eco-xcheck eco-bench
+
+# Late change on the lane's layout
+# The patched lane is synthesized as synth-spe_lane synthesizes the frozen one. The ECO
+# stage then brings the logic that changed into a copy of the signed-off lane's database,
+# and writes the changed layout to build/spe_lane_eco, from which final-spe_lane_eco and
+# gds-spe_lane_eco write the hand-off files. On a lane whose own stamps are older than its
+# database, run it with make -o final-spe_lane -o synth-spe_lane gds-spe_lane_eco.
+ECO_LANE_DIR := build/spe_lane_eco
+eco_lane_rtl = $(addprefix $(ECO_DIR)/,$(shell cd $(ECO_DIR) && $(PYTHON) flow/design_files.py designs/spe_lane.json))
+eco_lane_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(ECO_DIR)/flow/spe_lane.mk \
+  DESIGN_JSON=$(CURDIR)/$(ECO_DIR)/designs/spe_lane.json WORK_HOME=$(CURDIR)/$(ECO_LANE_DIR)/orfs \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+eco_lane_results = $(ECO_LANE_DIR)/orfs/results/asap7/spe_lane/base
+.PHONY: synth-spe_lane_eco eco-gain-spe_lane final-spe_lane_eco gds-spe_lane_eco
+
+synth-spe_lane_eco: eco-rtl
+	@mkdir -p $(ECO_LANE_DIR)
+	$(STAGE) synth-spe_lane_eco --log $(ECO_LANE_DIR)/logs/synth.log --outputs $(ECO_LANE_DIR)/synth.v \
+	  --inputs $(eco_lane_rtl) $(addprefix $(ECO_DIR)/,designs/spe_lane.json flow/orfs.mk flow/spe_lane.mk \
+	    flow/design_files.py constraints/spe_lane.sdc) -- \
+	  bash -c 'cd $(ECO_DIR) && $(eco_lane_orfs) clean_synth && $(eco_lane_orfs) $(CURDIR)/$(eco_lane_results)/1_2_yosys.v && \
+	    cd $(CURDIR) && cp $(eco_lane_results)/1_2_yosys.v $(ECO_LANE_DIR)/synth.v && \
+	    cp $(ECO_LANE_DIR)/orfs/reports/asap7/spe_lane/base/synth_stat.txt $(ECO_LANE_DIR)/synth_stat.txt'
+
+eco_lane_env = $(call level_env,spe_lane) MAX_LAYER=$(spe_lane_MAX_LAYER) ECO_BUILD=$(ECO_LANE_DIR) \
+  ECO_HOLD_MARGIN_PS=$(ECO_GAIN_HOLD_MARGIN_PS) PYTHON=$(PYTHON)
+ECO_LANE_EDIT := $(addprefix $(ECO_LANE_DIR)/,edited.odb edited.def edited.guide kept_nets.txt start.def)
+ECO_LANE_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+ECO_LANE_LIBS := $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)VT_SS_nldm_220123.lib))
+ECO_LANE_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/eco_gain.tcl constraints/spe_lane.sdc
+
+eco-gain-spe_lane: final-spe_lane synth-spe_lane synth-spe_lane_eco
+	$(STAGE) eco-gain-spe_lane --log $(ECO_LANE_DIR)/logs/edit.log --outputs $(ECO_LANE_EDIT) \
+	  --inputs build/spe_lane/final.odb build/spe_lane/final.spef build/spe_lane/final.v build/spe_lane/synth.v \
+	    $(ECO_LANE_DIR)/synth.v flow/eco_cones.py $(ECO_LANE_SCRIPTS) -- \
+	  bash -c '$(PYTHON) flow/eco_cones.py build/spe_lane/synth.v $(ECO_LANE_DIR)/synth.v --lef $(ECO_LANE_LEFS) \
+	    --liberty $(ECO_LANE_LIBS) --layout build/spe_lane/final.v \
+	    --edit $(ECO_LANE_DIR)/edit.tcl --report $(ECO_LANE_DIR)/cones.json && \
+	    env $(eco_lane_env) ECO_STEP=edit ECO_START=build/spe_lane/final.odb ECO_START_SPEF=build/spe_lane/final.spef \
+	    $(OPENROAD) flow/scripts/eco_gain.tcl'
+
+route-spe_lane_eco: eco-gain-spe_lane
+	$(STAGE) route-spe_lane_eco --log $(ECO_LANE_DIR)/logs/route.log --outputs $(ECO_LANE_DIR)/routed.odb \
+	  --inputs $(ECO_LANE_EDIT) flow/eco_splice.py $(ECO_LANE_SCRIPTS) -- \
+	  env $(eco_lane_env) ECO_STEP=route $(OPENROAD) flow/scripts/eco_gain.tcl
+
+final-spe_lane_eco: route-spe_lane_eco
+	$(STAGE) final-spe_lane_eco --log $(ECO_LANE_DIR)/logs/final.log \
+	  --outputs $(addprefix $(ECO_LANE_DIR)/,final.odb final.def final.v final.spef) \
+	  --inputs $(ECO_LANE_DIR)/routed.odb $(ECO_LANE_SCRIPTS) -- \
+	  env $(eco_lane_env) ECO_STEP=final $(OPENROAD) flow/scripts/eco_gain.tcl
+
+gds-spe_lane_eco: final-spe_lane_eco
+	$(STAGE) gds-spe_lane_eco --log $(ECO_LANE_DIR)/logs/gds.log --outputs $(ECO_LANE_DIR)/final.gds \
+	  --inputs $(ECO_LANE_DIR)/final.def $(call gds_lefs,spe_lane) $(call gds_files,spe_lane) -- \
+	  bash -c '$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(ECO_LANE_DIR)/klayout.lyt --reference-dir $(ECO_LANE_DIR) --lef-files $(call gds_lefs,spe_lane) && \
+	    GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=spe_lane -rd in_def=$(ECO_LANE_DIR)/final.def \
+	    -rd in_files="$(call gds_files,spe_lane)" -rd seal_file= -rd out_file=$(ECO_LANE_DIR)/final.gds \
+	    -rd tech_file=$(ECO_LANE_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
+
+# The changed lane is judged from the patched copy, whose design, bench and cases are the
+# patched ones; its configuration names the layout and the signed-off start beside the copy.
+.PHONY: signoff-spe_lane_eco
+signoff-spe_lane_eco: gds-spe_lane_eco
+	cd $(ECO_DIR) && signoff run signoff/spe_lane_eco.toml -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff/spe_lane_eco \
+	  > $(CURDIR)/build/signoff-spe_lane_eco.log 2>&1; \
+	  status=$$?; tail -3 $(CURDIR)/build/signoff-spe_lane_eco.log; exit $$status

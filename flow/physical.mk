@@ -43,6 +43,10 @@ spe_lane_ECO := 0
 spe_eigen_ECO := 3
 spe_top_ECO := 0
 ECO_HOLD_MARGIN_PS := 5
+# The late change's ECO times the lane on global routes and repairs hold with the margin
+# that the lane-r8 layout had at global routing. With the grt stage's newer 25 ps, 7,267
+# endpoints of the edited lane fell short.
+ECO_GAIN_HOLD_MARGIN_PS := 10
 MIN_LAYER := M2
 
 # Power grid: the layer of the supply pins

@@ -1,0 +1,747 @@
+# Late change on the signed-off lane: the logic that the coefficient gains change is copied
+# from the patched lane's netlist into a copy of the lane's final database, placed in the
+# gaps next to the cells it connects to, stitched into the scan chains and repaired, and
+# only the nets that changed are routed again. The unchanged cells keep their places and
+# the unchanged nets their wires.
+# ECO_STEP=edit writes edited.odb with the guides and the list of kept nets, route writes
+# routed.odb, final writes the hand-off files.
+
+source flow/scripts/common.tcl
+source flow/scripts/checks.tcl
+source flow/scripts/scan.tcl
+
+set build_dir $::env(ECO_BUILD)
+file mkdir $build_dir/reports
+set top_layer $::env(MAX_LAYER)
+
+# Extraction in a session of its own, which reads a saved database and writes a SPEF,
+# because extract_parasitics rewrites every routed wire of the database it reads.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $::env(ECO_EXTRACT)
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  exit
+}
+
+# The net on a pin, for a router that found the pin without access
+if {[info exists ::env(ECO_NET_OF)]} {
+  read_db $build_dir/edited.odb
+  set pin $::env(ECO_NET_OF)
+  set split [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+  puts "eco: net [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]"
+  exit
+}
+
+# Detailed routing in a session of its own, so that the step can retry after DRT-1231
+if {[info exists ::env(ECO_ROUTE)]} {
+  read_physical_views
+  read_def $::env(ECO_ROUTE)
+  read_guides $build_dir/edited.guide
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  puts "eco: router violations [detailed_route_num_drvs]"
+  write_db $::env(ECO_ROUTED)
+  exit
+}
+
+proc timing_setup {} {
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+}
+
+proc read_spef_corners {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc extract_to {database spef} {
+  exec env ECO_EXTRACT=$database ECO_SPEF=$spef openroad -no_init -no_splash -exit \
+    flow/scripts/eco_gain.tcl >@ stdout 2>@ stderr
+}
+
+# The database keeps the brackets of an escaped Verilog name escaped, and a bus bit plain.
+proc find_named {kind name} {
+  set block [ord::get_db_block]
+  set found [$block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$block find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  return $found
+}
+
+proc inst_of {name} {
+  set inst [find_named Inst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the database"
+  }
+  return $inst
+}
+
+# Each net's connections, and the cell, place and orientation of the instances on it
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend items [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $items]
+  }
+  return $signatures
+}
+
+switch $::env(ECO_STEP) {
+  edit {
+    source $build_dir/edit.tcl
+    read_db $::env(ECO_START)
+    read_timing_views
+    source $platform_dir/setRC.tcl
+    timing_setup
+    set_dont_use $::env(DONT_USE_CELLS)
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+
+    # Timing of the signed-off layout, from its own extraction
+    read_spef_corners $::env(ECO_START_SPEF)
+    set setup_before [worst_slack -max]
+    set hold_before [worst_slack -min]
+    puts [format "eco: signed-off lane, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+    # Wires of the start
+    # The global router counts routed wires as blockages, and routing every net again over
+    # them overflowed: neither an incremental nor a full route of the edited lane had ended
+    # after 10 minutes, where the lane without wires routes in 10 seconds. The edit works
+    # without wires, and the route step gives the kept nets their wires back from this DEF.
+    remove_fillers
+    write_def $build_dir/start.def
+    set routed {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set routed [$net getName] 1
+        odb::dbWire_destroy $wire
+      }
+    }
+    set before [net_signatures]
+    set old_cells [dict create]
+    foreach inst [$block getInsts] {
+      dict set old_cells [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # Global routes of the whole lane, after each change
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+    # New nets and cells
+    foreach name $eco_nets {
+      if {[$block findNet $name] ne "NULL"} {
+        error "eco: net $name exists already"
+      }
+      odb::dbNet_create $block $name
+    }
+    proc key_net {key} {
+      set block [ord::get_db_block]
+      switch [lindex $key 0] {
+        net {
+          return [$block findNet [lindex $key 1]]
+        }
+        old {
+          set net [find_named Net [lindex $key 1]]
+          if {$net eq "NULL"} {
+            error "eco: no net [lindex $key 1] in the database"
+          }
+          return $net
+        }
+        pin {
+          lassign $key kind name pin
+          set iterm [[inst_of $name] findITerm $pin]
+          if {$iterm eq "NULL"} {
+            error "eco: $name has no pin $pin"
+          }
+          if {[$iterm getNet] eq "NULL"} {
+            set net [odb::dbNet_create $block "eco_net_${name}_$pin"]
+            $iterm connect $net
+          }
+          return [$iterm getNet]
+        }
+        port {
+          # An input reaches the logic through its port buffer.
+          set bterm [$block findBTerm [lindex $key 1]]
+          if {$bterm eq "NULL"} {
+            error "eco: no port [lindex $key 1]"
+          }
+          set net [$bterm getNet]
+          set loads [$net getITerms]
+          if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            set buffer [[lindex $loads 0] getInst]
+            return [[$buffer findITerm Y] getNet]
+          }
+          return $net
+        }
+      }
+      error "eco: unknown connection $key"
+    }
+    set scan_masters {}
+    set new_flops {}
+    foreach item $eco_registers {
+      lassign $item name master outputs
+      if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} $master -> edge drive vt]} {
+        error "eco: new register $name is a $master, which has no scan twin"
+      }
+      set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] \
+        [string map {[ \\[ ] \\]} $name]]
+      foreach {pin net} [concat {*}$outputs] {
+        [$inst findITerm $pin] connect [$block findNet $net]
+      }
+      lappend new_flops $inst
+    }
+    foreach item $eco_cells {
+      lassign $item name master connections
+      set cell [$db findMaster $master]
+      if {$cell eq "NULL"} {
+        error "eco: no cell $master"
+      }
+      set inst [odb::dbInst_create $block $cell $name]
+      foreach {pin key} $connections {
+        [$inst findITerm $pin] connect [key_net $key]
+      }
+    }
+
+    # Inputs of new registers and the changed ends of old cones
+    set detached {}
+    foreach item $eco_reconnect {
+      lassign $item name pin key
+      set net [key_net $key]
+      if {$name eq ""} {
+        # An output port: its port buffer takes the new logic.
+        set bterm [$block findBTerm $pin]
+        set driver ""
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          error "eco: output $pin has no port buffer"
+        }
+        set iterm [$driver findITerm A]
+      } else {
+        set iterm [[inst_of $name] findITerm $pin]
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        lappend detached [$iterm getNet]
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+
+    # Dead logic
+    # Gates whose outputs drive nothing any more go, back to the registers and ports.
+    proc sweep {queue} {
+      set block [ord::get_db_block]
+      set swept 0
+      while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[$block findNet [$net getName]] eq "NULL" || [llength [$net getBTerms]]} continue
+        set driver ""
+        set loaded 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          } else {
+            set loaded 1
+          }
+        }
+        if {$loaded || $driver eq ""} continue
+        if {[[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} continue
+        set busy 0
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+            set busy 1
+          }
+        }
+        if {$busy} continue
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr swept
+      }
+      return $swept
+    }
+    set swept [sweep [lsort -unique $detached]]
+
+    # Registers that the patched lane no longer has leave their chain, which closes over them.
+    set detached {}
+    foreach name $eco_removed {
+      set inst [inst_of $name]
+      set input [[$inst findITerm SI] getNet]
+      set output [[$inst findITerm QN] getNet]
+      foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        if {[[$iterm getMTerm] getName] ne "SI" && ![string match BUF* [[$load getMaster] getName]]} {
+          error "eco: removed register $name still drives [$load getName]"
+        }
+        $iterm disconnect
+        $iterm connect $input
+      }
+      foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+          lappend detached [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    incr swept [sweep [lsort -unique $detached]]
+
+    puts "eco: [llength $eco_registers] registers and [llength $eco_cells] gates added,\
+      [llength $eco_reconnect] cone ends reconnected, $swept dead gates and [llength $eco_removed] registers removed"
+
+    # First places
+    # Each new cell starts at the mean place of the placed cells it connects to, which puts
+    # the gains next to the projection unit and the configuration registers.
+    set new_cells [concat $new_flops]
+    foreach item $eco_cells {
+      lappend new_cells [$block findInst [lindex $item 0]]
+    }
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set unplaced 0
+      foreach inst $new_cells {
+        set xs 0
+        set ys 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+          if {[llength [$net getITerms]] > 40} continue
+          foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+            lassign [$neighbour getLocation] x y
+            incr xs $x
+            incr ys $y
+            incr count
+          }
+          foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found} {
+              incr xs $x
+              incr ys $y
+              incr count
+            }
+          }
+        }
+        if {$count} {
+          $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+          $inst setPlacementStatus PLACED
+        } else {
+          incr unplaced
+        }
+      }
+      if {!$unplaced} break
+    }
+    set core [$block getCoreArea]
+    foreach inst $new_cells {
+      if {![$inst isPlaced]} {
+        $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+      }
+    }
+
+    # Legalization with every old cell locked
+    proc legalize {keep} {
+      set locked {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $keep $name] || [dict get $keep $name] ne [[$inst getMaster] getName]} continue
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+          lappend locked $inst $status
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      detailed_placement
+      foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+      }
+      check_placement -verbose
+    }
+    # Global placement of the new cells alone
+    # Legalized straight from their first places, the new cells packed solid around a few
+    # points, and the global route of the lane then spent minutes on each of its overflow
+    # iterations. The placer spreads them over the free sites nearby to the lane's density
+    # target, with every old cell locked in place.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    global_placement -density $::env(DENSITY) -skip_io -timing_driven
+    foreach {inst status} $locked {
+      $inst setPlacementStatus $status
+    }
+    legalize $old_cells
+
+    # Clock and scan enable of the new registers
+    # A new register joins the leaf net of the nearest old register under the same clock
+    # gate, and the scan enable net of the nearest old register.
+    set sources [dict create]
+    proc clock_source {net} {
+      for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+          return [list port [[lindex [$net getBTerms] 0] getName]]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq ""} {
+          return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+          return [list pin [$inst getName] GCLK]
+        }
+        set net [pin_net $inst A]
+      }
+      return ""
+    }
+    set sinks [dict create]
+    foreach inst [$block getInsts] {
+      if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]] || $inst in $new_flops} continue
+      set source [clock_source [pin_net $inst CLK]]
+      dict lappend sinks $source $inst
+    }
+    proc nearest {inst candidates} {
+      return [nearest_to [$inst getLocation] $candidates]
+    }
+    proc nearest_to {point candidates} {
+      lassign $point x y
+      set best ""
+      set distance 1e30
+      foreach other $candidates {
+        lassign [$other getLocation] ox oy
+        set d [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$d < $distance} {
+          set distance $d
+          set best $other
+        }
+      }
+      return $best
+    }
+    set flops_on_chains {}
+    dict for {source members} $sinks {
+      lappend flops_on_chains {*}$members
+    }
+    foreach item $eco_clocks {
+      lassign $item name pin source
+      set inst [inst_of $name]
+      if {![dict exists $sinks $source]} {
+        error "eco: no old register is clocked from $source, which $name needs"
+      }
+      set other [nearest $inst [dict get $sinks $source]]
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect [pin_net $other $pin]
+    }
+    foreach inst $new_flops {
+      [$inst findITerm SE] connect [pin_net [nearest $inst $flops_on_chains] SE]
+    }
+
+    # Scan chains
+    # Each chain covers a vertical slab. A new register joins the chain whose median lies
+    # nearest in x and that is still shorter than an even share of all the registers. Each
+    # chain takes its new registers as one run, spliced in
+    # after the member nearest to them and ordered by nearest neighbour from there.
+    # The next scan input on a register's output, behind any buffers: the load on the net
+    # that leads there, and the scan input itself
+    proc scan_successor {net {depth 0}} {
+      if {$net eq "NULL" || $depth > 16} {
+        return ""
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list $iterm $iterm]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+          set found [scan_successor [pin_net $inst Y] [expr {$depth + 1}]]
+          if {$found ne ""} {
+            return [list $iterm [lindex $found 1]]
+          }
+        }
+      }
+      return ""
+    }
+    set chains [dict create]
+    dict for {clock numbers} [scan_domains] {
+      foreach chain $numbers {
+        set members {}
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        while {[set found [scan_successor $net]] ne ""} {
+          set inst [[lindex $found 1] getInst]
+          lappend members $inst
+          set net [pin_net $inst QN]
+        }
+        dict set chains $chain $members
+        puts "eco: chain $chain has [llength $members] registers"
+      }
+    }
+    set centres [dict create]
+    dict for {chain members} $chains {
+      set xs {}
+      foreach inst $members {
+        lappend xs [lindex [$inst getLocation] 0]
+      }
+      dict set centres $chain [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    }
+    set total [llength $new_flops]
+    dict for {chain members} $chains {
+      incr total [llength $members]
+    }
+    set cap [expr {int(ceil(double($total) / [dict size $chains]))}]
+    if {$cap > $::env(SCAN_MAX_FLOPS)} {
+      error "eco: $total registers need chains of $cap, over $::env(SCAN_MAX_FLOPS)"
+    }
+    set joining [dict create]
+    foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $new_flops] {
+      set x [lindex [$inst getLocation] 0]
+      set best ""
+      foreach chain [dict keys $chains] {
+        set length [llength [dict get $chains $chain]]
+        if {[dict exists $joining $chain]} {
+          incr length [llength [dict get $joining $chain]]
+        }
+        if {$length >= $cap} continue
+        set distance [expr {abs([dict get $centres $chain] - $x)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $chain
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "eco: every chain holds $cap registers"
+      }
+      dict lappend joining $best $inst
+    }
+    set ::scan_lengths [dict create]
+    dict for {chain members} $chains {
+      dict set ::scan_lengths $chain [llength $members]
+    }
+    dict for {chain run} $joining {
+      set members [dict get $chains $chain]
+      set xs 0
+      set ys 0
+      foreach inst $run {
+        lassign [$inst getLocation] x y
+        incr xs $x
+        incr ys $y
+      }
+      set after [nearest_to [list [expr {$xs / [llength $run]}] [expr {$ys / [llength $run]}]] [lrange $members 0 end-1]]
+      set index [lsearch -exact $members $after]
+      set following [lindex $members [expr {$index + 1}]]
+
+      # The load on the member's output that carries the chain on
+      set output [pin_net $after QN]
+      set found [scan_successor $output]
+      if {$found eq "" || [[lindex $found 1] getInst] ne $following} {
+        error "eco: chain $chain does not run from [$after getName] to [$following getName]"
+      }
+      set carry [lindex $found 0]
+
+      # Nearest-neighbour order from the member
+      set order {}
+      set here $after
+      set left $run
+      while {[llength $left]} {
+        set next [nearest $here $left]
+        lappend order $next
+        set left [lsearch -all -inline -not -exact $left $next]
+        set here $next
+      }
+      $carry disconnect
+      set previous $output
+      foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst QN]
+      }
+      $carry connect $previous
+      dict set ::scan_lengths $chain [expr {[llength $members] + [llength $run]}]
+      puts "eco: chain $chain takes [llength $run] new registers after [$after getName],\
+        [expr {[llength $members] + [llength $run]}] in all"
+    }
+
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
+
+    # Timing repair
+    # The new logic comes unbuffered from synthesis (the gain selects fan out to hundreds of
+    # mux inputs). The clock tree keeps its cells, and every other cell may be sized or
+    # buffered: holding the old cells fixed stopped the fanout repair at a scan enable net
+    # that the new registers had joined (RSZ-3006, dont_touch loads). The clock gates stay
+    # free for the same reason, and no other clock gate cell may replace them.
+    estimate_parasitics -global_routing
+    set setup_edit [worst_slack -max]
+    set hold_edit [worst_slack -min]
+    puts [format "eco: after the edit, setup %.1f ps, hold %.1f ps (global routes)" $setup_edit $hold_edit]
+    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $build_dir/reports/eco_edit_setup.rpt
+    set tree {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![string match ICG* [[$inst getMaster] getName]]} {
+          $inst setDoNotTouch 1
+          lappend tree $inst
+        }
+      }
+    }
+    repair_design
+    repair_timing -setup -repair_tns 100 {*}$setup_repair_flags -max_iterations 400
+    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $build_dir/reports/eco_repair_setup.rpt
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 50
+    foreach inst $tree {
+      $inst setDoNotTouch 0
+    }
+    legalize $old_cells
+
+    # Nets whose connections, cells or instance places changed are routed again, and the
+    # others keep their wires.
+    set after [net_signatures]
+    set kept {}
+    set changed 0
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {![dict exists $after $name]} continue
+      if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+        if {[dict exists $routed $name]} {
+          lappend kept $name
+        }
+        continue
+      }
+      incr changed
+    }
+    puts "eco: $changed nets to route, [llength $kept] keep their wires"
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    set setup_repair [worst_slack -max]
+    set hold_repair [worst_slack -min]
+    puts [format "eco: after repair, setup %.1f ps, hold %.1f ps (global routes)" $setup_repair $hold_repair]
+    set file [open $build_dir/kept_nets.txt w]
+    puts $file [join $kept \n]
+    close $file
+    write_guides $build_dir/edited.guide
+    write_def $build_dir/edited.def
+
+    set added 0
+    set resized 0
+    set moved 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $old_cells $name]} {
+        incr added
+      } elseif {[dict get $old_cells $name] ne [[$inst getMaster] getName]} {
+        incr resized
+      }
+    }
+    save_stage edited
+    report_summary eco_edit [dict create registers_added [llength $eco_registers] gates_added [llength $eco_cells] \
+      cone_ends [llength $eco_reconnect] dead_gates $swept cells_added $added cells_resized $resized \
+      nets_to_route $changed setup_before_ps $setup_before hold_before_ps $hold_before \
+      setup_edit_ps $setup_edit hold_edit_ps $hold_edit setup_repair_ps $setup_repair hold_repair_ps $hold_repair \
+      scan_lengths [dict values $::scan_lengths]]
+  }
+
+  route {
+    # The router starts from the edited lane with the kept nets' wires put back. Where it
+    # finds a pin without an access point (DRT-1231), which it can do on nets that the ECO
+    # never touched, that net is routed again too and the router runs again. This session
+    # never reads a database, so that only the router holds one.
+    set kept_file $build_dir/kept_nets.txt
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+      exec $::env(PYTHON) flow/eco_splice.py $build_dir/start.def $build_dir/edited.def $kept_file \
+        $build_dir/route_start.def >@ stdout 2>@ stderr
+      set log $build_dir/logs/route_attempt$attempt.log
+      puts "eco: router attempt $attempt, log in $log"
+      set failed [catch {exec env ECO_ROUTE=$build_dir/route_start.def ECO_ROUTED=$build_dir/routed.odb.tmp \
+        openroad -no_init -no_splash -exit flow/scripts/eco_gain.tcl > $log 2>@1} message]
+      set file [open $log]
+      set text [read $file]
+      close $file
+      if {!$failed} break
+      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        error "eco: the router stopped: $message"
+      }
+      regexp {eco: net (\S+)} [exec env ECO_NET_OF=$pin openroad -no_init -no_splash -exit \
+        flow/scripts/eco_gain.tcl 2>@1] -> net
+      puts "eco: attempt $attempt met DRT-1231 at $pin, $net is routed again"
+      set file [open $kept_file]
+      set names [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] $net]
+      close $file
+      set kept_file $build_dir/kept_nets_$attempt.txt
+      set file [open $kept_file w]
+      puts $file [join $names \n]
+      close $file
+    }
+    if {$failed} {
+      error "eco: the router did not finish in four attempts"
+    }
+    regexp {eco: router violations (\d+)} $text -> violations
+    puts "eco: routed with $violations violations left"
+    report_summary eco_route [dict create router_violations $violations attempts $attempt]
+    file rename -force $build_dir/routed.odb.tmp $build_dir/routed.odb
+  }
+
+  final {
+    load_stage routed
+    timing_setup
+    set block [ord::get_db_block]
+
+    # Fill
+    set fillers {}
+    foreach vt {L R SL} {
+      foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+      }
+    }
+    filler_placement $fillers
+    check_placement -verbose
+    global_connect
+    check_macros
+    check_supplies
+
+    save_stage final
+    write_def $build_dir/final.def
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
+    extract_to $build_dir/final.odb $build_dir/final.spef
+    read_spef_corners $build_dir/final.spef
+    report_summary final [dict create setup_wns_ps [worst_slack -max] setup_tns_ps [total_negative_slack -max] \
+      hold_wns_ps [worst_slack -min] hold_tns_ps [total_negative_slack -min] \
+      instances [llength [$block getInsts]] cell_area_um2 [std_cell_area]]
+  }
+}
