@@ -269,7 +269,8 @@ eco-test: eco-cases-check eco-unit eco-xcheck eco-bench
 # The patched lane is synthesized as synth-spe_lane synthesizes the frozen one. The ECO
 # stage then brings the logic that changed into a copy of the signed-off lane's database,
 # and writes the changed layout to build/spe_lane_eco, from which final-spe_lane_eco and
-# gds-spe_lane_eco write the hand-off files. On a lane whose own stamps are older than its
+# gds-spe_lane_eco write the hand-off files. final-spe_lane_eco fails unless every cone end
+# of its netlist answers random patterns as the patched lane's netlist does. On a lane whose own stamps are older than its
 # database, run it with make -o final-spe_lane -o synth-spe_lane gds-spe_lane_eco.
 ECO_LANE_DIR := build/spe_lane_eco
 eco_lane_rtl = $(addprefix $(ECO_DIR)/,$(shell cd $(ECO_DIR) && $(PYTHON) flow/design_files.py designs/spe_lane.json))
@@ -316,8 +317,10 @@ route-spe_lane_eco: eco-gain-spe_lane
 final-spe_lane_eco: route-spe_lane_eco
 	$(STAGE) final-spe_lane_eco --log $(ECO_LANE_DIR)/logs/final.log \
 	  --outputs $(addprefix $(ECO_LANE_DIR)/,final.odb final.def final.v final.spef) \
-	  --inputs $(ECO_LANE_DIR)/routed.odb $(ECO_LANE_SCRIPTS) -- \
-	  env $(eco_lane_env) ECO_STEP=final $(OPENROAD) flow/scripts/eco_gain.tcl
+	  --inputs $(ECO_LANE_DIR)/routed.odb $(ECO_LANE_DIR)/synth.v flow/eco_cones.py $(ECO_LANE_SCRIPTS) -- \
+	  bash -c 'env $(eco_lane_env) ECO_STEP=final $(OPENROAD) flow/scripts/eco_gain.tcl && \
+	    $(PYTHON) flow/eco_cones.py $(ECO_LANE_DIR)/final.v $(ECO_LANE_DIR)/synth.v --lef $(ECO_LANE_LEFS) \
+	    --liberty $(ECO_LANE_LIBS) --check --ignore "scan_out*"'
 
 gds-spe_lane_eco: final-spe_lane_eco
 	$(STAGE) gds-spe_lane_eco --log $(ECO_LANE_DIR)/logs/gds.log --outputs $(ECO_LANE_DIR)/final.gds \

@@ -11,6 +11,7 @@ new register, is copied from NEW.v whole. EDIT.tcl holds the result as Tcl lists
 flow/scripts/eco_gain.tcl applies to the layout database.
 """
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import random
@@ -246,9 +247,12 @@ def main():
     parser.add_argument("new")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--layout", required=True, help="netlist of the layout")
-    parser.add_argument("--edit", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--layout", help="netlist of the layout")
+    parser.add_argument("--edit")
+    parser.add_argument("--check", action="store_true",
+                        help="only compare OLD, a layout's netlist, with NEW and fail on any difference")
+    parser.add_argument("--ignore", nargs="*", default=[], help="ports that --check leaves out")
+    parser.add_argument("--report")
     args = parser.parse_args()
 
     pins = lef_pins(args.lef)
@@ -264,6 +268,17 @@ def main():
     functions = liberty_functions(args.liberty)
     old_ends = old.responses(functions, PATTERNS)
     new_ends = new.responses(functions, PATTERNS)
+    if args.check:
+        # Scan flops take the place of plain ones, and only the functional pins are compared.
+        differ = sorted(key for key, response in new_ends.items() if old_ends.get(key) != response
+                        and not any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.ignore if not key[0]))
+        missing = sorted(new.sequential - old.sequential)
+        print(f"eco_cones: {len(new_ends) - len(differ)} of {len(new_ends)} cone ends agree, "
+              f"{len(differ)} differ, {len(missing)} registers missing")
+        for key in differ[:20] + [(name, "") for name in missing[:20]]:
+            print(f"  {key[0]}/{key[1]}")
+        sys.exit(1 if differ or missing else 0)
+
     added = sorted(new.sequential - old.sequential)
     removed = sorted(old.sequential - new.sequential)
     retyped = sorted(name for name in new.sequential & old.sequential
