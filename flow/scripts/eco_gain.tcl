@@ -731,6 +731,10 @@ switch $::env(ECO_STEP) {
     }
     filler_placement $fillers
     check_placement -verbose
+
+    # A database read from DEF has lost the floorplan's supply rules.
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
     check_macros
     check_supplies
