@@ -25,6 +25,7 @@ sys.setrecursionlimit(100000)
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
 CLOCK_PINS = {"CLK", "clk"}
 PATTERNS = 8192
+BIASES = (0.5, 0.5, 1 / 8, 7 / 8, 1 / 32, 31 / 32, 0.0, 1.0)
 RARE = 64
 
 
@@ -76,6 +77,28 @@ def liberty_functions(paths):
                     expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
                     functions[cell][pin] = expression
     return functions
+
+
+def leaf_patterns(leaf, width):
+    """Random values of one register output or input, the same in every netlist.
+
+    Uniform patterns alone missed changes behind wide conditions (a carry through many
+    bits, a decode of many zeros), so the patterns come in blocks with a one in 2, 8 or
+    32 and a zero in 8 or 32, and one block of all zeros and one of all ones.
+    """
+    generator = random.Random(leaf)
+    block = width // len(BIASES)
+    value = 0
+    for index, bias in enumerate(BIASES):
+        if bias == 0.5:
+            bits = generator.getrandbits(block)
+        else:
+            bits = 0
+            for bit in range(block):
+                if generator.random() < bias:
+                    bits |= 1 << bit
+        value |= bits << (index * block)
+    return value
 
 
 class Netlist:
@@ -179,7 +202,7 @@ class Netlist:
             result = eval(functions[master][pin], {}, names) & mask
         else:
             leaf = f"{self.driver[net][0]}/{self.driver[net][1]}" if net in self.driver else net
-            result = random.Random(leaf).getrandbits(width)
+            result = leaf_patterns(leaf, width)
         self.values[net] = result
         return result
 
@@ -264,7 +287,8 @@ def main():
 
     # Cones are compared by their response to the same random values at the registers
     # and inputs, because ABC maps the whole lane at once and restructures unchanged logic
-    # too. A cone that differs on any of the patterns has changed.
+    # too. A cone that differs on any of the patterns has changed. Patterns prove nothing:
+    # sign-off's equivalence check is the proof.
     functions = liberty_functions(args.liberty)
     old_ends = old.responses(functions, PATTERNS)
     new_ends = new.responses(functions, PATTERNS)

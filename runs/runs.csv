@@ -113,3 +113,4 @@ so-eigen-r6,spe_eigen,6aaf947 (eigen-r6 final layout; whole signoff run),sign-of
 so-eigen-r6b,spe_eigen,2e85a2b (eigen-r6 after the ECO stage's threshold-voltage swaps; whole signoff run with --record),sign-off (SIGNOFF PASS),2.5,0,1.2,0,0,6958,,route-7.rst
 so-lane-r8,spe_lane,69f0302 (lane-r8 final layout; whole signoff run),sign-off (fails electrical at scan_out[1] and sdc on the configuration's budget of two inputs; slack open; ir only on a stale pending row),-8.3,-0.031,-14.0,0,0,8307,,route-7.rst
 so-lane-r8-sdc,spe_lane,8bc5fe7 (lane-r8 final layout; signoff --only sdc with the configuration's new input budgets),sign-off partial (sdc passes),,,,not run,not run,8307,,route-7.rst
+eco-gain-1,spe_lane,fc78475 with eco/lane.patch (lane-r8 final layout; coefficient gains copied in by eco-gain-spe_lane; 4 threads),detailed route iteration 0 (stopped at 90% by an outside SIGTERM after 41 min; 13532 violations; 18.8 GB peak),-243.5,,0.0,0,13532,9211,71695,eco-gain-1.rst
