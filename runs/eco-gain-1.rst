@@ -177,7 +177,12 @@ outline)                        and outline
 design, size, structure PASS
 crossings, placement,   PASS
 grid, macros, corners
-equiv                   FAIL    450 of 7,032 registers differ (above)
+bench, coverage, power, PASS    the patched RTL and its bench
+ir
+equiv, rtl              FAIL    450 registers differ (above)
+gatesim                 FAIL    the final netlist fails the runs latency,
+                                decomposition, weak_user and reconfig
+                                from every start
 slack                   FAIL    setup -85.8 ps at ``c_plus_d_q[17]``
                                 (changed nets without parasitics), hold
                                 -14.4 ps at FF from ``evw_data[83]`` as in
@@ -187,10 +192,12 @@ parasitics, routing,    FAIL    10,180 open nets and 430 shorts where the
 lvs                             new cells' pins meet kept wires
 ======================= ======= ==========================================
 
-The sign-off's own router check (``routing``, rules) was ended by a signal
-15 too (``openroad exited with -15``), as the stage's router had been.
-
-SIGNOFF_REST
+The sign-off's router check (``routing``, rules) and its timing audit
+(``sdc``, ``exceptions``, ``constrained``, ``clocks``) ended in ERROR with
+``openroad exited with -15``, the same outside signal that stopped the
+stage's router, while two other detailed routers ran beside it and the
+machine had 6 GB left. ``drc`` and ``mutants`` had not reported when this
+record was written; the verdict cannot be better than SIGNOFF FAIL.
 
 What failed or was not checked
 ------------------------------
