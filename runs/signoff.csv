@@ -4,18 +4,18 @@ spe_eigen,bench_latency_cycles,136
 spe_eigen,bench_vector_interval_cycles,147
 spe_eigen,bench_workload_end_ns,137395
 spe_eigen,bench_workload_start_ns,2695
-spe_eigen,cell_area_um2,6957.56
+spe_eigen,cell_area_um2,7349.19
 spe_eigen,core_area_um2,18321.8
 spe_eigen,die_area_um2,18929.9
 spe_eigen,excepted_endpoints,0
 spe_eigen,exceptions,2
-spe_eigen,hold_slack_ns,0.001175
+spe_eigen,hold_slack_ns,0.006753
 spe_eigen,period_ns,1.017
-spe_eigen,power_mw,34.6521
-spe_eigen,setup_slack_ns,0.002502
+spe_eigen,power_mw,35.243
+spe_eigen,setup_slack_ns,0.004542
 spe_eigen,synth_cells,46418
 spe_eigen,timed_endpoints,26442
-spe_eigen,wire_length_um,270073
+spe_eigen,wire_length_um,275968
 spe_lane,bench_decomposition_cycles,44438
 spe_lane,bench_latency_cycles,136
 spe_lane,bench_vector_interval_cycles,147
