@@ -126,3 +126,7 @@ eigen-r7,spe_eigen,7bdf09d,global route,-22.7,-0.392,16.4,0,not run,7349,,route-
 eigen-r7,spe_eigen,7bdf09d with the ECO stage of 5a6586a (threshold-voltage swaps both ways; 11 cells faster),detailed route and timing ECO (6 threads; 0 violations after 7 iterations),4.5,0,6.8,0,0,7349,,route-8.rst
 eco-gain-1,spe_lane,fc78475 with eco/lane.patch (lane-r8 final layout; coefficient gains copied in by eco-gain-spe_lane; 4 threads),detailed route iteration 0 (stopped at 90% by an outside SIGTERM after 41 min; 13532 violations; 18.8 GB peak),-243.5,,0.0,0,13532,9211,71695,eco-gain-1.rst
 so-eigen-r7,spe_eigen,ee71cd0 (eigen-r7 final layout; whole signoff run with --record),sign-off (SIGNOFF PASS),4.5,0,6.8,0,0,7349,,route-8.rst
+lane-r11,spe_lane,44428ce (registered dither; 500 ps budget on the clock-gate enables),detailed placement,-19.7,-0.096,0.6,not run,not run,7566,55939,route-8.rst
+lane-r11,spe_lane,44428ce,clock tree,0.1,0,10.0,not run,not run,8045,,route-8.rst
+lane-r11,spe_lane,44428ce,global route,-15.4,-0.053,11.4,0,not run,8583,,route-8.rst
+lane-r11,spe_lane,44428ce with the ECO stage of 5a6586a (43 cells faster),detailed route and timing ECO (8 threads; 0 violations),4.2,0,7.3,0,0,8583,,route-8.rst

@@ -18,50 +18,39 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 
 ## Status
 
-**spe_eigen is signed off**: its whole `signoff run` says SIGNOFF PASS
-(run so-eigen-r6b on layout eigen-r6, flow at 6aaf947 with the ECO stage of
-2e85a2b; setup +2.5 ps, hold +1.2 ps). The lane and the top are **not signed
-off**. The RTL of the frozen design is as of e6eb614 at the partitions; the
-top's RTL has the release chains, the AHB wait state and the registered
-egress flags of 8187a2e and c9b2e57.
+**spe_eigen is signed off** on layout eigen-r7, built by the committed flow:
+its whole `signoff run` says SIGNOFF PASS (run so-eigen-r7: setup +4.5 ps,
+hold +6.8 ps, port-register skew 43.8 ps, clock slew 28.4 ps, drop 0.45%).
+The lane is LANESTATE. The top is **not signed off**: its last routed
+layout (top-r6d, run so-top-1) stands on the partitions' earlier views, and
+run top-r7 took the top's present RTL to global routing on the lane-r8 and
+eigen-r6 views (setup -11.0 ps, hold +9.4 ps, no overflow) to judge it
+before the final top run.
 
-The lane (layout lane-r8, flow at 69f0302, run so-lane-r8) passes 25 checks,
-among them `clocks`, `drc`, `lvs`, `routing` and the drop, and misses
-setup by 8.3 ps at 9 endpoints in its update engine, hold by 14.0 ps at the
-fast corner from `evw_data` into the write-back port registers, and
-`electrical` at `scan_out[1]`, which had no buffer (fixed in the scan
-stitch, not yet through a layout). Closing its timing needs new cells and a
-route of the lane, which the ECO stage's routing modes have not yet done in
-one run. The top's last layout (top-r6d, run so-top-1) stands on the
-partitions' earlier views and fails as listed in `signoff/pending`; no top
-run has used the new partition views, the top RTL changes or the
-reserved-track global route yet.
-
-The latest flow changes, each at a cause read in a report
-(`runs/route-7.rst`):
-- the partitions' free clock is built as a tree again (a buffer put on the
-  port's net for each SRAM had made the tree builder skip it, so the eigen
-  partition's clock gates sat 18 to 24 repeaters deep); SRAM clock pins now
-  hang on the finished tree;
-- far clock sinks move to a nearer leaf, a serial tree buffer above a late
-  port register goes, and registers short of setup with time to spare
-  downstream are clocked later (useful skew), port registers only within
-  25 ps of the mean;
-- the first M6 strap pair of a partition stands on the lowest tracks that
-  the M5 straps reach (the lane's edge drop passes now);
+The latest changes, each at a cause read in a report (`runs/route-8.rst`):
+- every stage that repairs timing reads the SDC again once its wires are
+  estimated or extracted, since the SDC picks the port budgets' reference
+  register as it is read; picked with no wires, that register sat 20 ps
+  off the fast corner's mean and hid the lane's -14.0 ps input hold;
+- the ECO stage's mode 3 swaps threshold voltage both ways without touching
+  a wire (hold-short cells slower, setup-short cells and launching flops
+  faster) and runs in both partitions;
+- the lane's update engine registers its dither one step ahead (64 flops),
+  since the path from its step counter into the difference adders missed
+  setup (so-lane-r8, lane-r9);
 - the lane's `vout_ready` and `cov_rsp_ready`, which enable clock gates,
   have a 500 ps input budget;
-- the ECO stage's mode 3 swaps cells on hold-short paths to a slower
-  threshold voltage without touching a wire (closed the eigen partition);
-- the top's global route sees the reserved M6 tracks over the partitions
-  (probe top-band-3);
-- scan outputs keep a buffer at the pin, and the partitions repair hold at
-  global routing with a 25 ps margin (neither yet through a layout).
+- CI runs its targets side by side (`runs/ci-time.rst`);
+- the surviving mutants of the partitions' last sign-off runs are examined,
+  with new checks in the benches and two equivalence proofs;
+- the hand-off views target and the late change's first ECO stage
+  (`flow/scripts/eco_gain.tcl`, run eco-gain-1, not yet usable).
 
 The late change is specified (coefficient gains, Q2.10 per user and
 coefficient) and written as an RTL and test patch in `eco/` with its design
 review; `make eco-test` passes on the patched copy (latency 135 cycles).
-Its ECO layout stage and configurations wait for a signed-off lane.
+Its ECO stage ran once on lane-r8 and gave no usable layout
+(`runs/eco-gain-1.rst`).
 
 Figures are from the runs named; eigen-r6 and so-eigen-r6b, lane-r8 and
 so-lane-r8 are in `runs/route-7.rst`, the top's figures from top-r6d and
@@ -70,7 +59,7 @@ list and run records are at the commit that carries them.
 
 ![Routed top level (run top-r6d), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east](runs/spe_top.png)
 ![Routed lane partition (run lane-r8), M1 and M6, from its GDS](runs/spe_lane.png)
-![Routed eigen partition (run eigen-r6), M1 and M6, from its GDS](runs/spe_eigen.png)
+![Routed eigen partition (run eigen-r7), M1 and M6, from its GDS](runs/spe_eigen.png)
 
 Closed:
 - specification, interface, lane, eigen, top, physical and integration
