@@ -137,3 +137,29 @@ The gate sees the clock 140 ps ahead of the reference and takes 68 ps of
 setup, so a 600 ps budget leaves about 180 ps for the enable logic. Both
 clock-gate enables of the lane (``vout_ready``, ``cov_rsp_ready``) now get
 500 ps, and the run was stopped for lane-r11 on the new SDC (44428ce).
+
+The partitions rebuilt by the committed flow
+--------------------------------------------
+
+Both partitions were built again from their floorplans by the flow as
+committed (eigen-r7 on 7bdf09d, lane-r11 on 44428ce, the ECO stage of
+5a6586a for both), so that ``make`` gives the layouts that sign-off judged.
+
+================================ ================ ================
+Stage                            eigen-r7         lane-r11
+================================ ================ ================
+clock tree: setup / hold         -7.1 / -12.0 ps  +0.1 / +10.0 ps
+global route: setup / hold       -22.7 / +16.4 ps -15.4 / +11.4 ps
+detailed route                   0 violations,    0 violations,
+                                 7 iterations     6 iterations
+ECO stage before: setup / hold   +2.7 / +6.8 ps   -6.6 / +7.3 ps
+cells made faster                11               43
+ECO stage after: setup / hold    +4.5 / +6.8 ps   +4.2 / +7.3 ps
+================================ ================ ================
+
+The eigen partition passed every check in a whole run (so-eigen-r7, SIGNOFF
+PASS): setup +4.5 ps and hold +6.8 ps at the fast corner, port-register
+skew 43.8 ps, clock slew 28.4 ps at the typical corner, drop 0.45%, 28 of
+30 mutants caught. Its input paths from ``cov_valid`` and ``job_valid``,
+which the flow now reads against the right reference, were the worst at
+global routing and came out positive after routing.
