@@ -163,3 +163,24 @@ skew 43.8 ps, clock slew 28.4 ps at the typical corner, drop 0.45%, 28 of
 30 mutants caught. Its input paths from ``cov_valid`` and ``job_valid``,
 which the flow now reads against the right reference, were the worst at
 global routing and came out positive after routing.
+
+The lane's whole run (so-lane-r11) passed 27 checks: setup +4.9 ps, hold
++7.3 ps, port-register skew 37.4 ps, clock slew 28.2 ps, drop 0.36%,
+``electrical`` with the scan outputs buffered, ``sdc`` with the new
+budgets, DRC, LVS, routing, gate-level simulation and 26 of 30 mutants. It
+failed the outline goal:
+
+::
+
+   FAIL  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 22051 (at most 21831)
+
+The floorplan sizes the core from the cell area at 54% utilization, so the
+64 flops of the registered dither and their cells grew the die by 1% (core
+119.2 x 179.3 um against 118.8 x 178.2 um at RTL freeze). The outline, pins
+and M6 reservation are fixed at RTL freeze, and the late change must keep
+them too, so the floorplan has to take the frozen outline as given and the
+lane be built again. That did not fit in this run's time.
+
+Not run here: flat timing and the clock report (the top has no layout on
+these views yet), and the top's own rebuild.

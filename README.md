@@ -21,7 +21,12 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 **spe_eigen is signed off** on layout eigen-r7, built by the committed flow:
 its whole `signoff run` says SIGNOFF PASS (run so-eigen-r7: setup +4.5 ps,
 hold +6.8 ps, port-register skew 43.8 ps, clock slew 28.4 ps, drop 0.45%).
-The lane is LANESTATE. The top is **not signed off**: its last routed
+The lane is **not signed off**: its whole run on layout lane-r11, built by
+the committed flow, passes 27 checks, setup (+4.9 ps), hold (+7.3 ps),
+clocks, electrical, DRC, LVS, routing and the drop among them, and fails
+only the outline goal (so-lane-r11): the die is 22,051 um2 against the
+21,831 um2 held at RTL freeze, because the floorplan sizes the core from
+the cell area, which the registered dither grew. The top is **not signed off**: its last routed
 layout (top-r6d, run so-top-1) stands on the partitions' earlier views, and
 run top-r7 took the top's present RTL to global routing on the lane-r8 and
 eigen-r6 views (setup -11.0 ps, hold +9.4 ps, no overflow) to judge it
@@ -52,53 +57,59 @@ review; `make eco-test` passes on the patched copy (latency 135 cycles).
 Its ECO stage ran once on lane-r8 and gave no usable layout
 (`runs/eco-gain-1.rst`).
 
-Figures are from the runs named; eigen-r6 and so-eigen-r6b, lane-r8 and
-so-lane-r8 are in `runs/route-7.rst`, the top's figures from top-r6d and
+Figures are from the runs named; eigen-r7, so-eigen-r7, lane-r11 and
+so-lane-r11 are in `runs/route-8.rst`, the top's figures from top-r6d and
 so-top-1 (`runs/route-5.rst`, `runs/signoff-1.rst`). The README, pending
 list and run records are at the commit that carries them.
 
 ![Routed top level (run top-r6d), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east](runs/spe_top.png)
-![Routed lane partition (run lane-r8), M1 and M6, from its GDS](runs/spe_lane.png)
+![Routed lane partition (run lane-r11), M1 and M6, from its GDS](runs/spe_lane.png)
 ![Routed eigen partition (run eigen-r7), M1 and M6, from its GDS](runs/spe_eigen.png)
 
 Closed:
 - specification, interface, lane, eigen, top, physical and integration
   chapters, the verification plan and the design-review table;
-- RTL of all three levels with `ROT_PIPES` = 1, frozen as of e6eb614, with
-  the reference model, the unit benches of each level and the top-level
-  testbench (ten runs, all passing);
+- RTL of all three levels with `ROT_PIPES` = 1, with the reference model,
+  the unit benches of each level and the top-level testbench; the lane's
+  RTL changed last in 5a6586a (registered dither, reason so-lane-r8);
 - coverage in CI: `make ci` runs signoff's `coverage` (90% of lines and
   branches) with `lock`, `design`, `bench` and `mutants` on the top;
-- **sign-off of the eigen partition** (so-eigen-r6b: SIGNOFF PASS), with
-  its scan shift simulation and its SLVT and utilization targets on eigen-r6;
-- the lane's clocks, drop, DRC, LVS and routing on lane-r8 (so-lane-r8), its
-  scan shift simulation and its SLVT and utilization targets;
+- **sign-off of the eigen partition** (so-eigen-r7: SIGNOFF PASS) on a
+  layout built by the committed flow, and every check of the lane but its
+  outline goal (so-lane-r11), with the scan shift simulation (4 chains
+  each) and the SLVT, utilization and floorplan targets on eigen-r7 and
+  lane-r11;
 - the late change's specification, model, RTL patch and tests, with its
   design review (`eco/`, `make eco-test`);
-- routing, fill and GDS of every level, and a whole `signoff run` of each
-  (so-lane-r8, so-eigen-r6b, so-top-1);
-- flat timing and the clock report across the levels on the earlier final
-  layouts (runs flat-final-1 and clock-final-1, both failing);
+- the hand-off views target (`make handoff-before`, `handoff-after`) and
+  the integration notes;
+- the surviving mutants of so-lane-r8 and so-eigen-r6b, examined one by one
+  in the verification plan;
 - the top's bridge crossings and its unread `ahb_htrans[0]` listed in its
   configuration (checked on the top-r6d layout, run so-top-1-config).
 
 Open (each in `signoff/pending`):
-- the lane: setup -8.3 ps, hold -14.0 ps and the unbuffered `scan_out[1]`
-  (so-lane-r8); its sign-off configuration's new input budgets have passed
-  `sdc` alone (so-lane-r8-sdc) but no whole run;
-- the top, rebuilt from synthesis on the final partition views with the
-  reserved-track global route: its band under the lanes' pins (1,260 router
-  violations in top-r6d), setup -163.5 ps and hold -39.3 ps, port-register
-  skew, clock and data slew, the drop (7.2%), `crossings` and the output
-  setup at `egr_valid` (so-top-1; the RTL fixes of the last two have not
-  been through a layout);
+- the lane's outline: the floorplan must hold the die at the size frozen
+  with the RTL (120.960 x 180.480 um) rather than derive it from the cell
+  area, and the lane be built and judged again;
+- the top, rebuilt from synthesis on the final partition views (lane-r11,
+  eigen-r7) with the reserved-track global route, routed and judged whole:
+  its last routed layout (top-r6d, so-top-1) failed its band's routing
+  (1,260 router violations), setup -163.5 ps, hold -39.3 ps, port-register
+  skew, clock and data slew, the drop (7.2%) and `crossings`; top-r7 shows
+  the new RTL at global routing (setup -11.0 ps, hold +9.4 ps), with the
+  write-back end registers about 85 ps early;
 - flat timing and the clock report on the new layouts (the last runs read
   setup -246.9 ps and hold -111.7 ps flat, and the partitions' registers 82
   to 222 ps ahead of the top's);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
-- the late change's ECO stage on the lane's database, its sign-off
-  configurations and release 1.0; the hand-off views target is written,
-  and its after half waits for the ECO's layouts;
+- the late change's ECO on the lane's layout (run eco-gain-1 gave no usable
+  layout), the top's configuration with four changed lanes, and release
+  1.0;
+- eight mutant survivors that only the unit benches catch, which sign-off
+  does not run;
+- CI's three stage speed-ups (`runs/ci-time.rst`), held back until the next
+  full rebuild;
 - the size: about 300,000 placed cells against the first estimate of about
   122,000 (the specification's size table gives both per level);
 - the top has three core-clock scan chains instead of the plan's two (24
@@ -113,26 +124,26 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane -8.3 ps, eigen +2.5 ps, top -163.5 ps; flat -246.9 ps (earlier layouts) | so-lane-r8, so-eigen-r6b, so-top-1, flat-final-1 |
-| hold | 0 ps | lane -14.0 ps, eigen +1.2 ps, top -39.3 ps; flat -78.8 ps (-111.7 ps at the slow corner, earlier layouts) | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 45.5 ps, eigen 31.4 ps, top 97.5 ps (slow) | so-lane-r8, so-eigen-r6b, so-top-1 |
-| clock slew (typical) | 60 ps | lane 34.1 ps, eigen 25.5 ps, top 193.2 ps | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +4.9 ps, eigen +4.5 ps, top -163.5 ps; flat -246.9 ps (earlier layouts) | so-lane-r11, so-eigen-r7, so-top-1, flat-final-1 |
+| hold | 0 ps | lane +7.3 ps, eigen +6.8 ps, top -39.3 ps; flat -78.8 ps (-111.7 ps at the slow corner, earlier layouts) | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 37.4 ps, eigen 43.8 ps, top 97.5 ps (slow) | so-lane-r11, so-eigen-r7, so-top-1 |
+| clock slew (typical) | 60 ps | lane 28.2 ps, eigen 28.4 ps, top 193.2 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
-| cells as placed | first estimate about 122,000 | about 300,000 (4 x 58,261 + 46,335 + 21,009) | lane-r8, eigen-r6, top-r4 |
-| cells as synthesized | lane 69,000, eigen 57,000, top 33,000 (1.5 x the limits' `cells`) | 49,711, 42,882, 17,424 | so-lane-r8, so-eigen-r6b, top-r7 |
+| cells as placed | first estimate about 122,000 | about 295,000 (4 x 55,939 + 46,338 + 24,734) | lane-r11, eigen-r7, top-r7 |
+| cells as synthesized | lane 69,000, eigen 57,000, top 33,000 (1.5 x the limits' `cells`) | 50,147, 42,882, 17,424 | so-lane-r11, so-eigen-r7, top-r7 |
 | SRAMs | 14 | 14 | RTL |
-| SLVT share | 32% at each level | lane 12.9%, eigen 10.7%, top 3.4% (final) | `flow/check_targets.py` on lane-r8 and eigen-r6, `make targets-spe_top` on top-r6d |
-| starting utilization | lane 54%, eigen 52% | 54.0%, 51.6% | same |
+| SLVT share | 32% at each level | lane 12.2%, eigen 9.8%, top 3.4% (final) | `flow/check_targets.py` on lane-r11 and eigen-r7, `make targets-spe_top` on top-r6d |
+| starting utilization | lane 54%, eigen 52% | 53.8%, 51.6% | same |
 | outline, die (core) at RTL freeze | held as a goal | lane 120.960 x 180.480 um (118.800 x 178.200), eigen 163.776 x 115.584 um (161.568 x 113.400), top 533.952 x 333.888 um (531.792 x 331.560) | lane-r2, eigen-r3, top-r5 |
 | plain top channels | 12 um | 10 um | floorplan check |
-| scan chains | 1,800 flops, lane room for 600 | longest 1,634 (lane), 1,601 (top); lane room 664 | floorplan check |
+| scan chains | 1,800 flops, lane room for 600 | longest 1,650 (lane), 1,601 (top); lane room 600 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.31%, eigen 0.45%; top 7.22% (VDD) inside the eigen partition | so-lane-r8, so-eigen-r6b, so-top-1 |
-| routing, DRC, LVS | clean | lane and eigen clean; top 1,167 routing violations, 118 DRC markers in seven rules and 71 shorts | so-lane-r8, so-eigen-r6b, so-top-1 |
-| power (typical) | none set | lane 37.1 mW, eigen 34.7 mW, top 194.2 mW with its partitions | so-lane-r8, so-eigen-r6b, so-top-1 |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.36%, eigen 0.45%; top 7.22% (VDD) inside the eigen partition | so-lane-r11, so-eigen-r7, so-top-1 |
+| routing, DRC, LVS | clean | lane and eigen clean; top 1,167 routing violations, 118 DRC markers in seven rules and 71 shorts | so-lane-r11, so-eigen-r7, so-top-1 |
+| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 194.2 mW with its partitions | so-lane-r11, so-eigen-r7, so-top-1 |
 
 ## Running the tests
 
