@@ -40,6 +40,10 @@ die (1.08 um margin)                           120.960 x 180.480 um
 For example, (7,218 + 4,213) / 0.54 = 21,169 um2 gives a core width of
 sqrt(21,169 / 1.5) = 118.8 um, which is rounded up to whole sites and rows.
 The die is rounded to the 0.192 um grid of the M6 reservation (see below).
+This outline was frozen with the RTL, and the floorplan script now sets the
+core to it directly, so a later change to the lane fills the same outline.
+The registered dither of the update engine (64 flops) brings the starting
+utilization to 54.3%.
 
 The three SRAMs stand upright against the north edge of the core, since
 their pins are all on one vertical edge (M4). The two covariance SRAMs

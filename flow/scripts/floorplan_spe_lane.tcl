@@ -1,11 +1,13 @@
 # Lane outline, SRAMs and pins
 
 # Outline
-# Upright 1.5:1 at the planned utilization. Sizes snap to whole rows and to the 0.192 um
-# grid of the M6 reservation, so that every copy lines up with the top's tracks.
-set core_area [expr {($cell_area + $block_area) / $::env(UTILIZATION)}]
-set core_width [snap [expr {sqrt($core_area / $::env(ASPECT))}] 0.432]
-set core_height [snap [expr {$core_width * $::env(ASPECT)}] [expr {2 * $row_height}]]
+# The core is the one frozen with the RTL, upright 1.5:1 at the planned utilization of that
+# netlist. Pins, the M6 reservation and the top's floorplan rest on it, so a later change
+# fills it rather than grows it: sized from the cell area again, the registered dither of
+# 5a6586a grew the die to 22,051 um2 against 21,831 (run so-lane-r11). The die snaps to the
+# 0.192 um grid of the M6 reservation, so that every copy lines up with the top's tracks.
+set core_width 118.800
+set core_height 178.200
 set die_width [snap [expr {$core_width + 2 * $core_margin}] 0.192]
 set die_height [snap [expr {$core_height + 2 * $core_margin}] 0.192]
 initialize_floorplan -site asap7sc7p5t \

@@ -89,9 +89,9 @@ Closed:
   configuration (checked on the top-r6d layout, run so-top-1-config).
 
 Open (each in `signoff/pending`):
-- the lane's outline: the floorplan must hold the die at the size frozen
-  with the RTL (120.960 x 180.480 um) rather than derive it from the cell
-  area, and the lane be built and judged again;
+- the lane's outline: its floorplan script now sets the core frozen with
+  the RTL (die 120.960 x 180.480 um) instead of sizing it from the cell
+  area, and the lane has to be built and judged again;
 - the top, rebuilt from synthesis on the final partition views (lane-r11,
   eigen-r7) with the reserved-track global route, routed and judged whole:
   its last routed layout (top-r6d, so-top-1) failed its band's routing
