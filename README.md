@@ -22,15 +22,16 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 its whole `signoff run` says SIGNOFF PASS (run so-eigen-r7: setup +4.5 ps,
 hold +6.8 ps, port-register skew 43.8 ps, clock slew 28.4 ps, drop 0.45%).
 The lane is **not signed off**: its whole run on layout lane-r11, built by
-the committed flow, passes 27 checks, setup (+4.9 ps), hold (+7.3 ps),
+the flow of 44428ce, passes 27 checks, setup (+4.9 ps), hold (+7.3 ps),
 clocks, electrical, DRC, LVS, routing and the drop among them, and fails
 only the outline goal (so-lane-r11): the die is 22,051 um2 against the
 21,831 um2 held at RTL freeze, because the floorplan sizes the core from
-the cell area, which the registered dither grew. The top is **not signed off**: its last routed
-layout (top-r6d, run so-top-1) stands on the partitions' earlier views, and
-run top-r7 took the top's present RTL to global routing on the lane-r8 and
-eigen-r6 views (setup -11.0 ps, hold +9.4 ps, no overflow) to judge it
-before the final top run.
+the cell area, which the registered dither grew. Its floorplan script now
+sets the frozen core, and the lane waits for one more build and run. The
+top is **not signed off**: its last routed layout (top-r6d, run so-top-1)
+stands on the partitions' earlier views, and run top-r7 took the top's
+present RTL to global routing on the lane-r8 and eigen-r6 views (setup
+-11.0 ps, hold +9.4 ps, no overflow) to judge it before the final top run.
 
 The latest changes, each at a cause read in a report (`runs/route-8.rst`):
 - every stage that repairs timing reads the SDC again once its wires are
@@ -110,7 +111,7 @@ Open (each in `signoff/pending`):
   does not run;
 - CI's three stage speed-ups (`runs/ci-time.rst`), held back until the next
   full rebuild;
-- the size: about 300,000 placed cells against the first estimate of about
+- the size: about 295,000 placed cells against the first estimate of about
   122,000 (the specification's size table gives both per level);
 - the top has three core-clock scan chains instead of the plan's two (24
   scan pins), because it has 4,801 core-clock flops.
