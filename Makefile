@@ -94,8 +94,16 @@ gplace-$(1): pdn-$(1)
 	  flow/scripts/gplace.tcl constraints/$(1).sdc $$(call block_views,$(1)))
 
 place-$(1): gplace-$(1)
+ifeq ($($(1)_CLOCK_GATES),beside)
+	$$(STAGE) place-$(1) --log build/$(1)/logs/place.log --outputs build/$(1)/placed.odb \
+	  --inputs build/$(1)/gplace.odb $(FLOW_SCRIPTS) flow/scripts/place.tcl flow/scripts/clock_gates.tcl \
+	  constraints/$(1).sdc $$(call block_views,$(1)) -- \
+	  bash -c 'env $(call level_env,$(1)) $(OPENROAD) flow/scripts/place.tcl && \
+	    env $(call level_env,$(1)) $(OPENROAD) flow/scripts/clock_gates.tcl'
+else
 	$$(call run_stage,$(1),place,build/$(1)/placed.odb,build/$(1)/gplace.odb $(FLOW_SCRIPTS) \
 	  flow/scripts/place.tcl constraints/$(1).sdc $$(call block_views,$(1)))
+endif
 
 timing-$(1): place-$(1)
 	$$(call run_stage,$(1),timing,build/$(1)/reports/timing_func.json,$$(call timing_inputs,$(1),func),MODE=func,_func)

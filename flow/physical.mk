@@ -20,6 +20,10 @@ spe_top_BLOCKS := spe_lane spe_eigen
 SRAM_HALO_UM := 2
 SRAM_CHANNEL_UM := 10
 
+# Placement: the top's clock gates move beside their registers before the clock tree
+# (flow/scripts/clock_gates.tcl).
+spe_top_CLOCK_GATES := beside
+
 # Pins and routing layers
 spe_lane_PIN_EDGE := bottom
 spe_eigen_PIN_EDGE := top

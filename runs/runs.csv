@@ -131,3 +131,8 @@ lane-r11,spe_lane,44428ce,clock tree,0.1,0,10.0,not run,not run,8045,,route-8.rs
 lane-r11,spe_lane,44428ce,global route,-15.4,-0.053,11.4,0,not run,8583,,route-8.rst
 lane-r11,spe_lane,44428ce with the ECO stage of 5a6586a (43 cells faster),detailed route and timing ECO (8 threads; 0 violations),4.2,0,7.3,0,0,8583,,route-8.rst
 so-lane-r11,spe_lane,ee71cd0 (lane-r11 final layout; whole signoff run with --record),sign-off (fails goals only: die 22051 against 21831 um2),4.9,0,7.3,0,0,8583,,route-8.rst
+top-gates-1,spe_top,e2e5694 with the top's gates moved to their registers' centroid; top-r7's placement and views,clock tree,-16.7,-0.920,9.8,not run,not run,4165,,top-clock-1.rst
+top-wire-1,spe_top,e2e5694 with the top's clock repeaters every 100 um; top-r7's placement and views,clock tree,-28.2,-0.650,9.4,not run,not run,4093,,top-clock-1.rst
+top-gates-2,spe_top,e2e5694 with both changes of top-gates-1 and top-wire-1,clock tree,-1.4,-0.001,9.7,not run,not run,4122,,top-clock-1.rst
+top-gates-3,spe_top,top-gates-2 and each top gate beside its tree's root,clock tree,-6.4,-0.078,9.9,not run,not run,4089,,top-clock-1.rst
+top-gates-4,spe_top,top-gates-3 and early port registers delayed (31 buffers),clock tree,-0.1,-0.000,9.9,not run,not run,4084,,top-clock-1.rst

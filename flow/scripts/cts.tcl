@@ -133,6 +133,27 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers -dont_use_
   -sink_clustering_enable -repair_clock_nets
 hang_srams $sram_pins
 
+# Top: clock gates beside their tree roots
+# A clock gate drives its tree's root buffer through a weak output. Where the builder
+# put that buffer away from the gate, the gate of the write-back stages drove it over
+# 50 um and added 100 ps (run top-gates-2); the gate moves beside the buffer.
+if {[llength $partition_masters]} {
+  set snapped 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} continue
+    lassign [$root getLocation] x y
+    $gate setLocation $x $y
+    incr snapped
+  }
+  puts "cts: $snapped clock gates moved beside their tree roots"
+}
+
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -270,10 +291,14 @@ puts "cts: $moved registers moved to a nearer leaf of their tree"
 # Clock wires over 40 um get buffers. The tree builder left a lane leaf buffer 90 um from
 # its nine registers, whose clock pins saw 132 ps of slew at the typical corner (run
 # so-lane-1); with this step the worst register clock pin of the lane read 40 ps at the
-# slow corner on the placement estimate (run cts-probe-5). The core clock's arrivals are
-# then balanced (flow/scripts/clock_balance.tcl).
+# slow corner on the placement estimate (run cts-probe-5). At the top the trunks run
+# hundreds of microns, and repeaters every 40 um cost about 1 ps a micron: 100 um brought
+# the partitions' registers from 655 to 585 ps and the top's latest register from 809 to
+# 711 ps (run top-wire-1). The core clock's arrivals are then balanced
+# (flow/scripts/clock_balance.tcl).
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 40
+set clock_wire_um [expr {[llength $partition_masters] ? 100 : 40}]
+repair_clock_nets -max_wire_length $clock_wire_um
 
 # Large leaves
 # The builder's delay buffers drive up to 53 registers each, and one leaf of 42 registers
@@ -453,6 +478,46 @@ proc skew_short_endpoints {ports} {
   puts "cts: $skewed registers clocked later through $index buffers"
 }
 
+# Early port registers
+# A port register must see the clock within 50.85 ps of its clock's mean. At the top the
+# egress port registers sat up to 45 ps before the mean after the balancing, whose
+# buffers go only where a whole cone is early (run top-gates-3). Port registers earlier
+# than the mean by more than the limit get a buffer in front of them, one for the port
+# registers of each leaf net, up to twice.
+proc delay_early_ports {limit} {
+  set registers [port_registers]
+  set index 0
+  for {set round 0} {$round < 2} {incr round} {
+    set groups [dict create]
+    foreach name $registers {
+      if {[string match *icg $name]} continue
+      set pin [get_pins $name/CLK]
+      set clock [lindex [get_property $pin clocks] 0]
+      if {$clock eq ""} continue
+      lassign [balance_stats $clock] count low mean high
+      if {[get_property $pin arrival_max_rise] >= $mean - $limit} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict lappend groups [$net getName] $pin
+    }
+    if {![dict size $groups]} break
+    dict for {net pins} $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set sum_x [expr {$sum_x + [microns $x]}]
+        set sum_y [expr {$sum_y + [microns $y]}]
+      }
+      set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name clkport_$index -net_name clkport_net_$index
+      incr index
+    }
+    estimate_parasitics -placement
+  }
+  puts "cts: $index buffers in front of early port registers"
+}
+
 # Balancing
 # At the top a BUFx4 in front of a tree cell adds about 26 ps at the slow corner against
 # 16 ps in the lane, and both clocks are balanced, since the builder's delay buffers of
@@ -460,6 +525,7 @@ proc skew_short_endpoints {ports} {
 if {[llength $partition_masters]} {
   balance_clock clk 10.0 BUFx4_ASAP7_75t_L 26.0 {estimate_parasitics -placement}
   balance_clock hclk 10.0 BUFx4_ASAP7_75t_L 26.0 {estimate_parasitics -placement}
+  delay_early_ports 20.0
 } else {
   balance_clock clk 10.0 BUFx4_ASAP7_75t_L 16.0 {estimate_parasitics -placement}
   shorten_late_ports 40.0
