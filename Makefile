@@ -13,6 +13,7 @@
 #   make ci-early           signoff --early on every level (early-LEVEL for one)
 #   make check-floorplan    floorplan and scan targets on the placed levels
 #   make eco-rtl eco-test   the late change's coefficient gains, patched into a copy in build/eco
+#   make gds-spe_top_eco    the top with four changed lanes, on the top's final layout (signoff-spe_top_eco judges it)
 #   make handoff-before     GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/handoff/before
 #   make handoff-after      the same from the ECO's layouts, in build/handoff/after (handoff: both)
 # A stage reruns only when the content of its inputs or its command changes.
@@ -429,3 +430,58 @@ signoff-spe_lane_eco: gds-spe_lane_eco
 	cd $(ECO_DIR) && signoff run signoff/spe_lane_eco.toml -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff/spe_lane_eco \
 	  > $(CURDIR)/build/signoff-spe_lane_eco.log 2>&1; \
 	  status=$$?; tail -3 $(CURDIR)/build/signoff-spe_lane_eco.log; exit $$status
+
+# Late change at the top
+# eco/lane.patch changes only the lane's sources, and the top is synthesized with the
+# partitions as black boxes, so the top keeps its netlist, places and wires. The ECO stage
+# puts the changed lane's abstract under the four lanes of the top's final database, and
+# stops unless its outline, pin shapes and obstructions are those that the top was built on.
+# It then times the top with the changed lane's Liberty on the top's own SPEF and swaps
+# threshold voltages where a path misses. BLOCK_VIEWS_READY=1 takes the changed lane's and
+# the eigen partition's views and GDS as they are, LAYOUTS_READY=1 the top's final layout.
+ECO_TOP_DIR := build/spe_top_eco
+ECO_TOP_BLOCK_DIRS := build/spe_lane_eco build/spe_eigen
+ECO_TOP_VIEWS := build/spe_lane_eco/views/spe_lane.lef \
+  $(foreach corner,slow fast,build/spe_lane_eco/views/spe_lane_$(corner).lib build/spe_eigen/views/spe_eigen_$(corner).lib)
+ECO_TOP_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/eco_gain_top.tcl constraints/spe_top.sdc
+ECO_TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  build/spe_lane_eco/views/spe_lane.lef build/spe_eigen/views/spe_eigen.lef
+ECO_TOP_GDS := $(CELL_GDS) build/spe_lane_eco/final.gds build/spe_eigen/final.gds
+eco_top_env = $(call level_env,spe_top) MAX_LAYER=$(spe_top_MAX_LAYER) ECO_BUILD=$(ECO_TOP_DIR) \
+  BLOCK_DIRS="$(ECO_TOP_BLOCK_DIRS)" ECO_START=build/spe_top/final.odb ECO_START_SPEF=build/spe_top/final.spef \
+  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
+.PHONY: partitions-spe_top_eco eco-gain-spe_top final-spe_top_eco gds-spe_top_eco signoff-spe_top_eco
+
+# views-spe_lane_eco only checks that the lane's ECO layout exists, so it runs once that
+# layout is built.
+partitions-spe_top_eco: gds-spe_lane_eco gds-spe_eigen views-spe_eigen
+	$(MAKE) --no-print-directory views-spe_lane_eco
+
+eco-gain-spe_top: layout-spe_top $(if $(BLOCK_VIEWS_READY),,partitions-spe_top_eco)
+	@mkdir -p $(ECO_TOP_DIR)
+	$(STAGE) eco-gain-spe_top --log $(ECO_TOP_DIR)/logs/eco.log --outputs $(ECO_TOP_DIR)/eco.odb \
+	  --inputs build/spe_top/final.odb build/spe_top/final.spef $(ECO_TOP_VIEWS) $(ECO_TOP_SCRIPTS) -- \
+	  env $(eco_top_env) ECO_STEP=lanes $(OPENROAD) flow/scripts/eco_gain_top.tcl
+
+final-spe_top_eco: eco-gain-spe_top
+	$(STAGE) final-spe_top_eco --log $(ECO_TOP_DIR)/logs/final.log \
+	  --outputs $(addprefix $(ECO_TOP_DIR)/,final.odb final.def final.v final.spef) \
+	  --inputs $(ECO_TOP_DIR)/eco.odb build/spe_top/final.spef $(ECO_TOP_VIEWS) $(ECO_TOP_SCRIPTS) -- \
+	  env $(eco_top_env) ECO_STEP=final $(OPENROAD) flow/scripts/eco_gain_top.tcl
+
+gds-spe_top_eco: final-spe_top_eco
+	$(STAGE) gds-spe_top_eco --log $(ECO_TOP_DIR)/logs/gds.log --outputs $(ECO_TOP_DIR)/final.gds \
+	  --inputs $(ECO_TOP_DIR)/final.def $(ECO_TOP_LEFS) $(ECO_TOP_GDS) -- \
+	  bash -c '$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(ECO_TOP_DIR)/klayout.lyt --reference-dir $(ECO_TOP_DIR) --lef-files $(ECO_TOP_LEFS) && \
+	    GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=spe_top -rd in_def=$(ECO_TOP_DIR)/final.def \
+	    -rd in_files="$(ECO_TOP_GDS)" -rd seal_file= -rd out_file=$(ECO_TOP_DIR)/final.gds \
+	    -rd tech_file=$(ECO_TOP_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
+
+# Judged from the patched copy like the changed lane, after the partitions' own runs, which
+# its check 'levels' reads from build/signoff.
+signoff-spe_top_eco: gds-spe_top_eco eco-rtl
+	cd $(ECO_DIR) && signoff run signoff/spe_top_eco.toml -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff/spe_top_eco \
+	  > $(CURDIR)/build/signoff-spe_top_eco.log 2>&1; \
+	  status=$$?; tail -3 $(CURDIR)/build/signoff-spe_top_eco.log; exit $$status
