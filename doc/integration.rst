@@ -105,6 +105,24 @@ final database in the same way as the frozen lane's, and the changed top's
 Liberty reads the changed lane's views. ``make handoff-after`` stops with
 an error when the ECO's layouts are missing.
 
+The top with four changed lanes is not built again from synthesis. The
+patch changes only the lane's sources and the top is synthesized with its
+partitions as black boxes, so the top keeps its netlist, placement and
+wires. ``make gds-spe_top_eco`` starts from the top's final database and
+puts the changed lane's abstract under the four lane instances. It stops
+with an error unless that abstract has the outline, pin shapes and
+obstructions (the M6 reservation among them) that the top was built on.
+The top is then timed at the slow and fast corners with the changed lane's
+Liberty on the top's own SPEF, and the cells of a path that misses move to
+a faster or slower threshold voltage, which keeps every cell in place and
+every wire as it was. The stage extracts the top again, writes its
+database, DEF, netlist and SPEF to ``build/spe_top_eco/``, and merges the
+changed lane's GDS with the top's by cell name. What changes is therefore
+the lanes' abstract, Liberty and GDS and the threshold voltage of some top
+cells, and ``signoff/spe_top_eco.toml`` holds everything else to the
+signed-off top in its frozen table. So far the stage has run only on
+stand-in layouts (run top-eco-1).
+
 So far the target has been run with ``LAYOUTS_READY=1`` on the lane-r8,
 eigen-r6 and top-r6d layouts. The partitions' LEF and Liberty came out
 identical to the views that the flow had written for the top from the same
