@@ -131,3 +131,5 @@ lane-r11,spe_lane,44428ce,clock tree,0.1,0,10.0,not run,not run,8045,,route-8.rs
 lane-r11,spe_lane,44428ce,global route,-15.4,-0.053,11.4,0,not run,8583,,route-8.rst
 lane-r11,spe_lane,44428ce with the ECO stage of 5a6586a (43 cells faster),detailed route and timing ECO (8 threads; 0 violations),4.2,0,7.3,0,0,8583,,route-8.rst
 so-lane-r11,spe_lane,ee71cd0 (lane-r11 final layout; whole signoff run with --record),sign-off (fails goals only: die 22051 against 21831 um2),4.9,0,7.3,0,0,8583,,route-8.rst
+top-eco-1,spe_top,90e5b02 on stand-ins (top-r6d final layout as the signed-off top; lane-r11 final layout and views as the changed lane; 2 threads),stopped at the ECO stage's abstract check (lane outline 121.536 x 181.440 um against 120.960 x 180.480 um; 638 of 639 pins moved),,,,not run,not run,,,top-eco-1.rst
+top-eco-1,spe_top,90e5b02 on stand-ins (top-r6d final layout; lane-r4 as the changed lane with views written from its final database; eigen-r7 views; 2 threads),ECO through GDS (threshold-voltage swaps on the top's SPEF; 575 cells changed; every wire kept),-68.5,-0.310,-39.4,not run,not run,64196,,top-eco-1.rst
