@@ -136,3 +136,5 @@ top-wire-1,spe_top,e2e5694 with the top's clock repeaters every 100 um; top-r7's
 top-gates-2,spe_top,e2e5694 with both changes of top-gates-1 and top-wire-1,clock tree,-1.4,-0.001,9.7,not run,not run,4122,,top-clock-1.rst
 top-gates-3,spe_top,top-gates-2 and each top gate beside its tree's root,clock tree,-6.4,-0.078,9.9,not run,not run,4089,,top-clock-1.rst
 top-gates-4,spe_top,top-gates-3 and early port registers delayed (31 buffers),clock tree,-0.1,-0.000,9.9,not run,not run,4084,,top-clock-1.rst
+top-eco-1,spe_top,90e5b02 on stand-ins (top-r6d final layout as the signed-off top; lane-r11 final layout and views as the changed lane; 2 threads),stopped at the ECO stage's abstract check (lane outline 121.536 x 181.440 um against 120.960 x 180.480 um; 638 of 639 pins moved),,,,not run,not run,,,top-eco-1.rst
+top-eco-1,spe_top,90e5b02 on stand-ins (top-r6d final layout; lane-r4 as the changed lane with views written from its final database; eigen-r7 views; 2 threads),ECO through GDS (threshold-voltage swaps on the top's SPEF; 575 cells changed; every wire kept),-68.5,-0.310,-39.4,not run,not run,64196,,top-eco-1.rst
