@@ -420,6 +420,28 @@ corner, with setup and hold met after the stage (run top-cts-2,
 ``runs/top-hold.rst``). The gated registers still arrive about 50 ps after
 the free ones.
 
+The placer leaves each clock gate by its enable logic, so at the top the
+write-back stages' gate stood 220 um from its registers and the scheduler's
+156 um from its 1,024, and both groups came 80 to 115 ps after the mean at
+global routing (run top-r7). The top's place stage therefore moves every
+gate of more than eight registers to its registers' centroid
+(``flow/scripts/clock_gates.tcl``), and after the tree is built each gate
+moves beside the root buffer of its own tree, since a gate's weak output
+drove that buffer over 50 um in one trial. The top's clock wires get
+repeaters every 100 um instead of 40, which saves about 70 ps on its long
+trunks. Port registers that still sit more than 20 ps before their clock's
+mean after the balancing get a BUFx4 in front of them, one for each leaf
+net. On the top-r7 placement this took the latest register from 809 to
+676 ps and put the port registers within -21 to +30 ps of the mean at the
+clock-tree stage (run top-gates-4, ``runs/top-clock-1.rst``).
+
+Once routed, a partition's port register can still drift past the limit:
+the lane's write-back port registers came 52 ps after the mean in run
+so-lane-r12. The timing ECO stage (mode 3) therefore swaps the clock cells
+between each port register more than 45 ps after the mean and its clock
+gate to the fastest threshold voltage before its data-path swaps, which
+keeps every wire.
+
 Hold repair may use up to half of the instances in buffers.
 
 The SDC sets no slew limit on clock paths, so the slew of the clock tree is

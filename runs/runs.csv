@@ -138,3 +138,10 @@ top-gates-3,spe_top,top-gates-2 and each top gate beside its tree's root,clock t
 top-gates-4,spe_top,top-gates-3 and early port registers delayed (31 buffers),clock tree,-0.1,-0.000,9.9,not run,not run,4084,,top-clock-1.rst
 top-eco-1,spe_top,90e5b02 on stand-ins (top-r6d final layout as the signed-off top; lane-r11 final layout and views as the changed lane; 2 threads),stopped at the ECO stage's abstract check (lane outline 121.536 x 181.440 um against 120.960 x 180.480 um; 638 of 639 pins moved),,,,not run,not run,,,top-eco-1.rst
 top-eco-1,spe_top,90e5b02 on stand-ins (top-r6d final layout; lane-r4 as the changed lane with views written from its final database; eigen-r7 views; 2 threads),ECO through GDS (threshold-voltage swaps on the top's SPEF; 575 cells changed; every wire kept),-68.5,-0.310,-39.4,not run,not run,64196,,top-eco-1.rst
+lane-r12,spe_lane,e2e5694 (frozen core 118.8 x 178.2 um),detailed placement,-30.3,-0.142,1.8,not run,not run,7553,55803,route-9.rst
+lane-r12,spe_lane,e2e5694,clock tree,-0.3,-0.001,8.2,not run,not run,8052,,route-9.rst
+lane-r12,spe_lane,e2e5694,global route,-30.5,-0.415,6.2,0,not run,8573,,route-9.rst
+lane-r12,spe_lane,e2e5694 (ECO mode 3: 254 cells faster),detailed route and timing ECO (8 threads; 0 violations),1.3,0,11.2,0,0,8573,,route-9.rst
+so-lane-r12,spe_lane,e2e5694 (lane-r12 final layout; stopped in mutants),sign-off (fails clocks: port skew 51.9 ps at 7 write-back port registers),,,,0,0,8573,,route-9.rst
+lane-r12b,spe_lane,lane-r12 routed database through the ECO stage with late port registers' clock cells swapped (12 cells; 429 data cells faster),timing ECO and final,3.2,0,6.3,0,0,8573,,route-9.rst
+so-lane-r12b,spe_lane,lane-r12b final layout; whole signoff run with --record,sign-off (SIGNOFF PASS),2.7,0,11.4,0,0,8573,,route-9.rst

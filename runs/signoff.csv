@@ -21,18 +21,18 @@ spe_lane,bench_latency_cycles,136
 spe_lane,bench_vector_interval_cycles,147
 spe_lane,bench_workload_end_ns,137395
 spe_lane,bench_workload_start_ns,2695
-spe_lane,cell_area_um2,8582.93
-spe_lane,core_area_um2,21375.9
-spe_lane,die_area_um2,22051.5
+spe_lane,cell_area_um2,8573.24
+spe_lane,core_area_um2,21170.2
+spe_lane,die_area_um2,21830.9
 spe_lane,excepted_endpoints,0
 spe_lane,exceptions,2
-spe_lane,hold_slack_ns,0.007261
+spe_lane,hold_slack_ns,0.011448
 spe_lane,period_ns,1.017
-spe_lane,power_mw,37.3604
-spe_lane,setup_slack_ns,0.004853
+spe_lane,power_mw,37.3684
+spe_lane,setup_slack_ns,0.002746
 spe_lane,synth_cells,53040
 spe_lane,timed_endpoints,27898
-spe_lane,wire_length_um,270367
+spe_lane,wire_length_um,272654
 spe_top,bench_decomposition_cycles,44438
 spe_top,bench_latency_cycles,136
 spe_top,bench_vector_interval_cycles,147

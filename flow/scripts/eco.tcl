@@ -100,8 +100,97 @@ proc swap_flavour {names flavours check keep} {
   return $count
 }
 
-if {$::env(ECO) == 3} {
+# Late port registers
+# A port register must see the clock within 50.85 ps of the registers' mean. Once routed,
+# the lane's write-back port registers came 52 ps after it (run so-lane-r12), behind a
+# clock gate whose tree the clock-tree stage had kept within 40 ps on estimated wires. The
+# clock cells from such a register up to its clock gate (or its leaf buffer alone, where
+# no gate is near) go to the fastest threshold voltage, whose layout differs only in the
+# implant layers, until every port register is within 45 ps of the mean.
+proc clock_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc port_registers {} {
+  set registers {}
+  foreach port [all_inputs -no_clocks] {
+    if {[regexp {^(rst_n|scan_en|scan_in)} [get_full_name $port]]} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[llength [get_pins -quiet $name/CLK]] && ![string match *icg $name]} {
+        dict set registers $name 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    if {[string match scan_out* [get_full_name $port]]} continue
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [llength [get_pins -quiet [get_full_name $cell]/CLK]]} {
+        dict set registers [get_full_name $cell] 1
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc speed_late_ports {limit} {
+  set registers [port_registers]
   set swapped 0
+  for {set round 0} {$round < 4} {incr round} {
+    set mean [clock_mean]
+    set cells {}
+    set late 0
+    foreach name $registers {
+      set pin [get_pins $name/CLK]
+      if {[get_property $pin arrival_max_rise] <= $mean + $limit} continue
+      incr late
+      set path {}
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+          lappend path $inst
+          break
+        }
+        if {![string match BUF* $master]} break
+        lappend path $inst
+        set net [[$inst findITerm A] getNet]
+      }
+      if {![llength $path] || ![string match ICG* [[[lindex $path end] getMaster] getName]]} {
+        set path [lrange $path 0 0]
+      }
+      foreach inst $path {
+        dict set cells [$inst getName] $inst
+      }
+    }
+    set count 0
+    dict for {name inst} $cells {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base]} continue
+      set target [[ord::get_db] findMaster ${base}SL]
+      if {$target eq "NULL"} continue
+      $inst swapMaster $target
+      incr count
+    }
+    incr swapped $count
+    puts [format "eco: round %d, %d port registers over %.1f ps after the mean of %.1f ps, %d clock cells faster" \
+      $round $late $limit $mean $count]
+    if {!$count} break
+  }
+  return $swapped
+}
+
+if {$::env(ECO) == 3} {
+  set swapped [speed_late_ports 45.0]
   for {set round 0} {$round < 6} {incr round} {
     set slower [swap_flavour [path_cells min $::env(ECO_HOLD_MARGIN_PS)] {SL L L R} max 30.0]
     set faster [swap_flavour [path_cells max $::env(ECO_SETUP_MARGIN_PS)] {R L L SL} min 15.0]

@@ -21,17 +21,23 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 **spe_eigen is signed off** on layout eigen-r7, built by the committed flow:
 its whole `signoff run` says SIGNOFF PASS (run so-eigen-r7: setup +4.5 ps,
 hold +6.8 ps, port-register skew 43.8 ps, clock slew 28.4 ps, drop 0.45%).
-The lane is **not signed off**: its whole run on layout lane-r11, built by
-the flow of 44428ce, passes 27 checks, setup (+4.9 ps), hold (+7.3 ps),
-clocks, electrical, DRC, LVS, routing and the drop among them, and fails
-only the outline goal (so-lane-r11): the die is 22,051 um2 against the
-21,831 um2 held at RTL freeze, because the floorplan sizes the core from
-the cell area, which the registered dither grew. Its floorplan script now
-sets the frozen core, and the lane waits for one more build and run. The
-top is **not signed off**: its last routed layout (top-r6d, run so-top-1)
-stands on the partitions' earlier views, and run top-r7 took the top's
-present RTL to global routing on the lane-r8 and eigen-r6 views (setup
--11.0 ps, hold +9.4 ps, no overflow) to judge it before the final top run.
+**spe_lane is signed off** on layout lane-r12b: its whole run says SIGNOFF
+PASS (run so-lane-r12b: setup +2.7 ps, hold +11.4 ps, port-register skew
+34.2 ps, clock slew 28.9 ps, drop 0.345%, die 21,831 um2 as frozen). The
+lane was built on its frozen outline by the flow of e2e5694 (lane-r12),
+whose sign-off failed only the port-register skew (51.9 ps, so-lane-r12);
+the timing ECO stage now swaps the clock cells of late port registers to
+SLVT, and lane-r12b is lane-r12's routed database through that stage
+(`runs/route-9.rst`). The top is **not signed off**: its last routed
+layout (top-r6d, run so-top-1) stands on the partitions' earlier views.
+Its clock tree was reworked at the clock-tree stage (`runs/top-clock-1.rst`),
+and the top is being built again on the lane-r12b and eigen-r7 views.
+
+Both signed-off partitions were built before the top's clock-tree changes
+of a60cf7f. Those changes take effect only at the top, but `cts.tcl` is an
+input of every clock-tree stage, so make counts the partitions' stages from
+the clock tree on as out of date; the top is built on their views with
+`BLOCK_VIEWS_READY=1`.
 
 The latest changes, each at a cause read in a report (`runs/route-8.rst`):
 - every stage that repairs timing reads the SDC again once its wires are
@@ -64,7 +70,7 @@ so-top-1 (`runs/route-5.rst`, `runs/signoff-1.rst`). The README, pending
 list and run records are at the commit that carries them.
 
 ![Routed top level (run top-r6d), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east](runs/spe_top.png)
-![Routed lane partition (run lane-r11), M1 and M6, from its GDS](runs/spe_lane.png)
+![Routed lane partition (run lane-r12b), M1 and M6, from its GDS](runs/spe_lane.png)
 ![Routed eigen partition (run eigen-r7), M1 and M6, from its GDS](runs/spe_eigen.png)
 
 Closed:
@@ -75,11 +81,10 @@ Closed:
   RTL changed last in 5a6586a (registered dither, reason so-lane-r8);
 - coverage in CI: `make ci` runs signoff's `coverage` (90% of lines and
   branches) with `lock`, `design`, `bench` and `mutants` on the top;
-- **sign-off of the eigen partition** (so-eigen-r7: SIGNOFF PASS) on a
-  layout built by the committed flow, and every check of the lane but its
-  outline goal (so-lane-r11), with the scan shift simulation (4 chains
+- **sign-off of both partitions**: eigen (so-eigen-r7) and lane
+  (so-lane-r12b) say SIGNOFF PASS, with the scan shift simulation (4 chains
   each) and the SLVT, utilization and floorplan targets on eigen-r7 and
-  lane-r11;
+  lane-r12b;
 - the late change's specification, model, RTL patch and tests, with its
   design review (`eco/`, `make eco-test`);
 - the hand-off views target (`make handoff-before`, `handoff-after`) and
@@ -90,10 +95,7 @@ Closed:
   configuration (checked on the top-r6d layout, run so-top-1-config).
 
 Open (each in `signoff/pending`):
-- the lane's outline: its floorplan script now sets the core frozen with
-  the RTL (die 120.960 x 180.480 um) instead of sizing it from the cell
-  area, and the lane has to be built and judged again;
-- the top, rebuilt from synthesis on the final partition views (lane-r11,
+- the top, rebuilt from synthesis on the final partition views (lane-r12b,
   eigen-r7) with the reserved-track global route, routed and judged whole:
   its last routed layout (top-r6d, so-top-1) failed its band's routing
   (1,260 router violations), setup -163.5 ps, hold -39.3 ps, port-register
@@ -111,7 +113,7 @@ Open (each in `signoff/pending`):
   does not run;
 - CI's three stage speed-ups (`runs/ci-time.rst`), held back until the next
   full rebuild;
-- the size: about 295,000 placed cells against the first estimate of about
+- the size: about 294,000 placed cells against the first estimate of about
   122,000 (the specification's size table gives both per level);
 - the top has three core-clock scan chains instead of the plan's two (24
   scan pins), because it has 4,801 core-clock flops.
@@ -125,26 +127,26 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +4.9 ps, eigen +4.5 ps, top -163.5 ps; flat -246.9 ps (earlier layouts) | so-lane-r11, so-eigen-r7, so-top-1, flat-final-1 |
-| hold | 0 ps | lane +7.3 ps, eigen +6.8 ps, top -39.3 ps; flat -78.8 ps (-111.7 ps at the slow corner, earlier layouts) | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 37.4 ps, eigen 43.8 ps, top 97.5 ps (slow) | so-lane-r11, so-eigen-r7, so-top-1 |
-| clock slew (typical) | 60 ps | lane 28.2 ps, eigen 28.4 ps, top 193.2 ps | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top -163.5 ps; flat -246.9 ps (earlier layouts) | so-lane-r12b, so-eigen-r7, so-top-1, flat-final-1 |
+| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top -39.3 ps; flat -78.8 ps (-111.7 ps at the slow corner, earlier layouts) | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 97.5 ps (slow) | so-lane-r12b, so-eigen-r7, so-top-1 |
+| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 193.2 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
-| cells as placed | first estimate about 122,000 | about 295,000 (4 x 55,939 + 46,338 + 24,734) | lane-r11, eigen-r7, top-r7 |
-| cells as synthesized | lane 69,000, eigen 57,000, top 33,000 (1.5 x the limits' `cells`) | 50,147, 42,882, 17,424 | so-lane-r11, so-eigen-r7, top-r7 |
+| cells as placed | first estimate about 122,000 | about 294,000 (4 x 55,803 + 46,338 + 24,734) | lane-r12, eigen-r7, top-r7 |
+| cells as synthesized | lane 69,000, eigen 57,000, top 33,000 (1.5 x the limits' `cells`) | 50,147, 42,882, 17,424 | so-lane-r12b, so-eigen-r7, top-r7 |
 | SRAMs | 14 | 14 | RTL |
-| SLVT share | 32% at each level | lane 12.2%, eigen 9.8%, top 3.4% (final) | `flow/check_targets.py` on lane-r11 and eigen-r7, `make targets-spe_top` on top-r6d |
-| starting utilization | lane 54%, eigen 52% | 53.8%, 51.6% | same |
+| SLVT share | 32% at each level | lane 12.4%, eigen 9.8%, top 3.4% (final) | `flow/check_targets.py` on lane-r12b and eigen-r7, `make targets-spe_top` on top-r6d |
+| starting utilization | lane 54%, eigen 52% | 54.3%, 51.6% | same |
 | outline, die (core) at RTL freeze | held as a goal | lane 120.960 x 180.480 um (118.800 x 178.200), eigen 163.776 x 115.584 um (161.568 x 113.400), top 533.952 x 333.888 um (531.792 x 331.560) | lane-r2, eigen-r3, top-r5 |
 | plain top channels | 12 um | 10 um | floorplan check |
 | scan chains | 1,800 flops, lane room for 600 | longest 1,650 (lane), 1,601 (top); lane room 600 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.36%, eigen 0.45%; top 7.22% (VDD) inside the eigen partition | so-lane-r11, so-eigen-r7, so-top-1 |
-| routing, DRC, LVS | clean | lane and eigen clean; top 1,167 routing violations, 118 DRC markers in seven rules and 71 shorts | so-lane-r11, so-eigen-r7, so-top-1 |
-| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 194.2 mW with its partitions | so-lane-r11, so-eigen-r7, so-top-1 |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%; top 7.22% (VDD) inside the eigen partition | so-lane-r12b, so-eigen-r7, so-top-1 |
+| routing, DRC, LVS | clean | lane and eigen clean; top 1,167 routing violations, 118 DRC markers in seven rules and 71 shorts | so-lane-r12b, so-eigen-r7, so-top-1 |
+| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 194.2 mW with its partitions | so-lane-r12b, so-eigen-r7, so-top-1 |
 
 ## Running the tests
 
