@@ -29,7 +29,7 @@ eigen       spe_eigen   ``u_eigen``                Jacobi eigen decomposition of
 The size parameter is ``ROT_PIPES`` of ``spe_eigen``, the number of rotation
 pipelines (1 to 3, planned 2). It is set to 1, the setting that brings the
 design nearest the first estimate of about 122,000 placed cells. The design as
-built is larger, about 294,000 placed cells with one pipeline, because the
+built is larger, about 295,000 placed cells with one pipeline, because the
 lane's sixteen 16x16 multipliers and the eigen partition's CORDIC pipeline
 need far more cells than that estimate allowed, and no function may be cut. A
 second pipeline would add about 26,000 cells and more flops than the eigen
@@ -46,14 +46,14 @@ Level            Estimate   Synthesized  Cap (synthesis)  Placed        Memories
 spe_lane (each)  23,000     50,147       69,000           55,803        3 x fakeram_256x128 (two covariance, one
                                                                         eigenvector)
 spe_eigen        19,000     42,882       57,000           46,338        2 x fakeram7_64x256 (double buffer for A and W)
-spe_top          11,000     17,424       33,000           24,734        none
-total            122,000                                  about 294,000 14
+spe_top          11,000     17,424       33,000           25,553        none
+total            122,000                                  about 295,000 14
 ================ ========== ============ ================ ============= ===============================================
 
 The synthesized counts are those of sign-off's size check in runs
 so-lane-r12b, so-eigen-r7 and top-r7 (the top's present RTL), the placed
 counts (taps and macros out) those of the detailed placements of layouts
-lane-r12, eigen-r7 and top-r7.
+lane-r12, eigen-r7 and top-r8.
 
 Data flow
 ---------

@@ -145,3 +145,6 @@ lane-r12,spe_lane,e2e5694 (ECO mode 3: 254 cells faster),detailed route and timi
 so-lane-r12,spe_lane,e2e5694 (lane-r12 final layout; stopped in mutants),sign-off (fails clocks: port skew 51.9 ps at 7 write-back port registers),,,,0,0,8573,,route-9.rst
 lane-r12b,spe_lane,lane-r12 routed database through the ECO stage with late port registers' clock cells swapped (12 cells; 429 data cells faster),timing ECO and final,3.2,0,6.3,0,0,8573,,route-9.rst
 so-lane-r12b,spe_lane,lane-r12b final layout; whole signoff run with --record,sign-off (SIGNOFF PASS),2.7,0,11.4,0,0,8573,,route-9.rst
+top-r8,spe_top,51044cc on the lane-r12b and eigen-r7 views,detailed placement,-8.7,-0.009,-2.7,not run,not run,3673,25553,top-clock-1.rst
+top-r8,spe_top,51044cc on the lane-r12b and eigen-r7 views,clock tree,0.2,0,8.9,not run,not run,4099,,top-clock-1.rst
+top-r8,spe_top,51044cc on the lane-r12b and eigen-r7 views,global route,-0.3,-0.001,3.1,0,not run,4209,,top-clock-1.rst

@@ -37,7 +37,7 @@ clock wires on M5). The setup figures are the stage's final report.
 Run          Change                                  Before balancing  After balancing   Setup WNS
 ============ ======================================= ================= ================= ==========
 top-r7       committed flow                          471 / 644 / 816   555 / 662 / 809   -6.3 ps
-top-gates-1  gates moved to their registers' centroid 549 / 682 / 887  604 / 705 / 886   -16.7 ps
+top-gates-1  gates moved to their registers          549 / 682 / 887   604 / 705 / 886   -16.7 ps
 top-wire-1   repeaters every 100 um at the top       412 / 581 / 718   533 / 604 / 711   -28.2 ps
 top-gates-2  both                                    472 / 572 / 739   530 / 585 / 737   -1.4 ps
 top-gates-3  and each gate beside its tree's root    497 / 590 / 677   543 / 601 / 676   -6.4 ps
@@ -85,6 +85,45 @@ lane's and the eigen partition's clock-tree stages as out of date. Their
 signed-off layouts (lane-r12, eigen-r7) were built before the change;
 ``BLOCK_VIEWS_READY=1`` builds the top on their views as they are.
 
-Not checked here: the global-route and routed figures of top-gates-4 (the
-real top run on the final views, top-r8, follows), clock slew on the
-longer trunks, and hold after the change.
+The top on the signed-off views (top-r8)
+----------------------------------------
+
+The top was then built from its floorplan to global routing on the
+signed-off views (lane-r12b, eigen-r7) by the flow of 51044cc, 8 threads
+(``make grt-spe_top BLOCK_VIEWS_READY=1``):
+
+=================== ================ ================ ========= ===============
+Stage (top-r8)      Setup WNS        Setup TNS        Hold WNS  Hold buffers
+=================== ================ ================ ========= ===============
+detailed placement  -8.7 ps          -0.009 ns        -2.7 ps
+clock tree          +0.2 ps          0                +8.9 ps   3,310
+global route        -0.3 ps          -0.001 ns        +3.1 ps   847 more
+=================== ================ ================ ========= ===============
+
+The balancing read 534 / 584 / 651 ps (min / mean / max) with the
+partitions' registers at 578 ps, and put 8 buffers in front of early port
+registers. On the global routes (own analysis, slow corner) the top's
+registers read 556 / 624 / 719 ps and the partitions' registers 598 ps,
+26 ps before the top's mean against the 30 ps that the clock report
+allows. The port registers sit within -28 to +11 ps of the mean:
+
+=================================== ==============
+Register group                      top-r8, grt
+=================================== ==============
+``u_ingress.port_data`` (128)       -12 to -5 ps
+``u_egress.u_port.egr_data`` (128)  -28 to +10 ps
+``u_egress.u_port.spare_beat``      -28 to +10 ps
+``u_resets.core_closed``            +11 ps
+=================================== ==============
+
+Global routing had no overflow (M6 at 9.0% of its resources, M7 at
+0.04%), and its setup repair took the worst endpoint from -101.7 ps
+(``egr_ready`` into the egress port's spare beat) to +0.5 ps before the
+hold repair. The buses still run in the band under the lanes, not over
+them: M6 guides run 1,484 um over the lanes and 74,293 um in the 30 um
+below them (top-r7: 1,316 and 69,070 um). The placed count is 25,553
+cells (taps and macros out).
+
+Not checked here: detailed routing, extraction and sign-off of top-r8, the
+clock slew on the longer trunks once routed, and the clock report and flat
+timing, which need the routed top.

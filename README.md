@@ -30,8 +30,10 @@ the timing ECO stage now swaps the clock cells of late port registers to
 SLVT, and lane-r12b is lane-r12's routed database through that stage
 (`runs/route-9.rst`). The top is **not signed off**: its last routed
 layout (top-r6d, run so-top-1) stands on the partitions' earlier views.
-Its clock tree was reworked at the clock-tree stage (`runs/top-clock-1.rst`),
-and the top is being built again on the lane-r12b and eigen-r7 views.
+Its clock tree was reworked (`runs/top-clock-1.rst`), and layout top-r8,
+built on the lane-r12b and eigen-r7 views, reached global routing with setup
+-0.3 ps, hold +3.1 ps, no overflow and its port registers within -28 to
++11 ps of the mean; its detailed route (about three hours) is next.
 
 Both signed-off partitions were built before the top's clock-tree changes
 of a60cf7f. Those changes take effect only at the top, but `cts.tcl` is an
@@ -39,24 +41,25 @@ input of every clock-tree stage, so make counts the partitions' stages from
 the clock tree on as out of date; the top is built on their views with
 `BLOCK_VIEWS_READY=1`.
 
-The latest changes, each at a cause read in a report (`runs/route-8.rst`):
-- every stage that repairs timing reads the SDC again once its wires are
-  estimated or extracted, since the SDC picks the port budgets' reference
-  register as it is read; picked with no wires, that register sat 20 ps
-  off the fast corner's mean and hid the lane's -14.0 ps input hold;
-- the ECO stage's mode 3 swaps threshold voltage both ways without touching
-  a wire (hold-short cells slower, setup-short cells and launching flops
-  faster) and runs in both partitions;
-- the lane's update engine registers its dither one step ahead (64 flops),
-  since the path from its step counter into the difference adders missed
-  setup (so-lane-r8, lane-r9);
-- the lane's `vout_ready` and `cov_rsp_ready`, which enable clock gates,
-  have a 500 ps input budget;
-- CI runs its targets side by side (`runs/ci-time.rst`);
-- the surviving mutants of the partitions' last sign-off runs are examined,
-  with new checks in the benches and two equivalence proofs;
-- the hand-off views target and the late change's first ECO stage
-  (`flow/scripts/eco_gain.tcl`, run eco-gain-1, not yet usable).
+The latest changes, each at a cause read in a report:
+- the lane's floorplan sets the core frozen with the RTL, and the lane was
+  built on it (`runs/route-9.rst`);
+- the timing ECO stage (mode 3) swaps the clock cells of port registers
+  more than 45 ps after the mean to SLVT before its data-path swaps, since
+  the lane's write-back port registers came 52 ps late once routed
+  (so-lane-r12);
+- the top's clock gates move beside their registers after placement and
+  beside their tree roots after the tree is built, the top's clock wires get
+  repeaters every 100 um, and early port registers get a delay buffer
+  (run top-r7 read the write-back and scheduler registers 82 to 114 ps
+  late, `runs/top-clock-1.rst`);
+- the top's ECO stage for four changed lanes and its sign-off configuration
+  (`flow/scripts/eco_gain_top.tcl`, `signoff/spe_top_eco.toml`, run
+  top-eco-1 on stand-in layouts);
+- earlier (`runs/route-8.rst`): the SDC read again on estimated or
+  extracted wires, threshold-voltage swaps both ways, the lane's registered
+  dither and 500 ps clock-gate enable budget, CI side by side, the mutant
+  survivors examined, the hand-off views target.
 
 The late change is specified (coefficient gains, Q2.10 per user and
 coefficient) and written as an RTL and test patch in `eco/` with its design
@@ -64,9 +67,11 @@ review; `make eco-test` passes on the patched copy (latency 135 cycles).
 Its ECO stage ran once on lane-r8 and gave no usable layout
 (`runs/eco-gain-1.rst`).
 
-Figures are from the runs named; eigen-r7, so-eigen-r7, lane-r11 and
-so-lane-r11 are in `runs/route-8.rst`, the top's figures from top-r6d and
-so-top-1 (`runs/route-5.rst`, `runs/signoff-1.rst`). The README, pending
+Figures are from the runs named; eigen-r7 and so-eigen-r7 are in
+`runs/route-8.rst`, lane-r12, lane-r12b and so-lane-r12b in
+`runs/route-9.rst`, top-r8 in `runs/top-clock-1.rst`, the top's routed
+figures from top-r6d and so-top-1 (`runs/route-5.rst`,
+`runs/signoff-1.rst`). The README, pending
 list and run records are at the commit that carries them.
 
 ![Routed top level (run top-r6d), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east](runs/spe_top.png)
@@ -99,9 +104,10 @@ Open (each in `signoff/pending`):
   eigen-r7) with the reserved-track global route, routed and judged whole:
   its last routed layout (top-r6d, so-top-1) failed its band's routing
   (1,260 router violations), setup -163.5 ps, hold -39.3 ps, port-register
-  skew, clock and data slew, the drop (7.2%) and `crossings`; top-r7 shows
-  the new RTL at global routing (setup -11.0 ps, hold +9.4 ps), with the
-  write-back end registers about 85 ps early;
+  skew, clock and data slew, the drop (7.2%) and `crossings`; top-r8, on
+  the signed-off views with the reworked clock tree, is at global routing
+  (setup -0.3 ps, hold +3.1 ps, no overflow), and its buses still run in
+  the band below the lanes on M6, not over them;
 - flat timing and the clock report on the new layouts (the last runs read
   setup -246.9 ps and hold -111.7 ps flat, and the partitions' registers 82
   to 222 ps ahead of the top's);
@@ -113,7 +119,7 @@ Open (each in `signoff/pending`):
   does not run;
 - CI's three stage speed-ups (`runs/ci-time.rst`), held back until the next
   full rebuild;
-- the size: about 294,000 placed cells against the first estimate of about
+- the size: about 295,000 placed cells against the first estimate of about
   122,000 (the specification's size table gives both per level);
 - the top has three core-clock scan chains instead of the plan's two (24
   scan pins), because it has 4,801 core-clock flops.
@@ -134,7 +140,7 @@ top rest on the partitions' abstracts and are estimates.
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
-| cells as placed | first estimate about 122,000 | about 294,000 (4 x 55,803 + 46,338 + 24,734) | lane-r12, eigen-r7, top-r7 |
+| cells as placed | first estimate about 122,000 | about 295,000 (4 x 55,803 + 46,338 + 25,553) | lane-r12, eigen-r7, top-r8 |
 | cells as synthesized | lane 69,000, eigen 57,000, top 33,000 (1.5 x the limits' `cells`) | 50,147, 42,882, 17,424 | so-lane-r12b, so-eigen-r7, top-r7 |
 | SRAMs | 14 | 14 | RTL |
 | SLVT share | 32% at each level | lane 12.4%, eigen 9.8%, top 3.4% (final) | `flow/check_targets.py` on lane-r12b and eigen-r7, `make targets-spe_top` on top-r6d |
