@@ -129,7 +129,7 @@ route-$(1): grt-$(1)
 	  MAX_LAYER=$($(1)_MAX_LAYER) $(if $($(1)_ROUTE_END_ITER),ROUTE_END_ITER=$($(1)_ROUTE_END_ITER)))
 
 eco-$(1): route-$(1)
-	$$(call run_stage,$(1),eco,build/$(1)/eco.odb,build/$(1)/routed.odb $(FLOW_SCRIPTS) flow/scripts/eco.tcl \
+	$$(call run_stage,$(1),eco,build/$(1)/eco.odb,build/$(1)/routed.odb $(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/vt_swap.tcl \
 	  constraints/$(1).sdc $$(call block_views,$(1)),MAX_LAYER=$($(1)_MAX_LAYER) ECO=$($(1)_ECO) \
 	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS))
 
@@ -451,7 +451,7 @@ ECO_TOP_DIR := build/spe_top_eco
 ECO_TOP_BLOCK_DIRS := build/spe_lane_eco build/spe_eigen
 ECO_TOP_VIEWS := build/spe_lane_eco/views/spe_lane.lef \
   $(foreach corner,slow fast,build/spe_lane_eco/views/spe_lane_$(corner).lib build/spe_eigen/views/spe_eigen_$(corner).lib)
-ECO_TOP_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/eco_gain_top.tcl constraints/spe_top.sdc
+ECO_TOP_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/eco_gain_top.tcl flow/scripts/vt_swap.tcl constraints/spe_top.sdc
 ECO_TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   build/spe_lane_eco/views/spe_lane.lef build/spe_eigen/views/spe_eigen.lef

@@ -171,37 +171,7 @@ switch $::env(ECO_STEP) {
     # the cell keeps 30 ps, and those of each setup miss, launching flops included, to the
     # next faster one where hold keeps 15 ps. No cell moves and no wire changes. Clock gates
     # and the partitions keep their cells.
-    proc path_cells {delay margin} {
-      set cells {}
-      foreach path [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 \
-          -slack_max $margin] {
-        foreach point [get_property $path points] {
-          set pin [get_property $point pin]
-          set cell [get_cells -quiet -of_objects $pin]
-          if {$cell eq "" || [get_property $pin direction] ne "output"} continue
-          dict set cells [get_full_name $cell] 1
-        }
-      }
-      return [dict keys $cells]
-    }
-
-    proc swap_flavour {names flavours check keep} {
-      set count 0
-      foreach name $names {
-        set inst [sta::sta_to_db_inst [get_cells $name]]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour]} continue
-        if {![dict exists $flavours $flavour]} continue
-        set target [[ord::get_db] findMaster $base[dict get $flavours $flavour]]
-        if {$target eq "NULL"} continue
-        set other [find_timing_paths -through [get_pins -of_objects [get_cells $name] -filter "direction == output"] \
-          -path_delay $check]
-        if {[llength $other] && [get_property [lindex $other 0] slack] < $keep} continue
-        $inst swapMaster $target
-        incr count
-      }
-      return $count
-    }
+    source flow/scripts/vt_swap.tcl
 
     set slower_total 0
     set faster_total 0
