@@ -417,15 +417,19 @@ held gain resets, one a slot         8        8
 selected gain                        12       12
 partial products, 2 x (25 + 24)      98       86
 stage flags and coefficient index    6        6
-total                                508      496
+coefficient copy for the multiplier  36       36
+element select, half and rounding    4        4
+flag of the projection, a step ahead
+total                                548      536
 ==================================== ======== ===================
 
-Synthesis should drop the six low bits of each low partial product, which
-nothing reads. That is 112 flops more than the 384 that the design review
-counted for the gains alone (item 9), and 104 under the 600 that the chains
-keep room for. Version 1 has 6,536 scan flops in four chains of 1,634, so
-version 2 comes to chains of about 1,758 of the 1,800 allowed. Version 2 has
-not been synthesized, so these counts come from the RTL.
+Synthesis drops the six low bits of each low partial product, which nothing
+reads. Version 2 has 536 flops more than version 1, 152 more than the 384
+that the design review counted for the gains alone (item 9), and 64 under
+the 600 that the chains keep room for. The ECO adds 543, since Yosys also
+gives seven read-data registers (``cfg_rdata[5]`` to ``[11]``) new names.
+Version 1 has 6,600 scan flops on lane-r11, so version 2 comes to four
+chains of 1,784 of the 1,800 allowed (run eco-gain-2).
 
 Multiplier
 ~~~~~~~~~~
@@ -439,7 +443,10 @@ in two ``spe_lane_partial_product`` instances. The second adds the high
 product to the low one shifted right by six, adds 8, shifts right by 4 and
 saturates to 18 bits. This is ``(c * g + 512) >>> 10`` exactly, because the
 high product is zero in bits 5:0, so the low product's six low bits never
-carry into the sum.
+carry into the sum. The multiplier reads a copy of each coefficient that is
+registered in the same cycle as the coefficient itself, since a select of
+``c0`` to ``c3`` in front of it left the multiplier 115.6 ps short of setup
+(run eco-gain-2, first edit).
 
 We split the multiply because the projection's critical paths are its 17 x
 10 partial products in one cycle (run so-lane-2, setup -22.7 ps inside
@@ -472,7 +479,11 @@ forms ``z`` in steps 74 to 105, ``z[4g + e]`` is written to the output store
 in step ``84 + 8g + e``, and a projection is in flight up to step 99. The
 eigenvector words of ``z`` are read two steps later as well, in steps 2 and
 3 mod 4 from step 70, and the word registers and element selects of ``z``
-follow a step count two behind (``z_step``). Write-back writes in any cycle
+follow a step count two behind (``z_step``). Unit 0's element select, the
+half of ``c`` that it takes and the rounding flag of the pair sums are
+registered a step ahead from ``step_next``, because the step decode in front
+of the element mux and the pre-adder missed setup by 243.5 ps (run
+eco-gain-1). Write-back writes in any cycle
 in which the projection does not read, so during ``z`` it simply takes steps
 0 and 1 mod 4. In steps 72 and 73 the units work on words that nothing
 uses, and the output store takes no element there.

@@ -94,18 +94,20 @@
    assign vector_released = busy & (step == 7'd44);
  
    spe_clock_gate u_gate (
-@@ -80,13 +82,22 @@
+@@ -80,13 +82,24 @@
    logic [4:0] round_c;
    logic [4:0] round_z;
    logic [4:0] word;
 +  logic [6:0] z_step;
 +  logic [4:0] z_round;
-+  logic       late;
++  logic [6:0] z_step_next;
++  logic       late_next;
 +
 +  // From step 72 on, z_step takes the place of step
 +  assign z_step = 7'(step - 7'd2);
 +  assign z_round = z_step[6:2];
-+  assign late = step >= 7'd72;
++  assign z_step_next = 7'(step_next - 7'd2);
++  assign late_next = step_next >= 7'd72;
  
    assign round = step[6:2];
    assign unit = step[0];
@@ -119,22 +121,33 @@
  
    always_comb begin
      if (round <= 5'd8) begin
-@@ -101,7 +112,8 @@
+@@ -101,7 +114,19 @@
    assign sram_request = (busy | start) & read_step;
    assign sram_address = {busy ? slot : vector_slot, word};
  
 -  // Word registers: unit 0 loads in steps 3 mod 4, unit 1 in steps 0 mod 4
++  // Element select of unit 0, one step ahead
++  // The element and the half of c for z are registered from step_next, because
++  // the step decode in front of the element mux and the pre-adder missed setup.
++  logic [1:0] element0;
++  logic       half0;
++
++  always_ff @(posedge clk) begin
++    element0 <= late_next ? z_step_next[1:0] : step_next[1:0];
++    half0 <= late_next ? z_step_next[2] : step_next[2];
++  end
++
 +  // Word registers: unit 0 loads in steps 3 mod 4, unit 1 in steps 0 mod 4,
 +  // counted in z_step from step 72
    logic [127:0] word0;
    logic [127:0] word1;
    logic         word0_clk;
-@@ -109,14 +121,14 @@
+@@ -109,14 +134,14 @@
  
    spe_clock_gate u_gate_word0 (
      .clk        (clk),
 -    .enable     (busy & (step[1:0] == 2'd3)),
-+    .enable     (busy & ((late ? z_step[1:0] : step[1:0]) == 2'd3)),
++    .enable     (busy & (element0 == 2'd3)),
      .test_enable(scan_en),
      .gated_clk  (word0_clk)
    );
@@ -142,31 +155,20 @@
    spe_clock_gate u_gate_word1 (
      .clk        (clk),
 -    .enable     (busy & (step[1:0] == 2'd0)),
-+    .enable     (busy & ((late ? z_step[1:0] : step[1:0]) == 2'd0)),
++    .enable     (busy & (element0 == 2'd0)),
      .test_enable(scan_en),
      .gated_clk  (word1_clk)
    );
-@@ -136,6 +148,8 @@
-   logic [3:0]  x_index;
-   logic [31:0] x_element;
-   logic        mask0;
-+  logic [1:0]  element0;
-+  logic        half0;
-   logic [31:0] coefficient0;
-   logic [35:0] data0;
-   logic [35:0] y_element;
-@@ -167,7 +181,9 @@
+@@ -167,7 +192,7 @@
    // are masked there too so that words never written stay out of four-state
    // simulation.
    assign mask0 = (phase_a | phase_y) ? interferer_ok : own_ok;
 -  assign coefficient0 = mask0 ? word0[32 * step[1:0] +: 32] : 32'd0;
-+  assign element0 = late ? z_step[1:0] : step[1:0];
-+  assign half0 = late ? z_step[2] : step[2];
 +  assign coefficient0 = mask0 ? word0[32 * element0 +: 32] : 32'd0;
  
    always_comb begin
      if (phase_a) begin
-@@ -176,7 +192,7 @@
+@@ -176,7 +201,7 @@
        data0 = a0;
      end else if (phase_c) begin
        data0 = y_element;
@@ -175,7 +177,7 @@
        data0 = c2;
      end else begin
        data0 = c0;
-@@ -198,8 +214,8 @@
+@@ -198,8 +223,8 @@
      phase_a_late <= phase_a;
      phase_y_late <= phase_y;
      phase_c_late <= phase_c;
@@ -186,7 +188,7 @@
      mask_late <= mask0;
    end
  
-@@ -332,6 +348,8 @@
+@@ -332,6 +357,8 @@
    logic [35:0] coefficient1_next;
    logic [5:0]  capture;
    logic [5:0]  capture_clk;
@@ -195,7 +197,7 @@
  
    assign coefficient0_next = {round_sat18(accumulator0_re_high, accumulator0_re_carry, accumulator0_re_low),
                                round_sat18(accumulator0_im_high, accumulator0_im_carry, accumulator0_im_low)};
-@@ -339,10 +357,15 @@
+@@ -339,10 +366,15 @@
                                round_sat18(accumulator1_im_high, accumulator1_im_carry, accumulator1_im_low)};
    assign capture = {capture_c3, capture_c1, capture_a1, capture_c2, capture_c0, capture_a0};
  
@@ -212,7 +214,7 @@
        .test_enable(scan_en),
        .gated_clk  (capture_clk[index])
      );
-@@ -353,11 +376,11 @@
+@@ -353,11 +385,11 @@
    end
  
    always_ff @(posedge capture_clk[1]) begin
@@ -226,7 +228,7 @@
    end
  
    always_ff @(posedge capture_clk[3]) begin
-@@ -365,11 +388,76 @@
+@@ -365,11 +397,74 @@
    end
  
    always_ff @(posedge capture_clk[4]) begin
@@ -265,13 +267,11 @@
 +    gain_index_second <= gain_index_first;
 +  end
 +
-+  always_comb begin
-+    case (gain_index_first)
-+      2'd0: gain_operand = c0;
-+      2'd1: gain_operand = c1;
-+      2'd2: gain_operand = c2;
-+      default: gain_operand = c3;
-+    endcase
++  // The multiplier takes the coefficient that was captured in the step before,
++  // from a copy registered with it. A select of c0 to c3 in front of the
++  // multiplier missed setup.
++  always_ff @(posedge datapath_clk) begin
++    gain_operand <= (capture_c1 | capture_c3) ? coefficient1_next : coefficient0_next;
 +  end
 +
 +  spe_lane_partial_product #(.A_WIDTH(18), .B_WIDTH(12), .LOW_WIDTH(6)) u_gain_re (
@@ -305,16 +305,21 @@
    end
  
    // Pair sums for y and z, with unit 0 delayed to meet unit 1. A pair sum is
-@@ -387,7 +475,7 @@
+@@ -386,8 +481,11 @@
+   logic [16:0] pair_im_high;
    logic        pair_round;
  
-   // The rounding constant goes into every y sum and the first half of each z element
+-  // The rounding constant goes into every y sum and the first half of each z element
 -  assign pair_round = (step < 7'd76) | step[2];
-+  assign pair_round = (step < 7'd76) | z_step[2];
++  // The rounding constant goes into every y sum and the first half of each z
++  // element. It is registered one step ahead, as the element select is.
++  always_ff @(posedge clk) begin
++    pair_round <= (step_next < 7'd76) | z_step_next[2];
++  end
  
    always_ff @(posedge datapath_clk) begin
      product0_late_re_low <= product0_re_low;
-@@ -482,11 +570,11 @@
+@@ -482,11 +580,11 @@
      return shifted[15:0];
    endfunction
  
