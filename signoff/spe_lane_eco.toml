@@ -25,11 +25,11 @@ name = "shift"
 sdc = ["constraints/spe_lane_shift.sdc"]
 
 # Partition port budgets, derived from the top's paths in the physical design chapter
-# vout_ready and cov_rsp_ready enable clock gates and have 0.6 ns, every other input 0.7 ns.
+# vout_ready and cov_rsp_ready enable clock gates and have 0.5 ns, every other input 0.7 ns.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
