@@ -360,9 +360,10 @@ eco-test: eco-cases-check eco-unit eco-xcheck eco-bench
 # The patched lane is synthesized as synth-spe_lane synthesizes the frozen one. The ECO
 # stage then brings the logic that changed into a copy of the signed-off lane's database,
 # and writes the changed layout to build/spe_lane_eco, from which final-spe_lane_eco and
-# gds-spe_lane_eco write the hand-off files. final-spe_lane_eco fails unless every cone end
-# of its netlist answers random patterns as the patched lane's netlist does. On a lane whose own stamps are older than its
-# database, run it with make -o final-spe_lane -o synth-spe_lane gds-spe_lane_eco.
+# gds-spe_lane_eco write the hand-off files. The edit before placement and final-spe_lane_eco
+# both fail unless every cone end, register and clock of their netlist is proved equal to the
+# patched lane's synthesized netlist (flow/eco_cones.py --check). On a lane whose own stamps
+# are older than its database, run it with make -o final-spe_lane -o synth-spe_lane gds-spe_lane_eco.
 ECO_LANE_DIR := build/spe_lane_eco
 eco_lane_rtl = $(addprefix $(ECO_DIR)/,$(shell cd $(ECO_DIR) && $(PYTHON) flow/design_files.py designs/spe_lane.json))
 eco_lane_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(ECO_DIR)/flow/spe_lane.mk \
@@ -380,15 +381,16 @@ synth-spe_lane_eco: eco-rtl
 	    cd $(CURDIR) && cp $(eco_lane_results)/1_2_yosys.v $(ECO_LANE_DIR)/synth.v && \
 	    cp $(ECO_LANE_DIR)/orfs/reports/asap7/spe_lane/base/synth_stat.txt $(ECO_LANE_DIR)/synth_stat.txt'
 
-eco_lane_env = $(call level_env,spe_lane) MAX_LAYER=$(spe_lane_MAX_LAYER) ECO_BUILD=$(ECO_LANE_DIR) \
-  ECO_HOLD_MARGIN_PS=$(ECO_GAIN_HOLD_MARGIN_PS) PYTHON=$(PYTHON)
-ECO_LANE_EDIT := $(addprefix $(ECO_LANE_DIR)/,edited.odb edited.def edited.guide kept_nets.txt start.def)
+ECO_LANE_EDIT := $(addprefix $(ECO_LANE_DIR)/,edited.odb edited.def edited.guide kept_nets.txt changed_cells.txt start.def)
 ECO_LANE_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 ECO_LANE_LIBS := $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)VT_SS_nldm_211120.lib.gz \
   INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   SEQ_$(vt)VT_SS_nldm_220123.lib))
 ECO_LANE_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/eco_gain.tcl constraints/spe_lane.sdc
+eco_lane_env = $(call level_env,spe_lane) MAX_LAYER=$(spe_lane_MAX_LAYER) ECO_BUILD=$(ECO_LANE_DIR) \
+  ECO_HOLD_MARGIN_PS=$(ECO_GAIN_HOLD_MARGIN_PS) PYTHON=$(PYTHON) ECO_NEW_NETLIST=$(ECO_LANE_DIR)/synth.v \
+  ECO_LEFS="$(ECO_LANE_LEFS)" ECO_LIBS="$(ECO_LANE_LIBS)"
 
 eco-gain-spe_lane: final-spe_lane synth-spe_lane synth-spe_lane_eco
 	$(STAGE) eco-gain-spe_lane --log $(ECO_LANE_DIR)/logs/edit.log --outputs $(ECO_LANE_EDIT) \
@@ -396,13 +398,13 @@ eco-gain-spe_lane: final-spe_lane synth-spe_lane synth-spe_lane_eco
 	    $(ECO_LANE_DIR)/synth.v flow/eco_cones.py $(ECO_LANE_SCRIPTS) -- \
 	  bash -c '$(PYTHON) flow/eco_cones.py build/spe_lane/synth.v $(ECO_LANE_DIR)/synth.v --lef $(ECO_LANE_LEFS) \
 	    --liberty $(ECO_LANE_LIBS) --layout build/spe_lane/final.v \
-	    --edit $(ECO_LANE_DIR)/edit.tcl --report $(ECO_LANE_DIR)/cones.json && \
+	    --edit $(ECO_LANE_DIR)/edit.tcl --report $(ECO_LANE_DIR)/cones.json --work $(ECO_LANE_DIR)/proof_cones && \
 	    env $(eco_lane_env) ECO_STEP=edit ECO_START=build/spe_lane/final.odb ECO_START_SPEF=build/spe_lane/final.spef \
 	    $(OPENROAD) flow/scripts/eco_gain.tcl'
 
 route-spe_lane_eco: eco-gain-spe_lane
 	$(STAGE) route-spe_lane_eco --log $(ECO_LANE_DIR)/logs/route.log --outputs $(ECO_LANE_DIR)/routed.odb \
-	  --inputs $(ECO_LANE_EDIT) flow/eco_splice.py $(ECO_LANE_SCRIPTS) -- \
+	  --inputs $(ECO_LANE_EDIT) flow/eco_splice.py flow/eco_route.py $(ECO_LANE_SCRIPTS) -- \
 	  env $(eco_lane_env) ECO_STEP=route $(OPENROAD) flow/scripts/eco_gain.tcl
 
 final-spe_lane_eco: route-spe_lane_eco
@@ -411,7 +413,7 @@ final-spe_lane_eco: route-spe_lane_eco
 	  --inputs $(ECO_LANE_DIR)/routed.odb $(ECO_LANE_DIR)/synth.v flow/eco_cones.py $(ECO_LANE_SCRIPTS) -- \
 	  bash -c 'env $(eco_lane_env) ECO_STEP=final $(OPENROAD) flow/scripts/eco_gain.tcl && \
 	    $(PYTHON) flow/eco_cones.py $(ECO_LANE_DIR)/final.v $(ECO_LANE_DIR)/synth.v --lef $(ECO_LANE_LEFS) \
-	    --liberty $(ECO_LANE_LIBS) --check --ignore "scan_out*"'
+	    --liberty $(ECO_LANE_LIBS) --check --ignore "scan_out*" --work $(ECO_LANE_DIR)/proof_final'
 
 gds-spe_lane_eco: final-spe_lane_eco
 	$(STAGE) gds-spe_lane_eco --log $(ECO_LANE_DIR)/logs/gds.log --outputs $(ECO_LANE_DIR)/final.gds \

@@ -1,32 +1,27 @@
 #!/usr/bin/env python3
 """Find the logic that a resynthesized netlist changes and write it as a netlist edit.
 
-    eco_cones.py OLD.v NEW.v --lef LEF... --edit EDIT.tcl --report REPORT.json
-
-Both netlists are flat Yosys output of the same flow, so register, clock gate and macro
-instances keep their names and every other cell and net is named afresh. The input cone
-of each register, clock gate, macro and output port is compared by structure, up to the
-sequential cells and input ports that bound it. A cone that differs, and every input of a
-new register, is copied from NEW.v whole. EDIT.tcl holds the result as Tcl lists, which
-flow/scripts/eco_gain.tcl applies to the layout database.
+    eco_cones.py OLD.v NEW.v --lef LEF... --liberty LIB... --layout LAYOUT.v --edit EDIT.tcl --report REPORT.json
+    eco_cones.py LAYOUT.v NEW.v --lef LEF... --liberty LIB... --check [--ignore PORT...]
 """
 import argparse
 import fnmatch
 import gzip
-import hashlib
-import random
 import json
+import os
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 sys.setrecursionlimit(100000)
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
 CLOCK_PINS = {"CLK", "clk"}
-PATTERNS = 8192
-BIASES = (0.5, 0.5, 1 / 8, 7 / 8, 1 / 32, 31 / 32, 0.0, 1.0)
-RARE = 64
+SCAN_PINS = {"SI", "SE"}
+ABC = os.environ.get("ABC", "yosys-abc")
+ABC_TIMEOUT_S = int(os.environ.get("ECO_PROOF_TIMEOUT_S", "3600"))
 
 
 def bare(name):
@@ -73,32 +68,10 @@ def liberty_functions(paths):
                 found = re.match(r'\s*function\s*:\s*"(.*)"', line)
                 if found and cell and pin:
                     expression = found.group(1)
-                    expression = re.sub(r"\b1\b", "MASK", re.sub(r"\b0\b", "0", expression))
+                    expression = re.sub(r"\b1\b", "MASK", expression)
                     expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
                     functions[cell][pin] = expression
     return functions
-
-
-def leaf_patterns(leaf, width):
-    """Random values of one register output or input, the same in every netlist.
-
-    Uniform patterns alone missed changes behind wide conditions (a carry through many
-    bits, a decode of many zeros), so the patterns come in blocks with a one in 2, 8 or
-    32 and a zero in 8 or 32, and one block of all zeros and one of all ones.
-    """
-    generator = random.Random(leaf)
-    block = width // len(BIASES)
-    value = 0
-    for index, bias in enumerate(BIASES):
-        if bias == 0.5:
-            bits = generator.getrandbits(block)
-        else:
-            bits = 0
-            for bit in range(block):
-                if generator.random() < bias:
-                    bits |= 1 << bit
-        value |= bits << (index * block)
-    return value
 
 
 class Netlist:
@@ -107,6 +80,8 @@ class Netlist:
             text = handle.read()
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
+        if re.search(r"^\s*assign\b", text, re.M):
+            sys.exit(f"eco_cones: {path} has assign statements, which this reader does not take")
         self.ports = {}
         self.cells = {}
         self.driver = {}
@@ -143,13 +118,14 @@ class Netlist:
                 if direction is None:
                     sys.exit(f"eco_cones: {master} has no pin {pin}")
                 if direction == "output":
+                    if net in self.driver:
+                        sys.exit(f"eco_cones: {path}: net {net} has two drivers")
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
         self.sequential = {name for name, (master, pin_nets) in self.cells.items()
                            if CLOCK_PINS & set(pins[master])}
         self.pins = pins
-        self.memo = {}
 
     @staticmethod
     def bit(expression):
@@ -161,78 +137,23 @@ class Netlist:
             return expression[1:].strip()
         return expression
 
-    def signature(self, net):
-        """Structure of the cone that drives a net, up to sequential cells and ports."""
-        if net in self.memo:
-            return self.memo[net]
-        if net.startswith("const"):
-            result = net
-        elif net in self.driver:
-            name, pin = self.driver[net]
-            master, pin_nets = self.cells[name]
-            if name in self.sequential:
-                result = f"seq:{name}/{pin}"
-            else:
-                inputs = sorted((input_pin, self.signature(input_net))
-                                for input_pin, input_net in pin_nets.items()
-                                if self.pins[master][input_pin] != "output")
-                result = hashlib.sha1(repr((master, pin, inputs)).encode()).hexdigest()
-        elif self.ports.get(net) == "input":
-            result = f"port:{net}"
-        else:
-            result = f"undriven:{net}"
-        self.memo[net] = result
-        return result
+    def combinational(self, net):
+        return net in self.driver and self.driver[net][0] not in self.sequential
 
-    def value(self, net, functions, width):
-        """Response of a net to random values at the registers and inputs, one bit a pattern."""
-        if net in self.values:
-            return self.values[net]
-        mask = (1 << width) - 1
-        if net.startswith("const"):
-            result = mask if net.endswith("1") else 0
-        elif net in self.driver and self.driver[net][0] not in self.sequential:
-            name, pin = self.driver[net]
-            master, pin_nets = self.cells[name]
-            if pin not in functions.get(master, {}):
-                sys.exit(f"eco_cones: no Liberty function for {master}/{pin}")
-            names = {input_pin: self.value(input_net, functions, width)
-                     for input_pin, input_net in pin_nets.items() if self.pins[master][input_pin] != "output"}
-            names["MASK"] = mask
-            result = eval(functions[master][pin], {}, names) & mask
-        else:
-            leaf = f"{self.driver[net][0]}/{self.driver[net][1]}" if net in self.driver else net
-            result = leaf_patterns(leaf, width)
-        self.values[net] = result
-        return result
-
-    def responses(self, functions, width):
-        """{(instance or '', pin or port): response} of every cone's end."""
-        self.values = {}
+    def end_nets(self, skip_scan=False):
+        """{(instance or '', pin or port): net} of every cone's end."""
         found = {}
         for name in self.sequential:
             master, pin_nets = self.cells[name]
             for pin, net in pin_nets.items():
                 if self.pins[master][pin] == "output" or pin in CLOCK_PINS:
                     continue
-                found[(name, pin)] = self.value(net, functions, width)
-        for port, direction in self.ports.items():
-            if direction == "output":
-                found[("", port)] = self.value(port, functions, width)
-        return found
-
-    def endpoints(self):
-        """{(instance or '', pin or port): signature} of every cone's end."""
-        found = {}
-        for name in self.sequential:
-            master, pin_nets = self.cells[name]
-            for pin, net in pin_nets.items():
-                if self.pins[master][pin] == "output":
+                if skip_scan and pin in SCAN_PINS and master.startswith("SDF"):
                     continue
-                found[(name, pin)] = (master, self.signature(net))
+                found[(name, pin)] = net
         for port, direction in self.ports.items():
             if direction == "output":
-                found[("", port)] = ("port", self.signature(port))
+                found[("", port)] = port
         return found
 
     def clock_source(self, net):
@@ -255,6 +176,133 @@ class Netlist:
         sys.exit(f"eco_cones: clock net {net} has no source")
 
 
+class Prover:
+    """Both netlists in one AIG, cut at registers, macros and ports, swept by SAT.
+
+    Register and macro outputs and input ports are shared inputs, named alike in both
+    netlists. ABC's SAT sweeping (&fraig) merges every pair of nodes that it proves equal
+    and leaves apart any pair that it refutes or cannot decide, so two nets are taken as
+    equal only when they end on the same literal.
+    """
+
+    def __init__(self, functions, pins):
+        self.functions = functions
+        self.pins = pins
+        self.tables = {}
+        self.names = {}
+        self.lines = []
+        self.inputs = []
+        self.outputs = []
+        self.done = set()
+
+    def node(self, key):
+        if key not in self.names:
+            self.names[key] = f"x{len(self.names)}"
+        return self.names[key]
+
+    def table(self, master, pin):
+        """Input pins and the rows of the on-set of one cell output."""
+        if (master, pin) not in self.tables:
+            if pin not in self.functions.get(master, {}):
+                sys.exit(f"eco_cones: no Liberty function for {master}/{pin}")
+            inputs = sorted(name for name, direction in self.pins[master].items()
+                            if direction != "output" and re.search(rf"\b{name}\b", self.functions[master][pin]))
+            expression = compile(self.functions[master][pin], master, "eval")
+            rows = []
+            for value in range(1 << len(inputs)):
+                names = {name: (value >> index) & 1 for index, name in enumerate(inputs)}
+                names["MASK"] = 1
+                if eval(expression, {}, names) & 1:
+                    rows.append("".join(str((value >> index) & 1) for index in range(len(inputs))))
+            self.tables[(master, pin)] = (inputs, rows)
+        return self.tables[(master, pin)]
+
+    def net(self, netlist, tag, net):
+        """The AIG node of a net, with the logic that drives it."""
+        if net.startswith("const"):
+            key = net
+            if key not in self.done:
+                self.done.add(key)
+                self.lines.append(f".names {self.node(key)}\n" + ("1\n" if net.endswith("1") else ""))
+            return self.node(key)
+        if net in netlist.driver:
+            name, pin = netlist.driver[net]
+            if name in netlist.sequential:
+                key = ("leaf", name, pin)
+                if key not in self.done:
+                    self.done.add(key)
+                    self.inputs.append(self.node(key))
+                return self.node(key)
+            key = (tag, net)
+            if key in self.done:
+                return self.node(key)
+            self.done.add(key)
+            # Iterative walk, since cones can be thousands of gates deep
+            stack = [(net, False)]
+            while stack:
+                current, expanded = stack.pop()
+                cell, out_pin = netlist.driver[current]
+                master, pin_nets = netlist.cells[cell]
+                inputs, rows = self.table(master, out_pin)
+                if not expanded:
+                    stack.append((current, True))
+                    for input_pin in inputs:
+                        input_net = pin_nets.get(input_pin)
+                        if input_net is None:
+                            sys.exit(f"eco_cones: {cell}/{input_pin} is not connected")
+                        if netlist.combinational(input_net) and (tag, input_net) not in self.done:
+                            self.done.add((tag, input_net))
+                            stack.append((input_net, False))
+                    continue
+                names = [self.net(netlist, tag, pin_nets[input_pin]) for input_pin in inputs]
+                body = "".join(f"{row} 1\n" for row in rows) if names else ("1\n" if rows else "")
+                self.lines.append(f".names {' '.join(names)} {self.node((tag, current))}\n{body}")
+            return self.node(key)
+        if netlist.ports.get(net) == "input":
+            key = ("port", net)
+        else:
+            key = ("undriven", tag, net)
+        if key not in self.done:
+            self.done.add(key)
+            self.inputs.append(self.node(key))
+        return self.node(key)
+
+    def output(self, netlist, tag, net):
+        index = len(self.outputs)
+        self.outputs.append((f"o{index}", self.net(netlist, tag, net)))
+        return index
+
+    def run(self, work):
+        """The literal of every output after SAT sweeping."""
+        blif = os.path.join(work, "miter.blif")
+        aig = os.path.join(work, "swept.aig")
+        with open(blif, "w") as handle:
+            handle.write(".model miter\n.inputs " + " ".join(self.inputs) + "\n")
+            handle.write(".outputs " + " ".join(name for name, _ in self.outputs) + "\n")
+            handle.writelines(self.lines)
+            for name, source in self.outputs:
+                handle.write(f".names {source} {name}\n1 1\n")
+            handle.write(".end\n")
+        script = f"read_blif {blif}; strash; &get -n; &fraig -x; &write {aig}"
+        try:
+            result = subprocess.run([ABC, "-c", script], capture_output=True, text=True, timeout=ABC_TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            sys.exit(f"eco_cones: the proof did not end in {ABC_TIMEOUT_S} s")
+        with open(os.path.join(work, "abc.log"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        if result.returncode != 0 or not os.path.exists(aig) or re.search(r"\berror\b", result.stdout, re.I):
+            sys.exit(f"eco_cones: ABC failed ({result.returncode}), see {work}/abc.log")
+        with open(aig, "rb") as handle:
+            header = handle.readline().split()
+            if header[0] != b"aig":
+                sys.exit("eco_cones: ABC wrote no binary AIGER")
+            _, inputs, latches, outputs, _ = map(int, header[1:6])
+            if latches or outputs != len(self.outputs) or inputs != len(self.inputs):
+                sys.exit(f"eco_cones: the swept AIG has {inputs} inputs, {latches} latches and {outputs} "
+                         f"outputs against {len(self.inputs)} inputs and {len(self.outputs)} outputs")
+            return [int(handle.readline()) for _ in range(outputs)]
+
+
 def tcl(value):
     if isinstance(value, (list, tuple)):
         return "{" + " ".join(tcl(item) for item in value) + "}"
@@ -262,6 +310,48 @@ def tcl(value):
     if re.fullmatch(r"[A-Za-z0-9_.:/-]+", text):
         return text
     return "{" + text + "}"
+
+
+def register_kind(master):
+    found = re.match(r"^(?:DFF|SDF)([HL])", master)
+    return found.group(1) if found else master
+
+
+def check(old, new, functions, pins, ignore, work):
+    """Fail unless every cone end, register and clock of NEW is the same in OLD."""
+    old_ends = old.end_nets(skip_scan=True)
+    new_ends = new.end_nets()
+    prover = Prover(functions, pins)
+    pairs = []
+    missing_ends = []
+    for key in sorted(new_ends):
+        if not key[0] and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in ignore):
+            continue
+        if key not in old_ends:
+            missing_ends.append(key)
+            continue
+        pairs.append((key, prover.output(old, "old", old_ends[key]), prover.output(new, "new", new_ends[key])))
+    literals = prover.run(work)
+    differ = [key for key, first, second in pairs if literals[first] != literals[second]]
+    missing = sorted(new.sequential - old.sequential)
+    extra = sorted(old.sequential - new.sequential)
+    retyped = sorted(name for name in new.sequential & old.sequential
+                     if register_kind(new.cells[name][0]) != register_kind(old.cells[name][0]))
+    clocks = []
+    for name in sorted(new.sequential & old.sequential):
+        for pin, net in new.cells[name][1].items():
+            if pin in CLOCK_PINS and new.clock_source(net) != old.clock_source(old.cells[name][1].get(pin, "")):
+                clocks.append((name, pin))
+    print(f"eco_cones: {len(pairs) - len(differ)} of {len(pairs)} cone ends proved equal, {len(differ)} not, "
+          f"{len(missing_ends)} missing; registers: {len(missing)} missing, {len(extra)} extra, "
+          f"{len(retyped)} of another kind, {len(clocks)} on another clock")
+    for key in (differ + missing_ends)[:20]:
+        print(f"  cone end {key[0]}/{key[1]}" if key[0] else f"  output {key[1]}")
+    for name in (missing + extra + retyped)[:20]:
+        print(f"  register {name}")
+    for name, pin in clocks[:20]:
+        print(f"  clock of {name}/{pin}")
+    return not (differ or missing_ends or missing or extra or retyped or clocks)
 
 
 def main():
@@ -273,35 +363,27 @@ def main():
     parser.add_argument("--layout", help="netlist of the layout")
     parser.add_argument("--edit")
     parser.add_argument("--check", action="store_true",
-                        help="only compare OLD, a layout's netlist, with NEW and fail on any difference")
+                        help="only prove OLD, a layout's netlist, equal to NEW and fail on any difference")
     parser.add_argument("--ignore", nargs="*", default=[], help="ports that --check leaves out")
     parser.add_argument("--report")
+    parser.add_argument("--work", help="folder for the proof's files (default: a temporary one)")
     args = parser.parse_args()
 
     pins = lef_pins(args.lef)
+    functions = liberty_functions(args.liberty)
     old = Netlist(args.old, pins)
     new = Netlist(args.new, pins)
     if set(old.ports) != set(new.ports):
         sys.exit("eco_cones: the netlists' ports differ: "
                  f"{sorted(set(old.ports) ^ set(new.ports))[:10]}")
+    if args.work:
+        os.makedirs(args.work, exist_ok=True)
+        work = args.work
+    else:
+        work = tempfile.mkdtemp(prefix="eco_cones_")
 
-    # Cones are compared by their response to the same random values at the registers
-    # and inputs, because ABC maps the whole lane at once and restructures unchanged logic
-    # too. A cone that differs on any of the patterns has changed. Patterns prove nothing:
-    # sign-off's equivalence check is the proof.
-    functions = liberty_functions(args.liberty)
-    old_ends = old.responses(functions, PATTERNS)
-    new_ends = new.responses(functions, PATTERNS)
     if args.check:
-        # Scan flops take the place of plain ones, and only the functional pins are compared.
-        differ = sorted(key for key, response in new_ends.items() if old_ends.get(key) != response
-                        and not any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.ignore if not key[0]))
-        missing = sorted(new.sequential - old.sequential)
-        print(f"eco_cones: {len(new_ends) - len(differ)} of {len(new_ends)} cone ends agree, "
-              f"{len(differ)} differ, {len(missing)} registers missing")
-        for key in differ[:20] + [(name, "") for name in missing[:20]]:
-            print(f"  {key[0]}/{key[1]}")
-        sys.exit(1 if differ or missing else 0)
+        sys.exit(0 if check(old, new, functions, pins, args.ignore, work) else 1)
 
     added = sorted(new.sequential - old.sequential)
     removed = sorted(old.sequential - new.sequential)
@@ -310,7 +392,6 @@ def main():
     if retyped:
         sys.exit(f"eco_cones: sequential cells change their cell: {retyped[:10]}")
 
-    changed = []
     clocks = []
     for name in sorted(new.sequential):
         for pin, net in new.cells[name][1].items():
@@ -319,23 +400,36 @@ def main():
                 before = old.clock_source(old.cells[name][1][pin]) if name in old.cells else None
                 if source != before:
                     clocks.append([name, pin, source])
-    for key, response in sorted(new_ends.items()):
-        if old_ends.get(key) != response:
-            changed.append(key)
 
-    # Copy the changed cones. A net of the copy whose response equals that of an old net
-    # that the layout still has is taken from the layout, unless the response is nearly
-    # constant and so proves little. Cells and nets that the copy makes get an eco_ prefix,
-    # because Yosys numbers both afresh in every run.
+    # One proof for every cone end, and for every net that the copy might take from the
+    # layout instead: each combinational net of the new netlist, and each of the old one
+    # that the layout still has under its name.
     with open(args.layout) as handle:
         layout_nets = {bare(name.strip()) for name in re.findall(
             r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?(" + IDENTIFIER + r")", handle.read(), re.M)}
-    old_by_response = {}
-    for net, response in old.values.items():
-        if net in old.driver and old.driver[net][0] not in old.sequential and net in layout_nets:
-            ones = bin(response).count("1")
-            if RARE <= ones <= PATTERNS - RARE:
-                old_by_response.setdefault(response, net)
+    old_ends = old.end_nets()
+    new_ends = new.end_nets()
+    prover = Prover(functions, pins)
+    end_outputs = {}
+    for key, net in sorted(new_ends.items()):
+        if key in old_ends:
+            end_outputs[key] = (prover.output(old, "old", old_ends[key]), prover.output(new, "new", net))
+    old_outputs = {net: prover.output(old, "old", net) for net in sorted(old.driver)
+                   if old.combinational(net) and net in layout_nets}
+    new_outputs = {net: prover.output(new, "new", net) for net in sorted(new.driver) if new.combinational(net)}
+    literals = prover.run(work)
+
+    changed = [key for key in sorted(new_ends)
+               if key not in end_outputs or literals[end_outputs[key][0]] != literals[end_outputs[key][1]]]
+    undecided_ends = len(changed)
+
+    # Copy the changed cones. A net of the copy that was proved equal to an old net that the
+    # layout still has is taken from the layout, unless it is a constant. Cells and nets that
+    # the copy makes get an eco_ prefix, because Yosys numbers both afresh in every run.
+    old_by_literal = {}
+    for net, index in old_outputs.items():
+        if literals[index] > 1:
+            old_by_literal.setdefault(literals[index], net)
     cells = {}
     nets = {}
     reused = set()
@@ -351,10 +445,9 @@ def main():
         return fresh_names[name]
 
     def net_key(net):
-        if net in new.driver and new.driver[net][0] not in new.sequential and \
-                new.values.get(net) in old_by_response:
+        if net in new_outputs and literals[new_outputs[net]] in old_by_literal:
             reused.add(net)
-            return ["old", old_by_response[new.values[net]]]
+            return ["old", old_by_literal[literals[new_outputs[net]]]]
         if net.startswith("const"):
             cell = f"eco_tie{net[-1]}"
             if cell not in cells:
@@ -436,7 +529,8 @@ def main():
         by_module[(name or pin).split(".")[0].split("[")[0]] += 1
     report = {
         "old_cells": len(old.cells), "new_cells": len(new.cells),
-        "endpoints": len(new_ends), "changed_endpoints": len(changed),
+        "endpoints": len(new_ends), "proved_equal": len(new_ends) - undecided_ends,
+        "changed_endpoints": len(changed),
         "registers_added": len(added), "registers_removed": len(removed),
         "clock_pins_changed": len(clocks), "cells_copied": len(cells), "nets_copied": len(nets),
         "nets_reused": len(reused),
