@@ -23,24 +23,10 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
-# The net on a pin, for a router that found the pin without access
-if {[info exists ::env(ECO_NET_OF)]} {
-  read_db $build_dir/edited.odb
-  set pin $::env(ECO_NET_OF)
-  set split [string last / $pin]
-  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-  puts "eco: net [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]"
-  exit
-}
-
-# Detailed routing in a session of its own, so that the step can retry after DRT-1231
-if {[info exists ::env(ECO_ROUTE)]} {
+# The routed DEF into a database, in a session that holds nothing else
+if {[info exists ::env(ECO_ROUTED_DEF)]} {
   read_physical_views
-  read_def $::env(ECO_ROUTE)
-  read_guides $build_dir/edited.guide
-  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  puts "eco: router violations [detailed_route_num_drvs]"
+  read_def $::env(ECO_ROUTED_DEF)
   write_db $::env(ECO_ROUTED)
   exit
 }
@@ -104,12 +90,15 @@ switch $::env(ECO_STEP) {
     read_db $::env(ECO_START)
     read_timing_views
     source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
     timing_setup
     set_dont_use $::env(DONT_USE_CELLS)
     set block [ord::get_db_block]
     set db [ord::get_db]
 
     # Timing of the signed-off layout, from its own extraction
+    read_spef_corners $::env(ECO_START_SPEF)
+    timing_setup
     read_spef_corners $::env(ECO_START_SPEF)
     set setup_before [worst_slack -max]
     set hold_before [worst_slack -min]
@@ -132,8 +121,10 @@ switch $::env(ECO_STEP) {
     }
     set before [net_signatures]
     set old_cells [dict create]
+    set old_places [dict create]
     foreach inst [$block getInsts] {
       dict set old_cells [$inst getName] [[$inst getMaster] getName]
+      dict set old_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
     }
 
     # Global routes of the whole lane, after each change
@@ -366,46 +357,10 @@ switch $::env(ECO_STEP) {
       }
     }
 
-    # Legalization with every old cell locked
-    proc legalize {keep} {
-      set locked {}
-      foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $keep $name] || [dict get $keep $name] ne [[$inst getMaster] getName]} continue
-        set status [$inst getPlacementStatus]
-        if {$status in {PLACED FIRM}} {
-          lappend locked $inst $status
-          $inst setPlacementStatus LOCKED
-        }
-      }
-      detailed_placement
-      foreach {inst status} $locked {
-        $inst setPlacementStatus $status
-      }
-      check_placement -verbose
-    }
-    # Global placement of the new cells alone
-    # Legalized straight from their first places, the new cells packed solid around a few
-    # points, and the global route of the lane then spent minutes on each of its overflow
-    # iterations. The placer spreads them over the free sites nearby to the lane's density
-    # target, with every old cell locked in place.
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
-        lappend locked $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    global_placement -density $::env(DENSITY) -skip_io -timing_driven
-    foreach {inst status} $locked {
-      $inst setPlacementStatus $status
-    }
-    legalize $old_cells
-
-    # Clock and scan enable of the new registers
-    # A new register joins the leaf net of the nearest old register under the same clock
-    # gate, and the scan enable net of the nearest old register.
-    set sources [dict create]
+    # Clocks of the new registers
+    # A new register joins the leaf net of an old register under the same clock gate. It is
+    # hooked up from its first place, so that the netlist can be checked before placement,
+    # and again from its legal place (below).
     proc clock_source {net} {
       for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         if {[llength [$net getBTerms]]} {
@@ -451,22 +406,118 @@ switch $::env(ECO_STEP) {
       }
       return $best
     }
+    proc nearest_count {inst candidates count} {
+      lassign [$inst getLocation] x y
+      set ranked {}
+      foreach other $candidates {
+        lassign [$other getLocation] ox oy
+        lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+      }
+      set found {}
+      foreach item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$count - 1}]] {
+        lappend found [lindex $item 1]
+      }
+      return $found
+    }
+    proc hook_clocks {early} {
+      upvar eco_clocks eco_clocks sinks sinks
+      set added [dict create]
+      foreach item $eco_clocks {
+        lassign $item name pin source
+        set inst [inst_of $name]
+        if {![dict exists $sinks $source]} {
+          error "eco: no old register is clocked from $source, which $name needs"
+        }
+        if {!$early} {
+          set other [nearest $inst [dict get $sinks $source]]
+        } else {
+          # Of the 16 nearest, the leaf with the earliest clock that has taken fewer than
+          # four new registers
+          set ranked {}
+          foreach candidate [nearest_count $inst [dict get $sinks $source] 16] {
+            set arrival [get_property [get_pins -of_objects [get_cells [$candidate getName]] -filter "name == CLK"] \
+              arrival_max_rise]
+            lappend ranked [list $arrival $candidate]
+          }
+          set other ""
+          foreach candidate [lsort -real -index 0 $ranked] {
+            set net [pin_net [lindex $candidate 1] $pin]
+            if {![dict exists $added $net] || [dict get $added $net] < 4} {
+              set other [lindex $candidate 1]
+              dict incr added $net
+              break
+            }
+          }
+          if {$other eq ""} {
+            set other [lindex [lsort -real -index 0 $ranked] 0 1]
+          }
+        }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect [pin_net $other $pin]
+      }
+    }
+    hook_clocks 0
+
+    # Netlist check before placement
+    # Every cone end, register and clock of the edited lane must be proved equal to the
+    # patched lane's synthesized netlist, or the stage stops here.
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/edit_check.v
+    if {[catch {exec $::env(PYTHON) flow/eco_cones.py $build_dir/edit_check.v $::env(ECO_NEW_NETLIST) \
+        --lef {*}$::env(ECO_LEFS) --liberty {*}$::env(ECO_LIBS) --check --ignore "scan_out*" \
+        --work $build_dir/proof_edit} message]} {
+      puts $message
+      error "eco: the edited netlist is not the patched lane's"
+    }
+    puts $message
+
+    # Legalization with every old cell locked
+    proc legalize {keep} {
+      set locked {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $keep $name] || [dict get $keep $name] ne [[$inst getMaster] getName]} continue
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+          lappend locked $inst $status
+          $inst setPlacementStatus LOCKED
+        }
+      }
+      detailed_placement
+      foreach {inst status} $locked {
+        $inst setPlacementStatus $status
+      }
+      check_placement -verbose
+    }
+    # Global placement of the new cells alone
+    # Legalized straight from their first places, the new cells packed solid around a few
+    # points, and the global route of the lane then spent minutes on each of its overflow
+    # iterations. The placer spreads them over the free sites nearby to the lane's density
+    # target, with every old cell locked in place.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    global_placement -density $::env(DENSITY) -skip_io -timing_driven
+    foreach {inst status} $locked {
+      $inst setPlacementStatus $status
+    }
+    legalize $old_cells
+
+    # Clocks again, and the scan enable of the nearest old register
+    # The copied logic comes without the repair of the signed-off layout, so a new register
+    # takes an early leaf: hooked to the nearest leaf, the gains' partial product registers
+    # launched 118 ps after the coefficient registers that they feed (run eco-gain-2). The
+    # clock arrivals come from the signed-off lane's extraction, read at the start.
+    hook_clocks 1
     set flops_on_chains {}
     dict for {source members} $sinks {
       lappend flops_on_chains {*}$members
-    }
-    foreach item $eco_clocks {
-      lassign $item name pin source
-      set inst [inst_of $name]
-      if {![dict exists $sinks $source]} {
-        error "eco: no old register is clocked from $source, which $name needs"
-      }
-      set other [nearest $inst [dict get $sinks $source]]
-      set iterm [$inst findITerm $pin]
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-      }
-      $iterm connect [pin_net $other $pin]
     }
     foreach inst $new_flops {
       [$inst findITerm SE] connect [pin_net [nearest $inst $flops_on_chains] SE]
@@ -605,30 +656,46 @@ switch $::env(ECO_STEP) {
     # buffered: holding the old cells fixed stopped the fanout repair at a scan enable net
     # that the new registers had joined (RSZ-3006, dont_touch loads). The clock gates stay
     # free for the same reason, and no other clock gate cell may replace them.
+    # Port budgets from the mean clock arrival on the routed wires
+    estimate_parasitics -global_routing
+    timing_setup
     estimate_parasitics -global_routing
     set setup_edit [worst_slack -max]
     set hold_edit [worst_slack -min]
     puts [format "eco: after the edit, setup %.1f ps, hold %.1f ps (global routes)" $setup_edit $hold_edit]
     report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $build_dir/reports/eco_edit_setup.rpt
-    set tree {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![string match ICG* [[$inst getMaster] getName]]} {
-          $inst setDoNotTouch 1
-          lappend tree $inst
+    # A second round works on the global routes of the legal places. After one round the
+    # copied adders and multipliers of the gains were still 75.7 ps short (run eco-gain-2).
+    foreach round {1 2} {
+      set tree {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![string match ICG* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            lappend tree $inst
+          }
         }
       }
+      if {$round == 1} {
+        repair_design
+        repair_timing -setup -repair_tns 100 {*}$setup_repair_flags -max_iterations 400
+      } else {
+        global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/eco_congestion.rpt
+        estimate_parasitics -global_routing
+        timing_setup
+        estimate_parasitics -global_routing
+        repair_timing -setup -repair_tns 100 {*}$setup_repair_flags
+      }
+      report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} \
+        > $build_dir/reports/eco_repair${round}_setup.rpt
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 50
+      foreach inst $tree {
+        $inst setDoNotTouch 0
+      }
+      legalize $old_cells
     }
-    repair_design
-    repair_timing -setup -repair_tns 100 {*}$setup_repair_flags -max_iterations 400
-    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $build_dir/reports/eco_repair_setup.rpt
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 50
-    foreach inst $tree {
-      $inst setDoNotTouch 0
-    }
-    legalize $old_cells
 
     # Nets whose connections, cells or instance places changed are routed again, and the
     # others keep their wires.
@@ -658,62 +725,85 @@ switch $::env(ECO_STEP) {
     write_guides $build_dir/edited.guide
     write_def $build_dir/edited.def
 
+    # Cells that are new, or have another cell or place, for the route step
     set added 0
     set resized 0
     set moved 0
+    set file [open $build_dir/changed_cells.txt w]
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {![dict exists $old_cells $name]} {
         incr added
       } elseif {[dict get $old_cells $name] ne [[$inst getMaster] getName]} {
         incr resized
+      } elseif {[dict get $old_places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+        incr moved
+      } else {
+        continue
       }
+      puts $file $name
     }
+    close $file
     save_stage edited
     report_summary eco_edit [dict create registers_added [llength $eco_registers] gates_added [llength $eco_cells] \
       cone_ends [llength $eco_reconnect] dead_gates $swept cells_added $added cells_resized $resized \
       nets_to_route $changed setup_before_ps $setup_before hold_before_ps $hold_before \
-      setup_edit_ps $setup_edit hold_edit_ps $hold_edit setup_repair_ps $setup_repair hold_repair_ps $hold_repair \
+      cells_moved $moved setup_edit_ps $setup_edit hold_edit_ps $hold_edit setup_repair_ps $setup_repair \
+      hold_repair_ps $hold_repair \
       scan_lengths [dict values $::scan_lengths]]
   }
 
   route {
-    # The router starts from the edited lane with the kept nets' wires put back. Where it
-    # finds a pin without an access point (DRT-1231), which it can do on nets that the ECO
-    # never touched, that net is routed again too and the router runs again. This session
-    # never reads a database, so that only the router holds one.
-    set kept_file $build_dir/kept_nets.txt
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-      exec $::env(PYTHON) flow/eco_splice.py $build_dir/start.def $build_dir/edited.def $kept_file \
-        $build_dir/route_start.def >@ stdout 2>@ stderr
+    # The router starts from the edited lane with the kept nets' wires put back, holds
+    # those wires as fixed special wires and routes only the other nets (flow/eco_route.py).
+    # Routing every net again from its guide costs as much as the lane's own route (about
+    # 70 minutes and 19 GB at 8 threads), and with the kept wires left as plain wires the
+    # router still made its first pass over the whole die (run eco-gain-1). Where the router
+    # finds a pin without an access point (DRT-1231), the held nets near that pin are routed
+    # too and the router runs again.
+    exec $::env(PYTHON) flow/eco_splice.py $build_dir/start.def $build_dir/edited.def $build_dir/kept_nets.txt \
+      $build_dir/route_start.def >@ stdout 2>@ stderr
+    set freed_file $build_dir/freed_nets.txt
+    close [open $freed_file w]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
       set log $build_dir/logs/route_attempt$attempt.log
       puts "eco: router attempt $attempt, log in $log"
-      set failed [catch {exec env ECO_ROUTE=$build_dir/route_start.def ECO_ROUTED=$build_dir/routed.odb.tmp \
-        openroad -no_init -no_splash -exit flow/scripts/eco_gain.tcl > $log 2>@1} message]
+      set failed [catch {exec env ECO_ROUTE=$build_dir/route_start.def ECO_HELD_DEF=$build_dir/routed_held.def \
+        ECO_ROUTED_NETS=$build_dir/routed_nets.txt ECO_FREED=$freed_file \
+        openroad -python -no_splash -exit flow/eco_route.py > $log 2>@1} message]
       set file [open $log]
       set text [read $file]
       close $file
-      if {!$failed} break
+      if {!$failed && [regexp {eco: router violations (\d+)} $text -> violations]} break
       if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
         error "eco: the router stopped: $message"
       }
-      regexp {eco: net (\S+)} [exec env ECO_NET_OF=$pin openroad -no_init -no_splash -exit \
-        flow/scripts/eco_gain.tcl 2>@1] -> net
-      puts "eco: attempt $attempt met DRT-1231 at $pin, $net is routed again"
-      set file [open $kept_file]
-      set names [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] $net]
+      set near [exec env ECO_ROUTE=$build_dir/route_start.def ECO_NEAR_PIN=$pin \
+        openroad -python -no_splash -exit flow/eco_route.py 2>@1]
+      set names [regexp -all -inline {eco: near (\S+)} $near]
+      if {![llength $names]} {
+        error "eco: $pin has no access point and no held net near it"
+      }
+      set file [open $freed_file a]
+      foreach {match name} $names {
+        puts $file $name
+      }
       close $file
-      set kept_file $build_dir/kept_nets_$attempt.txt
-      set file [open $kept_file w]
-      puts $file [join $names \n]
-      close $file
+      puts "eco: attempt $attempt met DRT-1231 at $pin, [expr {[llength $names] / 2}] held nets near it are routed too"
     }
     if {$failed} {
-      error "eco: the router did not finish in four attempts"
+      error "eco: the router did not finish in three attempts"
     }
-    regexp {eco: router violations (\d+)} $text -> violations
+    regexp {eco_route: (\d+) nets held, (\d+) freed from changed cells, (\d+) to route} $text -> held freed routed
     puts "eco: routed with $violations violations left"
-    report_summary eco_route [dict create router_violations $violations attempts $attempt]
+
+    # The routed nets go back into the edited lane, whose kept nets have their wires
+    exec $::env(PYTHON) flow/eco_splice.py $build_dir/routed_held.def $build_dir/route_start.def \
+      $build_dir/routed_nets.txt $build_dir/routed.def >@ stdout 2>@ stderr
+    exec env ECO_ROUTED_DEF=$build_dir/routed.def ECO_ROUTED=$build_dir/routed.odb.tmp \
+      openroad -no_init -no_splash -exit flow/scripts/eco_gain.tcl >@ stdout 2>@ stderr
+    report_summary eco_route [dict create router_violations $violations attempts $attempt nets_held $held \
+      nets_freed $freed nets_routed $routed]
     file rename -force $build_dir/routed.odb.tmp $build_dir/routed.odb
   }
 
@@ -743,6 +833,10 @@ switch $::env(ECO_STEP) {
     write_def $build_dir/final.def
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
     extract_to $build_dir/final.odb $build_dir/final.spef
+
+    # Port budgets from the mean clock arrival on the extracted wires
+    read_spef_corners $build_dir/final.spef
+    timing_setup
     read_spef_corners $build_dir/final.spef
     report_summary final [dict create setup_wns_ps [worst_slack -max] setup_tns_ps [total_negative_slack -max] \
       hold_wns_ps [worst_slack -min] hold_tns_ps [total_negative_slack -min] \

@@ -1,0 +1,152 @@
+"""Detailed routing of the nets that a lane ECO changed, with every other net held (openroad -python)."""
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+build_dir = os.environ["ECO_BUILD"]
+top_layer = os.environ["MAX_LAYER"]
+start_def = os.environ["ECO_ROUTE"]
+
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    return design.evalTclString(command)
+
+
+def lines(path):
+    with open(path) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
+def overlaps(box, area):
+    return box.xMin() < area[2] and box.xMax() > area[0] and box.yMin() < area[3] and box.yMax() > area[1]
+
+
+def wire_shapes(wire):
+    """Every shape of a routed wire, with the point of each via."""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                found.append(("via", via, item.getViaXY(), item.getBox()))
+            else:
+                found.append(("segment", item.getTechLayer(), None, item.getBox()))
+    return found
+
+
+tcl("source flow/scripts/common.tcl")
+tcl("read_physical_views")
+tcl(f"read_def {start_def}")
+block = design.getBlock()
+microns = block.getDbUnitsPerMicron()
+kept = set(lines(f"{build_dir}/kept_nets.txt"))
+
+# Held nets near a pin that the router could not reach
+if "ECO_NEAR_PIN" in os.environ:
+    pin = os.environ["ECO_NEAR_PIN"]
+    inst = block.findInst(pin[:pin.rindex("/")])
+    if inst is None:
+        sys.exit(f"eco_route: no instance for {pin}")
+    box = inst.getBBox()
+    reach = int(1.0 * microns)
+    area = (box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach)
+    for net in block.getNets():
+        if net.getName() in kept and net.getWire() is not None and \
+                any(overlaps(shape[3], area) for shape in wire_shapes(net.getWire())):
+            print(f"eco: near {net.getName()}")
+    sys.exit(0)
+
+held_def = os.environ["ECO_HELD_DEF"]
+routed_list = os.environ["ECO_ROUTED_NETS"]
+
+# Outlines of the cells that are new, resized or moved, widened by CLEARANCE
+CLEARANCE = int(0.2 * microns)
+BIN = int(2.0 * microns)
+areas = {}
+for name in lines(f"{build_dir}/changed_cells.txt"):
+    inst = block.findInst(name)
+    if inst is None:
+        sys.exit(f"eco_route: no instance {name}")
+    box = inst.getBBox()
+    area = (box.xMin() - CLEARANCE, box.yMin() - CLEARANCE, box.xMax() + CLEARANCE, box.yMax() + CLEARANCE)
+    for x in range(area[0] // BIN, area[2] // BIN + 1):
+        for y in range(area[1] // BIN, area[3] // BIN + 1):
+            areas.setdefault((x, y), []).append(area)
+
+for name in lines(os.environ["ECO_FREED"]) if os.environ.get("ECO_FREED") else []:
+    kept.discard(name)
+
+# Held and routed nets
+# A kept wire on M1, V1 or M2 over a changed cell would block its pins, and the router
+# cannot move a held wire, so such a net loses its wire and is routed again too.
+low_layers = {"M1", "V1", "M2"}
+held = 0
+freed = 0
+routed = []
+for net in block.getNets():
+    name = net.getName()
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    if name not in kept or wire is None:
+        routed.append(name)
+        continue
+    shapes = wire_shapes(wire)
+    blocked = False
+    for kind, item, point, box in shapes:
+        if kind == "via":
+            layers = {item.getBottomLayer().getName(), item.getTopLayer().getName()}
+        else:
+            layers = {item.getName()}
+        if not layers & low_layers:
+            continue
+        for x in range(box.xMin() // BIN, box.xMax() // BIN + 1):
+            for y in range(box.yMin() // BIN, box.yMax() // BIN + 1):
+                if any(overlaps(box, area) for area in areas.get((x, y), [])):
+                    blocked = True
+                    break
+            if blocked:
+                break
+        if blocked:
+            break
+    if blocked:
+        odb.dbWire_destroy(wire)
+        routed.append(name)
+        freed += 1
+        continue
+
+    # Held: the net becomes special, with its routed shapes as special wires, so that
+    # the router takes them as fixed and leaves the net alone.
+    special = odb.dbSWire_create(net, "ROUTED")
+    for kind, item, point, box in shapes:
+        if kind == "via":
+            copy = odb.dbSBox_create(special, item, point[0], point[1], "NONE")
+        else:
+            copy = odb.dbSBox_create(special, item, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+        made = (copy.xMin(), copy.yMin(), copy.xMax(), copy.yMax())
+        if made != (box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            sys.exit(f"eco_route: a held shape of {name} moved from {box} to {made}")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+
+print(f"eco_route: {held} nets held, {freed} freed from changed cells, {len(routed)} to route", flush=True)
+with open(routed_list, "w") as handle:
+    handle.write("\n".join(sorted(routed)) + "\n")
+
+tcl(f"read_guides {build_dir}/edited.guide")
+tcl(f"set_routing_layers -signal M2-{top_layer} -clock M4-{top_layer}")
+tcl(f"detailed_route -output_drc {build_dir}/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1")
+violations = tcl("detailed_route_num_drvs")
+print(f"eco: router violations {violations}", flush=True)
+tcl(f"write_def {held_def}")
