@@ -146,7 +146,10 @@ with open(routed_list, "w") as handle:
 
 tcl(f"read_guides {build_dir}/edited.guide")
 tcl(f"set_routing_layers -signal M2-{top_layer} -clock M4-{top_layer}")
-tcl(f"detailed_route -output_drc {build_dir}/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1")
+# The router stops after its iteration 5. On lane-r11 it reached 12 violations there, and
+# its iteration 6 grew past 21 GB and was stopped, with nothing written (run eco-gain-2).
+tcl(f"detailed_route -output_drc {build_dir}/reports/eco_drc.rpt -drc_report_iter_step 1 "
+    "-droute_end_iter 5 -verbose 1")
 violations = tcl("detailed_route_num_drvs")
 print(f"eco: router violations {violations}", flush=True)
 tcl(f"write_def {held_def}")

@@ -529,9 +529,10 @@ switch $::env(ECO_STEP) {
     # chain takes its new registers as one run, spliced in
     # after the member nearest to them and ordered by nearest neighbour from there.
     # The next scan input on a register's output, behind any buffers: the load on the net
-    # that leads there, and the scan input itself
+    # that leads there, and the scan input itself. Timing repair strings up to 27 buffers on
+    # a scan path (lane-r12), so the search goes 64 deep.
     proc scan_successor {net {depth 0}} {
-      if {$net eq "NULL" || $depth > 16} {
+      if {$net eq "NULL" || $depth > 64} {
         return ""
       }
       foreach iterm [$net getITerms] {
@@ -550,6 +551,24 @@ switch $::env(ECO_STEP) {
       }
       return ""
     }
+    proc reaches_port {net name {depth 0}} {
+      if {$net eq "NULL" || $depth > 64} {
+        return 0
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} {
+          return 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]] &&
+            [reaches_port [pin_net $inst Y] $name [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+      return 0
+    }
     set chains [dict create]
     dict for {clock numbers} [scan_domains] {
       foreach chain $numbers {
@@ -559,6 +578,10 @@ switch $::env(ECO_STEP) {
           set inst [[lindex $found 1] getInst]
           lappend members $inst
           set net [pin_net $inst QN]
+        }
+        # A walk that stops short of the scan output would give wrong chain lengths.
+        if {![reaches_port $net "scan_out\[$chain\]"]} {
+          error "eco: the walk of chain $chain stops after [llength $members] registers, short of its scan output"
         }
         dict set chains $chain $members
         puts "eco: chain $chain has [llength $members] registers"
