@@ -1,8 +1,8 @@
 # Late change on the signed-off lane: the logic that the coefficient gains change is copied
 # from the patched lane's netlist into a copy of the lane's final database, placed in the
-# gaps next to the cells it connects to, stitched into the scan chains and repaired, and
-# only the nets that changed are routed again. The unchanged cells keep their places and
-# the unchanged nets their wires.
+# gaps next to the cells it connects to, stitched into the scan chains and repaired. The
+# nets that changed, and those whose low wires lie on changed cells, are routed again, while
+# every other net keeps its wires and the unchanged cells keep their places.
 # ECO_STEP=edit writes edited.odb with the guides and the list of kept nets, route writes
 # routed.odb, final writes the hand-off files.
 

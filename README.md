@@ -49,14 +49,18 @@ The latest changes, each at a cause read in a report (`runs/route-8.rst`):
 - CI runs its targets side by side (`runs/ci-time.rst`);
 - the surviving mutants of the partitions' last sign-off runs are examined,
   with new checks in the benches and two equivalence proofs;
-- the hand-off views target and the late change's first ECO stage
-  (`flow/scripts/eco_gain.tcl`, run eco-gain-1, not yet usable).
+- the hand-off views target and the late change's ECO stage
+  (`flow/scripts/eco_gain.tcl`), whose copied logic is now proved equal to
+  the patched synthesis and whose router holds the kept wires (runs
+  eco-gain-1 and eco-gain-2, not yet usable).
 
 The late change is specified (coefficient gains, Q2.10 per user and
 coefficient) and written as an RTL and test patch in `eco/` with its design
-review; `make eco-test` passes on the patched copy (latency 135 cycles).
-Its ECO stage ran once on lane-r8 and gave no usable layout
-(`runs/eco-gain-1.rst`).
+review; `make eco-test` passes on the patched copy (latency 135 cycles, run
+eco-test-3). On lane-r11 its ECO stage reads setup -9.0 ps and hold +10.2 ps
+on global routes, but its router was stopped by the 21 GB memory limit with
+12 violations left, so no routed ECO layout exists yet
+(`runs/eco-gain-2.rst`).
 
 Figures are from the runs named; eigen-r7, so-eigen-r7, lane-r11 and
 so-lane-r11 are in `runs/route-8.rst`, the top's figures from top-r6d and
@@ -104,8 +108,8 @@ Open (each in `signoff/pending`):
   setup -246.9 ps and hold -111.7 ps flat, and the partitions' registers 82
   to 222 ps ahead of the top's);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
-- the late change's ECO on the lane's layout (run eco-gain-1 gave no usable
-  layout), the top's configuration with four changed lanes, and release
+- the late change's ECO on the lane's layout (run eco-gain-2 has no routed
+  layout yet), the top's configuration with four changed lanes, and release
   1.0;
 - eight mutant survivors that only the unit benches catch, which sign-off
   does not run;
