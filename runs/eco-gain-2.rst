@@ -1,5 +1,5 @@
 Coefficient gains as an ECO on the lane-r11 and lane-r12 layouts (run eco-gain-2)
-================================================================================
+=================================================================================
 
 Run eco-gain-1 left the ECO stage with three faults: the copied cones were
 chosen by random patterns and differed from the patched RTL at 450
@@ -7,8 +7,8 @@ registers, the patched sequencer missed setup by 243.5 ps, and the router
 was stopped in its first iteration. This run mends the first two at their
 cause and changes how the route runs. It took the stage through the lane-r11
 layout, and then through lane-r12 (same RTL and synthesis netlist, new
-floorplan), at 4 threads, each from a clone whose build folder holds the
-lane's final database, SPEF, netlists and views. The steps ran as
+floorplan), at 4 threads (the lane-r12 edit at 2), each from a clone whose
+build folder holds the lane's final database, SPEF, netlists and views. The steps ran as
 
 ::
 
@@ -130,9 +130,10 @@ The edit also reads the SDC again on its estimated wires before it repairs,
 as the lane's own stages do since the port budgets moved with the wires
 (``runs/route-8.rst``), and estimates clock wires on M5.
 
+The edits read, after repair on global routes:
+
 ============================================ ============ ============
-Edit on lane-r11, after repair (global       setup WNS    hold WNS
-routes)
+Edit (on lane-r11 unless named)              setup WNS    hold WNS
 ============================================ ============ ============
 lane-r11 as signed off (so-lane-r11)         +4.9 ps      +7.3 ps
 eco-gain-1 on lane-r8                        -243.5 ps    +0.0 ps
@@ -141,9 +142,11 @@ operand copy, one round, nearest leaf        -75.7 ps     +9.9 ps
 two rounds, nearest leaf                     -44.5 ps     -7.6 ps
 two rounds, earliest leaf                    -9.4 ps      +9.7 ps
 the same, SDC read on the wires              -9.0 ps      +10.2 ps
-the same on lane-r12 (own start: +3.2 ps,    -10.7 ps     +6.8 ps
-+12.1 ps)
+the same on lane-r12                         -10.7 ps     +6.8 ps
 ============================================ ============ ============
+
+Lane-r12 itself read +3.2 ps and +12.1 ps in the same session before the
+edit.
 
 The edit with the operand select ended with exit status 2 after it had
 written its outputs, because its script was changed while it ran. One more
@@ -232,7 +235,7 @@ iteration 2         18:10      1:09:52     1,290       17.0 GB peak
 iteration 3         10:34      40:21       42          17.0 GB peak
 iteration 4         0:49       2:09        12          17.0 GB peak
 iteration 5         0:22       0:39        12          17.0 GB peak
-iteration 6         stopped at 60% after 7:08          19.6 GB, then 22.2
+iteration 6         7:08, 60%  not read    12 at 60%   19.6 GB, then 22.2
 =================== ========== =========== =========== ===================
 
 In iteration 6 the router grew past the 21 GB memory watch, which stopped
@@ -252,12 +255,11 @@ this record.
 Before and after
 ----------------
 
-================================ ============== ============== ============
+================================ ============== ============== ==============
 Figure                           eco-gain-1     eco-gain-2     eco-gain-2
                                  (lane-r8)      (lane-r11)     (lane-r12)
-================================ ============== ============== ============
-cone ends that differ from the   450 (equiv)    0 of 7,910     0 of 7,910
-patched synthesis                               (own proof)    (own proof)
+================================ ============== ============== ==============
+cone ends unlike the synthesis   450 (equiv)    0 of 7,910     0 of 7,910
 setup WNS, global routes         -243.5 ps      -9.0 ps        -10.7 ps
 hold WNS, global routes          +0.0 ps        +10.2 ps       +6.8 ps
 nets the router routes           all            24,896         25,954
@@ -266,7 +268,7 @@ router violations                13,532 at 90%  12 after       running
 router peak memory               18.8 GB        17.0 GB, then  running
                                                 22.2 GB
 routed database                  none           none           running
-================================ ============== ============== ============
+================================ ============== ============== ==============
 
 What failed or was not checked
 ------------------------------
