@@ -418,8 +418,7 @@ selected gain                        12       12
 partial products, 2 x (25 + 24)      98       86
 stage flags and coefficient index    6        6
 coefficient copy for the multiplier  36       36
-element select, half and rounding    4        4
-flag of the projection, a step ahead
+projection selects, a step ahead     4        4
 total                                548      536
 ==================================== ======== ===================
 
@@ -483,9 +482,8 @@ follow a step count two behind (``z_step``). Unit 0's element select, the
 half of ``c`` that it takes and the rounding flag of the pair sums are
 registered a step ahead from ``step_next``, because the step decode in front
 of the element mux and the pre-adder missed setup by 243.5 ps (run
-eco-gain-1). Write-back writes in any cycle
-in which the projection does not read, so during ``z`` it simply takes steps
-0 and 1 mod 4. In steps 72 and 73 the units work on words that nothing
+eco-gain-1). Write-back writes in any cycle in which the projection does not
+read, so during ``z`` it simply takes steps 0 and 1 mod 4. In steps 72 and 73 the units work on words that nothing
 uses, and the output store takes no element there.
 
 Gain writes
