@@ -249,8 +249,12 @@ not known, since no report was written.
 
 On lane-r12 the route of the second edit held 49,816 nets, freed 16,230 and
 routed 25,954, with the router ending after iteration 5 (started at 12:30).
-When this record was written it was in iteration 0; its outcome is not in
-this record.
+Pin access took about 13 min and iteration 0 26:31 (11,092 violations, peak
+17.0 GB), iteration 1 32:50 (1,936, peak 17.9 GB). It was stopped at 14:00,
+in iteration 2 at 80% with 1,719, to meet the time limit of this run, so it
+too wrote no routed database. The report after iteration 1 reads 1,020 end-
+of-line keep-out, 373 metal spacing, 291 short and 135 end-of-line spacing
+markers among its 1,936.
 
 Before and after
 ----------------
@@ -263,11 +267,11 @@ cone ends unlike the synthesis   450 (equiv)    0 of 7,910     0 of 7,910
 setup WNS, global routes         -243.5 ps      -9.0 ps        -10.7 ps
 hold WNS, global routes          +0.0 ps        +10.2 ps       +6.8 ps
 nets the router routes           all            24,896         25,954
-router violations                13,532 at 90%  12 after       running
+router violations                13,532 at 90%  12 after       1,719 at 80% of iteration 2
                                  of iteration 0 iteration 5
-router peak memory               18.8 GB        17.0 GB, then  running
+router peak memory               18.8 GB        17.0 GB, then  17.9 GB
                                                 22.2 GB
-routed database                  none           none           running
+routed database                  none           none           none
 ================================ ============== ============== ==============
 
 What failed or was not checked
@@ -275,7 +279,7 @@ What failed or was not checked
 
 - Lane-r11's route was stopped by the memory watch in iteration 6 with 12
   violations, so it has no routed database, no violation report and no
-  timing after the route. Lane-r12's route had not ended when this record was written.
+  timing after the route. Lane-r12's route was stopped at the time limit in iteration 2, with the same result.
 - Setup on global routes is still short on both layouts (-9.0 and
   -10.7 ps), on the gain's rounding and saturation into ``u_project.c0``.
   Whether the route's wires close it, as they did 20 to 45 ps for the
