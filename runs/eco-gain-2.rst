@@ -252,9 +252,9 @@ routed 25,954, with the router ending after iteration 5 (started at 12:30).
 Pin access took about 13 min and iteration 0 26:31 (11,092 violations, peak
 17.0 GB), iteration 1 32:50 (1,936, peak 17.9 GB). It was stopped at 14:00,
 in iteration 2 at 80% with 1,719, to meet the time limit of this run, so it
-too wrote no routed database. The report after iteration 1 reads 1,020 end-
-of-line keep-out, 373 metal spacing, 291 short and 135 end-of-line spacing
-markers among its 1,936.
+too wrote no routed database. The report after iteration 1 reads 1,020
+end-of-line keep-out, 373 metal spacing, 291 short and 135 end-of-line
+spacing markers among its 1,936.
 
 Before and after
 ----------------

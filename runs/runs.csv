@@ -132,3 +132,4 @@ lane-r11,spe_lane,44428ce,global route,-15.4,-0.053,11.4,0,not run,8583,,route-8
 lane-r11,spe_lane,44428ce with the ECO stage of 5a6586a (43 cells faster),detailed route and timing ECO (8 threads; 0 violations),4.2,0,7.3,0,0,8583,,route-8.rst
 so-lane-r11,spe_lane,ee71cd0 (lane-r11 final layout; whole signoff run with --record),sign-off (fails goals only: die 22051 against 21831 um2),4.9,0,7.3,0,0,8583,,route-8.rst
 eco-gain-2,spe_lane,4c43d74 with eco/lane.patch of 47ba957 (lane-r11 final layout; cones and edited netlist proved equal to the patched synthesis; 4 threads),detailed route iteration 6 (24896 nets routed with 50878 held; 12 violations after iterations 4 and 5; stopped by the 21 GB memory watch after 95 min; nothing written; setup and hold on global routes),-9.0,,10.2,0,12,9468,75059,eco-gain-2.rst
+eco-gain-2-r12,spe_lane,011c6aa with eco/lane.patch of 47ba957 (lane-r12 final layout; 4 threads; edit at 2),detailed route iteration 2 (25954 nets routed with 49816 held; 1719 violations at 80% of iteration 2; stopped at the time limit after 90 min; nothing written; setup and hold on global routes),-10.7,,6.8,0,1719,,,eco-gain-2.rst
