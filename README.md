@@ -53,6 +53,10 @@ The latest changes, each at a cause read in a report:
   repeaters every 100 um, and early port registers get a delay buffer
   (run top-r7 read the write-back and scheduler registers 82 to 114 ps
   late, `runs/top-clock-1.rst`);
+- the late change's ECO stage proves its copied logic equal to the patched
+  synthesis, the patch registers the selects in front of the projection,
+  and its router holds the kept wires (`runs/eco-gain-2.rst`, no routed
+  layout yet);
 - the top's ECO stage for four changed lanes and its sign-off configuration
   (`flow/scripts/eco_gain_top.tcl`, `signoff/spe_top_eco.toml`, run
   top-eco-1 on stand-in layouts);
@@ -63,9 +67,11 @@ The latest changes, each at a cause read in a report:
 
 The late change is specified (coefficient gains, Q2.10 per user and
 coefficient) and written as an RTL and test patch in `eco/` with its design
-review; `make eco-test` passes on the patched copy (latency 135 cycles).
-Its ECO stage ran once on lane-r8 and gave no usable layout
-(`runs/eco-gain-1.rst`).
+review; `make eco-test` passes on the patched copy (latency 135 cycles, run
+eco-test-3). On lane-r11 its ECO stage reads setup -9.0 ps and hold +10.2 ps
+on global routes, but its router was stopped by the 21 GB memory limit with
+12 violations left, so no routed ECO layout exists yet
+(`runs/eco-gain-2.rst`).
 
 Figures are from the runs named; eigen-r7 and so-eigen-r7 are in
 `runs/route-8.rst`, lane-r12, lane-r12b and so-lane-r12b in
@@ -112,8 +118,8 @@ Open (each in `signoff/pending`):
   setup -246.9 ps and hold -111.7 ps flat, and the partitions' registers 82
   to 222 ps ahead of the top's);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
-- the late change's ECO on the lane's layout (run eco-gain-1 gave no usable
-  layout), the top's configuration with four changed lanes, and release
+- the late change's ECO on the lane's layout (run eco-gain-2 has no routed
+  layout yet), the top's configuration with four changed lanes, and release
   1.0;
 - eight mutant survivors that only the unit benches catch, which sign-off
   does not run;
