@@ -119,8 +119,9 @@ Open (each in `signoff/pending`):
   to 222 ps ahead of the top's);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
 - the late change's ECO on the lane's layout (run eco-gain-2 has no routed
-  layout yet), the top's configuration with four changed lanes, and release
-  1.0;
+  layout yet; it ran on lane-r11 and lane-r12, not yet on the signed-off
+  lane-r12b), the top with four changed lanes (its stage and configuration
+  have run only on stand-in layouts, run top-eco-1), and release 1.0;
 - eight mutant survivors that only the unit benches catch, which sign-off
   does not run;
 - CI's three stage speed-ups (`runs/ci-time.rst`), held back until the next
