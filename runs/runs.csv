@@ -150,3 +150,4 @@ top-r8,spe_top,51044cc on the lane-r12b and eigen-r7 views,clock tree,0.2,0,8.9,
 top-r8,spe_top,51044cc on the lane-r12b and eigen-r7 views,global route,-0.3,-0.001,3.1,0,not run,4209,,top-clock-1.rst
 eco-gain-2,spe_lane,4c43d74 with eco/lane.patch of 47ba957 (lane-r11 final layout; cones and edited netlist proved equal to the patched synthesis; 4 threads),detailed route iteration 6 (24896 nets routed with 50878 held; 12 violations after iterations 4 and 5; stopped by the 21 GB memory watch after 95 min; nothing written; setup and hold on global routes),-9.0,,10.2,0,12,9468,75059,eco-gain-2.rst
 eco-gain-2-r12,spe_lane,011c6aa with eco/lane.patch of 47ba957 (lane-r12 final layout; 4 threads; edit at 2),detailed route iteration 2 (25954 nets routed with 49816 held; 1719 violations at 80% of iteration 2; stopped at the time limit after 90 min; nothing written; setup and hold on global routes),-10.7,,6.8,0,1719,,,eco-gain-2.rst
+top-r8,spe_top,51044cc on the lane-r12b and eigen-r7 views,detailed route (10 threads; stopped after iteration 3 as set),,,,0,1182,4209,,top-clock-1.rst

@@ -124,6 +124,42 @@ them: M6 guides run 1,484 um over the lanes and 74,293 um in the 30 um
 below them (top-r7: 1,316 and 69,070 um). The placed count is 25,553
 cells (taps and macros out).
 
-Not checked here: detailed routing, extraction and sign-off of top-r8, the
-clock slew on the longer trunks once routed, and the clock report and flat
-timing, which need the routed top.
+Detailed route of top-r8
+------------------------
+
+The route stage ran on top-r8 at 10 threads (1 h 33 min of detailed
+routing, peak 18.1 GB) and stopped after its iteration 3, as set, with
+1,182 violations:
+
+========== ============ ==================== ====================
+Iteration  Violations   In the band          Over the lanes
+                        (y = 125 to 150 um)  (y = 150 to 200 um)
+========== ============ ==================== ====================
+0          15,113
+1          3,388        1,704                1,224
+2          2,794        1,325                1,153
+3          1,182        80                   1,035
+========== ============ ==================== ====================
+
+The band under the lanes' pin edge, which held 1,254 of top-r6d's 1,260
+violations, ends with 80. Of the rest, 1,019 are on M6 and 1,016 of those
+are Metal Spacing between 53 top nets on the reserved tracks and a lane's
+abstract (786 at ``u_lane3``, 172 at ``u_lane2``, 52 at ``u_lane1``):
+
+::
+
+   Metal Spacing  inst:u_lane1 net:cov_rsp_data[190]  (142.069, 153.184) - (142.571, 153.216) on M6
+   Metal Spacing  inst:u_lane1 net:cov_rsp_data[190]  (142.069, 153.248) - (142.571, 153.280) on M6
+
+The wire sits on a reserved track between two of the abstract's M6
+obstructions with 32 nm on each side, and the router flags both sides. The
+abstract draws the two blocked tracks of every three as one 96 nm wide
+rectangle, so the router applies the spacing of a wide shape to it. The
+lane's own wires there are 32 nm wide. The abstract should draw each
+blocked track as a wire of its own width (or give the obstructions a design
+rule width), which changes the partitions' views and so needs the top built
+again from its floorplan; that is the next step, not yet run.
+
+Not checked here: extraction and sign-off of top-r8, the clock slew on the
+longer trunks once routed, and the clock report and flat timing, which need
+the routed top.

@@ -33,7 +33,11 @@ layout (top-r6d, run so-top-1) stands on the partitions' earlier views.
 Its clock tree was reworked (`runs/top-clock-1.rst`), and layout top-r8,
 built on the lane-r12b and eigen-r7 views, reached global routing with setup
 -0.3 ps, hold +3.1 ps, no overflow and its port registers within -28 to
-+11 ps of the mean; its detailed route (about three hours) is next.
++11 ps of the mean. Its detailed route ended as set after iteration 3 with
+1,182 violations, only 80 of them in the band under the lanes' pins (1,254
+in top-r6d); 1,016 are M6 spacing against the lanes' abstracts, whose
+reserved-track obstructions draw two blocked tracks as one wide shape, so
+the abstracts are redrawn and the top built again next.
 
 Both signed-off partitions were built before the top's clock-tree changes
 of a60cf7f. Those changes take effect only at the top, but `cts.tcl` is an
