@@ -34,7 +34,11 @@ spe_top_MAX_LAYER := M7
 # took 3 h of the 4 h 15 min run top-r6 that was stopped in its seventh, with 1,221
 # violations left (runs/route-3.rst). The router counts from 0 and ends after the
 # iteration that ROUTE_END_ITER names: given 1, run top-r6c went on into iteration 1.
-spe_top_ROUTE_END_ITER := 3
+# Run top-r8 (10 threads) took 1 h 33 min to its iteration 3 and left 1,182, 1,016 of them
+# M6 spacing against the lanes' abstracts, which are now drawn one shape per track; the
+# rest, about 170 on M2 to M4, are the kind that the later iterations clear, so the cap
+# is now iteration 9 (the router stops earlier once it is clean).
+spe_top_ROUTE_END_ITER := 9
 
 # Timing ECO on the routed database (flow/scripts/eco.tcl): 1 repairs hold, 2 also slew,
 # fanout and setup by sizing, 3 only swaps threshold voltages (hold-short cells slower,

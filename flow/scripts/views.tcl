@@ -66,8 +66,13 @@ if {$view eq "lef"} {
   set die [$block getDieArea]
   set width [microns [$die xMax]]
   set blocked {}
+  # One track-wide shape per blocked track: drawn as one 0.096 um shape across both, the pair
+  # counted as a wide shape, and the detailed router then wanted 0.072 um to the reserved
+  # track's wire (top-r8: 1,016 M6 spacing violations against the lanes' abstracts).
   for {set y 0.064} {$y + 0.096 <= [microns [$die yMax]]} {set y [expr {$y + 0.192}]} {
-    lappend blocked [format "      RECT 0 %.3f %.3f %.3f ;" $y $width [expr {$y + 0.096}]]
+    foreach low [list $y [expr {$y + 0.064}]] {
+      lappend blocked [format "      RECT 0 %.3f %.3f %.3f ;" $low $width [expr {$low + 0.032}]]
+    }
   }
   set source [open $views_dir/$level.lef.full]
   set text [read $source]
