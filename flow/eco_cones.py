@@ -313,8 +313,10 @@ def tcl(value):
 
 
 def register_kind(master):
+    """A flop's clock edge, or any other register's cell without its threshold-voltage suffix:
+    the timing ECO swaps the clock gates of late port registers to SLVT (lane-r12b)."""
     found = re.match(r"^(?:DFF|SDF)([HL])", master)
-    return found.group(1) if found else master
+    return found.group(1) if found else re.sub(r"_ASAP7_75t_(?:R|L|SL)$", "", master)
 
 
 def check(old, new, functions, pins, ignore, work):
