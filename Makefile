@@ -369,7 +369,8 @@ eco-test: eco-cases-check eco-unit eco-xcheck eco-bench
 # The patched lane is synthesized as synth-spe_lane synthesizes the frozen one. The ECO
 # stage then brings the logic that changed into a copy of the signed-off lane's database,
 # and writes the changed layout to build/spe_lane_eco, from which final-spe_lane_eco and
-# gds-spe_lane_eco write the hand-off files. The edit before placement and final-spe_lane_eco
+# gds-spe_lane_eco write the hand-off files. final-spe_lane_eco swaps threshold voltages on
+# the extracted routed layout for the paths that still miss (flow/scripts/eco_gain_swap.tcl). The edit before placement and final-spe_lane_eco
 # both fail unless every cone end, register and clock of their netlist is proved equal to the
 # patched lane's synthesized netlist (flow/eco_cones.py --check). On a lane whose own stamps
 # are older than its database, run it with make -o final-spe_lane -o synth-spe_lane gds-spe_lane_eco.
@@ -419,8 +420,10 @@ route-spe_lane_eco: eco-gain-spe_lane
 final-spe_lane_eco: route-spe_lane_eco
 	$(STAGE) final-spe_lane_eco --log $(ECO_LANE_DIR)/logs/final.log \
 	  --outputs $(addprefix $(ECO_LANE_DIR)/,final.odb final.def final.v final.spef) \
-	  --inputs $(ECO_LANE_DIR)/routed.odb $(ECO_LANE_DIR)/synth.v flow/eco_cones.py $(ECO_LANE_SCRIPTS) -- \
+	  --inputs $(ECO_LANE_DIR)/routed.odb $(ECO_LANE_DIR)/synth.v flow/eco_cones.py $(ECO_LANE_SCRIPTS) \
+	    flow/scripts/eco_gain_swap.tcl flow/scripts/vt_swap.tcl -- \
 	  bash -c 'env $(eco_lane_env) ECO_STEP=final $(OPENROAD) flow/scripts/eco_gain.tcl && \
+	    env $(eco_lane_env) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) $(OPENROAD) flow/scripts/eco_gain_swap.tcl && \
 	    $(PYTHON) flow/eco_cones.py $(ECO_LANE_DIR)/final.v $(ECO_LANE_DIR)/synth.v --lef $(ECO_LANE_LEFS) \
 	    --liberty $(ECO_LANE_LIBS) --check --ignore "scan_out*" --work $(ECO_LANE_DIR)/proof_final'
 
