@@ -461,17 +461,22 @@ switch $::env(ECO_STEP) {
     }
     hook_clocks 0
 
-    # Netlist check before placement
+    # Netlist check
     # Every cone end, register and clock of the edited lane must be proved equal to the
-    # patched lane's synthesized netlist, or the stage stops here.
-    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/edit_check.v
-    if {[catch {exec $::env(PYTHON) flow/eco_cones.py $build_dir/edit_check.v $::env(ECO_NEW_NETLIST) \
-        --lef {*}$::env(ECO_LEFS) --liberty {*}$::env(ECO_LIBS) --check --ignore "scan_out*" \
-        --work $build_dir/proof_edit} message]} {
+    # patched lane's synthesized netlist, or the stage stops. The check runs before placement
+    # and again once the scan chains are joined and the timing repaired.
+    proc check_netlist {when} {
+      global build_dir
+      write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/edit_check.v
+      if {[catch {exec $::env(PYTHON) flow/eco_cones.py $build_dir/edit_check.v $::env(ECO_NEW_NETLIST) \
+          --lef {*}$::env(ECO_LEFS) --liberty {*}$::env(ECO_LIBS) --check --ignore "scan_out*" \
+          --work $build_dir/proof_edit} message]} {
+        puts $message
+        error "eco: the edited netlist $when is not the patched lane's"
+      }
       puts $message
-      error "eco: the edited netlist is not the patched lane's"
     }
-    puts $message
+    check_netlist "before placement"
 
     # Legalization with every old cell locked
     proc legalize {keep} {
@@ -528,8 +533,8 @@ switch $::env(ECO_STEP) {
     # nearest in x and that is still shorter than an even share of all the registers. Each
     # chain takes its new registers as one run, spliced in
     # after the member nearest to them and ordered by nearest neighbour from there.
-    # The next scan input on a register's output, behind any buffers: the load on the net
-    # that leads there, and the scan input itself. Timing repair strings up to 27 buffers on
+    # The path to the next scan input on a register's output, behind any buffers: the load
+    # on each net along it, the scan input last. Timing repair strings up to 27 buffers on
     # a scan path (lane-r12), so the search goes 64 deep.
     proc scan_successor {net {depth 0}} {
       if {$net eq "NULL" || $depth > 64} {
@@ -537,7 +542,7 @@ switch $::env(ECO_STEP) {
       }
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} {
-          return [list $iterm $iterm]
+          return [list $iterm]
         }
       }
       foreach iterm [$net getITerms] {
@@ -545,7 +550,7 @@ switch $::env(ECO_STEP) {
         if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
           set found [scan_successor [pin_net $inst Y] [expr {$depth + 1}]]
           if {$found ne ""} {
-            return [list $iterm [lindex $found 1]]
+            return [concat [list $iterm] $found]
           }
         }
       }
@@ -575,7 +580,7 @@ switch $::env(ECO_STEP) {
         set members {}
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         while {[set found [scan_successor $net]] ne ""} {
-          set inst [[lindex $found 1] getInst]
+          set inst [[lindex $found end] getInst]
           lappend members $inst
           set net [pin_net $inst QN]
         }
@@ -644,10 +649,27 @@ switch $::env(ECO_STEP) {
       # The load on the member's output that carries the chain on
       set output [pin_net $after QN]
       set found [scan_successor $output]
-      if {$found eq "" || [[lindex $found 1] getInst] ne $following} {
+      if {$found eq "" || [[lindex $found end] getInst] ne $following} {
         error "eco: chain $chain does not run from [$after getName] to [$following getName]"
       }
-      set carry [lindex $found 0]
+
+      # The load that moves onto the run's last register: the first on the path behind which
+      # each net feeds only the path. Timing repair shares hold buffers between a scan path
+      # and functional loads (lane-r12b: the buffers behind u_project.delay_re_high[45] also
+      # drive the inverter in front of delay_re_high[62]), and moving such a buffer took the
+      # functional load along, which the final netlist check found.
+      set carry [lindex $found end]
+      for {set index [expr {[llength $found] - 2}]} {$index >= 0} {incr index -1} {
+        set net [pin_net [[lindex $found $index] getInst] Y]
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads != 1} break
+        set carry [lindex $found $index]
+      }
 
       # Nearest-neighbour order from the member
       set order {}
@@ -742,6 +764,7 @@ switch $::env(ECO_STEP) {
     set setup_repair [worst_slack -max]
     set hold_repair [worst_slack -min]
     puts [format "eco: after repair, setup %.1f ps, hold %.1f ps (global routes)" $setup_repair $hold_repair]
+    check_netlist "after the repair"
     set file [open $build_dir/kept_nets.txt w]
     puts $file [join $kept \n]
     close $file
