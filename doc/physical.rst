@@ -236,7 +236,12 @@ over the whole partition (``floorplan.tcl``). Because the partitions are
 placed at multiples of 0.192 um and never mirrored, the reserved tracks are
 the same tracks at the top. The partition's abstract LEF drops these
 obstructions and instead blocks M6 everywhere except the reserved tracks,
-so the top's router can use only those over a partition.
+so the top's router can use only those over a partition. Each blocked track
+is drawn as a shape of its own, one track wide. Drawn as one 96 nm shape
+across two tracks, the pair counted as a wide shape, which needs 72 nm of
+spacing instead of 32 nm, and the top's router left 1,016 M6 spacing
+violations between its wires on the reserved tracks and the lanes' abstracts
+(run top-r8).
 
 The top's global router, though, counts an M6 gcell that holds any
 obstruction of a block as full, reserved tracks included, and it gave M7
