@@ -412,10 +412,15 @@ eco-gain-spe_lane: final-spe_lane synth-spe_lane synth-spe_lane_eco
 	    env $(eco_lane_env) ECO_STEP=edit ECO_START=build/spe_lane/final.odb ECO_START_SPEF=build/spe_lane/final.spef \
 	    $(OPENROAD) flow/scripts/eco_gain.tcl'
 
+# The router cannot move a held wire, so violations against one stay through its last
+# iterations. Each repair round routes the nets at the last violations again with every
+# other net held (flow/eco_repair.py), and the stage fails if any are left.
+ECO_REPAIR_ROUNDS ?= 3
 route-spe_lane_eco: eco-gain-spe_lane
 	$(STAGE) route-spe_lane_eco --log $(ECO_LANE_DIR)/logs/route.log --outputs $(ECO_LANE_DIR)/routed.odb \
-	  --inputs $(ECO_LANE_EDIT) flow/eco_splice.py flow/eco_route.py $(ECO_LANE_SCRIPTS) -- \
-	  env $(eco_lane_env) ECO_STEP=route $(OPENROAD) flow/scripts/eco_gain.tcl
+	  --inputs $(ECO_LANE_EDIT) flow/eco_splice.py flow/eco_route.py flow/eco_repair.py $(ECO_LANE_SCRIPTS) -- \
+	  bash -c 'env $(eco_lane_env) ECO_STEP=route $(OPENROAD) flow/scripts/eco_gain.tcl && \
+	    env $(eco_lane_env) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) $(PYTHON) flow/eco_repair.py'
 
 final-spe_lane_eco: route-spe_lane_eco
 	$(STAGE) final-spe_lane_eco --log $(ECO_LANE_DIR)/logs/final.log \

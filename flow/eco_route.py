@@ -1,5 +1,6 @@
 """Detailed routing of the nets that a lane ECO changed, with every other net held (openroad -python)."""
 import os
+import re
 import sys
 
 import odb
@@ -69,27 +70,83 @@ if "ECO_NEAR_PIN" in os.environ:
 held_def = os.environ["ECO_HELD_DEF"]
 routed_list = os.environ["ECO_ROUTED_NETS"]
 
-# Outlines of the cells that are new, resized or moved, widened by CLEARANCE
-CLEARANCE = int(0.2 * microns)
+
+def violations(path):
+    """Boxes and signal nets of a router violation report."""
+    boxes = []
+    named = set()
+    with open(path) as handle:
+        for line in handle:
+            source = re.match(r"\s*srcs:(.*)", line)
+            box = re.match(r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer \S+$", line)
+            if source:
+                for item in source.group(1).split():
+                    if not item.startswith("net:"):
+                        continue
+                    net = block.findNet(item[4:])
+                    if net is None:
+                        sys.exit(f"eco_route: {path} names {item[4:]}, which the design does not have")
+                    if net.getSigType() not in ("POWER", "GROUND"):
+                        named.add(net.getName())
+            elif box:
+                boxes.append([int(round(float(value) * microns)) for value in box.groups()])
+            elif not line.startswith("violation type:"):
+                sys.exit(f"eco_route: cannot read this line of {path}: {line.strip()}")
+    if not boxes:
+        sys.exit(f"eco_route: {path} has no violation")
+    return boxes, named
+
+
+# Areas where a held wire is routed again: the changed cells' outlines, widened by 0.2 um,
+# on M1 to M2, or in a repair round the last round's violations, widened by the reach, on
+# every layer.
+if "ECO_VIOLATIONS" in os.environ:
+    reach = int(float(os.environ.get("ECO_REPAIR_REACH_UM", "1.0")) * microns)
+    boxes, named = violations(os.environ["ECO_VIOLATIONS"])
+    kept = {net.getName() for net in block.getNets()} - named
+    checked_layers = None
+    reason = "near violations"
+else:
+    reach = int(0.2 * microns)
+    boxes = []
+    for name in lines(f"{build_dir}/changed_cells.txt"):
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"eco_route: no instance {name}")
+        box = inst.getBBox()
+        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    checked_layers = {"M1", "V1", "M2"}
+    reason = "from changed cells"
+    for name in lines(os.environ["ECO_FREED"]) if os.environ.get("ECO_FREED") else []:
+        kept.discard(name)
+
 BIN = int(2.0 * microns)
 areas = {}
-for name in lines(f"{build_dir}/changed_cells.txt"):
-    inst = block.findInst(name)
-    if inst is None:
-        sys.exit(f"eco_route: no instance {name}")
-    box = inst.getBBox()
-    area = (box.xMin() - CLEARANCE, box.yMin() - CLEARANCE, box.xMax() + CLEARANCE, box.yMax() + CLEARANCE)
+for box in boxes:
+    area = (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
     for x in range(area[0] // BIN, area[2] // BIN + 1):
         for y in range(area[1] // BIN, area[3] // BIN + 1):
             areas.setdefault((x, y), []).append(area)
 
-for name in lines(os.environ["ECO_FREED"]) if os.environ.get("ECO_FREED") else []:
-    kept.discard(name)
+
+def near(shapes):
+    for kind, item, point, box in shapes:
+        if kind == "via":
+            layers = {item.getBottomLayer().getName(), item.getTopLayer().getName()}
+        else:
+            layers = {item.getName()}
+        if checked_layers is not None and not layers & checked_layers:
+            continue
+        for x in range(box.xMin() // BIN, box.xMax() // BIN + 1):
+            for y in range(box.yMin() // BIN, box.yMax() // BIN + 1):
+                if any(overlaps(box, area) for area in areas.get((x, y), [])):
+                    return True
+    return False
+
 
 # Held and routed nets
 # A kept wire on M1, V1 or M2 over a changed cell would block its pins, and the router
 # cannot move a held wire, so such a net loses its wire and is routed again too.
-low_layers = {"M1", "V1", "M2"}
 held = 0
 freed = 0
 routed = []
@@ -98,28 +155,11 @@ for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         continue
     wire = net.getWire()
-    if name not in kept or wire is None:
+    if wire is None:
         routed.append(name)
         continue
     shapes = wire_shapes(wire)
-    blocked = False
-    for kind, item, point, box in shapes:
-        if kind == "via":
-            layers = {item.getBottomLayer().getName(), item.getTopLayer().getName()}
-        else:
-            layers = {item.getName()}
-        if not layers & low_layers:
-            continue
-        for x in range(box.xMin() // BIN, box.xMax() // BIN + 1):
-            for y in range(box.yMin() // BIN, box.yMax() // BIN + 1):
-                if any(overlaps(box, area) for area in areas.get((x, y), [])):
-                    blocked = True
-                    break
-            if blocked:
-                break
-        if blocked:
-            break
-    if blocked:
+    if name not in kept or near(shapes):
         odb.dbWire_destroy(wire)
         routed.append(name)
         freed += 1
@@ -140,7 +180,7 @@ for net in block.getNets():
     net.setSpecial()
     held += 1
 
-print(f"eco_route: {held} nets held, {freed} freed from changed cells, {len(routed)} to route", flush=True)
+print(f"eco_route: {held} nets held, {freed} freed {reason}, {len(routed)} to route", flush=True)
 with open(routed_list, "w") as handle:
     handle.write("\n".join(sorted(routed)) + "\n")
 
@@ -148,7 +188,8 @@ tcl(f"read_guides {build_dir}/edited.guide")
 tcl(f"set_routing_layers -signal M2-{top_layer} -clock M4-{top_layer}")
 # The router stops after its iteration 5. On lane-r11 it reached 12 violations there, and
 # its iteration 6 grew past 21 GB and was stopped, with nothing written (run eco-gain-2).
-tcl(f"detailed_route -output_drc {build_dir}/reports/eco_drc.rpt -drc_report_iter_step 1 "
+drc_report = os.environ.get("ECO_DRC_REPORT", f"{build_dir}/reports/eco_drc.rpt")
+tcl(f"detailed_route -output_drc {drc_report} -drc_report_iter_step 1 "
     "-droute_end_iter 5 -verbose 1")
 violations = tcl("detailed_route_num_drvs")
 print(f"eco: router violations {violations}", flush=True)

@@ -27,8 +27,7 @@ def entries(body):
     return found
 
 
-def main():
-    start_path, edited_path, kept_path, out_path = sys.argv[1:5]
+def splice(start_path, edited_path, kept_path, out_path):
     with open(start_path) as handle:
         start_text = handle.read()
     with open(edited_path) as handle:
@@ -53,8 +52,8 @@ def main():
         sys.exit(f"eco_splice: {len(kept) - taken} kept nets are missing from {edited_path}")
     with open(out_path, "w") as handle:
         handle.write(edited_text[:begin] + "".join(pieces) + edited_text[end:])
-    print(f"eco_splice: {taken} nets keep their wires")
+    print(f"eco_splice: {taken} nets take their wires from {start_path}", flush=True)
 
 
 if __name__ == "__main__":
-    main()
+    splice(*sys.argv[1:5])
