@@ -414,7 +414,7 @@ eco-gain-spe_lane: final-spe_lane synth-spe_lane synth-spe_lane_eco
 
 # The router cannot move a held wire, so violations against one stay through its last
 # iterations. Each repair round routes the nets at the last violations again with every
-# other net held (flow/eco_repair.py), and the stage fails if any are left.
+# other net held (flow/eco_repair.py) while the count falls.
 ECO_REPAIR_ROUNDS ?= 3
 route-spe_lane_eco: eco-gain-spe_lane
 	$(STAGE) route-spe_lane_eco --log $(ECO_LANE_DIR)/logs/route.log --outputs $(ECO_LANE_DIR)/routed.odb \

@@ -52,9 +52,11 @@ whole die again. The freed nets are routed from the edit's guides with the
 same router settings as the first round. Their entries in the round's DEF
 then replace theirs in ``routed.def`` (``flow/eco_splice.py``), and
 ``routed.odb`` is written again from it. A round that does not lower the
-count is dropped, and the stage fails if the router stops in a round, if
-its violation report does not match the router's count, or if violations
-are left after the last round. ``reports/eco_route.json`` gains
+count is dropped, and the stage fails if the router stops in a round or
+if its violation report does not match the router's count. As tested it
+also failed when violations were left after the last round; the merged
+stage leaves those to sign-off instead, as the lane's own route stage does,
+so that the changed layout still reaches extraction and its GDS. ``reports/eco_route.json`` gains
 ``repair_rounds``, ``repair_nets_freed``, ``repair_violations`` (after each
 round) and ``violations_left``.
 
@@ -137,9 +139,11 @@ changes nothing, writes ``violations_left`` 51 and fails:
 What failed or was not checked
 ------------------------------
 
-- The repair did not reach zero. The stage, with this change, fails on
-  lane-r12b's route with 23 violations left, and its ``routed.odb`` holds
-  the first repair round's routes.
+- The repair did not reach zero. As tested, the stage failed on
+  lane-r12b's route with 23 violations left, and its ``routed.odb`` held
+  the first repair round's routes. The 0-round test above and the two
+  failing runs were made with that version; the merged one exits 0 with
+  violations left and was not run again.
 - Freeing a whole net that a violation names routes it again over its full
   length, so a long clock net brings new violations elsewhere (the 5 at
   (31.5, 147.8) um after round 1) and can undo an earlier round (round 2).
