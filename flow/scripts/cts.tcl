@@ -243,11 +243,15 @@ if {[llength $partition_masters]} {
 # the registers' mean (run lane-r6, against 50.85 ps for port registers). A register more
 # than 30 um from its leaf moves to the nearest leaf below the same gate, where one is
 # closer by 15 um or more.
+# A tree that starts at a port is named by its net, since at the top the registers of hclk
+# moved to nearer leaves of clk while both counted as one tree (top-r9: u_request_sync.data_out,
+# found by sign-off's equiv).
 proc clock_tree_root {inst} {
   while {[string match BUF* [[$inst getMaster] getName]]} {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return port
+      return [$net getName]
     }
     set inst [$driver getInst]
   }

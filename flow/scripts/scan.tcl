@@ -166,17 +166,28 @@ proc chain_order {insts band edge_y} {
     [sweep [lrange $by_x $half end] $band $edge_y 0]]
 }
 
-# A synchronizer's first stage samples a flop of another clock domain.
+# A synchronizer's first stage samples a flop of another clock domain, through the inverter
+# that a QN-only flop needs and any buffers (top-r9: u_request_sync.stage1, behind an
+# inverter, ended chain 20, and sign-off's crossings check failed the synchronizer).
 proc samples_other_domain {inst domain} {
   set net [pin_net $inst D]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [is_flop $driver] && [clock_root $driver] ne $domain} {
-      return 1
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[is_flop $driver]} {
+      return [expr {[clock_root $driver] ne $domain}]
+    }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [pin_net $driver A]
   }
   return 0
 }
