@@ -45,11 +45,12 @@ spe_top_ROUTE_END_ITER := 9
 # setup-short cells faster) and keeps every wire, 0 keeps the routed database. Modes 1 and 2 route every net again
 # from its guide, at the route stage's cost, and their one whole run with the router so far
 # (lane-eco-5) was stopped at a 20 GB memory watch in the router's second iteration
-# (runs/route-6.rst), so they stay off until a run has ended and been judged. At the top
-# the stage stays off while the router stops with violations left.
+# (runs/route-6.rst), so they stay off until a run has ended and been judged. The top's
+# first clean route (top-r9) read setup -18.3 ps and hold -19.1 ps once extracted, and mode 3
+# on its routed database gave +3.1 ps and -4.5 ps (trial top-eco3-1, runs/route-10.rst).
 spe_lane_ECO := 3
 spe_eigen_ECO := 3
-spe_top_ECO := 0
+spe_top_ECO := 3
 ECO_HOLD_MARGIN_PS := 5
 ECO_SETUP_MARGIN_PS := 3
 # The late change's ECO times the lane on global routes and repairs hold with the margin

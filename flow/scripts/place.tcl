@@ -14,6 +14,18 @@ if {$level eq "spe_top"} {
   buffer_ports -inputs -outputs
 }
 
+# Tie cells
+# Synthesis leaves one tie cell for all its loads: at the top one TIEHIx1 drove 13 set and
+# reset pins across the die with 0.78 ns of slew (run so-top-r9), against 320 ps. Each
+# load gets a tie cell of its own beside it.
+foreach vt $vt_flavors {
+  foreach {cell pin} {TIEHIx1 H TIELOx1 L} {
+    if {[llength [get_lib_cells -quiet */${cell}_ASAP7_75t_$vt]]} {
+      repair_tie_fanout -separation 0 ${cell}_ASAP7_75t_$vt/$pin
+    }
+  }
+}
+
 # Electrical repair
 if {[llength [macros_of spe_lane]] > 0} {
   # A bound on the wire length puts repeaters into the band below each lane on the long
