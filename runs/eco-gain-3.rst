@@ -164,3 +164,67 @@ What failed or was not checked
 - A repair round that meets a pin without an access point (``DRT-1231``)
   stops and fails the stage, since only the first round retries on it.
   None was met.
+
+The scan stitch, and a changed layout through the final step (run eco-gain-4)
+-----------------------------------------------------------------------------
+
+The first final step on lane-r12b's route stopped at the final netlist's
+proof against the patched synthesis:
+
+::
+
+   eco_cones: 7909 of 7910 cone ends proved equal, 1 not, 0 missing; ...
+     cone end u_project.delay_re_high[62]$_DFF_P_/D
+
+The scan stitch had put chain 3's new registers behind
+``u_project.delay_re_high[45]`` by moving the first load on the path to the
+next scan input, the hold buffer ``hold18579``. Timing repair had shared
+that buffer chain with the inverter that drives
+``u_project.delay_re_high[62]``, so the move took that register's data
+along. The stitch now moves the first load behind which every net feeds only
+the path (here the next register's SI pin itself), and the edit proves its
+netlist again once the chains are joined and the timing repaired (a1a82e8).
+The edit was run again (4 threads, 25 min), with the same cells as before
+(543 registers and 7,435 gates added, 8,483 cells added and 136 resized,
+no old cell moved, four chains of 1,784) and both proofs at 7,910 of 7,910.
+The edit's own check was not given a bad input separately; the final check
+above is the same script on the stitched netlist, and it failed on the
+defect as it should.
+
+The route (flow of a1a82e8, before the repair rounds were merged, 4
+threads) held 49,747 nets, freed 16,225 and routed 26,015 in 1 h 24 min
+with a peak of 18.1 GB:
+
+========== ======== ======== ======== ======== ======== ========
+Iteration  0        1        2        3        4        5
+========== ======== ======== ======== ======== ======== ========
+violations 10,669   1,980    1,659    130      48       27
+========== ======== ======== ======== ======== ======== ========
+
+No repair round was run on this route. The final step now swaps threshold
+voltages on the extracted routed layout before it writes the hand-off files
+(``flow/scripts/eco_gain_swap.tcl``, b7380d4), as the timing ECO's mode 3
+does on the lane's own layout, and ran as
+``make -o final-spe_lane -o synth-spe_lane -o synth-spe_lane_eco -o eco-gain-spe_lane -o route-spe_lane_eco gds-spe_lane_eco NUM_THREADS=6``:
+
+::
+
+   eco_swap: before, setup -28.1 ps, hold -3.0 ps (extracted)
+   eco_swap: after, setup 2.7 ps, hold 4.7 ps (extracted, 163 cells swapped, wires unchanged)
+   eco_cones: 7910 of 7910 cone ends proved equal, 0 not, 0 missing; registers: 0 missing,
+              0 extra, 0 of another kind, 0 on another clock
+
+================================ ============== ==============
+Figure                           edit, global   final, after
+                                 routes         swaps
+================================ ============== ==============
+setup WNS (flow, two corners)    -16.2 ps       +2.7 ps
+hold WNS                         +9.4 ps        +4.7 ps
+router violations                                27
+instances                                        147,458
+================================ ============== ==============
+
+The changed layout's GDS was written. Before this, the swap script was run
+once on a copy of lane-r12b's final layout with an 8 ps setup margin (146
+cells, setup 3.2 to 8.1 ps, wires unchanged), to see its write and
+re-extraction work.
