@@ -476,7 +476,7 @@ as well.
 
 Detailed routing runs up to 64 iterations (``flow/scripts/route.tcl``). A
 timing ECO stage on the routed database (``flow/scripts/eco.tcl``) follows.
-With ``ECO`` = 3, the setting of both partitions, it moves no cell and no
+With ``ECO`` = 3, the setting of every level, it moves no cell and no
 wire. On each path that the extracted parasitics show within 5 ps of a hold
 miss, data-path cells go to the next slower threshold voltage of the same
 size, whose layout differs only in the implant layers, where setup through
@@ -486,7 +486,9 @@ partition missed hold by 0.6 ps at one input (run so-eigen-r6), and the
 stage moved nine cells (run eigen-r6). On the routed lane-r8 the stage took
 setup from -8.3 to +3.3 ps with 101 cells made faster, and hold from -13.7
 to -9.4 ps with 59 made slower, where the input paths have no slower cell
-left (run eco-lane-r8b). ``ECO`` = 1 and 2 repair hold, and slew and setup
+left (run eco-lane-r8b). On the top's first clean route (top-r9) it took
+setup from -18.3 to +3.1 ps and hold from -19.1 to -4.5 ps in a trial
+(top-eco3-1). ``ECO`` = 1 and 2 repair hold, and slew and setup
 as well, with new cells, and then route every signal net again from its
 guide. They stay off, since their router costs as much as the route stage.
 The final stage fills every empty site with

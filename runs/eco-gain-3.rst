@@ -228,3 +228,27 @@ The changed layout's GDS was written. Before this, the swap script was run
 once on a copy of lane-r12b's final layout with an 8 ps setup margin (146
 cells, setup 3.2 to 8.1 ps, wires unchanged), to see its write and
 re-extraction work.
+
+A part of sign-off ran on the changed layout, from the patched copy as the
+Makefile's ``signoff-spe_lane_eco`` rule runs it (run so-lane-eco-r9,
+``--only slack,clocks,electrical,equiv,frozen,routing,placement,structure,parasitics``,
+4 cores, 21 min). Placement, structure, frozen (outline and pins as the
+signed-off lane), equiv, electrical, parasitics and slack pass (setup
++2.7 ps, hold +4.7 ps). Two checks fail:
+
+::
+
+   FAIL  routing      4 of 22 items passed
+        fail rules/Corner_Spacing/M2: 166 ... fail rules/Corner_Spacing/M3: 287
+        fail rules/Corner_Spacing/M4: 15 ... (end-of-line and spacing markers on M2 to M5)
+   FAIL  clocks       8 of 10 items passed
+        fail slew/func/TT: 134.3 ps (at most 60), u_registers.gains[273]$_SDFFE_PP0P_/CLK;
+             193 of 7136 pins over
+
+Sign-off counts many more markers than the router's 27, mostly corner
+spacing between a held wire and a new one: the router takes the held wires
+as special wires and did not hold its new wires to the corner rule against
+them. The new registers join the nearest old clock leaves without a clock
+buffer of their own, and those leaves now drive too much. Neither is fixed
+yet. The other checks (bench, mutants, gatesim, rtl, crossings, drc, lvs,
+ir and the rest) were not run on this layout.

@@ -151,3 +151,8 @@ top-r8,spe_top,51044cc on the lane-r12b and eigen-r7 views,global route,-0.3,-0.
 eco-gain-2,spe_lane,4c43d74 with eco/lane.patch of 47ba957 (lane-r11 final layout; cones and edited netlist proved equal to the patched synthesis; 4 threads),detailed route iteration 6 (24896 nets routed with 50878 held; 12 violations after iterations 4 and 5; stopped by the 21 GB memory watch after 95 min; nothing written; setup and hold on global routes),-9.0,,10.2,0,12,9468,75059,eco-gain-2.rst
 eco-gain-2-r12,spe_lane,011c6aa with eco/lane.patch of 47ba957 (lane-r12 final layout; 4 threads; edit at 2),detailed route iteration 2 (25954 nets routed with 49816 held; 1719 violations at 80% of iteration 2; stopped at the time limit after 90 min; nothing written; setup and hold on global routes),-10.7,,6.8,0,1719,,,eco-gain-2.rst
 top-r8,spe_top,51044cc on the lane-r12b and eigen-r7 views,detailed route (10 threads; stopped after iteration 3 as set),,,,0,1182,4209,,top-clock-1.rst
+top-r9,spe_top,37bc2ee on the lane-r12b and eigen-r7 views (abstracts with one shape per blocked M6 track),global route,-0.3,-0.001,3.1,0,not run,4209,,route-10.rst
+top-r9,spe_top,37bc2ee on the lane-r12b and eigen-r7 views (abstracts with one shape per blocked M6 track),detailed route (10 threads; clean after iteration 7; 2 h 34 min),,,,0,0,4209,,route-10.rst
+top-r9,spe_top,37bc2ee on the lane-r12b and eigen-r7 views (abstracts with one shape per blocked M6 track),final (extracted; timing ECO off),-18.3,-1.388,-31.0,0,0,,,route-10.rst
+top-eco3-1,spe_top,top-r9 routed database with the timing ECO in mode 3 (trial outside make; 2 threads),timing ECO (extracted; 486 cells swapped in round 0),3.1,,-4.5,0,not run,,,route-10.rst
+eco-gain-4,spe_lane,a1a82e8 with eco/lane.patch (lane-r12b final layout; 4 threads; final step of b7380d4 with threshold-voltage swaps at 6 threads),final (extracted; 163 cells swapped; 27 router violations),2.7,0,4.7,0,27,,,eco-gain-3.rst

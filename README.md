@@ -28,24 +28,40 @@ lane was built on its frozen outline by the flow of e2e5694 (lane-r12),
 whose sign-off failed only the port-register skew (51.9 ps, so-lane-r12);
 the timing ECO stage now swaps the clock cells of late port registers to
 SLVT, and lane-r12b is lane-r12's routed database through that stage
-(`runs/route-9.rst`). The top is **not signed off**: its last routed
-layout (top-r6d, run so-top-1) stands on the partitions' earlier views.
-Its clock tree was reworked (`runs/top-clock-1.rst`), and layout top-r8,
-built on the lane-r12b and eigen-r7 views, reached global routing with setup
--0.3 ps, hold +3.1 ps, no overflow and its port registers within -28 to
-+11 ps of the mean. Its detailed route ended as set after iteration 3 with
-1,182 violations, only 80 of them in the band under the lanes' pins (1,254
-in top-r6d); 1,016 are M6 spacing against the lanes' abstracts, whose
-reserved-track obstructions draw two blocked tracks as one wide shape, so
-the abstracts are redrawn and the top built again next.
+(`runs/route-9.rst`). The top is **not signed off**. Layout top-r9, built
+from synthesis on the lane-r12b and eigen-r7 views once the abstracts drew
+each blocked M6 track as its own shape, routed with no violations for the
+first time (`runs/route-10.rst`). Its whole run so-top-r9 passes routing,
+LVS, the static drop, port-register skew, output setup and the reset
+crossings, all failed in so-top-1, and says FAIL on setup (-18.3 ps),
+hold (-19.1 ps), clock slew (145.1 ps against 60 ps), data slew at 10 set
+and reset pins on one tie cell, and on `equiv`, `rtl` and `crossings`,
+because the clock-tree stage moved one `clk` register to an `hclk` leaf and
+a scan chain ended on a synchronizer's first stage. Those two flow faults
+and the tie cell are fixed (7ed27d5, c68b115), and the top's timing ECO now
+runs in mode 3, which gave +3.1 ps setup and -4.5 ps hold on top-r9's
+routed database in a trial. The top is to be rebuilt from placement with
+them.
 
-Both signed-off partitions were built before the top's clock-tree changes
-of a60cf7f. Those changes take effect only at the top, but `cts.tcl` is an
-input of every clock-tree stage, so make counts the partitions' stages from
-the clock tree on as out of date; the top is built on their views with
+Both signed-off partitions were built before these flow changes and those
+of a60cf7f (`cts.tcl`, `scan.tcl`, `place.tcl`). The changes act at the
+top, and for the partitions in ways that the release rebuild will show
+(tie cells each at their load), but make counts the partitions' stages from
+placement on as out of date; the top is built on their views with
 `BLOCK_VIEWS_READY=1`.
 
 The latest changes, each at a cause read in a report:
+- the partitions' abstracts draw each blocked M6 track as a shape of its
+  own, since one shape across two tracks counted as wide and the top's
+  router left 1,016 M6 spacing violations against it (top-r8); top-r9
+  then routed clean (`runs/route-10.rst`);
+- the clock-tree stage names a tree rooted at a port by its net, the scan
+  stitch finds a synchronizer's first stage through its inverter, and each
+  tie-cell load gets its own tie cell (so-top-r9);
+- the late change's scan stitch moves only the part of a scan path that
+  feeds nothing else (its final netlist proof found a hold buffer shared
+  with a data path), its final step swaps threshold voltages on the routed
+  layout, and its route has repair rounds (`runs/eco-gain-3.rst`);
 - the lane's floorplan sets the core frozen with the RTL, and the lane was
   built on it (`runs/route-9.rst`);
 - the timing ECO stage (mode 3) swaps the clock cells of port registers
@@ -72,19 +88,24 @@ The latest changes, each at a cause read in a report:
 The late change is specified (coefficient gains, Q2.10 per user and
 coefficient) and written as an RTL and test patch in `eco/` with its design
 review; `make eco-test` passes on the patched copy (latency 135 cycles, run
-eco-test-3). On lane-r11 its ECO stage reads setup -9.0 ps and hold +10.2 ps
-on global routes, but its router was stopped by the 21 GB memory limit with
-12 violations left, so no routed ECO layout exists yet
-(`runs/eco-gain-2.rst`).
+eco-test-3). Its ECO on the signed-off lane-r12b now reaches a changed
+layout with its GDS (run eco-gain-4, `runs/eco-gain-3.rst`): the netlist is
+proved equal to the patched synthesis before placement, after the scan
+stitch and in the final layout (7,910 of 7,910 cone ends), and the final
+step's threshold-voltage swaps bring setup from -28.1 to +2.7 ps and hold
+from -3.0 to +4.7 ps. A part of sign-off on it (so-lane-eco-r9) passes
+slack, equiv, frozen and electrical, and fails routing (the held wires and
+the new ones, 27 router violations and more corner-spacing markers between
+them) and clock slew (134.3 ps, new registers on old clock leaves), so the
+changed lane is not signed off. Repair rounds after the route (merged after that
+run) cut the first route's 51 violations to 23 in a test.
 
 Figures are from the runs named; eigen-r7 and so-eigen-r7 are in
 `runs/route-8.rst`, lane-r12, lane-r12b and so-lane-r12b in
-`runs/route-9.rst`, top-r8 in `runs/top-clock-1.rst`, the top's routed
-figures from top-r6d and so-top-1 (`runs/route-5.rst`,
-`runs/signoff-1.rst`). The README, pending
-list and run records are at the commit that carries them.
+`runs/route-9.rst`, top-r9 and so-top-r9 in `runs/route-10.rst`. The
+README, pending list and run records are at the commit that carries them.
 
-![Routed top level (run top-r6d), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east](runs/spe_top.png)
+![Routed top level (run top-r9), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
 ![Routed lane partition (run lane-r12b), M1 and M6, from its GDS](runs/spe_lane.png)
 ![Routed eigen partition (run eigen-r7), M1 and M6, from its GDS](runs/spe_eigen.png)
 
@@ -110,22 +131,21 @@ Closed:
   configuration (checked on the top-r6d layout, run so-top-1-config).
 
 Open (each in `signoff/pending`):
-- the top, rebuilt from synthesis on the final partition views (lane-r12b,
-  eigen-r7) with the reserved-track global route, routed and judged whole:
-  its last routed layout (top-r6d, so-top-1) failed its band's routing
-  (1,260 router violations), setup -163.5 ps, hold -39.3 ps, port-register
-  skew, clock and data slew, the drop (7.2%) and `crossings`; top-r8, on
-  the signed-off views with the reworked clock tree, is at global routing
-  (setup -0.3 ps, hold +3.1 ps, no overflow), and its buses still run in
-  the band below the lanes on M6, not over them;
-- flat timing and the clock report on the new layouts (the last runs read
-  setup -246.9 ps and hold -111.7 ps flat, and the partitions' registers 82
-  to 222 ps ahead of the top's);
+- the top's sign-off: top-r9 (so-top-r9) misses setup by 18.3 ps, hold by
+  19.1 ps and the clock slew (145.1 ps), and fails `equiv`, `rtl`,
+  `crossings` and data slew on the flow faults now fixed; it is to be
+  rebuilt from placement with them and the timing ECO's mode 3; its buses
+  run on M6 in the band below the lanes, not over them on the reserved
+  tracks as planned;
+- flat timing, the clock report and the top's scan shift simulation on the
+  new layouts (the last runs, on top-r6, read setup -246.9 ps and hold
+  -111.7 ps flat, and the partitions' registers 82 to 222 ps ahead of the
+  top's);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
-- the late change's ECO on the lane's layout (run eco-gain-2 has no routed
-  layout yet; it ran on lane-r11 and lane-r12, not yet on the signed-off
-  lane-r12b), the top with four changed lanes (its stage and configuration
-  have run only on stand-in layouts, run top-eco-1), and release 1.0;
+- the late change's ECO on the lane's layout: its changed layout (run
+  eco-gain-4) has 27 router violations and has had only part of sign-off;
+  the top with four changed lanes (its stage and configuration have run
+  only on stand-in layouts, run top-eco-1); and release 1.0;
 - eight mutant survivors that only the unit benches catch, which sign-off
   does not run;
 - CI's three stage speed-ups (`runs/ci-time.rst`), held back until the next
@@ -144,14 +164,14 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top -163.5 ps; flat -246.9 ps (earlier layouts) | so-lane-r12b, so-eigen-r7, so-top-1, flat-final-1 |
-| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top -39.3 ps; flat -78.8 ps (-111.7 ps at the slow corner, earlier layouts) | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 97.5 ps (slow) | so-lane-r12b, so-eigen-r7, so-top-1 |
-| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 193.2 ps | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top -18.3 ps; flat -246.9 ps (earlier layouts) | so-lane-r12b, so-eigen-r7, so-top-r9, flat-final-1 |
+| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top -19.1 ps; flat -78.8 ps (-111.7 ps at the slow corner, earlier layouts) | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top within it | so-lane-r12b, so-eigen-r7, so-top-r9 |
+| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 145.1 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
-| cells as placed | first estimate about 122,000 | about 295,000 (4 x 55,803 + 46,338 + 25,553) | lane-r12, eigen-r7, top-r8 |
+| cells as placed | first estimate about 122,000 | about 295,000 (4 x 55,803 + 46,338 + 25,553) | lane-r12, eigen-r7, top-r9 (as top-r8) |
 | cells as synthesized | lane 69,000, eigen 57,000, top 33,000 (1.5 x the limits' `cells`) | 50,147, 42,882, 17,424 | so-lane-r12b, so-eigen-r7, top-r7 |
 | SRAMs | 14 | 14 | RTL |
 | SLVT share | 32% at each level | lane 12.4%, eigen 9.8%, top 3.4% (final) | `flow/check_targets.py` on lane-r12b and eigen-r7, `make targets-spe_top` on top-r6d |
@@ -161,7 +181,7 @@ top rest on the partitions' abstracts and are estimates.
 | scan chains | 1,800 flops, lane room for 600 | longest 1,650 (lane), 1,601 (top); lane room 600 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%; top 7.22% (VDD) inside the eigen partition | so-lane-r12b, so-eigen-r7, so-top-1 |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%; top 0.62% (VDD), 0.52% (VSS) | so-lane-r12b, so-eigen-r7, so-top-r9 (its `ir` logs) |
 | routing, DRC, LVS | clean | lane and eigen clean; top 1,167 routing violations, 118 DRC markers in seven rules and 71 shorts | so-lane-r12b, so-eigen-r7, so-top-1 |
 | power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 194.2 mW with its partitions | so-lane-r12b, so-eigen-r7, so-top-1 |
 
