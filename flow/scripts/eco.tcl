@@ -161,14 +161,7 @@ proc speed_late_ports {limit} {
 
 if {$::env(ECO) == 3} {
   set swapped [speed_late_ports 45.0]
-  for {set round 0} {$round < 6} {incr round} {
-    set slower [swap_flavour [path_cells min $::env(ECO_HOLD_MARGIN_PS)] {SL L L R} max 30.0]
-    set faster [swap_flavour [path_cells max $::env(ECO_SETUP_MARGIN_PS)] {R L L SL} min 15.0]
-    incr swapped [expr {$slower + $faster}]
-    puts [format "eco: round %d, %d cells slower and %d faster, setup %.1f ps, hold %.1f ps" \
-      $round $slower $faster [worst_slack -max] [worst_slack -min]]
-    if {!$slower && !$faster} break
-  }
+  incr swapped [swap_rounds eco]
   save_stage eco
   set setup_after [worst_slack -max]
   set hold_after [worst_slack -min]

@@ -35,15 +35,7 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco_swap: before, setup %.1f ps, hold %.1f ps (extracted)" $setup_before $hold_before]
 
-set swapped 0
-for {set round 0} {$round < 6} {incr round} {
-  set slower [swap_flavour [path_cells min $::env(ECO_HOLD_MARGIN_PS)] {SL L L R} max 30.0]
-  set faster [swap_flavour [path_cells max $::env(ECO_SETUP_MARGIN_PS)] {R L L SL} min 15.0]
-  incr swapped [expr {$slower + $faster}]
-  puts [format "eco_swap: round %d, %d cells slower and %d faster, setup %.1f ps, hold %.1f ps" \
-    $round $slower $faster [worst_slack -max] [worst_slack -min]]
-  if {!$slower && !$faster} break
-}
+set swapped [swap_rounds eco_swap]
 
 if {$swapped} {
   save_stage final

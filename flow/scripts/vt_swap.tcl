@@ -31,3 +31,17 @@ proc swap_flavour {names flavours check keep} {
   }
   return $count
 }
+
+# Rounds of swaps until none is left: cells on hold misses slower, then on setup misses faster
+proc swap_rounds {tag} {
+  set swapped 0
+  for {set round 0} {$round < 6} {incr round} {
+    set slower [swap_flavour [path_cells min $::env(ECO_HOLD_MARGIN_PS)] {SL L L R} max 30.0]
+    set faster [swap_flavour [path_cells max $::env(ECO_SETUP_MARGIN_PS)] {R L L SL} min 15.0]
+    incr swapped [expr {$slower + $faster}]
+    puts [format "%s: round %d, %d cells slower and %d faster, setup %.1f ps, hold %.1f ps" \
+      $tag $round $slower $faster [worst_slack -max] [worst_slack -min]]
+    if {!$slower && !$faster} break
+  }
+  return $swapped
+}
