@@ -66,6 +66,9 @@ clocks, port skew      97.5 ps                          pass
 slack, output setup    -10.1 ps at egr_valid            pass
 crossings, reset       release flags on raw resets      pass
 macros                 eigen LEF against eigen-r4       pass
+levels                 partitions FAIL                  pass
+lvs                    71 shorts                        pass
+drc                    118 markers in seven rules       1 marker (M2.S.6)
 slack, setup           -163.5 ps, 228 endpoints         -18.3 ps, 184 endpoints (func, slow)
 slack, hold            -39.3 ps, 295 endpoints          -19.1 ps, 29 endpoints (fast, both modes)
 clocks, slew (typical) 193.2 ps, 34 pins                145.1 ps, 123 pins
@@ -126,8 +129,11 @@ been read further.
 What failed or was not checked
 ------------------------------
 
-- so-top-r9 says FAIL: setup, hold, clock slew, data slew, equiv, rtl and
-  crossings as above. The three fixes and mode 3 need a top rebuilt from
+- so-top-r9 says FAIL (1 h 25 min at 11 cores, ``--record``): setup, hold,
+  clock slew, data slew, equiv, rtl and crossings as above, and one DRC
+  marker (M2.S.6 at (391.95, 152.39) um, not read yet). Port-register skew
+  is 35.1 ps at the slow corner, the static drop 0.62% (VDD) and 0.52%
+  (VSS), power 191.8 mW. The three fixes and mode 3 need a top rebuilt from
   placement (about 3 h 30 min to a routed database at 10 threads).
 - The flat timing, the clock report and the top's scan shift simulation were
   not run on top-r9.

@@ -32,8 +32,9 @@ SLVT, and lane-r12b is lane-r12's routed database through that stage
 from synthesis on the lane-r12b and eigen-r7 views once the abstracts drew
 each blocked M6 track as its own shape, routed with no violations for the
 first time (`runs/route-10.rst`). Its whole run so-top-r9 passes routing,
-LVS, the static drop, port-register skew, output setup and the reset
-crossings, all failed in so-top-1, and says FAIL on setup (-18.3 ps),
+LVS, the static drop, port-register skew, output setup, the reset
+crossings and `levels`, all failed in so-top-1; its DRC finds one marker
+(M2.S.6), and it says FAIL on setup (-18.3 ps),
 hold (-19.1 ps), clock slew (145.1 ps against 60 ps), data slew at 10 set
 and reset pins on one tie cell, and on `equiv`, `rtl` and `crossings`,
 because the clock-tree stage moved one `clk` register to an `hclk` leaf and
@@ -166,7 +167,7 @@ top rest on the partitions' abstracts and are estimates.
 |---|---|---|---|
 | clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top -18.3 ps; flat -246.9 ps (earlier layouts) | so-lane-r12b, so-eigen-r7, so-top-r9, flat-final-1 |
 | hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top -19.1 ps; flat -78.8 ps (-111.7 ps at the slow corner, earlier layouts) | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top within it | so-lane-r12b, so-eigen-r7, so-top-r9 |
+| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 35.1 ps (slow) | so-lane-r12b, so-eigen-r7, so-top-r9 |
 | clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 145.1 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
@@ -182,8 +183,8 @@ top rest on the partitions' abstracts and are estimates.
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
 | static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%; top 0.62% (VDD), 0.52% (VSS) | so-lane-r12b, so-eigen-r7, so-top-r9 (its `ir` logs) |
-| routing, DRC, LVS | clean | lane and eigen clean; top 1,167 routing violations, 118 DRC markers in seven rules and 71 shorts | so-lane-r12b, so-eigen-r7, so-top-1 |
-| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 194.2 mW with its partitions | so-lane-r12b, so-eigen-r7, so-top-1 |
+| routing, DRC, LVS | clean | lane and eigen clean; top routing and LVS clean, one DRC marker (M2.S.6) | so-lane-r12b, so-eigen-r7, so-top-r9 |
+| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 191.8 mW with its partitions | so-lane-r12b, so-eigen-r7, so-top-r9 |
 
 ## Running the tests
 
