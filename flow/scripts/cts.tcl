@@ -343,6 +343,92 @@ foreach net [$block getNets] {
 puts "cts: $split buffers split the large clock leaves"
 estimate_parasitics -placement
 
+# Clock pin slew at the top
+# 123 register clock pins of the top read 65 to 145 ps of slew at the typical corner once
+# routed (run so-top-r9), against 60 ps. The global router keeps a clock net to M4 and up
+# only where it drives no register, so a leaf net runs on M2 and M3: the worst pin,
+# g_config[3].u_config.cfg_write, hung 100 um from its leaf's wire repeater over 99 um of
+# M2. The others sat behind the ICGx1 gates of the steering and pairing table that drive
+# their five registers themselves (65 to 85 ps), or on leaves whose clock gates or
+# registers lay 50 to 200 um off (81 to 112 ps). Every clock pin more than 30 um from its
+# driver therefore gets a buffer beside it, one for the pins within 20 um of each other,
+# so that the long wire drives a buffer; and a clock gate that drives registers itself is
+# sized up until its registers read at most 40 ps here, where the worst of those pins read
+# 139 ps at the slow corner on the estimate (this stage on top-r9's placement).
+proc clock_pin_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+if {[llength $partition_masters]} {
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > [dbu 30.0]} {
+        lappend sinks [list [$iterm getInst] $sink_x $sink_y]
+      }
+    }
+    if {[llength $sinks]} {
+      lappend far [lsort -integer -index 1 $sinks]
+    }
+  }
+  set index 0
+  foreach sinks $far {
+    while {[llength $sinks]} {
+      lassign [lindex $sinks 0] first first_x first_y
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink inst sink_x sink_y
+        if {abs($sink_x - $first_x) + abs($sink_y - $first_y) <= [dbu 20.0]} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set pins [lmap sink $group {get_pins [[lindex $sink 0] getName]/CLK}]
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list [microns $x] [microns $y]] \
+        -buffer_name clkfar_$index -net_name clkfar_net_$index
+      incr index
+    }
+  }
+  puts "cts: $index buffers beside clock pins more than 30 um from their driver"
+  estimate_parasitics -placement
+
+  set family {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  set sized 0
+  foreach gate [$block getInsts] {
+    if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_([A-Z]+)$} [[$gate getMaster] getName] -> size vt]} continue
+    set net [balance_out_net $gate]
+    if {$net eq "NULL"} continue
+    set step [lsearch $family $size]
+    while {$step >= 0 && $step < [llength $family] - 1 && [clock_pin_slew $net] > 40.0} {
+      incr step
+      replace_cell [get_cells [$gate getName]] [lindex $family $step]_ASAP7_75t_$vt
+      incr sized
+    }
+  }
+  puts "cts: $sized size steps of clock gates that drive registers themselves"
+  estimate_parasitics -placement
+}
+
 # Common delay
 # Buffers go in front of clock_common until the mean of the top's registers meets that of
 # the partitions' registers, each seen at its clock pin plus the partition's insertion
