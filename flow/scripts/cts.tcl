@@ -638,8 +638,12 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 {*}$setup_repair_flags
 # The resizer stops at 20% of the instances in hold buffers by default (RSZ-0060); the
 # top needed 9,150 with the builder's delay chains (run top-r6) and 3,373 without them
-# (run top-cts-2).
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+# (run top-cts-2). The top's hold moved by 22 ps from global routing to sign-off (+3.1 ps
+# there, -19.1 ps at the fast corner, runs top-r9 and so-top-r9), and a 25 ps margin at
+# global routing re-routed after every buffer and ran past an hour (run top-r10), so the
+# top takes a 30 ps margin here on the placement estimate.
+set hold_margin [expr {[llength $partition_masters] ? 30 : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 

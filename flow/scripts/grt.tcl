@@ -80,9 +80,10 @@ repair_timing -setup -repair_tns 100 {*}$setup_repair_flags
 # top's tree, balanced to the partitions' insertion delays, needed more than 7,300.
 # A partition's hold moved by 24 ps or more from global to detailed routing: the lane read
 # +10.0 ps here and -14.0 ps at sign-off, from evw_data into the write-back port registers
-# (runs lane-r8, so-lane-r8), and the top's moved by 22 ps, +3.1 ps here and -19.1 ps at
-# sign-off's fast corner (runs top-r9, so-top-r9), so every level repairs with a 25 ps margin.
-repair_timing -hold -hold_margin 25 -max_buffer_percent 50
+# (runs lane-r8, so-lane-r8), so the partitions repair with a 25 ps margin. The top takes
+# its larger margin at the clock-tree stage.
+set hold_margin [expr {$level eq "spe_top" ? 10 : 25}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report
