@@ -641,8 +641,9 @@ repair_timing -setup -repair_tns 100 {*}$setup_repair_flags
 # (run top-cts-2). The top's hold moved by 22 ps from global routing to sign-off (+3.1 ps
 # there, -19.1 ps at the fast corner, runs top-r9 and so-top-r9), and a 25 ps margin at
 # global routing re-routed after every buffer and ran past an hour (run top-r10), so the
-# top takes a 30 ps margin here on the placement estimate.
-set hold_margin [expr {[llength $partition_masters] ? 30 : 10}]
+# top takes a 20 ps margin here on the placement estimate. A 30 ps margin took 12,456 hold
+# buffers where 10 ps took 3,747, for 29 endpoints that missed at sign-off.
+set hold_margin [expr {[llength $partition_masters] ? 20 : 10}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
