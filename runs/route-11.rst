@@ -1,0 +1,73 @@
+Top clock slew, hold margin and partition sides after so-top-r9 (run top-r10)
+===========================================================================
+
+Sign-off run so-top-r9 on layout top-r9 (``runs/route-10.rst``) failed clock
+slew, hold, data slew, one DRC marker and the three checks that followed
+from one register on the wrong clock. The fixes below went into the flow,
+and the top was built again from its floorplan on the same partition views
+(lane-r12b, eigen-r7) as layout top-r10, with ``BLOCK_VIEWS_READY=1``.
+
+Clock slew
+----------
+
+123 register clock pins read 65 to 145 ps at the typical corner, against
+60 ps. The global router keeps a clock net on M4 and above only where the
+net drives no register, so every leaf net routes on M2 and M3 like a signal.
+The worst pin, ``g_config[3].u_config.cfg_write``, hung 100 um from its
+leaf's wire repeater over 99 um of M2 (own count of the routed wire,
+``openroad -python``). The others sat behind the ICGx1 gates of the steering
+and pairing table, which drive their five registers themselves, or on
+leaves whose clock gates lay 50 to 200 um off.
+
+The clock-tree stage now puts a BUFx8 beside every clock pin that lies more
+than 30 um from its driver (one per group of pins within 20 um), so that the
+long wire drives a buffer, and it sizes a clock gate that drives registers
+itself up until they read at most 40 ps at the slow corner on the placement
+estimate. On top-r9's clock-tree database, the same pass took the pins over
+40 ps from 376 to 1 (40 buffers, 128 size steps). In top-r10 it added 39
+buffers and 130 size steps, and 6 pins were left over 40 ps on the estimate,
+the worst 70.7 ps at the clock input of ``g_config[3].u_config``'s gate.
+
+Hold margin
+-----------
+
+The worst hold path of top-r9 read +3.1 ps at global routing and -19.1 ps
+at sign-off's fast corner, on shift paths into scan inputs whose capture
+clock came 132 ps after the launch. A 25 ps margin at global routing made
+the resizer route again after every buffer, and its first pass over 6,004
+endpoints ran for more than an hour before the run was stopped. The top now
+repairs hold with a 20 ps margin at the clock-tree stage, on the placement
+estimate, and keeps 10 ps at global routing. A 30 ps margin took 12,456 hold
+buffers where 10 ps took 3,747, for the 29 endpoints that missed.
+
+Partition sides
+---------------
+
+The DRC marker (M2.S.6, corner-to-corner spacing, at (391.95, 152.39) um)
+lies inside ``u_lane2``. The abstracts block M1 to M4 only from 1.08 um
+inside the partition's sides, where the partition's M2 rails end, and a top
+M2 wire started in that strip 19 nm corner to corner from a rail end. The
+router does not check that rule, so the top's route stage now blocks each
+partition's whole outline on M1 to M4. The partitions' pins are on M5 and M6.
+
+Build
+-----
+
+=========================== ============== ==============
+Stage                       top-r9         top-r10
+=========================== ============== ==============
+tie cells                   2              14
+clock-tree hold buffers     3,310          8,022
+clock-tree setup / hold     +0.2 / +8.9 ps -0.04 / +19.5 ps
+global route setup          -0.3 ps        -6.1 ps (TNS -0.114 ns)
+global route hold           +3.1 ps        +6.4 ps
+global route overflow       0              0
+instances after global route               48,076
+cell area after global route 4,209 um2     4,539 um2
+=========================== ============== ==============
+
+At global routing the hold repair still had 377 endpoints below its 10 ps
+margin (worst ``u_readout.west_word[79]``, -10.7 ps on the routed estimate
+after +19.5 ps on the placement estimate) and took 37 min for 42 buffers.
+The setup repair left 40 endpoints, worst ``u_egress.u_port.egr_data[89]``.
+The detailed route runs at 11 threads.
