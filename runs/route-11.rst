@@ -71,3 +71,26 @@ margin (worst ``u_readout.west_word[79]``, -10.7 ps on the routed estimate
 after +19.5 ps on the placement estimate) and took 37 min for 42 buffers.
 The setup repair left 40 endpoints, worst ``u_egress.u_port.egr_data[89]``.
 The detailed route runs at 11 threads.
+
+Flat timing on top-r9 (run flat-r9)
+-----------------------------------
+
+``make flat-timing`` ran on the sign-off runs' netlists and parasitics of
+lane-r12b, eigen-r7 and top-r9 (``FLAT_NETLIST`` and ``FLAT_SPEF`` pointed
+at so-lane-r12b, so-eigen-r7 and so-top-r9, 2 threads):
+
+====== ======= =============== ============== =============== ==============
+Mode   Corner  setup WNS       hold WNS       flat-final-1    flat-final-1
+                                              setup           hold
+====== ======= =============== ============== =============== ==============
+func   slow    -28.5 ps        +1.9 ps        -246.9 ps       -111.7 ps
+func   fast    +137.3 ps       -19.1 ps       +40.6 ps        -78.8 ps
+shift  slow    +447.9 ps       +19.7 ps                       -57.0 ps
+shift  fast    +702.8 ps       -3.9 ps
+====== ======= =============== ============== =============== ==============
+
+The worst setup paths end at ``u_writeback_bus.u_end`` and the worst hold
+paths at the scan inputs of ``u_readout.west_word``, the same endpoints
+that so-top-r9 reports for the top alone, so the partitions' boundary no
+longer leads. Every run also fails on its unconstrained endpoints in shift
+mode (57,452, the gated flops, as recorded in ``runs/flat-timing.rst``).

@@ -41,8 +41,20 @@ because the clock-tree stage moved one `clk` register to an `hclk` leaf and
 a scan chain ended on a synchronizer's first stage. Those two flow faults
 and the tie cell are fixed (7ed27d5, c68b115), and the top's timing ECO now
 runs in mode 3, which gave +3.1 ps setup and -4.5 ps hold on top-r9's
-routed database in a trial. The top is to be rebuilt from placement with
-them.
+routed database in a trial. Layout top-r10 (flow of 1f72f21,
+`runs/route-11.rst`) is the rebuild from placement with them, and with
+three more fixes read from so-top-r9: a buffer beside every clock pin more
+than 30 um from its driver and larger clock gates where a gate drives its
+registers itself (the global router keeps leaf clock nets on M2 and M3, and
+the worst pin hung behind 99 um of M2), a hold margin of 20 ps at the
+top's clock-tree stage, and each partition's outline blocked on M1 to M4
+in the top's route (the DRC marker was a top wire in the strip that the
+abstracts leave open at a lane's side). It reached global routing with
+setup -6.1 ps, hold +6.4 ps and no overflow; its detailed route was
+stopped in iteration 1 and runs again from the saved global route. Flat
+timing on the signed-off partitions and top-r9 (run flat-r9) shows only
+the top's own misses, -28.5 ps setup at the slow corner and -19.1 ps hold
+at the fast.
 
 Both signed-off partitions were built before these flow changes and those
 of a60cf7f (`cts.tcl`, `scan.tcl`, `place.tcl`). The changes act at the
@@ -52,6 +64,10 @@ placement on as out of date; the top is built on their views with
 `BLOCK_VIEWS_READY=1`.
 
 The latest changes, each at a cause read in a report:
+- the top's clock-tree stage buffers far clock pins and sizes up clock
+  gates that drive registers themselves, takes a 20 ps hold margin, and
+  the top's route blocks each partition's outline on M1 to M4 (so-top-r9,
+  `runs/route-11.rst`);
 - the partitions' abstracts draw each blocked M6 track as a shape of its
   own, since one shape across two tracks counted as wide and the top's
   router left 1,016 M6 spacing violations against it (top-r8); top-r9
@@ -134,14 +150,15 @@ Closed:
 Open (each in `signoff/pending`):
 - the top's sign-off: top-r9 (so-top-r9) misses setup by 18.3 ps, hold by
   19.1 ps and the clock slew (145.1 ps), and fails `equiv`, `rtl`,
-  `crossings` and data slew on the flow faults now fixed; it is to be
-  rebuilt from placement with them and the timing ECO's mode 3; its buses
-  run on M6 in the band below the lanes, not over them on the reserved
-  tracks as planned;
-- flat timing, the clock report and the top's scan shift simulation on the
-  new layouts (the last runs, on top-r6, read setup -246.9 ps and hold
-  -111.7 ps flat, and the partitions' registers 82 to 222 ps ahead of the
-  top's);
+  `crossings` and data slew on the flow faults now fixed; its rebuild
+  top-r10 with those fixes and the timing ECO's mode 3 is routed to its
+  global route only; its buses run on M6 in the band below the lanes, not
+  over them on the reserved tracks as planned;
+- flat timing on the final layouts (run flat-r9 on top-r9: setup -28.5 ps
+  at the slow corner, hold -19.1 ps at the fast, both on the top's own
+  paths), and the clock report and the top's scan shift simulation on the
+  new layouts (the last clock report, on top-r6, read the partitions'
+  registers 82 to 222 ps ahead of the top's);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
 - the late change's ECO on the lane's layout: its changed layout (run
   eco-gain-4) has 27 router violations and has had only part of sign-off;
