@@ -92,5 +92,5 @@ shift  fast    +702.8 ps       -3.9 ps
 The worst setup paths end at ``u_writeback_bus.u_end`` and the worst hold
 paths at the scan inputs of ``u_readout.west_word``, the same endpoints
 that so-top-r9 reports for the top alone, so the partitions' boundary no
-longer leads. Every run also fails on its unconstrained endpoints in shift
-mode (57,452, the gated flops, as recorded in ``runs/flat-timing.rst``).
+longer leads. Both shift-mode runs also fail on 57,452 unconstrained
+endpoints, the gated flops, as recorded in ``runs/flat-timing.rst``.
