@@ -412,9 +412,9 @@ eco-gain-spe_lane: final-spe_lane synth-spe_lane synth-spe_lane_eco
 	    env $(eco_lane_env) ECO_STEP=edit ECO_START=build/spe_lane/final.odb ECO_START_SPEF=build/spe_lane/final.spef \
 	    $(OPENROAD) flow/scripts/eco_gain.tcl'
 
-# The router cannot move a held wire, so violations against one stay through its last
-# iterations. Each repair round routes the nets at the last violations again with every
-# other net held (flow/eco_repair.py) while the count falls.
+# The router moves a held wire only at a violation in its last iterations, and within its
+# window. Each repair round frees the whole nets at the last violations and near them and
+# routes them again with every other net held (flow/eco_repair.py) while the count falls.
 ECO_REPAIR_ROUNDS ?= 3
 route-spe_lane_eco: eco-gain-spe_lane
 	$(STAGE) route-spe_lane_eco --log $(ECO_LANE_DIR)/logs/route.log --outputs $(ECO_LANE_DIR)/routed.odb \

@@ -44,10 +44,12 @@ def repair(rounds):
             text = handle.read()
         freed = re.search(r"eco_route: \d+ nets held, (\d+) freed near violations", text)
         after = re.search(r"eco: router violations (\d+)", text)
-        if result.returncode or not freed or not after:
+        moved = re.search(r"eco_route: (\d+) held nets routed again at violations", text)
+        if result.returncode or not freed or not after or not moved:
             return f"the router stopped in repair round {number} (exit status {result.returncode}), see {log}"
         summary["repair_nets_freed"].append(int(freed.group(1)))
         summary["repair_violations"].append(int(after.group(1)))
+        summary["repair_held_moved"].append(int(moved.group(1)))
         print(f"eco_repair: round {number} freed {freed.group(1)} nets and left {after.group(1)} violations",
               flush=True)
 
@@ -63,7 +65,7 @@ def repair(rounds):
     return None
 
 
-summary.update(repair_rounds=0, repair_nets_freed=[], repair_violations=[])
+summary.update(repair_rounds=0, repair_nets_freed=[], repair_violations=[], repair_held_moved=[])
 stopped = repair(int(os.environ["ECO_REPAIR_ROUNDS"]))
 left = summary["repair_violations"][summary["repair_rounds"] - 1] if summary["repair_rounds"] else \
     summary["router_violations"]

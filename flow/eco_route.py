@@ -45,6 +45,12 @@ def wire_shapes(wire):
     return found
 
 
+def signature(shapes):
+    """A hash of a wire's shapes, to see whether the router changed it."""
+    return hash(tuple(sorted((kind, item.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                             for kind, item, point, box in shapes)))
+
+
 tcl("source flow/scripts/common.tcl")
 tcl("read_physical_views")
 tcl(f"read_def {start_def}")
@@ -147,7 +153,7 @@ def near(shapes):
 # Held and routed nets
 # A kept wire on M1, V1 or M2 over a changed cell would block its pins, and the router
 # cannot move a held wire, so such a net loses its wire and is routed again too.
-held = 0
+held = {}
 freed = 0
 routed = []
 for net in block.getNets():
@@ -164,33 +170,44 @@ for net in block.getNets():
         routed.append(name)
         freed += 1
         continue
+    held[name] = signature(shapes)
 
-    # Held: the net becomes special, with its routed shapes as special wires, so that
-    # the router takes them as fixed and leaves the net alone.
-    special = odb.dbSWire_create(net, "ROUTED")
-    for kind, item, point, box in shapes:
-        if kind == "via":
-            copy = odb.dbSBox_create(special, item, point[0], point[1], "NONE")
-        else:
-            copy = odb.dbSBox_create(special, item, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-        made = (copy.xMin(), copy.yMin(), copy.xMax(), copy.yMax())
-        if made != (box.xMin(), box.yMin(), box.xMax(), box.yMax()):
-            sys.exit(f"eco_route: a held shape of {name} moved from {box} to {made}")
-    odb.dbWire_destroy(wire)
-    net.setSpecial()
-    held += 1
+print(f"eco_route: {len(held)} nets held, {freed} freed {reason}, {len(routed)} to route", flush=True)
 
-print(f"eco_route: {held} nets held, {freed} freed {reason}, {len(routed)} to route", flush=True)
-with open(routed_list, "w") as handle:
-    handle.write("\n".join(sorted(routed)) + "\n")
-
+# Route
+# The held nets keep their wires as plain routed wires. As special wires (run eco-gain-4)
+# the router left them alone but also skipped its corner-spacing and end-of-line checks
+# against them: on lane-r12b's ECO layout it reported 27 violations where sign-off counted
+# 434 corner-spacing and 59 end-of-line markers between held and new wires. The router runs
+# its iterations one at a time instead. The first three rip up and route only the nets
+# without wires (incremental mode 3), so every held wire stays and is checked like one of
+# the router's own. The last three rip up the nets at the remaining violations (mode 0),
+# which may move a held wire there, inside the router's window and not along the whole net.
+# Each step is size, offset, maze iterations, shape cost, marker cost, fixed-shape cost,
+# marker decay, rip-up mode and guide following.
+steps = [
+    "7 0 3 8 0 8 0.8 3 1",
+    "7 -2 3 8 8 8 0.8 3 1",
+    "7 -5 3 8 8 8 0.8 3 1",
+    "7 0 8 8 32 8 0.8 0 0",
+    "7 -1 8 8 32 8 0.8 0 0",
+    "7 -2 8 8 32 8 0.8 0 0",
+]
 tcl(f"read_guides {build_dir}/edited.guide")
 tcl(f"set_routing_layers -signal M2-{top_layer} -clock M4-{top_layer}")
-# The router stops after its iteration 5. On lane-r11 it reached 12 violations there, and
-# its iteration 6 grew past 21 GB and was stopped, with nothing written (run eco-gain-2).
 drc_report = os.environ.get("ECO_DRC_REPORT", f"{build_dir}/reports/eco_drc.rpt")
-tcl(f"detailed_route -output_drc {drc_report} -drc_report_iter_step 1 "
-    "-droute_end_iter 5 -verbose 1")
+tcl(f"detailed_route -single_step_dr -output_drc {drc_report} -drc_report_iter_step 1 -verbose 1")
+for iteration, step in enumerate(steps):
+    tcl(f"drt::step_dr {step}")
+    print(f"eco: router iteration {iteration} violations {tcl('detailed_route_num_drvs')}", flush=True)
+tcl("drt::step_end")
 violations = tcl("detailed_route_num_drvs")
 print(f"eco: router violations {violations}", flush=True)
+
+# Held nets that the router moved at a violation go back into the layout with their new wires.
+moved = [name for name, shapes in held.items()
+         if block.findNet(name).getWire() is None or signature(wire_shapes(block.findNet(name).getWire())) != shapes]
+print(f"eco_route: {len(moved)} held nets routed again at violations", flush=True)
+with open(routed_list, "w") as handle:
+    handle.write("\n".join(sorted(routed + moved)) + "\n")
 tcl(f"write_def {held_def}")
