@@ -419,47 +419,22 @@ switch $::env(ECO_STEP) {
       }
       return $found
     }
-    proc hook_clocks {early} {
+    proc hook_clocks {} {
       upvar eco_clocks eco_clocks sinks sinks
-      set added [dict create]
       foreach item $eco_clocks {
         lassign $item name pin source
         set inst [inst_of $name]
         if {![dict exists $sinks $source]} {
           error "eco: no old register is clocked from $source, which $name needs"
         }
-        if {!$early} {
-          set other [nearest $inst [dict get $sinks $source]]
-        } else {
-          # Of the 16 nearest, the leaf with the earliest clock that has taken fewer than
-          # four new registers
-          set ranked {}
-          foreach candidate [nearest_count $inst [dict get $sinks $source] 16] {
-            set arrival [get_property [get_pins -of_objects [get_cells [$candidate getName]] -filter "name == CLK"] \
-              arrival_max_rise]
-            lappend ranked [list $arrival $candidate]
-          }
-          set other ""
-          foreach candidate [lsort -real -index 0 $ranked] {
-            set net [pin_net [lindex $candidate 1] $pin]
-            if {![dict exists $added $net] || [dict get $added $net] < 4} {
-              set other [lindex $candidate 1]
-              dict incr added $net
-              break
-            }
-          }
-          if {$other eq ""} {
-            set other [lindex [lsort -real -index 0 $ranked] 0 1]
-          }
-        }
         set iterm [$inst findITerm $pin]
         if {[$iterm getNet] ne "NULL"} {
           $iterm disconnect
         }
-        $iterm connect [pin_net $other $pin]
+        $iterm connect [pin_net [nearest $inst [dict get $sinks $source]] $pin]
       }
     }
-    hook_clocks 0
+    hook_clocks
 
     # Netlist check
     # Every cone end, register and clock of the edited lane must be proved equal to the
@@ -514,12 +489,101 @@ switch $::env(ECO_STEP) {
     }
     legalize $old_cells
 
-    # Clocks again, and the scan enable of the nearest old register
-    # The copied logic comes without the repair of the signed-off layout, so a new register
-    # takes an early leaf: hooked to the nearest leaf, the gains' partial product registers
-    # launched 118 ps after the coefficient registers that they feed (run eco-gain-2). The
-    # clock arrivals come from the signed-off lane's extraction, read at the start.
-    hook_clocks 1
+    # Clock leaves of the new registers
+    # Hung on the old leaves, the new registers drove 193 register clock pins of the lane
+    # past the clock slew limit once routed (run so-lane-eco-r9: 134.3 ps at the typical
+    # corner, u_registers.gains[273]). They get leaf buffers of their own instead, as the
+    # clock-tree stage hangs the SRAMs and splits large leaves: groups of at most 16 and at
+    # most 20 um across, split along the longer side, each behind a BUFx8 at its centre that
+    # is fed from the input net of the nearest old leaf buffer under the same clock or gate.
+    # The old leaves keep their loads. Groups of 16 alone left one 32 um across, whose pins
+    # read 47.8 ps on the estimate below.
+    proc leaf_groups {sinks} {
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set count [expr {int(ceil([llength $sinks] / 16.0))}]
+      if {$count == 1 && max($width, $height) > [dbu 20.0]} {
+        set count 2
+      }
+      if {$count <= 1} {
+        return [list $sinks]
+      }
+      set axis [expr {$width >= $height ? 1 : 2}]
+      set sinks [lsort -integer -index $axis $sinks]
+      set half [expr {int(round([llength $sinks] * double($count / 2) / $count))}]
+      return [concat [leaf_groups [lrange $sinks 0 [expr {$half - 1}]]] [leaf_groups [lrange $sinks $half end]]]
+    }
+    set new_sinks [dict create]
+    foreach item $eco_clocks {
+      lassign $item name pin source
+      set inst [inst_of $name]
+      lassign [[$inst findITerm $pin] getAvgXY] found x y
+      dict lappend new_sinks $source [list $inst $x $y]
+    }
+    set clock_buffers 0
+    set fed [dict create]
+    set master [$db findMaster BUFx8_ASAP7_75t_L]
+    dict for {source members} $new_sinks {
+      set leaves [dict create]
+      foreach other [dict get $sinks $source] {
+        set driver [[pin_net $other CLK] getFirstOutput]
+        if {$driver eq "NULL"} {
+          error "eco: the clock pin of [$other getName] has no driver"
+        }
+        set leaf [$driver getInst]
+        lassign [$driver getAvgXY] found x y
+        if {[string match BUF* [[$leaf getMaster] getName]]} {
+          dict set leaves $leaf [list $x $y [pin_net $leaf A]]
+        } else {
+          dict set leaves $leaf [list $x $y [$driver getNet]]
+        }
+      }
+      foreach group [leaf_groups $members] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        set ranked {}
+        dict for {leaf place} $leaves {
+          lassign $place leaf_x leaf_y feed
+          lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf $feed]
+        }
+        # Each feed net takes at most two new buffers, so that the old leaf buffers on it,
+        # and the port registers behind them, keep about their clock arrival.
+        set best ""
+        foreach candidate [lsort -integer -index 0 $ranked] {
+          set feed [lindex $candidate 2]
+          if {![dict exists $fed $feed] || [dict get $fed $feed] < 2} {
+            set best $candidate
+            break
+          }
+        }
+        if {$best eq ""} {
+          error "eco: every feed net under $source has taken two new clock buffers"
+        }
+        lassign $best distance leaf feed
+        dict incr fed $feed
+        set buffer [odb::dbInst_create $block $master eco_clkbuf_$clock_buffers]
+        set net [odb::dbNet_create $block eco_clknet_$clock_buffers]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        foreach sink $group {
+          set iterm [[lindex $sink 0] findITerm CLK]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: %d new registers behind eco_clkbuf_%d at (%.1f, %.1f) um, fed beside %s %.1f um away" \
+          [llength $group] $clock_buffers [microns $x] [microns $y] [$leaf getName] [microns $distance]]
+        incr clock_buffers
+      }
+    }
+    puts "eco: $clock_buffers clock buffers for [llength $eco_clocks] new registers"
+    legalize $old_cells
+
+    # Scan enables from the nearest old register
     set flops_on_chains {}
     dict for {source members} $sinks {
       lappend flops_on_chains {*}$members
@@ -708,6 +772,32 @@ switch $::env(ECO_STEP) {
     set setup_edit [worst_slack -max]
     set hold_edit [worst_slack -min]
     puts [format "eco: after the edit, setup %.1f ps, hold %.1f ps (global routes)" $setup_edit $hold_edit]
+
+    # Clock pin slew
+    # The clock-tree stage keeps every register clock pin of the lane at or below 40 ps at
+    # the slow corner on the placement estimate, and the edit stops above that on its first
+    # global routes. A placement estimate here made the later global-route estimates stop
+    # with EST-0104.
+    set worst_clock_slew 0.0
+    set worst_clock_pin ""
+    set slow_clock_pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > 40.0} {
+        lappend slow_clock_pins [get_full_name $pin]
+      }
+      if {$slew > $worst_clock_slew} {
+        set worst_clock_slew $slew
+        set worst_clock_pin [get_full_name $pin]
+      }
+    }
+    puts [format "eco: register clock pin slew at most %.1f ps (%s), %d pins over 40 ps" \
+      $worst_clock_slew $worst_clock_pin [llength $slow_clock_pins]]
+    if {[llength $slow_clock_pins]} {
+      error "eco: clock pin slew over 40 ps at [lrange $slow_clock_pins 0 9]"
+    }
+
     report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $build_dir/reports/eco_edit_setup.rpt
     # A second round works on the global routes of the legal places. After one round the
     # copied adders and multipliers of the gains were still 75.7 ps short (run eco-gain-2).
@@ -801,7 +891,7 @@ switch $::env(ECO_STEP) {
 
   route {
     # The router starts from the edited lane with the kept nets' wires put back, holds
-    # those wires as fixed special wires and routes only the other nets (flow/eco_route.py).
+    # those wires and routes only the other nets (flow/eco_route.py).
     # Routing every net again from its guide costs as much as the lane's own route (about
     # 70 minutes and 19 GB at 8 threads), and with the kept wires left as plain wires the
     # router still made its first pass over the whole die (run eco-gain-1). Where the router
@@ -841,6 +931,7 @@ switch $::env(ECO_STEP) {
       error "eco: the router did not finish in three attempts"
     }
     regexp {eco_route: (\d+) nets held, (\d+) freed from changed cells, (\d+) to route} $text -> held freed routed
+    regexp {eco_route: (\d+) held nets routed again at violations} $text -> moved
     puts "eco: routed with $violations violations left"
 
     # The routed nets go back into the edited lane, whose kept nets have their wires
@@ -849,7 +940,7 @@ switch $::env(ECO_STEP) {
     exec env ECO_ROUTED_DEF=$build_dir/routed.def ECO_ROUTED=$build_dir/routed.odb.tmp \
       openroad -no_init -no_splash -exit flow/scripts/eco_gain.tcl >@ stdout 2>@ stderr
     report_summary eco_route [dict create router_violations $violations attempts $attempt nets_held $held \
-      nets_freed $freed nets_routed $routed]
+      nets_freed $freed nets_routed $routed held_nets_moved $moved]
     file rename -force $build_dir/routed.odb.tmp $build_dir/routed.odb
   }
 
