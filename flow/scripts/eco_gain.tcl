@@ -910,7 +910,10 @@ switch $::env(ECO_STEP) {
       set file [open $log]
       set text [read $file]
       close $file
-      if {!$failed && [regexp {eco: router violations (\d+)} $text -> violations]} break
+      # Since the router runs step by step, a pin without an access point is logged as an
+      # error inside a step and the router goes on (run eco-gain-5, iteration 2), so the log
+      # is read for it as well as the exit status.
+      if {!$failed && ![regexp {\[ERROR } $text] && [regexp {eco: router violations (\d+)} $text -> violations]} break
       if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
         error "eco: the router stopped: $message"
       }
