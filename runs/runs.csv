@@ -156,3 +156,5 @@ top-r9,spe_top,37bc2ee on the lane-r12b and eigen-r7 views (abstracts with one s
 top-r9,spe_top,37bc2ee on the lane-r12b and eigen-r7 views (abstracts with one shape per blocked M6 track),final (extracted; timing ECO off),-18.3,-1.388,-31.0,0,0,,,route-10.rst
 top-eco3-1,spe_top,top-r9 routed database with the timing ECO in mode 3 (trial outside make; 2 threads),timing ECO (extracted; 486 cells swapped in round 0),3.1,,-4.5,0,not run,,,route-10.rst
 eco-gain-4,spe_lane,a1a82e8 with eco/lane.patch (lane-r12b final layout; 4 threads; final step of b7380d4 with threshold-voltage swaps at 6 threads),final (extracted; 163 cells swapped; 27 router violations),2.7,0,4.7,0,27,,,eco-gain-3.rst
+eco-gain-5,spe_lane,e23909b with eco/lane.patch (lane-r12b final layout; own clock leaf buffers for the new registers; held nets as plain wires with the router in rip-up mode 3 then 0; 4 threads; repair rounds stopped as they started),final (extracted; 196 cells swapped; 1 router violation; 319 held nets moved by the router),2.4,0,6.5,0,1,,,eco-gain-4.rst
+so-lane-eco-r10,spe_lane,eco-gain-5 final layout; signoff --only routing clocks from the patched copy,partial sign-off (clocks pass: slew 29.5 ps and port skew 32.3 ps; routing fails on 2 markers),,,,0,2,,,eco-gain-4.rst
