@@ -68,6 +68,9 @@ The latest changes, each at a cause read in a report:
   gates that drive registers themselves, takes a 20 ps hold margin, and
   the top's route blocks each partition's outline on M1 to M4 (so-top-r9,
   `runs/route-11.rst`);
+- the late change's edit gives its new registers clock leaf buffers of
+  their own, and its route holds the kept nets as plain wires and routes
+  one iteration at a time (so-lane-eco-r9, `runs/eco-gain-4.rst`);
 - the partitions' abstracts draw each blocked M6 track as a shape of its
   own, since one shape across two tracks counted as wide and the top's
   router left 1,016 M6 spacing violations against it (top-r8); top-r9
@@ -105,21 +108,25 @@ The latest changes, each at a cause read in a report:
 The late change is specified (coefficient gains, Q2.10 per user and
 coefficient) and written as an RTL and test patch in `eco/` with its design
 review; `make eco-test` passes on the patched copy (latency 135 cycles, run
-eco-test-3). Its ECO on the signed-off lane-r12b now reaches a changed
-layout with its GDS (run eco-gain-4, `runs/eco-gain-3.rst`): the netlist is
+eco-test-3). Its ECO on the signed-off lane-r12b reaches a changed layout
+with its GDS (run eco-gain-5, `runs/eco-gain-4.rst`): the netlist is
 proved equal to the patched synthesis before placement, after the scan
-stitch and in the final layout (7,910 of 7,910 cone ends), and the final
-step's threshold-voltage swaps bring setup from -28.1 to +2.7 ps and hold
-from -3.0 to +4.7 ps. A part of sign-off on it (so-lane-eco-r9) passes
-slack, equiv, frozen and electrical, and fails routing (the held wires and
-the new ones, 27 router violations and more corner-spacing markers between
-them) and clock slew (134.3 ps, new registers on old clock leaves), so the
-changed lane is not signed off. Repair rounds after the route (merged after that
-run) cut the first route's 51 violations to 23 in a test.
+stitch and in the final layout (7,910 of 7,910 cone ends), the new
+registers hang on 43 clock leaf buffers of their own, the router checks
+its new wires against the held ones as plain wires (as special wires it
+skipped corner-spacing and end-of-line checks against them), and the final
+step's threshold-voltage swaps give setup +2.4 ps and hold +6.5 ps. A part
+of sign-off on it passes slack, equiv, frozen and electrical (so-lane-eco-r9
+on eco-gain-4) and clocks (so-lane-eco-r10: clock slew 29.5 ps, port skew
+32.3 ps), and fails routing on 2 markers (553 on eco-gain-4), one router
+violation against VSS and one corner-spacing marker that the router did
+not count, so the changed lane is not signed off. Its repair rounds did
+not run on that route.
 
 Figures are from the runs named; eigen-r7 and so-eigen-r7 are in
 `runs/route-8.rst`, lane-r12, lane-r12b and so-lane-r12b in
-`runs/route-9.rst`, top-r9 and so-top-r9 in `runs/route-10.rst`. The
+`runs/route-9.rst`, top-r9 and so-top-r9 in `runs/route-10.rst`, top-r10
+and flat-r9 in `runs/route-11.rst`. The
 README, pending list and run records are at the commit that carries them.
 
 ![Routed top level (run top-r9), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
@@ -161,7 +168,8 @@ Open (each in `signoff/pending`):
   registers 82 to 222 ps ahead of the top's);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
 - the late change's ECO on the lane's layout: its changed layout (run
-  eco-gain-4) has 27 router violations and has had only part of sign-off;
+  eco-gain-5) fails routing on 2 markers and has had only part of
+  sign-off;
   the top with four changed lanes (its stage and configuration have run
   only on stand-in layouts, run top-eco-1); and release 1.0;
 - eight mutant survivors that only the unit benches catch, which sign-off
