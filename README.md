@@ -190,8 +190,8 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top -18.3 ps; flat -246.9 ps (earlier layouts) | so-lane-r12b, so-eigen-r7, so-top-r9, flat-final-1 |
-| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top -19.1 ps; flat -78.8 ps (-111.7 ps at the slow corner, earlier layouts) | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top -18.3 ps; flat -28.5 ps | so-lane-r12b, so-eigen-r7, so-top-r9, flat-r9 |
+| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top -19.1 ps; flat -19.1 ps (fast corner) | same |
 | port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 35.1 ps (slow) | so-lane-r12b, so-eigen-r7, so-top-r9 |
 | clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 145.1 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
