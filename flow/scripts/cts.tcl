@@ -304,6 +304,15 @@ estimate_parasitics -placement
 set clock_wire_um [expr {[llength $partition_masters] ? 100 : 40}]
 repair_clock_nets -max_wire_length $clock_wire_um
 
+# A BUFx8 at the centre of a group of clock sinks, each given as {inst x y}
+proc buffer_sinks {group prefix index} {
+  set pins [lmap sink $group {get_pins [[lindex $sink 0] getName]/CLK}]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list [microns $x] [microns $y]] \
+    -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+}
+
 # Large leaves
 # The builder's delay buffers drive up to 53 registers each, and one leaf of 42 registers
 # spread over 34 um read 82 ps of clock slew at the typical corner once routed (run
@@ -332,11 +341,7 @@ foreach net [$block getNets] {
   set size [expr {int(ceil(double([llength $sinks]) / $groups))}]
   for {set first 0} {$first < [llength $sinks]} {incr first $size} {
     set group [lrange $sinks $first [expr {$first + $size - 1}]]
-    set pins [lmap sink $group {get_pins [[lindex $sink 0] getName]/CLK}]
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list [microns $x] [microns $y]] \
-      -buffer_name clksplit_$split -net_name clksplit_net_$split
+    buffer_sinks $group clksplit $split
     incr split
   }
 }
@@ -401,11 +406,7 @@ if {[llength $partition_masters]} {
         }
       }
       set sinks $rest
-      set pins [lmap sink $group {get_pins [[lindex $sink 0] getName]/CLK}]
-      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
-      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
-      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list [microns $x] [microns $y]] \
-        -buffer_name clkfar_$index -net_name clkfar_net_$index
+      buffer_sinks $group clkfar $index
       incr index
     }
   }
