@@ -94,3 +94,23 @@ paths at the scan inputs of ``u_readout.west_word``, the same endpoints
 that so-top-r9 reports for the top alone, so the partitions' boundary no
 longer leads. Both shift-mode runs also fail on 57,452 unconstrained
 endpoints, the gated flops, as recorded in ``runs/flat-timing.rst``.
+
+Clock report on top-r9 (run clock-r9)
+-------------------------------------
+
+``make clock-report CLOCK_STAGE=final`` on lane-r12b, eigen-r7 and top-r9
+(extracted parasitics, 2 threads) passes at the fast corner and fails at
+the slow one, where two partitions' registers sit more than 30 ps from the
+top's register mean (518.0 ps):
+
+::
+
+   clk   u_lane0    pin   220.5  registers min   507.4  mean   542.7  max   605.4  offset  +24.7
+   clk   u_lane1    pin   179.5  registers min   466.4  mean   501.7  max   564.4  offset  -16.3
+   clk   u_lane2    pin   176.9  registers min   463.8  mean   499.1  max   561.8  offset  -18.9
+   clk   u_lane3    pin   243.3  registers min   530.2  mean   565.5  max   628.2  offset  +47.5
+   clk   u_eigen    pin   203.3  registers min   541.7  mean   572.7  max   654.5  offset  +54.7
+
+The partitions' clock pins are 66 ps apart among themselves, so the top's
+tree for them needs balancing on routed wires. clock-final-1 on top-r6 read
+82 to 222 ps.
