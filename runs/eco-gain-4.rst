@@ -267,3 +267,26 @@ What failed or was not checked
 - Only ``routing`` and ``clocks`` of sign-off ran on this layout. Its other
   checks (equiv, slack, drc, lvs, frozen and the rest), ``make eco-test``
   and the scan shift simulation of the changed chains were not run.
+
+Second part of sign-off (run so-lane-eco-r10b)
+----------------------------------------------
+
+A further ``signoff run signoff/spe_lane_eco.toml -j 4 --only
+drc,lvs,ir,antenna,grid,macros,rtl,crossings,corners,sdc,constrained,exceptions,power``
+on the same layout, from ``build/eco``, took 27 min and passed every check
+that it ran (antenna does not apply to the kit). The deck ran on 50 of the
+die's 247 windows, and the RTL check proved all compare points but one,
+which rests on 20,000 random cycles:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 264 s
+   PASS  ir           2 of 2 items passed, 1291 s
+   PASS  rtl          7 of 7 items passed, 1292 s
+   PASS  drc          3 of 3 items passed, 1639 s
+           note: not a full proof: 1 of 22166 compare points rest on 20000 random cycles (u_project.u_unit0.u_m1.low[26])
+   SIGNOFF PARTIAL spe_lane_eco (not signed off): 12 passed; not applicable: antenna
+
+Not run on this layout: lock, design, bench, coverage, mutants, gatesim,
+size, equiv, structure, frozen, placement, parasitics, slack and
+electrical.
