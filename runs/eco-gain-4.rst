@@ -283,8 +283,9 @@ which rests on 20,000 random cycles:
    PASS  lvs          7 of 7 items passed, 264 s
    PASS  ir           2 of 2 items passed, 1291 s
    PASS  rtl          7 of 7 items passed, 1292 s
-   PASS  drc          3 of 3 items passed, 1639 s
            note: not a full proof: 1 of 22166 compare points rest on 20000 random cycles (u_project.u_unit0.u_m1.low[26])
+   PASS  drc          3 of 3 items passed, 1639 s
+           note: the deck ran on 50 of the die's 247 windows; --seed draws others
    SIGNOFF PARTIAL spe_lane_eco (not signed off): 12 passed; not applicable: antenna
 
 Not run on this layout: lock, design, bench, coverage, mutants, gatesim,
