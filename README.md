@@ -163,9 +163,11 @@ Open (each in `signoff/pending`):
   over them on the reserved tracks as planned;
 - flat timing on the final layouts (run flat-r9 on top-r9: setup -28.5 ps
   at the slow corner, hold -19.1 ps at the fast, both on the top's own
-  paths), and the clock report and the top's scan shift simulation on the
-  new layouts (the last clock report, on top-r6, read the partitions'
-  registers 82 to 222 ps ahead of the top's);
+  paths) and the clock report (run clock-r9 on top-r9: the fast corner
+  passes, and at the slow corner u_lane3's and u_eigen's registers sit
+  47.5 and 54.7 ps from the top's mean, against 30 ps); the top's scan
+  shift simulation passes on top-r9 (24 chains, 267 clock gates) and is
+  to be run again on the next layout;
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
 - the late change's ECO on the lane's layout: its changed layout (run
   eco-gain-5) fails routing on 2 markers and has had only part of
