@@ -117,8 +117,8 @@ its new wires against the held ones as plain wires (as special wires it
 skipped corner-spacing and end-of-line checks against them), and the final
 step's threshold-voltage swaps give setup +2.4 ps and hold +6.5 ps. A part
 of sign-off on it passes slack, equiv, frozen and electrical (so-lane-eco-r9
-on eco-gain-4) and clocks (so-lane-eco-r10: clock slew 29.5 ps, port skew
-32.3 ps), and fails routing on 2 markers (553 on eco-gain-4), one router
+on eco-gain-4), clocks (so-lane-eco-r10: clock slew 29.5 ps, port skew
+32.3 ps) and drc, lvs, ir, rtl and eight more (so-lane-eco-r10b), and fails routing on 2 markers (553 on eco-gain-4), one router
 violation against VSS and one corner-spacing marker that the router did
 not count, so the changed lane is not signed off. Its repair rounds did
 not run on that route.
