@@ -70,7 +70,26 @@ At global routing the hold repair still had 377 endpoints below its 10 ps
 margin (worst ``u_readout.west_word[79]``, -10.7 ps on the routed estimate
 after +19.5 ps on the placement estimate) and took 37 min for 42 buffers.
 The setup repair left 40 endpoints, worst ``u_egress.u_port.egr_data[89]``.
-The detailed route runs at 11 threads.
+
+The detailed route ran at 11 threads and was stopped after iteration 3, for
+want of time to finish it, the timing ECO and the final stage in one
+sitting; the saved global route is its start next time
+(``make -o grt-spe_top gds-spe_top BLOCK_VIEWS_READY=1``). It followed
+top-r9's course:
+
+========== ============ ============
+Iteration  top-r10      top-r9
+========== ============ ============
+0          24,151       13,425
+1          2,358        2,254
+2          1,841        1,660
+3          210          170
+========== ============ ============
+
+Pin access and iterations 0 to 3 took 1 h 34 min. All 210 violations of
+iteration 3 lie at y = 100 to 150 um, in the band below the lanes, 99 of
+them on M2 (own count of ``reports/route_drc.rpt-3.rpt``
+by layer and type: end-of-line keep-out 87, metal spacing 76, shorts 24).
 
 Flat timing on top-r9 (run flat-r9)
 -----------------------------------

@@ -160,3 +160,4 @@ top-r10,spe_top,1f72f21 on the lane-r12b and eigen-r7 views,global route,-6.1,-0
 eco-gain-5,spe_lane,e23909b with eco/lane.patch (lane-r12b final layout; own clock leaf buffers for the new registers; held nets as plain wires with the router in rip-up mode 3 then 0; 4 threads; repair rounds stopped as they started),final (extracted; 196 cells swapped; 1 router violation; 319 held nets moved by the router),2.4,0,6.5,0,1,,,eco-gain-4.rst
 so-lane-eco-r10,spe_lane,eco-gain-5 final layout; signoff --only routing clocks from the patched copy,partial sign-off (clocks pass: slew 29.5 ps and port skew 32.3 ps; routing fails on 2 markers),,,,0,2,,,eco-gain-4.rst
 so-lane-eco-r10b,spe_lane,eco-gain-5 final layout; signoff --only drc lvs ir antenna grid macros rtl crossings corners sdc constrained exceptions power from the patched copy,partial sign-off (12 checks pass; drc on 50 of 247 windows),,,,0,0,,,eco-gain-4.rst
+top-r10,spe_top,1f72f21 on the lane-r12b and eigen-r7 views,detailed route (11 threads; stopped after iteration 3 with 210 violations; 1 h 34 min),,,,0,210,,,route-11.rst
