@@ -71,9 +71,8 @@ margin (worst ``u_readout.west_word[79]``, -10.7 ps on the routed estimate
 after +19.5 ps on the placement estimate) and took 37 min for 42 buffers.
 The setup repair left 40 endpoints, worst ``u_egress.u_port.egr_data[89]``.
 
-The detailed route ran at 11 threads and was stopped after iteration 3, for
-want of time to finish it, the timing ECO and the final stage in one
-sitting; the saved global route is its start next time
+The detailed route ran at 11 threads and was stopped after iteration 3,
+before it could end. The saved global route is the start of the next route
 (``make -o grt-spe_top gds-spe_top BLOCK_VIEWS_READY=1``). It followed
 top-r9's course:
 
