@@ -51,7 +51,9 @@ top's clock-tree stage, and each partition's outline blocked on M1 to M4
 in the top's route (the DRC marker was a top wire in the strip that the
 abstracts leave open at a lane's side). It reached global routing with
 setup -6.1 ps, hold +6.4 ps and no overflow; its detailed route was
-stopped in iteration 1 and runs again from the saved global route. Flat
+stopped after iteration 3 with 210 violations, all in the band below the
+lanes (top-r9 had 170 there and ended clean), and runs again from the
+saved global route. Flat
 timing on the signed-off partitions and top-r9 (run flat-r9) shows only
 the top's own misses, -28.5 ps setup at the slow corner and -19.1 ps hold
 at the fast.
