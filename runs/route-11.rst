@@ -1,5 +1,5 @@
 Top clock slew, hold margin and partition sides after so-top-r9 (run top-r10)
-===========================================================================
+=============================================================================
 
 Sign-off run so-top-r9 on layout top-r9 (``runs/route-10.rst``) failed clock
 slew, hold, data slew, one DRC marker and the three checks that followed
