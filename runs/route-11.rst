@@ -53,18 +53,18 @@ partition's whole outline on M1 to M4. The partitions' pins are on M5 and M6.
 Build
 -----
 
-=========================== ============== ==============
-Stage                       top-r9         top-r10
-=========================== ============== ==============
-tie cells                   2              14
-clock-tree hold buffers     3,310          8,022
-clock-tree setup / hold     +0.2 / +8.9 ps -0.04 / +19.5 ps
-global route setup          -0.3 ps        -6.1 ps (TNS -0.114 ns)
-global route hold           +3.1 ps        +6.4 ps
-global route overflow       0              0
-instances after global route               48,076
-cell area after global route 4,209 um2     4,539 um2
-=========================== ============== ==============
+============================ ============== =======================
+Stage                        top-r9         top-r10
+============================ ============== =======================
+tie cells                    2              14
+clock-tree hold buffers      3,310          8,022
+clock-tree setup / hold      +0.2 / +8.9 ps -0.04 / +19.5 ps
+global route setup           -0.3 ps        -6.1 ps (TNS -0.114 ns)
+global route hold            +3.1 ps        +6.4 ps
+global route overflow        0              0
+instances after global route not recorded   48,076
+cell area after global route 4,209 um2      4,539 um2
+============================ ============== =======================
 
 At global routing the hold repair still had 377 endpoints below its 10 ps
 margin (worst ``u_readout.west_word[79]``, -10.7 ps on the routed estimate
