@@ -380,7 +380,7 @@ eco_lane_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
   DESIGN_JSON=$(CURDIR)/$(ECO_DIR)/designs/spe_lane.json WORK_HOME=$(CURDIR)/$(ECO_LANE_DIR)/orfs \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"
 eco_lane_results = $(ECO_LANE_DIR)/orfs/results/asap7/spe_lane/base
-.PHONY: synth-spe_lane_eco eco-gain-spe_lane final-spe_lane_eco gds-spe_lane_eco
+.PHONY: synth-spe_lane_eco eco-gain-spe_lane route-spe_lane_eco repair-spe_lane_eco final-spe_lane_eco gds-spe_lane_eco
 
 synth-spe_lane_eco: eco-rtl
 	@mkdir -p $(ECO_LANE_DIR)
@@ -413,19 +413,26 @@ eco-gain-spe_lane: final-spe_lane synth-spe_lane synth-spe_lane_eco
 	    $(OPENROAD) flow/scripts/eco_gain.tcl'
 
 # The router moves a held wire only at a violation in its last iterations, and within its
-# window. Each repair round frees the whole nets at the last violations and near them and
-# routes them again with every other net held (flow/eco_repair.py) while the count falls.
+# window, and counts violations only in the windows that it worked on. The repair step
+# checks the whole routed layout with the router's checker, and each repair round frees the
+# whole nets at the listed violations and near them and routes them again with every other
+# net held (flow/eco_repair.py), while the whole layout's count falls.
 ECO_REPAIR_ROUNDS ?= 3
 route-spe_lane_eco: eco-gain-spe_lane
 	$(STAGE) route-spe_lane_eco --log $(ECO_LANE_DIR)/logs/route.log --outputs $(ECO_LANE_DIR)/routed.odb \
-	  --inputs $(ECO_LANE_EDIT) flow/eco_splice.py flow/eco_route.py flow/eco_repair.py $(ECO_LANE_SCRIPTS) -- \
-	  bash -c 'env $(eco_lane_env) ECO_STEP=route $(OPENROAD) flow/scripts/eco_gain.tcl && \
-	    env $(eco_lane_env) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) $(PYTHON) flow/eco_repair.py'
+	  --inputs $(ECO_LANE_EDIT) flow/eco_splice.py flow/eco_route.py $(ECO_LANE_SCRIPTS) -- \
+	  env $(eco_lane_env) ECO_STEP=route $(OPENROAD) flow/scripts/eco_gain.tcl
 
-final-spe_lane_eco: route-spe_lane_eco
+repair-spe_lane_eco: route-spe_lane_eco
+	$(STAGE) repair-spe_lane_eco --log $(ECO_LANE_DIR)/logs/repair.log --outputs $(ECO_LANE_DIR)/repaired.odb \
+	  --inputs $(ECO_LANE_DIR)/routed.odb $(ECO_LANE_DIR)/routed.def $(ECO_LANE_DIR)/edited.guide \
+	    flow/eco_splice.py flow/eco_route.py flow/eco_repair.py $(ECO_LANE_SCRIPTS) -- \
+	  env $(eco_lane_env) ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) $(PYTHON) flow/eco_repair.py
+
+final-spe_lane_eco: repair-spe_lane_eco
 	$(STAGE) final-spe_lane_eco --log $(ECO_LANE_DIR)/logs/final.log \
 	  --outputs $(addprefix $(ECO_LANE_DIR)/,final.odb final.def final.v final.spef) \
-	  --inputs $(ECO_LANE_DIR)/routed.odb $(ECO_LANE_DIR)/synth.v flow/eco_cones.py $(ECO_LANE_SCRIPTS) \
+	  --inputs $(ECO_LANE_DIR)/repaired.odb $(ECO_LANE_DIR)/synth.v flow/eco_cones.py $(ECO_LANE_SCRIPTS) \
 	    flow/scripts/eco_gain_swap.tcl flow/scripts/vt_swap.tcl -- \
 	  bash -c 'env $(eco_lane_env) ECO_STEP=final $(OPENROAD) flow/scripts/eco_gain.tcl && \
 	    env $(eco_lane_env) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) $(OPENROAD) flow/scripts/eco_gain_swap.tcl && \

@@ -73,6 +73,43 @@ if "ECO_NEAR_PIN" in os.environ:
             print(f"eco: near {net.getName()}")
     sys.exit(0)
 
+# The router's own checker on the whole layout, tile by tile
+# The router counts violations only inside the windows that its last iterations worked on,
+# and run eco-gain-5 ended with one where sign-off read two markers: the second, a corner
+# spacing between a held and a routed net, lay outside those windows. The repair rounds
+# therefore start from this check. On the whole lane at once the checker took over 35 GB;
+# one 30 um tile takes about 4.5 GB and 30 s. Tiles overlap by 1 um and a marker found
+# twice is listed once.
+if "ECO_CHECK" in os.environ:
+    die = block.getDieArea()
+    step = int(30.0 * microns)
+    overlap = int(1.0 * microns)
+    seen = set()
+    markers = []
+    tile = 0
+    for x in range(die.xMin(), die.xMax(), step):
+        for y in range(die.yMin(), die.yMax(), step):
+            box = (max(x - overlap, die.xMin()), max(y - overlap, die.yMin()),
+                   min(x + step + overlap, die.xMax()), min(y + step + overlap, die.yMax()))
+            path = f"{os.environ['ECO_CHECK']}.tile"
+            tcl(f"drt::check_drc -box {{{box[0]} {box[1]} {box[2]} {box[3]}}} -output_file {path}")
+            with open(path) as handle:
+                text = handle.read()
+            os.remove(path)
+            for marker in re.split(r"(?m)^(?=violation type:)", text):
+                if not marker.strip():
+                    continue
+                if not marker.startswith("violation type:"):
+                    sys.exit(f"eco_check: cannot read tile {tile}'s report: {marker.strip()[:80]}")
+                if marker not in seen:
+                    seen.add(marker)
+                    markers.append(marker)
+            tile += 1
+    with open(os.environ["ECO_CHECK"], "w") as handle:
+        handle.write("".join(markers))
+    print(f"eco_check: {len(markers)} violations in {tile} tiles of {start_def}", flush=True)
+    sys.exit(0)
+
 held_def = os.environ["ECO_HELD_DEF"]
 routed_list = os.environ["ECO_ROUTED_NETS"]
 
@@ -179,16 +216,18 @@ print(f"eco_route: {len(held)} nets held, {freed} freed {reason}, {len(routed)} 
 # the router left them alone but also skipped its corner-spacing and end-of-line checks
 # against them: on lane-r12b's ECO layout it reported 27 violations where sign-off counted
 # 434 corner-spacing and 59 end-of-line markers between held and new wires. The router runs
-# its iterations one at a time instead. The first three rip up and route only the nets
+# its iterations one at a time instead. The first two rip up and route only the nets
 # without wires (incremental mode 3), so every held wire stays and is checked like one of
 # the router's own. The last three rip up the nets at the remaining violations (mode 0),
 # which may move a held wire there, inside the router's window and not along the whole net.
 # Each step is size, offset, maze iterations, shape cost, marker cost, fixed-shape cost,
-# marker decay, rip-up mode and guide following.
+# marker decay, rip-up mode and guide following. The router's third first-pass step (mode
+# 3 at offset -5) stopped at 20% on DRT-1231 in the route of run eco-gain-5 and in the first
+# repair round of run eco-gain-6, with the count unchanged both times (1,353 and 412), so
+# it is left out.
 steps = [
     "7 0 3 8 0 8 0.8 3 1",
     "7 -2 3 8 8 8 0.8 3 1",
-    "7 -5 3 8 8 8 0.8 3 1",
     "7 0 8 8 32 8 0.8 0 0",
     "7 -1 8 8 32 8 0.8 0 0",
     "7 -2 8 8 32 8 0.8 0 0",

@@ -4,7 +4,8 @@
 # nets that changed, and those whose low wires lie on changed cells, are routed again, while
 # every other net keeps its wires and the unchanged cells keep their places.
 # ECO_STEP=edit writes edited.odb with the guides and the list of kept nets, route writes
-# routed.odb, final writes the hand-off files.
+# routed.odb and routed.def, flow/eco_repair.py writes repaired.odb from them, and final
+# writes the hand-off files from repaired.odb.
 
 source flow/scripts/common.tcl
 source flow/scripts/checks.tcl
@@ -948,7 +949,7 @@ switch $::env(ECO_STEP) {
   }
 
   final {
-    load_stage routed
+    load_stage repaired
     timing_setup
     set block [ord::get_db_block]
 
