@@ -161,3 +161,6 @@ eco-gain-5,spe_lane,e23909b with eco/lane.patch (lane-r12b final layout; own clo
 so-lane-eco-r10,spe_lane,eco-gain-5 final layout; signoff --only routing clocks from the patched copy,partial sign-off (clocks pass: slew 29.5 ps and port skew 32.3 ps; routing fails on 2 markers),,,,0,2,,,eco-gain-4.rst
 so-lane-eco-r10b,spe_lane,eco-gain-5 final layout; signoff --only drc lvs ir antenna grid macros rtl crossings corners sdc constrained exceptions power from the patched copy,partial sign-off (12 checks pass; drc on 50 of 247 windows),,,,0,0,,,eco-gain-4.rst
 top-r10,spe_top,1f72f21 on the lane-r12b and eigen-r7 views,detailed route (11 threads; stopped after iteration 3 with 210 violations; 1 h 34 min),,,,0,210,,,route-11.rst
+top-r10,spe_top,1f72f21 on the lane-r12b and eigen-r7 views,final (detailed route clean after iteration 8 at 11 threads in 2 h 41 min; timing ECO mode 3: 636 cells swapped; the flow's own extraction),-36.7,-4.472,-5.2,0,0,4539,,route-12.rst
+flat-r10,spe_top,so-lane-r12b + so-eigen-r7 + so-top-r10 netlists and parasitics,flat timing (func slow setup; func fast hold),-21.9,-1.316,-2.6,,,,,route-12.rst
+clock-r10,spe_top,lane-r12b + eigen-r7 + top-r10 final layouts,clock report (fails at slow and fast: u_lane1 -36.1 ps and u_lane2 -39.0 ps from the top's mean at the slow corner),,,,,,,,route-12.rst

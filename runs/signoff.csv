@@ -38,16 +38,16 @@ spe_top,bench_latency_cycles,136
 spe_top,bench_vector_interval_cycles,147
 spe_top,bench_workload_end_ns,137395
 spe_top,bench_workload_start_ns,2695
-spe_top,cell_area_um2,4208.81
+spe_top,cell_area_um2,4539.12
 spe_top,core_area_um2,176321
 spe_top,die_area_um2,178280
-spe_top,excepted_endpoints,404
+spe_top,excepted_endpoints,348
 spe_top,exceptions,14
-spe_top,hold_slack_ns,-0.019109
+spe_top,hold_slack_ns,-0.002635
 spe_top,max_delays_ns,1
 spe_top,period_ns,1.017
-spe_top,power_mw,191.822
-spe_top,setup_slack_ns,-0.018319
+spe_top,power_mw,191.979
+spe_top,setup_slack_ns,-0.020714
 spe_top,synth_cells,18692
 spe_top,timed_endpoints,23008
-spe_top,wire_length_um,509601
+spe_top,wire_length_um,515217

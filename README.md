@@ -28,35 +28,32 @@ lane was built on its frozen outline by the flow of e2e5694 (lane-r12),
 whose sign-off failed only the port-register skew (51.9 ps, so-lane-r12);
 the timing ECO stage now swaps the clock cells of late port registers to
 SLVT, and lane-r12b is lane-r12's routed database through that stage
-(`runs/route-9.rst`). The top is **not signed off**. Layout top-r9, built
-from synthesis on the lane-r12b and eigen-r7 views once the abstracts drew
-each blocked M6 track as its own shape, routed with no violations for the
-first time (`runs/route-10.rst`). Its whole run so-top-r9 passes routing,
-LVS, the static drop, port-register skew, output setup, the reset
-crossings and `levels`, all failed in so-top-1; its DRC finds one marker
-(M2.S.6), and it says FAIL on setup (-18.3 ps),
-hold (-19.1 ps), clock slew (145.1 ps against 60 ps), data slew at 10 set
-and reset pins on one tie cell, and on `equiv`, `rtl` and `crossings`,
-because the clock-tree stage moved one `clk` register to an `hclk` leaf and
-a scan chain ended on a synchronizer's first stage. Those two flow faults
-and the tie cell are fixed (7ed27d5, c68b115), and the top's timing ECO now
-runs in mode 3, which gave +3.1 ps setup and -4.5 ps hold on top-r9's
-routed database in a trial. Layout top-r10 (flow of 1f72f21,
-`runs/route-11.rst`) is the rebuild from placement with them, and with
-three more fixes read from so-top-r9: a buffer beside every clock pin more
+(`runs/route-9.rst`). The top is **not signed off**. Layout top-r10
+(flow of 1f72f21 on the lane-r12b and eigen-r7 views,
+`runs/route-11.rst` and `runs/route-12.rst`) is the rebuild from placement
+with the fixes read from so-top-r9: a buffer beside every clock pin more
 than 30 um from its driver and larger clock gates where a gate drives its
-registers itself (the global router keeps leaf clock nets on M2 and M3, and
-the worst pin hung behind 99 um of M2), a hold margin of 20 ps at the
-top's clock-tree stage, and each partition's outline blocked on M1 to M4
-in the top's route (the DRC marker was a top wire in the strip that the
-abstracts leave open at a lane's side). It reached global routing with
-setup -6.1 ps, hold +6.4 ps and no overflow; its detailed route was
-stopped after iteration 3 with 210 violations, all in the band below the
-lanes (top-r9 had 170 there and ended clean), and runs again from the
-saved global route. Flat
-timing on the signed-off partitions and top-r9 (run flat-r9) shows only
-the top's own misses, -28.5 ps setup at the slow corner and -19.1 ps hold
-at the fast.
+registers itself, a hold margin of 20 ps at the top's clock-tree stage,
+each partition's outline blocked on M1 to M4 in the top's route, one tie
+cell for each tie load, and a clock-tree and scan stitch that keep
+`u_request_sync` on `clk` and end no chain on its first stage. It routed
+clean after 8 router iterations (2 h 41 min), and the timing ECO's mode 3
+swapped 636 cells on it. Its whole run so-top-r10 says SIGNOFF FAIL.
+The checks that failed in so-top-r9 on the flow faults, `equiv`, `rtl`,
+`crossings`, `clocks` (slew), `electrical` and `drc` (368 of 1,836
+windows), now fail only because nothing fails under their pending rows
+any more, and those rows are removed; LVS, routing, power, IR, gatesim,
+bench, coverage and mutants pass; port-register skew reads 50.1 ps against
+50.85 ps and clock slew 47.9 ps against 60 ps. Slack stays open on setup,
+-20.7 ps at 139 of 11,300 endpoints (from the input `egr_ready` to the
+egress port registers, whose clock leaf comes 122 ps before the reference
+register that the port budget counts from), and on hold, -2.6 ps at 9
+shift-path endpoints at the fast corner.
+Flat timing on the signed-off partitions and top-r10 (run flat-r10) reads
+the same two misses (setup -21.9 ps, hold -2.6 ps), the top's scan shift
+simulation passes (24 chains), and the clock report (run clock-r10) puts
+u_lane1's and u_lane2's registers 36.1 and 39.0 ps before the top's mean at
+the slow corner, against 30 ps.
 
 Both signed-off partitions were built before these flow changes and those
 of a60cf7f (`cts.tcl`, `scan.tcl`, `place.tcl`). The changes act at the
@@ -66,6 +63,14 @@ placement on as out of date; the top is built on their views with
 `BLOCK_VIEWS_READY=1`.
 
 The latest changes, each at a cause read in a report:
+- the late change's repair rounds are a stage of their own
+  (`repair-spe_lane_eco`) and start from the router's checker run on the
+  whole layout in 30 um tiles, because the router's last count left out
+  one of sign-off's two markers on eco-gain-5; they take the checker's
+  violations between two nets of which the ECO routed one (35 of 743 on
+  eco-gain-5, both of sign-off's markers among them), since on the
+  signed-off lane the same checker lists as many of the rest
+  (`runs/eco-gain-6.rst`);
 - the top's clock-tree stage buffers far clock pins and sizes up clock
   gates that drive registers themselves, takes a 20 ps hold margin, and
   the top's route blocks each partition's outline on M1 to M4 (so-top-r9,
@@ -127,11 +132,13 @@ not run on that route.
 
 Figures are from the runs named; eigen-r7 and so-eigen-r7 are in
 `runs/route-8.rst`, lane-r12, lane-r12b and so-lane-r12b in
-`runs/route-9.rst`, top-r9 and so-top-r9 in `runs/route-10.rst`, top-r10
-and flat-r9 in `runs/route-11.rst`. The
+`runs/route-9.rst`, top-r9 and so-top-r9 in `runs/route-10.rst`, flat-r9
+and top-r10's clock-tree and global-route stages in `runs/route-11.rst`,
+top-r10's route, so-top-r10, flat-r10 and clock-r10 in `runs/route-12.rst`,
+eco-gain-6 in `runs/eco-gain-6.rst`. The
 README, pending list and run records are at the commit that carries them.
 
-![Routed top level (run top-r9), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
+![Routed top level (run top-r10), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
 ![Routed lane partition (run lane-r12b), M1 and M6, from its GDS](runs/spe_lane.png)
 ![Routed eigen partition (run eigen-r7), M1 and M6, from its GDS](runs/spe_eigen.png)
 
@@ -157,23 +164,25 @@ Closed:
   configuration (checked on the top-r6d layout, run so-top-1-config).
 
 Open (each in `signoff/pending`):
-- the top's sign-off: top-r9 (so-top-r9) misses setup by 18.3 ps, hold by
-  19.1 ps and the clock slew (145.1 ps), and fails `equiv`, `rtl`,
-  `crossings` and data slew on the flow faults now fixed; its rebuild
-  top-r10 with those fixes and the timing ECO's mode 3 is routed to its
-  global route only; its buses run on M6 in the band below the lanes, not
-  over them on the reserved tracks as planned;
-- flat timing on the final layouts (run flat-r9 on top-r9: setup -28.5 ps
-  at the slow corner, hold -19.1 ps at the fast, both on the top's own
-  paths) and the clock report (run clock-r9 on top-r9: the fast corner
-  passes, and at the slow corner u_lane3's and u_eigen's registers sit
-  47.5 and 54.7 ps from the top's mean, against 30 ps); the top's scan
-  shift simulation passes on top-r9 (24 chains, 267 clock gates) and is
-  to be run again on the next layout;
+- the top's sign-off: top-r10 (so-top-r10) misses setup by 20.7 ps at
+  the egress port registers behind `egr_ready` (their clock leaf comes
+  122 ps before the reference register of the port budget) and hold by
+  2.6 ps at 9 shift-path endpoints at the fast corner (every other check
+  passes once the eight pending rows that it no longer needs are gone);
+  its buses run on M6 in the band below the lanes, not over them on the
+  reserved tracks as planned;
+- flat timing on the final layouts (run flat-r10 on top-r10: setup -21.9 ps
+  at the slow corner, hold -2.6 ps at the fast, on the same top paths) and
+  the clock report (run clock-r10 on top-r10: u_lane1's and u_lane2's
+  registers sit 36.1 and 39.0 ps before the top's mean at the slow corner
+  and 32.8 and 33.3 ps at the fast, against 30 ps; the partitions' clock
+  pins spread over 62.6 ps); the top's scan shift simulation passes on
+  top-r10 (24 chains, 267 clock gates);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
 - the late change's ECO on the lane's layout: its changed layout (run
   eco-gain-5) fails routing on 2 markers and has had only part of
-  sign-off;
+  sign-off; the repair rounds now start from a whole-layout check and are
+  running on it (run eco-gain-6);
   the top with four changed lanes (its stage and configuration have run
   only on stand-in layouts, run top-eco-1); and release 1.0;
 - eight mutant survivors that only the unit benches catch, which sign-off
@@ -194,10 +203,10 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top -18.3 ps; flat -28.5 ps | so-lane-r12b, so-eigen-r7, so-top-r9, flat-r9 |
-| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top -19.1 ps; flat -19.1 ps (fast corner) | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 35.1 ps (slow) | so-lane-r12b, so-eigen-r7, so-top-r9 |
-| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 145.1 ps | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top -20.7 ps; flat -21.9 ps | so-lane-r12b, so-eigen-r7, so-top-r10, flat-r10 |
+| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top -2.6 ps; flat -2.6 ps (fast corner) | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 50.1 ps (slow) | so-lane-r12b, so-eigen-r7, so-top-r10 |
+| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 47.9 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
@@ -211,9 +220,9 @@ top rest on the partitions' abstracts and are estimates.
 | scan chains | 1,800 flops, lane room for 600 | longest 1,650 (lane), 1,601 (top); lane room 600 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%; top 0.62% (VDD), 0.52% (VSS) | so-lane-r12b, so-eigen-r7, so-top-r9 (its `ir` logs) |
-| routing, DRC, LVS | clean | lane and eigen clean; top routing and LVS clean, one DRC marker (M2.S.6) | so-lane-r12b, so-eigen-r7, so-top-r9 |
-| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 191.8 mW with its partitions | so-lane-r12b, so-eigen-r7, so-top-r9 |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%; top 0.61% (VDD), 0.55% (VSS) | so-lane-r12b, so-eigen-r7, so-top-r10 (its `ir` logs) |
+| routing, DRC, LVS | clean | lane, eigen and top clean (the top's DRC on 368 of its 1,836 windows) | so-lane-r12b, so-eigen-r7, so-top-r10 |
+| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 192.0 mW with its partitions | so-lane-r12b, so-eigen-r7, so-top-r10 |
 
 ## Running the tests
 
