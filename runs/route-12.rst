@@ -146,9 +146,15 @@ What failed or was not checked
   (flat), all behind ``egr_ready``. The cause read in the path is the
   capture clock of the egress port registers, 122 ps before the reference
   register of the port budgets. Why the tree delivers that bank early was
-  not traced, and it is not yet fixed; a later
-  clock arrival at that bank costs its output paths the same time, which
-  was not counted.
+  not traced, and it is not yet fixed. A probe on top-r10's final database
+  with the flow's own extraction (outside make) found the 273 registers
+  of ``u_egress.u_port`` on 29 clock leaves, 19 of them the clock-tree
+  stage's ``clkport`` delay buffers, with at least +77.6 ps of setup slack
+  on the paths that they launch (to ``u_lane0/vout_ready`` and the
+  ``egr_data`` outputs) but only +11.5 ps of hold slack at their scan
+  inputs at the fast corner, so a later clock at that bank beyond about
+  10 ps needs hold buffers there, which only the ECO stage's modes that
+  add cells (not yet working at this size) or a new clock tree can give.
 - Hold at the top, -2.6 ps at 9 shift-path endpoints at the fast corner,
   after the timing ECO's swaps. Not yet fixed.
 - The clock report fails at both corners on u_lane1 and u_lane2 (above).

@@ -164,3 +164,5 @@ top-r10,spe_top,1f72f21 on the lane-r12b and eigen-r7 views,detailed route (11 t
 top-r10,spe_top,1f72f21 on the lane-r12b and eigen-r7 views,final (detailed route clean after iteration 8 at 11 threads in 2 h 41 min; timing ECO mode 3: 636 cells swapped; the flow's own extraction),-36.7,-4.472,-5.2,0,0,4539,,route-12.rst
 flat-r10,spe_top,so-lane-r12b + so-eigen-r7 + so-top-r10 netlists and parasitics,flat timing (func slow setup; func fast hold),-21.9,-1.316,-2.6,,,,,route-12.rst
 clock-r10,spe_top,lane-r12b + eigen-r7 + top-r10 final layouts,clock report (fails at slow and fast: u_lane1 -36.1 ps and u_lane2 -39.0 ps from the top's mean at the slow corner),,,,,,,,route-12.rst
+eco-gain-6,spe_lane,363f837 with eco/lane.patch (eco-gain-5's route; repair round 1 from the whole-layout check: 35 -> 15 two-net violations; round 2 stopped for time; round 1's layout taken on by hand to final and GDS),final (extracted; 232 cells swapped; 1 router violation),2.7,0,6.0,0,2,9469,,eco-gain-6.rst
+so-lane-eco-r11,spe_lane,eco-gain-6 final layout; whole signoff run from the patched copy (-j 12),sign-off (27 checks pass; routing fails on 2 markers; record fails with no runs/signoff.csv in the copy),2.7,,6.0,0,2,9469,,eco-gain-6.rst

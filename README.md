@@ -122,13 +122,22 @@ stitch and in the final layout (7,910 of 7,910 cone ends), the new
 registers hang on 43 clock leaf buffers of their own, the router checks
 its new wires against the held ones as plain wires (as special wires it
 skipped corner-spacing and end-of-line checks against them), and the final
-step's threshold-voltage swaps give setup +2.4 ps and hold +6.5 ps. A part
-of sign-off on it passes slack, equiv, frozen and electrical (so-lane-eco-r9
-on eco-gain-4), clocks (so-lane-eco-r10: clock slew 29.5 ps, port skew
-32.3 ps) and drc, lvs, ir, rtl and eight more (so-lane-eco-r10b), and fails routing on 2 markers (553 on eco-gain-4), one router
-violation against VSS and one corner-spacing marker that the router did
-not count, so the changed lane is not signed off. Its repair rounds did
-not run on that route.
+step's threshold-voltage swaps give setup +2.4 ps and hold +6.5 ps. Its
+sign-off run so-lane-eco-r10 failed routing on 2 markers (553 on
+eco-gain-4), one router violation against VSS and one corner-spacing
+marker that the router did not count. The repair rounds now start from the
+router's checker on the whole layout; run eco-gain-6 (`runs/eco-gain-6.rst`)
+took eco-gain-5's route through one round, which removed the
+corner-spacing marker from the check and left `net6810` against VSS, and
+whose layout went on by hand to the final step (setup +2.7 ps, hold
++6.0 ps, 7,910 of 7,910 cone ends proved) and its GDS, since the second
+round could not end in time. Its whole sign-off run so-lane-eco-r11 passes
+27 checks, among them slack (setup +2.7 ps, hold +6.0 ps), clocks, equiv,
+frozen, drc, lvs, ir, gatesim, bench and mutants, and fails routing on 2
+markers, `net6810` against VSS and a corner-spacing marker between two ECO
+nets at (55.343, 36.612) um, and `record`, because the patched copy in
+`build/eco` carries no `runs/signoff.csv`; the changed lane is not signed
+off.
 
 Figures are from the runs named; eigen-r7 and so-eigen-r7 are in
 `runs/route-8.rst`, lane-r12, lane-r12b and so-lane-r12b in
@@ -180,9 +189,9 @@ Open (each in `signoff/pending`):
   top-r10 (24 chains, 267 clock gates);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
 - the late change's ECO on the lane's layout: its changed layout (run
-  eco-gain-5) fails routing on 2 markers and has had only part of
-  sign-off; the repair rounds now start from a whole-layout check and are
-  running on it (run eco-gain-6);
+  eco-gain-6) fails routing on 2 markers and `record` in its whole
+  sign-off run so-lane-eco-r11 and passes the other 27 checks; its repair
+  stage has not yet ended under make;
   the top with four changed lanes (its stage and configuration have run
   only on stand-in layouts, run top-eco-1); and release 1.0;
 - eight mutant survivors that only the unit benches catch, which sign-off
