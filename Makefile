@@ -129,7 +129,7 @@ route-$(1): grt-$(1)
 	  MAX_LAYER=$($(1)_MAX_LAYER) $(if $($(1)_ROUTE_END_ITER),ROUTE_END_ITER=$($(1)_ROUTE_END_ITER)))
 
 eco-$(1): route-$(1)
-	$$(call run_stage,$(1),eco,build/$(1)/eco.odb,build/$(1)/routed.odb $(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/vt_swap.tcl \
+	$$(call run_stage,$(1),eco,build/$(1)/eco.odb,build/$(1)/routed.odb $(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/vt_swap.tcl flow/scripts/clock_swap.tcl \
 	  constraints/$(1).sdc $$(call block_views,$(1)),MAX_LAYER=$($(1)_MAX_LAYER) ECO=$($(1)_ECO) \
 	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS))
 
@@ -331,7 +331,7 @@ ci: ci-flow test ci-early
 # check on the changed lane, then the top bench with the new runs gain and gain_workload,
 # coverage and mutants through the sign-off command on the copy, for the top and for the lane.
 ECO_DIR := build/eco
-ECO_SOURCES := rtl tb tests model doc flow constraints signoff designs design.json
+ECO_SOURCES := rtl tb tests model doc flow constraints signoff designs design.json runs
 ECO_JOBS ?= 4
 ECO_LANE_FILES := $(addprefix $(ECO_DIR)/rtl/lane/,spe_lane.sv spe_lane_project.sv spe_lane_registers.sv)
 .PHONY: eco-rtl eco-cases-check eco-test eco-unit eco-xcheck eco-bench

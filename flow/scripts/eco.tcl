@@ -159,9 +159,19 @@ proc speed_late_ports {limit} {
   return $swapped
 }
 
+# Clock buffers, where the data paths have no swap left (flow/scripts/clock_swap.tcl), then
+# the data paths again for what the moved clocks changed
+source flow/scripts/clock_swap.tcl
+
 if {$::env(ECO) == 3} {
   set swapped [speed_late_ports 45.0]
   incr swapped [swap_rounds eco]
+  if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0} {
+    set clock_swapped [clock_skew_swaps eco $::env(ECO_SETUP_MARGIN_PS) $::env(ECO_HOLD_MARGIN_PS) [port_registers]]
+    if {$clock_swapped} {
+      incr swapped [expr {$clock_swapped + [swap_rounds eco]}]
+    }
+  }
   save_stage eco
   set setup_after [worst_slack -max]
   set hold_after [worst_slack -min]
