@@ -504,6 +504,22 @@ gds-spe_top_eco: final-spe_top_eco
 	    -rd in_files="$(ECO_TOP_GDS)" -rd seal_file= -rd out_file=$(ECO_TOP_DIR)/final.gds \
 	    -rd tech_file=$(ECO_TOP_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py'
 
+# Scan shift simulation on the changed layouts. The ECO joins its new registers to the
+# lane's chains, so the chain lengths are read again from the changed lane's final database
+# (tests/scan/chain_report.tcl) in place of the placement stage's report.
+.PHONY: scan-sim-spe_lane_eco scan-sim-spe_top_eco
+$(ECO_LANE_DIR)/reports/scan_chains.txt: $(ECO_LANE_DIR)/final.odb tests/scan/chain_report.tcl
+	env DATABASE=$< REPORT=$@ SCAN="$(spe_lane_SCAN)" $(OPENROAD) tests/scan/chain_report.tcl > $(ECO_LANE_DIR)/logs/chain_report.log 2>&1
+
+scan-sim-spe_lane_eco: $(ECO_LANE_DIR)/reports/scan_chains.txt
+	$(PYTHON) tests/scan/scan_sim.py --level spe_lane --netlist $(ECO_LANE_DIR)/final.v \
+	  --chains spe_lane=$(ECO_LANE_DIR)/reports/scan_chains.txt --work build/scan-sim/spe_lane_eco
+
+scan-sim-spe_top_eco: $(ECO_LANE_DIR)/reports/scan_chains.txt
+	$(PYTHON) tests/scan/scan_sim.py --level spe_top --netlist $(ECO_TOP_DIR)/final.v \
+	  --lane-netlist $(ECO_LANE_DIR)/final.v --eigen-netlist build/spe_eigen/final.v \
+	  --chains spe_lane=$(ECO_LANE_DIR)/reports/scan_chains.txt --work build/scan-sim/spe_top_eco
+
 # Judged from the patched copy like the changed lane, after the partitions' own runs, which
 # its check 'levels' reads from build/signoff.
 signoff-spe_top_eco: gds-spe_top_eco eco-rtl

@@ -166,3 +166,10 @@ flat-r10,spe_top,so-lane-r12b + so-eigen-r7 + so-top-r10 netlists and parasitics
 clock-r10,spe_top,lane-r12b + eigen-r7 + top-r10 final layouts,clock report (fails at slow and fast: u_lane1 -36.1 ps and u_lane2 -39.0 ps from the top's mean at the slow corner),,,,,,,,route-12.rst
 eco-gain-6,spe_lane,363f837 with eco/lane.patch (eco-gain-5's route; repair round 1 from the whole-layout check: 35 -> 15 two-net violations; round 2 stopped for time; round 1's layout taken on by hand to final and GDS),final (extracted; 232 cells swapped; 1 router violation),2.7,0,6.0,0,2,9469,,eco-gain-6.rst
 so-lane-eco-r11,spe_lane,eco-gain-6 final layout; whole signoff run from the patched copy (-j 12),sign-off (27 checks pass; routing fails on 2 markers; record fails with no runs/signoff.csv in the copy),2.7,,6.0,0,2,9469,,eco-gain-6.rst
+top-r10c,spe_top,f3ebc35 on the lane-r12b and eigen-r7 views (top-r10's routed database; timing ECO mode 3 with clock-buffer swaps: 47 clock cells),final (eco on its own extraction: setup +3.6 ps and hold +0.8 ps; final step's report below),-10.6,-0.040,-5.2,0,0,4539,,route-13.rst
+so-top-r10c,spe_top,top-r10c final layout; whole signoff run (-j 7; --record),sign-off (SIGNOFF PASS; 29 checks),3.2,,0.8,0,0,4539,,route-13.rst
+flat-r10c,spe_top,so-lane-r12b + so-eigen-r7 + so-top-r10c netlists and parasitics,flat timing (func slow setup; func fast hold),-6.2,-0.0125,-0.7,,,,,route-13.rst
+clock-r10c,spe_top,lane-r12b + eigen-r7 + top-r10c final layouts,clock report (fails at slow and fast: u_lane1 -39.6 ps and u_lane2 -42.5 ps from the top's mean at the slow corner),,,,,,,,route-13.rst
+eco-gain-7,spe_lane,f3ebc35 with eco/lane.patch (eco-gain-5's route; repair stage under make at 8 threads: 3 rounds; two-net violations 35 -> 15 -> 5 -> 3),final (extracted; 209 cells swapped),2.6,0,5.6,0,0,9469,,eco-gain-7.rst
+so-lane-eco-r12,spe_lane,eco-gain-7 final layout; whole signoff run from the patched copy (-j 8; --record),sign-off (SIGNOFF PASS; 28 checks),2.6,,5.6,0,0,9469,,eco-gain-7.rst
+top-eco-2,spe_top,top-r10c final layout with the eco-gain-7 lane views (45 cells swapped),final (the top's own SPEF; wires unchanged),1.2,,0.8,0,0,,,eco-gain-7.rst

@@ -33,6 +33,23 @@ spe_lane,setup_slack_ns,0.002746
 spe_lane,synth_cells,53040
 spe_lane,timed_endpoints,27898
 spe_lane,wire_length_um,272654
+spe_lane_eco,bench_decomposition_cycles,44438
+spe_lane_eco,bench_latency_cycles,135
+spe_lane_eco,bench_vector_interval_cycles,147
+spe_lane_eco,bench_workload_end_ns,137395
+spe_lane_eco,bench_workload_start_ns,2697
+spe_lane_eco,cell_area_um2,9469.23
+spe_lane_eco,core_area_um2,21170.2
+spe_lane_eco,die_area_um2,21830.9
+spe_lane_eco,excepted_endpoints,0
+spe_lane_eco,exceptions,2
+spe_lane_eco,hold_slack_ns,0.005627
+spe_lane_eco,period_ns,1.017
+spe_lane_eco,power_mw,38.7408
+spe_lane_eco,setup_slack_ns,0.002639
+spe_lane_eco,synth_cells,59704
+spe_lane_eco,timed_endpoints,30042
+spe_lane_eco,wire_length_um,325250
 spe_top,bench_decomposition_cycles,44438
 spe_top,bench_latency_cycles,136
 spe_top,bench_vector_interval_cycles,147
@@ -43,11 +60,11 @@ spe_top,core_area_um2,176321
 spe_top,die_area_um2,178280
 spe_top,excepted_endpoints,348
 spe_top,exceptions,14
-spe_top,hold_slack_ns,-0.002635
+spe_top,hold_slack_ns,0.000755
 spe_top,max_delays_ns,1
 spe_top,period_ns,1.017
-spe_top,power_mw,191.979
-spe_top,setup_slack_ns,-0.020714
+spe_top,power_mw,191.955
+spe_top,setup_slack_ns,0.003217
 spe_top,synth_cells,18692
 spe_top,timed_endpoints,23008
 spe_top,wire_length_um,515217

@@ -297,6 +297,8 @@ def main():
     parser.add_argument("--lane-netlist")
     parser.add_argument("--eigen-netlist")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--chains", action="append", default=[], metavar="LEVEL=REPORT",
+                        help="a level's chain report in place of BUILD/LEVEL/reports/scan_chains.txt")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
 
@@ -330,6 +332,11 @@ def main():
 
     # Chains
     reports = {level: os.path.join(arguments.build, level, "reports", "scan_chains.txt") for level in ("spe_lane", "spe_eigen", "spe_top")}
+    for item in arguments.chains:
+        level, _, report = item.partition("=")
+        if level not in reports or not report:
+            fail(f"--chains {item}: give LEVEL=REPORT with LEVEL one of {sorted(reports)}")
+        reports[level] = report
     expected = expected_chains(arguments.level, reports)
     ports = module_ports(texts[arguments.level], arguments.level)
     width = ports.get("scan_in", (None, 0))[1]

@@ -1,0 +1,95 @@
+The coefficient-gain ECO through its repair stage under make, signed off (runs eco-gain-7, so-lane-eco-r12, top-eco-2)
+======================================================================================================================
+
+Run eco-gain-6 (``runs/eco-gain-6.rst``) ran one repair round and was
+taken on to the final step by hand, so ``repair-spe_lane_eco`` had not
+ended under make, and its sign-off (so-lane-eco-r11) failed routing on two
+markers and the record item. This run starts again from eco-gain-5's route
+(``routed.def``, the same edit and route, whose stamps stand) and runs the
+repair stage, the final step and the GDS under make, at 8 threads:
+
+::
+
+   make -o final-spe_lane -o synth-spe_lane -o synth-spe_lane_eco \
+     -o eco-gain-spe_lane -o route-spe_lane_eco gds-spe_lane_eco NUM_THREADS=8
+
+The record item failed because ``make eco-rtl`` copied no ``runs/`` into
+the patched copy; ``runs`` is now among the copied sources.
+
+Repair rounds
+-------------
+
+``reports/eco_repair.json`` of the stage (3 rounds allowed, 2 h 47 min in
+all, each round about 1 h with its whole-layout check of about 8 min):
+
+====== ============ ================= =================== =================
+Round  nets freed   router, last      held nets moved     two-net ECO
+                    iteration                             violations left
+====== ============ ================= =================== =================
+start                                                     35 (743 in all)
+1      2,642        1                 217                 15 (674)
+2      1,186        1                 149                 5 (681)
+3      383          0                 93                  3 (685)
+====== ============ ================= =================== =================
+
+Round 1 at 8 threads gave the same counts as eco-gain-6's round 1 at 4
+threads (15 left, router 3,812 / 412 / 26 / 1 / 1). Round 2 removed both
+of so-lane-eco-r11's markers (``net6810`` against VSS, and the corner
+spacing between ``eco_net__001329_`` and ``eco_net__051435_``) and left a
+short between VDD and ``net14670`` on M3 at (33.93, 4.57) um, which round
+3 removed. The three left sit on the checker's 7-gcell window edges
+(x = 35.92 and 79.79 um, y = 139.64 um, against multiples of 3.99 um).
+
+Final step (``logs/final.log``): the threshold-voltage swaps on the
+extracted routed layout read setup +2.6 ps and hold +5.6 ps after 209
+swaps, and the final netlist is proved equal to the patched synthesis
+(``eco_cones: 7910 of 7910 cone ends proved equal``).
+
+Sign-off of the changed lane (run so-lane-eco-r12)
+--------------------------------------------------
+
+``cd build/eco && signoff run signoff/spe_lane_eco.toml -j 8 --record``
+(about 25 minutes): **SIGNOFF PASS**, 28 checks passed; not applicable:
+lock (the copy has no lock folder beside it to compare; the main
+configuration's runs compare it), antenna, rebuilt, levels, faults,
+record (17 figures written to the copy's ``runs/signoff.csv``, taken into
+the committed one).
+
+=================== ============================================
+Figure              so-lane-eco-r12
+=================== ============================================
+setup               +2.6 ps (``u_project.u_gain_re.low[10]`` to
+                    ``u_project.c1[27]``)
+hold                +5.6 ps (fast)
+routing             0 shorts, 0 opens, 0 violations (so-lane-eco-r11:
+                    2 markers)
+frozen              0 changes of ports, pins and outline against
+                    lane-r12b
+port skew           33.4 ps
+clock slew (TT)     29.6 ps
+IR drop             0.35%
+power               38.7 mW
+latency (bench)     135 cycles
+=================== ============================================
+
+The top with four changed lanes (run top-eco-2)
+-----------------------------------------------
+
+The changed lane's views (``make views-spe_lane_eco``, 10 minutes), then
+the top's ECO on top-r10c's final database (``runs/route-13.rst``):
+
+::
+
+   make gds-spe_top_eco BLOCK_VIEWS_READY=1 LAYOUTS_READY=1 NUM_THREADS=4
+
+The stage found the changed abstract's outline, 639 pins and 1,891
+obstructions equal to those the top was built on, and timed the top on
+its own SPEF with the changed lanes' Liberty:
+
+::
+
+   eco: with the changed lanes, setup -9.3 ps, hold 0.8 ps (top's SPEF)
+   eco: after the swaps, setup 1.2 ps, hold 0.8 ps (top's SPEF, wires unchanged)
+   eco: final, setup 1.2 ps, hold 0.8 ps (extracted)
+
+with 45 cells swapped faster in two rounds.

@@ -18,42 +18,43 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 
 ## Status
 
-**spe_eigen is signed off** on layout eigen-r7, built by the committed flow:
-its whole `signoff run` says SIGNOFF PASS (run so-eigen-r7: setup +4.5 ps,
-hold +6.8 ps, port-register skew 43.8 ps, clock slew 28.4 ps, drop 0.45%).
-**spe_lane is signed off** on layout lane-r12b: its whole run says SIGNOFF
-PASS (run so-lane-r12b: setup +2.7 ps, hold +11.4 ps, port-register skew
-34.2 ps, clock slew 28.9 ps, drop 0.345%, die 21,831 um2 as frozen). The
-lane was built on its frozen outline by the flow of e2e5694 (lane-r12),
-whose sign-off failed only the port-register skew (51.9 ps, so-lane-r12);
-the timing ECO stage now swaps the clock cells of late port registers to
-SLVT, and lane-r12b is lane-r12's routed database through that stage
-(`runs/route-9.rst`). The top is **not signed off**. Layout top-r10
-(flow of 1f72f21 on the lane-r12b and eigen-r7 views,
-`runs/route-11.rst` and `runs/route-12.rst`) is the rebuild from placement
-with the fixes read from so-top-r9: a buffer beside every clock pin more
-than 30 um from its driver and larger clock gates where a gate drives its
-registers itself, a hold margin of 20 ps at the top's clock-tree stage,
-each partition's outline blocked on M1 to M4 in the top's route, one tie
-cell for each tie load, and a clock-tree and scan stitch that keep
-`u_request_sync` on `clk` and end no chain on its first stage. It routed
-clean after 8 router iterations (2 h 41 min), and the timing ECO's mode 3
-swapped 636 cells on it. Its whole run so-top-r10 says SIGNOFF FAIL.
-The checks that failed in so-top-r9 on the flow faults, `equiv`, `rtl`,
-`crossings`, `clocks` (slew), `electrical` and `drc` (368 of 1,836
-windows), now fail only because nothing fails under their pending rows
-any more, and those rows are removed; LVS, routing, power, IR, gatesim,
-bench, coverage and mutants pass; port-register skew reads 50.1 ps against
-50.85 ps and clock slew 47.9 ps against 60 ps. Slack stays open on setup,
--20.7 ps at 139 of 11,300 endpoints (from the input `egr_ready` to the
-egress port registers, whose clock leaf comes 122 ps before the reference
-register that the port budget counts from), and on hold, -2.6 ps at 9
-shift-path endpoints at the fast corner.
-Flat timing on the signed-off partitions and top-r10 (run flat-r10) reads
-the same two misses (setup -21.9 ps, hold -2.6 ps), the top's scan shift
-simulation passes (24 chains), and the clock report (run clock-r10) puts
-u_lane1's and u_lane2's registers 36.1 and 39.0 ps before the top's mean at
-the slow corner, against 30 ps.
+**All three levels are signed off.** Each one's whole `signoff run` says
+SIGNOFF PASS: **spe_eigen** on layout eigen-r7 (run so-eigen-r7: setup
++4.5 ps, hold +6.8 ps, port-register skew 43.8 ps, clock slew 28.4 ps,
+drop 0.45%), **spe_lane** on layout lane-r12b (run so-lane-r12b: setup
++2.7 ps, hold +11.4 ps, port-register skew 34.2 ps, clock slew 28.9 ps,
+drop 0.345%, die 21,831 um2 as frozen) and **spe_top** on layout top-r10c
+(run so-top-r10c, 29 checks: setup +3.2 ps, hold +0.8 ps at the fast
+corner, port-register skew 46.6 ps against 50.85 ps, clock slew 47.9 ps,
+drop 0.61%, DRC, LVS and routing clean, `runs/route-13.rst`). Top-r10c is
+top-r10's routed database (flow of 1f72f21 on the lane-r12b and eigen-r7
+views, routed clean after 8 router iterations, `runs/route-12.rst`)
+through the timing ECO stage of f3ebc35, whose mode 3 now also swaps the
+threshold voltage of clock buffers where a miss has no data-path swap
+left: 47 clock cells above the egress port registers and two hold
+endpoints, no cell moved and no wire changed (so-top-r10 had missed setup
+by 20.7 ps behind `egr_ready`, whose capture clock came 122 ps before the
+port budget's reference, and hold by 2.6 ps).
+
+**The changed lane (the late change) is signed off as well**: run
+eco-gain-7 took the ECO's route through its repair stage under make (3
+rounds, the whole-layout check's two-net violations 35, 15, 5, 3) and its
+final step (setup +2.6 ps, hold +5.6 ps, 7,910 of 7,910 cone ends proved
+equal to the patched synthesis), and its whole run from the patched copy
+says SIGNOFF PASS (run so-lane-eco-r12, 28 checks, routing clean, pins and
+outline frozen, `runs/eco-gain-7.rst`).
+
+Not yet met: the project's own checks across the levels. Flat timing on
+the signed-off layouts (run flat-r10c) misses setup by 6.2 ps on a path
+from `u_lane3` into the top, which the top's sign-off times on the lane's
+Liberty view, and hold by 0.7 ps (func) and 0.3 ps (shift) at the fast
+corner; the clock report (run clock-r10c) puts u_lane1's and u_lane2's
+registers 39.6 and 42.5 ps before the top's mean at the slow corner,
+against 30 ps, because their clock pins hang on the top's tree 62.6 ps
+apart from the other partitions'. The top's scan shift simulation passes
+on top-r10c (24 chains, 267 clock gates). The top with four changed lanes
+(run top-eco-2) is in its sign-off run (see below); release 1.0 has not
+been made.
 
 Both signed-off partitions were built before these flow changes and those
 of a60cf7f (`cts.tcl`, `scan.tcl`, `place.tcl`). The changes act at the
@@ -63,6 +64,12 @@ placement on as out of date; the top is built on their views with
 `BLOCK_VIEWS_READY=1`.
 
 The latest changes, each at a cause read in a report:
+- the timing ECO stage's mode 3 swaps clock buffers (`flow/scripts/clock_swap.tcl`)
+  where a setup or hold miss has no data-path swap left, since the top's
+  egress port registers missed setup through seven SLVT cells with their
+  clock 122 ps early (so-top-r10, `runs/route-13.rst`); the ECO copy of
+  the sources takes `runs/` along, for sign-off's record item
+  (so-lane-eco-r11);
 - the late change's repair rounds are a stage of their own
   (`repair-spe_lane_eco`) and start from the router's checker run on the
   whole layout in 30 um tiles, because the router's last count left out
@@ -115,41 +122,25 @@ The latest changes, each at a cause read in a report:
 The late change is specified (coefficient gains, Q2.10 per user and
 coefficient) and written as an RTL and test patch in `eco/` with its design
 review; `make eco-test` passes on the patched copy (latency 135 cycles, run
-eco-test-3). Its ECO on the signed-off lane-r12b reaches a changed layout
-with its GDS (run eco-gain-5, `runs/eco-gain-4.rst`): the netlist is
-proved equal to the patched synthesis before placement, after the scan
-stitch and in the final layout (7,910 of 7,910 cone ends), the new
-registers hang on 43 clock leaf buffers of their own, the router checks
-its new wires against the held ones as plain wires (as special wires it
-skipped corner-spacing and end-of-line checks against them), and the final
-step's threshold-voltage swaps give setup +2.4 ps and hold +6.5 ps. Its
-sign-off run so-lane-eco-r10 failed routing on 2 markers (553 on
-eco-gain-4), one router violation against VSS and one corner-spacing
-marker that the router did not count. The repair rounds now start from the
-router's checker on the whole layout; run eco-gain-6 (`runs/eco-gain-6.rst`)
-took eco-gain-5's route through one round, which removed the
-corner-spacing marker from the check and left `net6810` against VSS, and
-whose layout went on by hand to the final step (setup +2.7 ps, hold
-+6.0 ps, 7,910 of 7,910 cone ends proved) and its GDS, since the second
-round could not end in time. Its whole sign-off run so-lane-eco-r11 passes
-27 checks, among them slack (setup +2.7 ps, hold +6.0 ps), clocks, equiv,
-frozen, drc, lvs, ir, gatesim, bench and mutants, and fails routing on 2
-markers, `net6810` against VSS and a corner-spacing marker between two ECO
-nets at (55.343, 36.612) um, and `record`, because the patched copy in
-`build/eco` carries no `runs/signoff.csv`; the changed lane is not signed
-off.
+eco-test-3). Its ECO on the signed-off lane-r12b (edit, route, repair,
+final and GDS stages, `runs/eco-gain-4.rst` to `runs/eco-gain-7.rst`)
+proves its netlist equal to the patched synthesis before placement, after
+the scan stitch and in the final layout, and signs off (so-lane-eco-r12).
 
 Figures are from the runs named; eigen-r7 and so-eigen-r7 are in
 `runs/route-8.rst`, lane-r12, lane-r12b and so-lane-r12b in
 `runs/route-9.rst`, top-r9 and so-top-r9 in `runs/route-10.rst`, flat-r9
 and top-r10's clock-tree and global-route stages in `runs/route-11.rst`,
 top-r10's route, so-top-r10, flat-r10 and clock-r10 in `runs/route-12.rst`,
-eco-gain-6 in `runs/eco-gain-6.rst`. The
+eco-gain-6 in `runs/eco-gain-6.rst`, top-r10c, so-top-r10c, flat-r10c
+and clock-r10c in `runs/route-13.rst`, eco-gain-7, so-lane-eco-r12 and
+top-eco-2 in `runs/eco-gain-7.rst`. The
 README, pending list and run records are at the commit that carries them.
 
-![Routed top level (run top-r10), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
+![Routed top level (run top-r10c), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
 ![Routed lane partition (run lane-r12b), M1 and M6, from its GDS](runs/spe_lane.png)
 ![Routed eigen partition (run eigen-r7), M1 and M6, from its GDS](runs/spe_eigen.png)
+![Routed lane partition after the late change (run eco-gain-7), M1 and M6, from its GDS](runs/spe_lane_eco.png)
 
 Closed:
 - specification, interface, lane, eigen, top, physical and integration
@@ -159,12 +150,14 @@ Closed:
   RTL changed last in 5a6586a (registered dither, reason so-lane-r8);
 - coverage in CI: `make ci` runs signoff's `coverage` (90% of lines and
   branches) with `lock`, `design`, `bench` and `mutants` on the top;
-- **sign-off of both partitions**: eigen (so-eigen-r7) and lane
-  (so-lane-r12b) say SIGNOFF PASS, with the scan shift simulation (4 chains
-  each) and the SLVT, utilization and floorplan targets on eigen-r7 and
+- **sign-off of all three levels**: eigen (so-eigen-r7), lane
+  (so-lane-r12b) and top (so-top-r10c) say SIGNOFF PASS, with the scan
+  shift simulation (4 chains in each partition, 24 at the top on top-r10c)
+  and the SLVT, utilization and floorplan targets on eigen-r7 and
   lane-r12b;
 - the late change's specification, model, RTL patch and tests, with its
-  design review (`eco/`, `make eco-test`);
+  design review (`eco/`, `make eco-test`), and its ECO on the signed-off
+  lane, which signs off (so-lane-eco-r12);
 - the hand-off views target (`make handoff-before`, `handoff-after`) and
   the integration notes;
 - the surviving mutants of so-lane-r8 and so-eigen-r6b, examined one by one
@@ -173,27 +166,19 @@ Closed:
   configuration (checked on the top-r6d layout, run so-top-1-config).
 
 Open (each in `signoff/pending`):
-- the top's sign-off: top-r10 (so-top-r10) misses setup by 20.7 ps at
-  the egress port registers behind `egr_ready` (their clock leaf comes
-  122 ps before the reference register of the port budget) and hold by
-  2.6 ps at 9 shift-path endpoints at the fast corner (every other check
-  passes once the eight pending rows that it no longer needs are gone);
-  its buses run on M6 in the band below the lanes, not over them on the
-  reserved tracks as planned;
-- flat timing on the final layouts (run flat-r10 on top-r10: setup -21.9 ps
-  at the slow corner, hold -2.6 ps at the fast, on the same top paths) and
-  the clock report (run clock-r10 on top-r10: u_lane1's and u_lane2's
-  registers sit 36.1 and 39.0 ps before the top's mean at the slow corner
-  and 32.8 and 33.3 ps at the fast, against 30 ps; the partitions' clock
-  pins spread over 62.6 ps); the top's scan shift simulation passes on
-  top-r10 (24 chains, 267 clock gates);
+- the top's buses run on M6 in the band below the lanes, not over them on
+  the reserved tracks as planned; its hold margin is +0.8 ps;
+- flat timing on the final layouts (run flat-r10c on top-r10c: setup
+  -6.2 ps at the slow corner from `u_lane3/vin_ready` into the top, hold
+  -0.7 ps in func and -0.3 ps in shift at the fast) and the clock report
+  (run clock-r10c: u_lane1's and u_lane2's registers sit 39.6 and 42.5 ps
+  before the top's mean at the slow corner and 34.1 and 34.7 ps at the
+  fast, against 30 ps; the partitions' clock pins spread over 62.6 ps,
+  which only the clock tree can mend);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
-- the late change's ECO on the lane's layout: its changed layout (run
-  eco-gain-6) fails routing on 2 markers and `record` in its whole
-  sign-off run so-lane-eco-r11 and passes the other 27 checks; its repair
-  stage has not yet ended under make;
-  the top with four changed lanes (its stage and configuration have run
-  only on stand-in layouts, run top-eco-1); and release 1.0;
+- the top with four changed lanes (run top-eco-2, sign-off below), flat
+  timing, the clock report, the scan shift and four-state simulations on
+  the changed layouts, and release 1.0;
 - eight mutant survivors that only the unit benches catch, which sign-off
   does not run;
 - CI's three stage speed-ups (`runs/ci-time.rst`), held back until the next
@@ -212,10 +197,10 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top -20.7 ps; flat -21.9 ps | so-lane-r12b, so-eigen-r7, so-top-r10, flat-r10 |
-| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top -2.6 ps; flat -2.6 ps (fast corner) | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 50.1 ps (slow) | so-lane-r12b, so-eigen-r7, so-top-r10 |
-| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 47.9 ps | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top +3.2 ps; changed lane +2.6 ps; flat -6.2 ps | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12, flat-r10c |
+| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top +0.8 ps; changed lane +5.6 ps; flat -0.7 ps (fast corner) | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 46.6 ps (slow); changed lane 33.4 ps | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12 |
+| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 47.9 ps; changed lane 29.6 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
@@ -229,9 +214,9 @@ top rest on the partitions' abstracts and are estimates.
 | scan chains | 1,800 flops, lane room for 600 | longest 1,650 (lane), 1,601 (top); lane room 600 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%; top 0.61% (VDD), 0.55% (VSS) | so-lane-r12b, so-eigen-r7, so-top-r10 (its `ir` logs) |
-| routing, DRC, LVS | clean | lane, eigen and top clean (the top's DRC on 368 of its 1,836 windows) | so-lane-r12b, so-eigen-r7, so-top-r10 |
-| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 192.0 mW with its partitions | so-lane-r12b, so-eigen-r7, so-top-r10 |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%, changed lane 0.35%; top 0.61% (VDD) | so-lane-r12b, so-eigen-r7, so-lane-eco-r12, so-top-r10c |
+| routing, DRC, LVS | clean | lane, eigen, top and changed lane clean (the top's DRC on 368 of its 1,836 windows) | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12 |
+| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 192.0 mW with its partitions; changed lane 38.7 mW | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12 |
 
 ## Running the tests
 
