@@ -93,3 +93,47 @@ its own SPEF with the changed lanes' Liberty:
    eco: final, setup 1.2 ps, hold 0.8 ps (extracted)
 
 with 45 cells swapped faster in two rounds.
+
+Own checks on the changed layouts
+---------------------------------
+
+Scan shift simulation. The ECO joins its 543 new registers to the lane's
+four chains (``eco: chain N takes ... new registers ..., 1784 in all`` in
+the edit log), so the placement stage's chain report (1,650 each) no longer
+gives the lengths: run on the changed lane's netlist with it, the
+simulation failed on all four chains (outputs still unknown where it
+compared). ``tests/scan/chain_report.tcl`` now reads the lengths from a
+final database (on lane-r12b it writes the placement stage's report line
+for line; asked for a chain that does not exist, it stops), and
+``scan_sim.py --chains`` takes it:
+
+::
+
+   make scan-sim-spe_lane_eco   SCAN SHIFT PASS: spe_lane, 4 chains, 29 clock gates, 2040 shift cycles
+   make scan-sim-spe_top_eco    SCAN SHIFT PASS: spe_top, 24 chains, 267 clock gates, 2040 shift cycles
+
+Four-state check on the patched lane RTL (``make xcheck`` with the three
+patched lane files in place of the frozen ones): ``XCHECK PASS``, 20
+vectors.
+
+Flat timing (run flat-eco1) on the netlists and parasitics of
+so-lane-eco-r12, so-eigen-r7 and so-top-eco-r1 (the top's from its run in
+progress, written by its ``parasitics`` check):
+
+====== ======= =============== ==============
+Mode   Corner  setup WNS       hold WNS
+====== ======= =============== ==============
+func   slow    -7.0 ps         +16.3 ps
+func   fast    +136.3 ps       -0.3 ps
+shift  slow    +819.5 ps       +16.3 ps
+shift  fast    +905.1 ps       -0.3 ps
+====== ======= =============== ==============
+
+The setup misses (TNS -54.3 ps) are the paths of flat-r10c, from
+``u_lane3/vin_ready`` into ``u_ingress_bus.u_end.out_data``; the hold miss
+is ``u_readout.u_end.out_data[103]`` into ``u_eigen/cov_word[103]``. In
+shift mode 58,512 gated flops are unconstrained (57,452 before the change).
+
+Hand-off views after the change: ``make handoff-after LAYOUTS_READY=1
+BLOCK_VIEWS_READY=1`` wrote 27 files to ``build/handoff/after`` with their
+manifest.
