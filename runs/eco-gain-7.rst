@@ -94,6 +94,27 @@ its own SPEF with the changed lanes' Liberty:
 
 with 45 cells swapped faster in two rounds.
 
+Its whole sign-off run from the patched copy (run so-top-eco-r1,
+``cd build/eco && signoff run signoff/spe_top_eco.toml -j 8 --record``,
+1 h 48 min) passes 28 checks and says SIGNOFF FAIL on one:
+
+::
+
+   FAIL  levels  1 of 2 items passed
+         fail spe_eigen: ../signoff/spe_eigen/report.json says PASS, but changed since:
+         rtl/lane/spe_lane.sv, rtl/lane/spe_lane_project.sv, rtl/lane/spe_lane_registers.sv
+   SIGNOFF FAIL spe_top_eco (not signed off): 28 passed; failed: levels
+
+Every level is judged with the top bench, which reads the lane's RTL, so
+the eigen partition's report of so-eigen-r7 (made on the frozen lane RTL)
+is out of date in the patched copy. The eigen partition needs a whole run
+of its own from the copy, and ``signoff/spe_top_eco.toml`` must name that
+report; neither was done in this run. The other figures: setup +3.3 ps,
+hold +0.8 ps (fast), port skew 46.6 ps, clock slew 47.9 ps, drop 0.61%,
+power 197.4 mW (192.0 mW with the frozen lanes), DRC (368 of 1,836
+windows), LVS and routing clean, frozen ports, pins, outline, placement,
+logic and clock tree unchanged against top-r10c.
+
 Own checks on the changed layouts
 ---------------------------------
 

@@ -173,3 +173,5 @@ clock-r10c,spe_top,lane-r12b + eigen-r7 + top-r10c final layouts,clock report (f
 eco-gain-7,spe_lane,f3ebc35 with eco/lane.patch (eco-gain-5's route; repair stage under make at 8 threads: 3 rounds; two-net violations 35 -> 15 -> 5 -> 3),final (extracted; 209 cells swapped),2.6,0,5.6,0,0,9469,,eco-gain-7.rst
 so-lane-eco-r12,spe_lane,eco-gain-7 final layout; whole signoff run from the patched copy (-j 8; --record),sign-off (SIGNOFF PASS; 28 checks),2.6,,5.6,0,0,9469,,eco-gain-7.rst
 top-eco-2,spe_top,top-r10c final layout with the eco-gain-7 lane views (45 cells swapped),final (the top's own SPEF; wires unchanged),1.2,,0.8,0,0,,,eco-gain-7.rst
+flat-eco1,spe_top,so-lane-eco-r12 + so-eigen-r7 + so-top-eco-r1 netlists and parasitics,flat timing (func slow setup; func fast hold),-7.0,-0.0543,-0.3,,,,,eco-gain-7.rst
+so-top-eco-r1,spe_top,top-eco-2 final layout; whole signoff run from the patched copy (-j 8; --record),sign-off (SIGNOFF FAIL on levels only: so-eigen-r7 out of date in the patched copy; 28 checks pass),3.3,,0.8,0,0,4539,,eco-gain-7.rst

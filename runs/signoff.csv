@@ -68,3 +68,21 @@ spe_top,setup_slack_ns,0.003217
 spe_top,synth_cells,18692
 spe_top,timed_endpoints,23008
 spe_top,wire_length_um,515217
+spe_top_eco,bench_decomposition_cycles,44438
+spe_top_eco,bench_latency_cycles,135
+spe_top_eco,bench_vector_interval_cycles,147
+spe_top_eco,bench_workload_end_ns,137395
+spe_top_eco,bench_workload_start_ns,2697
+spe_top_eco,cell_area_um2,4539.12
+spe_top_eco,core_area_um2,176321
+spe_top_eco,die_area_um2,178280
+spe_top_eco,excepted_endpoints,348
+spe_top_eco,exceptions,14
+spe_top_eco,hold_slack_ns,0.000755
+spe_top_eco,max_delays_ns,1
+spe_top_eco,period_ns,1.017
+spe_top_eco,power_mw,197.446
+spe_top_eco,setup_slack_ns,0.003257
+spe_top_eco,synth_cells,18692
+spe_top_eco,timed_endpoints,23008
+spe_top_eco,wire_length_um,515217

@@ -52,9 +52,20 @@ corner; the clock report (run clock-r10c) puts u_lane1's and u_lane2's
 registers 39.6 and 42.5 ps before the top's mean at the slow corner,
 against 30 ps, because their clock pins hang on the top's tree 62.6 ps
 apart from the other partitions'. The top's scan shift simulation passes
-on top-r10c (24 chains, 267 clock gates). The top with four changed lanes
-(run top-eco-2) is in its sign-off run (see below); release 1.0 has not
-been made.
+on top-r10c (24 chains, 267 clock gates), and on the changed lane and the
+top with four changed lanes, with the chain lengths read from the changed
+database (1,784 flops a lane chain); flat timing on the changed layouts
+(run flat-eco1) misses on the same paths (setup -7.0 ps, hold -0.3 ps).
+The top with four changed lanes (run top-eco-2) passes 28 checks of its
+whole run so-top-eco-r1 (setup +3.3 ps, hold +0.8 ps, port skew 46.6 ps,
+drop 0.61%, 197.4 mW, DRC, LVS and routing clean) and fails `levels`:
+the eigen partition's report (so-eigen-r7) was made with the frozen lane
+RTL, which the top bench that judges every level reads, so it counts as
+out of date in the patched copy; the eigen partition needs its own run
+from the copy, and the top with changed lanes is not signed off.
+Release 1.0 has not been made: its clean `make signoff` run
+rebuilds every level, the ECO included, and the top alone took about 6 h
+from placement to route for top-r10.
 
 Both signed-off partitions were built before these flow changes and those
 of a60cf7f (`cts.tcl`, `scan.tcl`, `place.tcl`). The changes act at the
@@ -176,7 +187,7 @@ Open (each in `signoff/pending`):
   fast, against 30 ps; the partitions' clock pins spread over 62.6 ps,
   which only the clock tree can mend);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
-- the top with four changed lanes (run top-eco-2, sign-off below), flat
+- the top with four changed lanes (run top-eco-2; so-top-eco-r1 fails only `levels`, above), flat
   timing, the clock report, the scan shift and four-state simulations on
   the changed layouts, and release 1.0;
 - eight mutant survivors that only the unit benches catch, which sign-off
