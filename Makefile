@@ -3,12 +3,15 @@
 # Flow targets (LEVEL is spe_lane, spe_eigen or spe_top):
 #   make synth-LEVEL floorplan-LEVEL pdn-LEVEL gplace-LEVEL place-LEVEL timing-LEVEL
 #   make cts-LEVEL grt-LEVEL route-LEVEL eco-LEVEL final-LEVEL gds-LEVEL
+#   make pins-spe_top       delay buffers at partitions' clock pins on the routed top (before eco-spe_top)
 #   make views-LEVEL        abstract LEF and Liberty of a level (VIEW_SOURCE=final, cts or placed)
 #   make picture-LEVEL      PNG of the placed level
 #   make place              every level through detailed placement and timing
 #   make gds                every level to GDS
-#   make signoff            every level to GDS, the sign-off command on each, and the own checks
+#   make signoff            every level to GDS, the sign-off command on each, and the own checks,
+#                           then the same for the late change's layouts
 #   make targets-LEVEL clock-report flat-timing scan-sim xcheck   the own checks, one by one
+#   make clock-report-eco flat-timing-eco   the same on the late change's layouts
 #   make ci-flow            the lane through global placement, with the flow's checks
 #   make ci-early           signoff --early on every level (early-LEVEL for one)
 #   make check-floorplan    floorplan and scan targets on the placed levels
@@ -81,7 +84,7 @@ run_stage = $(STAGE) $(2)$(6)-$(1) --log build/$(1)/logs/$(2)$(6).log --outputs 
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) timing-$(1) picture-$(1) \
-  cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+  cts-$(1) grt-$(1) route-$(1) pins-$(1) eco-$(1) final-$(1) gds-$(1)
 
 floorplan-$(1): synth-$(1) $(if $(BLOCK_VIEWS_READY),,$(addprefix views-,$($(1)_BLOCKS)))
 	$$(call run_stage,$(1),floorplan,build/$(1)/floorplan.odb,build/$(1)/synth.v $(FLOW_SCRIPTS) \
@@ -128,10 +131,19 @@ route-$(1): grt-$(1)
 	$$(call run_stage,$(1),route,build/$(1)/routed.odb,build/$(1)/grt.odb flow/scripts/common.tcl flow/scripts/route.tcl,\
 	  MAX_LAYER=$($(1)_MAX_LAYER) $(if $($(1)_ROUTE_END_ITER),ROUTE_END_ITER=$($(1)_ROUTE_END_ITER)))
 
-eco-$(1): route-$(1)
-	$$(call run_stage,$(1),eco,build/$(1)/eco.odb,build/$(1)/routed.odb $(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/vt_swap.tcl flow/scripts/clock_swap.tcl \
+# A level that names partitions' clock pins gets delay buffers there on its routed database
+# (flow/clock_pins.py), and its timing ECO starts from that database.
+pins-$(1): route-$(1)
+	$$(STAGE) pins-$(1) --log build/$(1)/logs/pins.log --outputs build/$(1)/pinned.odb \
+	  --inputs build/$(1)/routed.odb flow/scripts/common.tcl flow/clock_pins.py constraints/$(1).sdc $$(call block_views,$(1)) -- \
+	  env $(call level_env,$(1)) MAX_LAYER=$($(1)_MAX_LAYER) CLOCK_PINS="$($(1)_CLOCK_PINS)" \
+	  CLOCK_PIN_DELAY_PS=$(CLOCK_PIN_DELAY_PS) CLOCK_PIN_CELLS="$(CLOCK_PIN_CELLS)" \
+	  openroad -python -no_splash -exit flow/clock_pins.py
+
+eco-$(1): $(if $($(1)_CLOCK_PINS),pins-$(1),route-$(1))
+	$$(call run_stage,$(1),eco,build/$(1)/eco.odb,build/$(1)/$(if $($(1)_CLOCK_PINS),pinned,routed).odb $(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/vt_swap.tcl flow/scripts/clock_swap.tcl \
 	  constraints/$(1).sdc $$(call block_views,$(1)),MAX_LAYER=$($(1)_MAX_LAYER) ECO=$($(1)_ECO) \
-	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS))
+	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(or $($(1)_ECO_SETUP_MARGIN_PS),$(ECO_SETUP_MARGIN_PS))$(if $($(1)_CLOCK_PINS), ECO_SOURCE=pinned))
 
 final-$(1): eco-$(1)
 	$$(call run_stage,$(1),final,build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef,\
@@ -282,6 +294,9 @@ ci-early: $(addprefix early-,$(LEVELS))
 # level or own check failed.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS ?= check-floorplan $(addprefix targets-,$(LEVELS)) clock-report flat-timing scan-sim xcheck
+# The late change's configurations and the own checks on its layouts follow.
+ECO_SIGNOFF ?= signoff-spe_lane_eco signoff-spe_eigen_eco signoff-spe_top_eco
+ECO_CHECKS ?= clock-report-eco flat-timing-eco scan-sim-spe_lane_eco scan-sim-spe_top_eco eco-xcheck
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 $(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff-$*.log 2>&1; \
@@ -289,7 +304,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
 
 signoff:
 	status=0; \
-	for target in $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS); do \
+	for target in $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS) $(ECO_SIGNOFF) $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target CLOCK_STAGE=final || { echo "signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 
@@ -520,8 +535,16 @@ scan-sim-spe_top_eco: $(ECO_LANE_DIR)/reports/scan_chains.txt
 	  --lane-netlist $(ECO_LANE_DIR)/final.v --eigen-netlist build/spe_eigen/final.v \
 	  --chains spe_lane=$(ECO_LANE_DIR)/reports/scan_chains.txt --work build/scan-sim/spe_top_eco
 
+# The eigen partition is unchanged, but the top bench that judges it reads the lanes' RTL,
+# so the top with four changed lanes reads an eigen run made from the patched copy.
+.PHONY: signoff-spe_eigen_eco
+signoff-spe_eigen_eco: gds-spe_eigen eco-rtl
+	cd $(ECO_DIR) && signoff run signoff/spe_eigen_eco.toml -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff/spe_eigen_eco \
+	  > $(CURDIR)/build/signoff-spe_eigen_eco.log 2>&1; \
+	  status=$$?; tail -3 $(CURDIR)/build/signoff-spe_eigen_eco.log; exit $$status
+
 # Judged from the patched copy like the changed lane, after the partitions' own runs, which
-# its check 'levels' reads from build/signoff.
+# its check 'levels' reads from build/signoff (spe_lane_eco and spe_eigen_eco).
 signoff-spe_top_eco: gds-spe_top_eco eco-rtl
 	cd $(ECO_DIR) && signoff run signoff/spe_top_eco.toml -j $(SIGNOFF_JOBS) --out $(CURDIR)/build/signoff/spe_top_eco \
 	  > $(CURDIR)/build/signoff-spe_top_eco.log 2>&1; \

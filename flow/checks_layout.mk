@@ -31,6 +31,25 @@ clock-report: $(foreach level,$(LEVELS),$(call stage_target,$(CLOCK_STAGE))-$(le
 	  env $(call clock_env,$(level),$(corner)) $(OPENROAD) flow/scripts/clock_report.tcl || status=1;)) \
 	exit $$status
 
+# The same on the late change's layouts: the changed lane, the eigen partition and the top
+# with four changed lanes, each level's final database with the changed lane's views
+.PHONY: clock-report-eco flat-timing-eco
+ECO_TARGETS_DIR := build/targets/eco
+clock_eco_env = $(call level_env,$(1)) CORNER=$(2) MODE=func CLOCK_STAGE=final REPORT_DIR=$(ECO_TARGETS_DIR) \
+  CLOCK_OFFSET_PS=$(CLOCK_OFFSET_PS) $(3)
+
+clock-report-eco:
+	mkdir -p $(ECO_TARGETS_DIR)
+	rm -f $(ECO_TARGETS_DIR)/clock_*.txt
+	status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),\
+	  env $(call clock_eco_env,spe_lane,$(corner),CLOCK_ODB=build/spe_lane_eco/final.odb) \
+	    $(OPENROAD) flow/scripts/clock_report.tcl || status=1; \
+	  env $(call clock_eco_env,spe_eigen,$(corner)) $(OPENROAD) flow/scripts/clock_report.tcl || status=1; \
+	  env $(call clock_eco_env,spe_top,$(corner),CLOCK_ODB=build/spe_top_eco/final.odb \
+	    BLOCK_DIRS="build/spe_lane_eco build/spe_eigen") $(OPENROAD) flow/scripts/clock_report.tcl || status=1;) \
+	exit $$status
+
 # Flat timing across both levels
 # The netlists and parasitics are those that each level's sign-off run writes. {level},
 # {corner} (slow, fast) and {process} (SS, FF) are filled in by the script. For a trial
@@ -54,3 +73,9 @@ $(TARGETS_DIR)/%.placed.v: build/%/placed.odb
 	@mkdir -p $(TARGETS_DIR)
 	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' $< $@ > $@.tcl
 	$(OPENROAD) $@.tcl
+
+# Flat timing on the late change's layouts, from the sign-off runs of the changed lane, of
+# the eigen partition judged from the patched copy and of the top with four changed lanes
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing TARGETS_DIR=$(ECO_TARGETS_DIR) \
+	  FLAT_NETLIST='build/signoff/{level}_eco/layout/final.v' FLAT_SPEF='build/signoff/{level}_eco/parasitics/{process}.spef'

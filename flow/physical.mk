@@ -48,11 +48,27 @@ spe_top_ROUTE_END_ITER := 9
 # (runs/route-6.rst), so they stay off until a run has ended and been judged. The top's
 # first clean route (top-r9) read setup -18.3 ps and hold -19.1 ps once extracted, and mode 3
 # on its routed database gave +3.1 ps and -4.5 ps (trial top-eco3-1, runs/route-10.rst).
+# Delay buffers at partitions' clock pins on the routed top (flow/clock_pins.py): the clock
+# report on top-r10c read u_lane1's and u_lane2's registers 39.6 and 42.5 ps before the top's
+# register mean at the slow corner, against 30 ps (run clock-r10c), and u_lane3 and u_eigen
+# 20.0 and 26.4 ps after it, so those two pins take about 35 ps. A BUFx4 of the regular
+# threshold voltage gave 34 ps at u_lane2's pin on placement estimates. The stage stays out
+# of the flow (no pins named) until a run of it ends clean: runs clock-pins-1 to -4
+# (runs/route-14.rst). Naming them here, spe_top_CLOCK_PINS := u_lane1 u_lane2, puts it
+# between route-spe_top and eco-spe_top.
+spe_top_CLOCK_PINS :=
+CLOCK_PIN_DELAY_PS := 35
+CLOCK_PIN_CELLS := BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+
 spe_lane_ECO := 3
 spe_eigen_ECO := 3
 spe_top_ECO := 3
 ECO_HOLD_MARGIN_PS := 5
 ECO_SETUP_MARGIN_PS := 3
+# Flat timing read the worst path from a lane's output into the top's ingress bus 9.4 ps
+# worse than the top's own timing on the lane's Liberty view (run flat-r10c: -6.2 against
+# +3.2 ps), so the top's swaps keep 12 ps of setup.
+spe_top_ECO_SETUP_MARGIN_PS := 12
 # The late change's ECO times the lane on global routes and repairs hold with the margin
 # that the lane-r8 layout had at global routing. With the grt stage's newer 25 ps, 7,267
 # endpoints of the edited lane fell short.

@@ -42,7 +42,7 @@ name = "spe_eigen"
 lef = "../spe_eigen/views/spe_eigen.lef"
 gds = "../spe_eigen/final.gds"
 lib = { slow = "../spe_eigen/views/spe_eigen_slow.lib", typical = "../spe_eigen/views/spe_eigen_typical.lib", fast = "../spe_eigen/views/spe_eigen_fast.lib" }
-report = "../signoff/spe_eigen/report.json"
+report = "../signoff/spe_eigen_eco/report.json"
 
 [[macro]]
 name = "fakeram_256x128"

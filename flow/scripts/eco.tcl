@@ -40,21 +40,25 @@ proc read_extracted {database} {
   file delete $spef
 }
 
+# The routed database, or at the top the one with delay buffers at partitions' clock pins
+# (flow/clock_pins.py)
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "routed"}]
+
 if {!$::env(ECO)} {
-  read_db $build_dir/routed.odb
+  read_db $build_dir/$source_stage.odb
   puts "eco: off for $level, routed database kept"
   report_summary eco [dict create changed_nets 0]
   save_stage eco
   exit
 }
 
-load_stage routed
+load_stage $source_stage
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-read_extracted $build_dir/routed.odb
+read_extracted $build_dir/$source_stage.odb
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps (extracted)" $setup_before $hold_before]
