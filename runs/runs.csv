@@ -175,3 +175,15 @@ so-lane-eco-r12,spe_lane,eco-gain-7 final layout; whole signoff run from the pat
 top-eco-2,spe_top,top-r10c final layout with the eco-gain-7 lane views (45 cells swapped),final (the top's own SPEF; wires unchanged),1.2,,0.8,0,0,,,eco-gain-7.rst
 flat-eco1,spe_top,so-lane-eco-r12 + so-eigen-r7 + so-top-eco-r1 netlists and parasitics,flat timing (func slow setup; func fast hold),-7.0,-0.0543,-0.3,,,,,eco-gain-7.rst
 so-top-eco-r1,spe_top,top-eco-2 final layout; whole signoff run from the patched copy (-j 8; --record),sign-off (SIGNOFF FAIL on levels only: so-eigen-r7 out of date in the patched copy; 28 checks pass),3.3,,0.8,0,0,4539,,eco-gain-7.rst
+so-eigen-eco-r1,spe_eigen,eigen-r7 final layout judged from the patched copy (signoff/spe_eigen_eco.toml; -j 8; --record),sign-off (SIGNOFF PASS; 27 checks),4.5,0,6.8,0,0,7349,,route-14.rst
+flat-r10c2,spe_top,so-lane-r12b + so-eigen-r7 + so-top-r10c netlists and parasitics; clock gates' SE at 0 in shift,flat timing (func slow setup; fast hold; shift slow passes; shift fast hold -2.0),-6.2,-0.0125,-0.7,,,,,route-14.rst
+top-eco12-1,spe_top,top-r10 routed database through the ECO stage with 12 ps of setup margin (trial outside make),final (own extraction; flat func slow setup +0.5 ps and hold +14.6 ps with the partitions' sign-off parasitics),3.6,,0.8,0,0,4539,,route-14.rst
+clock-pins-1,spe_top,top-r10 routed database with delay buffers at u_lane1/clk and u_lane2/clk (31 nets freed),pins stage (router stopped at 30% of its first pass: DRT-1231 at an untouched register pin),,,,,,,,route-14.rst
+clock-pins-2,spe_top,as clock-pins-1 with the buffers on free row stretches (4 clock nets to route),pins stage (router stopped at 30%: the same DRT-1231),,,,,,,,route-14.rst
+clock-pins-3,spe_top,as clock-pins-2 with 95 nets near that pin freed; one router step (outside make),pins stage (first pass ended: 1254 markers; 318 on routed nets),,,,,,,,route-14.rst
+flat-eco2,spe_top,so-lane-eco-r12 + so-eigen-eco-r1 + so-top-eco-r2 netlists and parasitics; clock gates' SE at 0 in shift,flat timing (func slow setup; fast hold; shift slow passes; shift fast hold -0.3),-7.0,-0.0543,-0.3,,,,,route-14.rst
+clock-eco1,spe_top,eco-gain-7 lane + eigen-r7 + top-eco-2 final layouts (make clock-report-eco),clock report (fast passes; slow fails at u_lane3 +33.5 ps: the changed lane's tree is 13.4 ps slower),,,,,,,,route-14.rst
+so-top-eco-r2,spe_top,top-eco-2 final layout; whole signoff run from the patched copy with so-eigen-eco-r1 (-j 8; --record),sign-off (SIGNOFF FAIL on levels only: its pending row no longer failed; every item passed),3.3,,0.8,0,0,4539,,route-14.rst
+clock-pins-4,spe_top,as clock-pins-3 with all five router steps (outside make; 7 threads),pins stage (markers 1254 -> 975 -> 25 -> 4 -> 4: four M2 spacing markers on gated clock nets left; stage stopped),,,,,,,,route-14.rst
+clock-pins-4t,spe_top,clock-pins-4's database (4 router markers left) through the ECO stage (12 ps setup margin) and the final step (trial outside make),clock report with clock-r10c's partition reports (PASS at slow and fast: offsets -17.9 to +22.9 ps at slow),3.6,,0.8,,4,,,route-14.rst
+so-top-eco-r3,spe_top,top-eco-2 final layout; whole signoff run from the patched copy with so-lane-eco-r12 and so-eigen-eco-r1 (-j 8; --record),sign-off (SIGNOFF PASS; 29 checks),3.3,,0.8,0,0,4539,,route-14.rst

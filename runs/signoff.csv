@@ -16,6 +16,23 @@ spe_eigen,setup_slack_ns,0.004542
 spe_eigen,synth_cells,46418
 spe_eigen,timed_endpoints,26442
 spe_eigen,wire_length_um,275968
+spe_eigen_eco,bench_decomposition_cycles,44438
+spe_eigen_eco,bench_latency_cycles,135
+spe_eigen_eco,bench_vector_interval_cycles,147
+spe_eigen_eco,bench_workload_end_ns,137395
+spe_eigen_eco,bench_workload_start_ns,2697
+spe_eigen_eco,cell_area_um2,7349.19
+spe_eigen_eco,core_area_um2,18321.8
+spe_eigen_eco,die_area_um2,18929.9
+spe_eigen_eco,excepted_endpoints,0
+spe_eigen_eco,exceptions,2
+spe_eigen_eco,hold_slack_ns,0.006753
+spe_eigen_eco,period_ns,1.017
+spe_eigen_eco,power_mw,35.2428
+spe_eigen_eco,setup_slack_ns,0.004542
+spe_eigen_eco,synth_cells,46418
+spe_eigen_eco,timed_endpoints,26442
+spe_eigen_eco,wire_length_um,275968
 spe_lane,bench_decomposition_cycles,44438
 spe_lane,bench_latency_cycles,136
 spe_lane,bench_vector_interval_cycles,147

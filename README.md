@@ -36,36 +36,44 @@ endpoints, no cell moved and no wire changed (so-top-r10 had missed setup
 by 20.7 ps behind `egr_ready`, whose capture clock came 122 ps before the
 port budget's reference, and hold by 2.6 ps).
 
-**The changed lane (the late change) is signed off as well**: run
-eco-gain-7 took the ECO's route through its repair stage under make (3
-rounds, the whole-layout check's two-net violations 35, 15, 5, 3) and its
-final step (setup +2.6 ps, hold +5.6 ps, 7,910 of 7,910 cone ends proved
-equal to the patched synthesis), and its whole run from the patched copy
-says SIGNOFF PASS (run so-lane-eco-r12, 28 checks, routing clean, pins and
-outline frozen, `runs/eco-gain-7.rst`).
+**The late change is signed off at both levels**: the changed lane (run
+eco-gain-7, whole run so-lane-eco-r12: SIGNOFF PASS, 28 checks, setup
++2.6 ps, hold +5.6 ps, routing clean, pins and outline frozen,
+`runs/eco-gain-7.rst`) and the top with four changed lanes (run top-eco-2
+on top-r10c with the changed lane's views, whole run so-top-eco-r3 from
+the patched copy: SIGNOFF PASS, 29 checks, setup +3.3 ps, hold +0.8 ps,
+port-register skew 46.6 ps, drop 0.61%, 197.4 mW, DRC, LVS and routing
+clean, logic, placement, clock tree and wires frozen against top-r10c,
+`runs/route-14.rst`). Its check `levels` reads the eigen partition's run
+from the patched copy (so-eigen-eco-r1, SIGNOFF PASS, 27 checks), since
+the top bench that judges every level reads the lanes' RTL.
 
 Not yet met: the project's own checks across the levels. Flat timing on
-the signed-off layouts (run flat-r10c) misses setup by 6.2 ps on a path
-from `u_lane3` into the top, which the top's sign-off times on the lane's
-Liberty view, and hold by 0.7 ps (func) and 0.3 ps (shift) at the fast
-corner; the clock report (run clock-r10c) puts u_lane1's and u_lane2's
-registers 39.6 and 42.5 ps before the top's mean at the slow corner,
-against 30 ps, because their clock pins hang on the top's tree 62.6 ps
-apart from the other partitions'. The top's scan shift simulation passes
-on top-r10c (24 chains, 267 clock gates), and on the changed lane and the
-top with four changed lanes, with the chain lengths read from the changed
-database (1,784 flops a lane chain); flat timing on the changed layouts
-(run flat-eco1) misses on the same paths (setup -7.0 ps, hold -0.3 ps).
-The top with four changed lanes (run top-eco-2) passes 28 checks of its
-whole run so-top-eco-r1 (setup +3.3 ps, hold +0.8 ps, port skew 46.6 ps,
-drop 0.61%, 197.4 mW, DRC, LVS and routing clean) and fails `levels`:
-the eigen partition's report (so-eigen-r7) was made with the frozen lane
-RTL, which the top bench that judges every level reads, so it counts as
-out of date in the patched copy; the eigen partition needs its own run
-from the copy, and the top with changed lanes is not signed off.
-Release 1.0 has not been made: its clean `make signoff` run
-rebuilds every level, the ECO included, and the top alone took about 6 h
-from placement to route for top-r10.
+the signed-off layouts (run flat-r10c2) misses setup by 6.2 ps at the slow
+corner on a path from `u_lane3` into the top, which the top's sign-off
+times on the lane's Liberty view at +3.2 ps, and hold by 0.7 ps (func) and
+2.0 ps (shift) at the fast corner on the input `ing_data[93]`; in shift
+mode the flat run now times the gated registers too (57,452 endpoints were
+unconstrained in flat-r10c). The top's timing ECO now keeps 12 ps of
+setup, which took flat setup to +0.5 ps on the trial top-eco12-1 (the
+top's own extraction); the top has not been signed off with it. The clock
+report (run clock-r10c) puts u_lane1's and u_lane2's registers 39.6 and
+42.5 ps before the top's mean at the slow corner, against 30 ps, because
+their clock pins hang on the top's tree 62.6 ps apart from the other
+partitions'; a stage that puts delay buffers at those two pins on the
+routed top (`flow/clock_pins.py`) ended its best run with four router
+markers and is out of the flow until a run ends clean (runs clock-pins-1
+to -4); as a trial, that run's database passes the top's clock report at
+both corners (-17.9 to +22.9 ps at the slow, run clock-pins-4t). On the changed layouts flat timing
+(run flat-eco2) misses setup by 7.0 ps on the same path class and hold by
+0.3 ps at the fast corner into `u_eigen/cov_word[103]`, and the clock
+report (run clock-eco1) passes at the fast corner and fails at the slow
+at u_lane3, +33.5 ps, since the changed lane's own tree is 13.4 ps
+slower. The scan shift simulation passes on top-r10c (24 chains, 267
+clock gates), on the changed lane and on the top with four changed lanes.
+Release 1.0 has not been made: its clean `make signoff` run rebuilds
+every level, the ECO included, and the top alone took about 6 h from
+placement to route for top-r10.
 
 Both signed-off partitions were built before these flow changes and those
 of a60cf7f (`cts.tcl`, `scan.tcl`, `place.tcl`). The changes act at the
@@ -75,6 +83,17 @@ placement on as out of date; the top is built on their views with
 `BLOCK_VIEWS_READY=1`.
 
 The latest changes, each at a cause read in a report:
+- the eigen partition has a configuration for the patched copy
+  (`signoff/spe_eigen_eco.toml`), which the top with four changed lanes
+  reads for `levels` (so-top-eco-r1 failed there); `make signoff` now also
+  runs the late change's three configurations and the own checks on its
+  layouts (`make clock-report-eco`, `flat-timing-eco`); the flat timing
+  gives every clock gate's SE pin the case value 0 in shift mode, since
+  OpenSTA passes no edge through a gate with SE at 1 (flat-r10c); the
+  top's timing ECO keeps 12 ps of setup (flat-r10c: a lane-to-top path
+  9.4 ps worse flat than on the lane's view); the stage `pins-spe_top`
+  for delay buffers at partitions' clock pins is written but off
+  (`runs/route-14.rst`);
 - the timing ECO stage's mode 3 swaps clock buffers (`flow/scripts/clock_swap.tcl`)
   where a setup or hold miss has no data-path swap left, since the top's
   egress port registers missed setup through seven SLVT cells with their
@@ -145,7 +164,9 @@ and top-r10's clock-tree and global-route stages in `runs/route-11.rst`,
 top-r10's route, so-top-r10, flat-r10 and clock-r10 in `runs/route-12.rst`,
 eco-gain-6 in `runs/eco-gain-6.rst`, top-r10c, so-top-r10c, flat-r10c
 and clock-r10c in `runs/route-13.rst`, eco-gain-7, so-lane-eco-r12 and
-top-eco-2 in `runs/eco-gain-7.rst`. The
+top-eco-2 in `runs/eco-gain-7.rst`, so-eigen-eco-r1, so-top-eco-r3,
+flat-r10c2, top-eco12-1, the clock-pins runs and the own checks on the
+changed layouts in `runs/route-14.rst`. The
 README, pending list and run records are at the commit that carries them.
 
 ![Routed top level (run top-r10c), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
@@ -168,7 +189,8 @@ Closed:
   lane-r12b;
 - the late change's specification, model, RTL patch and tests, with its
   design review (`eco/`, `make eco-test`), and its ECO on the signed-off
-  lane, which signs off (so-lane-eco-r12);
+  lane, which signs off (so-lane-eco-r12), with the top with four changed
+  lanes (so-top-eco-r3, on so-eigen-eco-r1);
 - the hand-off views target (`make handoff-before`, `handoff-after`) and
   the integration notes;
 - the surviving mutants of so-lane-r8 and so-eigen-r6b, examined one by one
@@ -179,17 +201,18 @@ Closed:
 Open (each in `signoff/pending`):
 - the top's buses run on M6 in the band below the lanes, not over them on
   the reserved tracks as planned; its hold margin is +0.8 ps;
-- flat timing on the final layouts (run flat-r10c on top-r10c: setup
+- flat timing on the final layouts (run flat-r10c2 on top-r10c: setup
   -6.2 ps at the slow corner from `u_lane3/vin_ready` into the top, hold
-  -0.7 ps in func and -0.3 ps in shift at the fast) and the clock report
-  (run clock-r10c: u_lane1's and u_lane2's registers sit 39.6 and 42.5 ps
+  -0.7 ps in func and -2.0 ps in shift at the fast; the top's 12 ps setup
+  margin is not yet in a signed-off top) and the clock report (run
+  clock-r10c: u_lane1's and u_lane2's registers sit 39.6 and 42.5 ps
   before the top's mean at the slow corner and 34.1 and 34.7 ps at the
-  fast, against 30 ps; the partitions' clock pins spread over 62.6 ps,
-  which only the clock tree can mend);
+  fast, against 30 ps; the delay-buffer stage at their pins left four
+  router markers in its best run, clock-pins-4, whose database passes the
+  clock report as a trial);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
-- the top with four changed lanes (run top-eco-2; so-top-eco-r1 fails only `levels`, above), flat
-  timing, the clock report, the scan shift and four-state simulations on
-  the changed layouts, and release 1.0;
+- flat timing and the clock report on the changed layouts (above), and
+  release 1.0;
 - eight mutant survivors that only the unit benches catch, which sign-off
   does not run;
 - CI's three stage speed-ups (`runs/ci-time.rst`), held back until the next
@@ -208,8 +231,8 @@ top rest on the partitions' abstracts and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top +3.2 ps; changed lane +2.6 ps; flat -6.2 ps | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12, flat-r10c |
-| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top +0.8 ps; changed lane +5.6 ps; flat -0.7 ps (fast corner) | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top +3.2 ps; changed lane +2.6 ps, top with changed lanes +3.3 ps; flat -6.2 ps | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12, so-top-eco-r3, flat-r10c2 |
+| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top +0.8 ps; changed lane +5.6 ps, top with changed lanes +0.8 ps; flat -0.7 ps (func) and -2.0 ps (shift) at the fast corner | same |
 | port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 46.6 ps (slow); changed lane 33.4 ps | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12 |
 | clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 47.9 ps; changed lane 29.6 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
@@ -259,7 +282,11 @@ shift and four-state simulations), Python 3 and KLayout.
 The own checks outside CI are `make scan-sim`, `make xcheck`,
 `make targets-LEVEL`, `make clock-report`, `make flat-timing` and
 `make check-floorplan`; `make signoff` builds every level to GDS, runs
-`signoff run` on each and then these checks. `make eco-test` applies the
+`signoff run` on each and then these checks, then the late change's ECO
+with `signoff run` on its three configurations (`spe_lane_eco`,
+`spe_eigen_eco`, `spe_top_eco`, from the patched copy) and the same own
+checks on its layouts (`make clock-report-eco`, `flat-timing-eco`,
+`scan-sim-spe_lane_eco`, `scan-sim-spe_top_eco`, `eco-xcheck`). `make eco-test` applies the
 late change's patches in `eco/` to a copy under `build/eco/` and runs its
 case check, the lane unit bench, the four-state check, and the top bench
 with coverage and mutants on the changed RTL.
