@@ -10,8 +10,9 @@
 #   make gds                every level to GDS
 #   make signoff            every level to GDS, the sign-off command on each, and the own checks,
 #                           then the same for the late change's layouts
-#   make targets-LEVEL clock-report flat-timing scan-sim xcheck   the own checks, one by one
-#   make clock-report-eco flat-timing-eco   the same on the late change's layouts
+#   make targets-LEVEL scan-enable clock-report flat-timing scan-sim xcheck   the own checks, one by one
+#   make targets-spe_lane_eco targets-spe_top_eco scan-enable-eco clock-report-eco flat-timing-eco
+#                           the same on the late change's layouts
 #   make ci-flow            the lane through global placement, with the flow's checks
 #   make ci-early           signoff --early on every level (early-LEVEL for one)
 #   make check-floorplan    floorplan and scan targets on the placed levels
@@ -269,6 +270,7 @@ handoff-before handoff-after: handoff-%: $(addprefix handoff-%-,$(LEVELS))
 ci-flow: GPL_TIMING_DRIVEN = 0
 ci-flow: gplace-spe_lane
 	openroad -python -no_splash -exit flow/check_floorplan.py spe_lane build/spe_lane/gplace.odb
+	$(call scan_enable_check,spe_lane,build/spe_lane/gplace.odb)
 
 # Each level is judged early on the furthest database that CI builds: the lane's global
 # placement, the other levels' netlists. The lane's run comes last on CI's longest path, so
@@ -293,10 +295,10 @@ ci-early: $(addprefix early-,$(LEVELS))
 # 'levels' reads their runs. Each run's verdict is kept, and make fails at the end if any
 # level or own check failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS ?= check-floorplan $(addprefix targets-,$(LEVELS)) clock-report flat-timing scan-sim xcheck
+OWN_CHECKS ?= check-floorplan $(addprefix targets-,$(LEVELS)) scan-enable clock-report flat-timing scan-sim xcheck
 # The late change's configurations and the own checks on its layouts follow.
 ECO_SIGNOFF ?= signoff-spe_lane_eco signoff-spe_eigen_eco signoff-spe_top_eco
-ECO_CHECKS ?= clock-report-eco flat-timing-eco scan-sim-spe_lane_eco scan-sim-spe_top_eco eco-xcheck
+ECO_CHECKS ?= targets-spe_lane_eco targets-spe_top_eco scan-enable-eco clock-report-eco flat-timing-eco scan-sim-spe_lane_eco scan-sim-spe_top_eco eco-xcheck
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 $(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff-$*.log 2>&1; \

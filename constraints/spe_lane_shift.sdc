@@ -1,8 +1,8 @@
 # spe_lane in scan shift mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
-# Scan enable is held high while the tester shifts.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case value here. The tester switches it between shift and capture
+# cycles, and its budget below is timed to every SE pin and clock gate's test enable.
 
 # Tester clock
 create_clock -name clk -period 10000 [get_ports clk]

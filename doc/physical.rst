@@ -132,7 +132,8 @@ Clocking
 
 ``clk`` (1017 ps) reaches every level, and ``hclk`` (4069 ps) only the top's
 AHB side. The two are asynchronous. In shift mode both run at 10 ns and
-``scan_en`` is held at 1. The partitions see only ``clk`` and build their own
+``scan_en`` switches between shift and capture cycles, so it is timed to every
+scan enable and clock gate at that period. The partitions see only ``clk`` and build their own
 trees. The top's tree is to feed each partition's clock pin early by that
 partition's insertion delay, so that flops at both levels see about the
 same arrival, and the SRAM clock pins hang on the register tree.

@@ -121,8 +121,8 @@ Clocks and modes
 ``clk`` runs the core at 1017 ps and ``hclk`` the AHB slave at 4069 ps. The
 two are asynchronous, and the only crossings are the bridge's
 request/acknowledge handshake, its held address and data, and the reset
-flags. In scan shift mode ``scan_en`` is 1 and both clocks run at 10 ns from
-the tester. The modes are named ``func`` and ``shift`` in the constraints and
+flags. In scan shift mode both clocks run at 10 ns from the tester, and
+``scan_en`` is 1 while the chains shift and 0 in capture cycles. The modes are named ``func`` and ``shift`` in the constraints and
 the sign-off configuration.
 
 Every partition pin is registered and every partition has its own clock

@@ -15,6 +15,11 @@ $(addprefix targets-,$(LEVELS)): targets-%: floorplan-% $(call stage_target,$(TA
 	openroad -python -no_splash -exit flow/check_targets.py floorplan $* build/$*/floorplan.odb || status=1; \
 	exit $$status
 
+# The late change's layouts keep their levels' floorplans, so only their SLVT share is counted.
+.PHONY: targets-spe_lane_eco targets-spe_top_eco
+targets-spe_lane_eco targets-spe_top_eco: targets-%_eco: layout-%_eco
+	openroad -python -no_splash -exit flow/check_targets.py slvt $* build/$*_eco/final.odb
+
 # Clock latency and skew
 # Partitions run first at each corner, because the top adds their insertion delay to its
 # arrival at their clock pins. CLOCK_STAGE=final extracts parasitics, cts estimates them.
@@ -79,3 +84,23 @@ $(TARGETS_DIR)/%.placed.v: build/%/placed.odb
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing TARGETS_DIR=$(ECO_TARGETS_DIR) \
 	  FLAT_NETLIST='build/signoff/{level}_eco/layout/final.v' FLAT_SPEF='build/signoff/{level}_eco/parasitics/{process}.spef'
+
+# Scan enable paths in shift mode
+# Every SE pin, clock gate test enable and partition scan_en pin must be timed from the
+# scan_en port at the slow and fast corners. SCAN_ENABLE_STAGE=gplace checks a level
+# before its final database exists.
+SCAN_ENABLE_STAGE ?= final
+scan_enable_check = env $(call level_env,$(1)) SCAN_ENABLE_ODB=$(2) $(3) $(OPENROAD) flow/scripts/scan_enable_check.tcl
+.PHONY: scan-enable $(addprefix scan-enable-,$(LEVELS)) scan-enable-eco
+
+$(addprefix scan-enable-,$(LEVELS)): scan-enable-%: $(call stage_target,$(SCAN_ENABLE_STAGE))-%
+	$(call scan_enable_check,$*,build/$*/$(SCAN_ENABLE_STAGE).odb)
+
+scan-enable:
+	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory scan-enable-$$level || status=1; done; exit $$status
+
+scan-enable-eco:
+	status=0; \
+	$(call scan_enable_check,spe_lane,build/spe_lane_eco/final.odb) || status=1; \
+	$(call scan_enable_check,spe_top,build/spe_top_eco/final.odb,BLOCK_DIRS="build/spe_lane_eco build/spe_eigen") || status=1; \
+	exit $$status
