@@ -300,10 +300,11 @@ Refresh scheduling
 ------------------
 
 With ``CTRL.SCHED_ENABLE`` set, the scheduler walks the users round-robin
-(after the last one served) and takes the next user that is enabled and has
-data. A user has data once one of its vectors has been sent to its lane since
-the user was last enabled or steered (the flag is set when the lane takes the
-vector's fourth beat). For that user it:
+(after the last one served, and from user 0 after a core reset) and takes the
+next user that is enabled and has data. A user has data once one of its
+vectors has been sent to its lane since the user was last enabled or steered
+(the flag is set when the lane takes the vector's fourth beat). For that user
+it:
 
 1. asks the owning lane for the slot's 64 covariance words and streams them
    into the eigen partition,
@@ -426,9 +427,10 @@ transfer gets ERROR.
 Register map
 ~~~~~~~~~~~~
 
-Addresses are byte addresses. Reserved addresses below 0x1400 read as zero
-and ignore writes, with OKAY. Addresses from 0x1400 up read as zero and
-ignore writes as well.
+Addresses are byte addresses. Bits outside a register's fields read as zero
+and ignore writes, in the lane registers as well. Reserved addresses below
+0x1400 read as zero and ignore writes, with OKAY. Addresses from 0x1400 up
+read as zero and ignore writes as well.
 
 ====================== ================== ======== =========== =======================================
 Address                Name               Access   Reset       Fields
@@ -477,10 +479,9 @@ Word       Name               Access Reset   Fields
 others     reserved           RO     0       read as zero, writes ignored
 ========== ================== ====== ======= ============================================
 
-``SLOT_CLEAR`` reads as zero. A ``GAIN`` write takes ``cfg_wdata[11:0]`` and
-ignores the upper 20 bits, which read as zero. In a version 1 lane the
-``GAIN`` words are reserved. Words 0x10 to 0x3F and 0x60 to 0xFF are kept
-free for later lane registers.
+``SLOT_CLEAR`` reads as zero. In a version 1 lane the ``GAIN`` words are
+reserved. Words 0x10 to 0x3F and 0x60 to 0xFF are kept free for later lane
+registers.
 
 Test
 ----
