@@ -26,7 +26,8 @@ tester.
 Each reset is synchronized in its own domain (asynchronous assertion,
 synchronous release) and then passed through two more plain flops, so the
 logic sees a reset that both asserts and releases on a clock edge. Both
-clocks must run while either reset is asserted.
+clocks must run while either reset is asserted. While neither reset is
+asserted, ``hclk`` may stop between AHB transfers.
 
 =========== ============================ =====================================
 Reset       Minimum assertion            Cleared
@@ -51,7 +52,8 @@ without acknowledging it).
 A core reset alone clears the core logic. The AHB side keeps running and
 answers every access with an ERROR response from the time it sees the core
 reset (at most three ``hclk`` cycles after ``rst_n`` falls) until the core
-logic has left reset. An access pending in the bridge when the core reset
+logic has left reset, which the AHB side sees at most four ``hclk`` cycles
+after ``rst_n`` rises. An access pending in the bridge when the core reset
 arrives ends with ERROR, and is either performed completely or not at all.
 
 An AHB reset alone clears the AHB side. The core keeps running on its last
