@@ -345,10 +345,11 @@ Throughput
 The update engine sets the pace. A new vector can be taken once the update of
 the previous one has selected its last element (step 138), and its update
 starts when the previous one is done (step 147). Back to back, the lane takes
-a vector every 151 cycles. A readout on the SRAM of the next update delays
-that update by the length of the readout. In the unit bench's throughput run,
-24 vectors with write-back bursts and two readouts came in at a mean interval
-of 150.8 cycles, the longest 235 cycles, within the specification's 256.
+a vector every 147 cycles, as the top-level testbench's run ``workload``
+measures. A readout on the SRAM of the next update delays that update by the
+length of the readout. In the unit bench's throughput run, 24 vectors with
+write-back bursts and two readouts came in at a mean interval of 150.8
+cycles, the longest 235 cycles, within the specification's 256.
 
 Clock gating
 ------------

@@ -433,9 +433,10 @@ beat                                              to 1 (lane 3)
 ================================================= ============= ========
 
 Each figure counts ``clk`` edges between the two handshakes, with the lane
-idle and ``egr_ready`` high (unit bench run ``latency``). With the lane's 112
-cycles this gives 123 cycles from the last ingress beat to the last egress
-beat for a vector of lane 0, against the specification's 144.
+idle and ``egr_ready`` high (unit bench run ``latency``). With the lanes of
+version 2 (114 cycles), an idle vector of lane 0 takes 126 cycles from the
+last ingress beat to the last egress beat, down to 123 for lane 3, against
+the specification's 144 (top-level testbench, run ``latency``).
 
 Clock domain crossings
 ----------------------
