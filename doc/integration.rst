@@ -120,16 +120,17 @@ database, DEF, netlist and SPEF to ``build/spe_top_eco/``, and merges the
 changed lane's GDS with the top's by cell name. What changes is therefore
 the lanes' abstract, Liberty and GDS and the threshold voltage of some top
 cells, and ``signoff/spe_top_eco.toml`` holds everything else to the
-signed-off top in its frozen table. So far the stage has run only on
-stand-in layouts (run top-eco-1).
+signed-off top in its frozen table. On top-r10c with the views of the
+changed lane eco-gain-7, the stage swapped 45 cells and ended at a setup
+slack of +1.2 ps and a hold slack of +0.8 ps on the top's own extraction
+(run top-eco-2), and the result signs off (run so-top-eco-r3).
 
-So far the target has been run with ``LAYOUTS_READY=1`` on the lane-r8,
-eigen-r6 and top-r6d layouts. The partitions' LEF and Liberty came out
-identical to the views that the flow had written for the top from the same
-layouts. The top-r6d layout was built on earlier partition views, so its
-views show that the target works and do not describe a consistent top.
-The after half has run only on copies of these layouts in the ECO's
-folders, and has not yet seen a changed lane.
+``make handoff-after`` has written the views of the layouts after the
+change (eco-gain-7, eigen-r7 and top-eco-2), 27 files with their
+``MANIFEST``. ``make handoff-before`` has no recorded run on the
+signed-off layouts (lane-r12b, eigen-r7 and top-r10c). Its last run, on
+earlier layouts, gave partition LEF and Liberty identical to the views that
+the flow had written for the top.
 
 How the top uses the partitions
 -------------------------------
@@ -224,22 +225,23 @@ and fast corners. Each Liberty view carries the insertion delay as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, and
 the top's clock-tree stage aims at their midpoint.
 
-=========== ======== ============================ ============================
-Partition   Corner   Insertion delay, rise        Midpoint
-=========== ======== ============================ ============================
-spe_lane    slow     263.9 to 420.6 ps            342.2 ps
-spe_lane    typical  200.6 to 312.7 ps            256.7 ps
-spe_lane    fast     165.4 to 252.3 ps            208.8 ps
-spe_eigen   slow     337.9 to 435.6 ps            386.7 ps
-spe_eigen   typical  254.5 to 324.5 ps            289.5 ps
-spe_eigen   fast     207.3 to 262.5 ps            234.9 ps
-=========== ======== ============================ ============================
+On the signed-off layouts the registers of a lane see the clock on
+average 322.2 ps after its ``clk`` pin at the slow corner and 193.8 ps at
+the fast, and those of the eigen partition 369.4 ps after it at the slow
+corner (run clock-r10c, on lane-r12b, eigen-r7 and top-r10c). The changed
+lane's registers see it 13.4 ps later than those of lane-r12b at the slow
+corner (run clock-eco1). These delays move with every layout of a
+partition, so a top must be balanced to the views that it is timed with.
 
-These figures are read from the views of the lane-r8 and eigen-r6 layouts.
-They move with every layout of a partition, so a top must be balanced to
-the views that it is timed with. On the top-r6 layout the partitions'
-registers still saw the clock 82 to 222 ps ahead of the top's at the slow
-corner (run clock-final-1), which is listed as an open item.
+On the signed-off top (top-r10c) the partitions' registers see the clock
+from 42.5 ps before (``u_lane2``) to 26.4 ps after (``u_eigen``) the top's
+register mean at the slow corner, and ``u_lane1`` and ``u_lane2`` 34.1 and
+34.7 ps before it at the fast (run clock-r10c). On the top with four
+changed lanes (top-eco-2) they range from 29.1 ps before (``u_lane2``) to
+33.5 ps after (``u_lane3``) at the slow corner, and from 25.6 ps before to
+17.2 ps after at the fast (run clock-eco1). Both tops therefore miss the
+30 ps, top-r10c at both corners and top-eco-2 at the slow corner, which is
+listed as an open item.
 
 The top is used in the die in the same way. Its budgets count from the
 mean arrival at its own registers, and its Liberty view carries the
