@@ -209,8 +209,8 @@ output registers, which see the clock ahead of the registers' mean, so
 they have 100 ps less than the other inputs. At the top, ``rst_n`` and
 ``hresetn`` are asynchronous. Their delay to the reset synchronizers is
 bounded to 1.0 ns without clock latency and they have no hold check.
-``scan_in[23]``, ``scan_out[23]`` and ``scan_en`` are timed on ``hclk`` as
-well as ``clk``.
+``scan_in[23]`` and ``scan_out[23]`` (chain 23) are timed on ``hclk`` alone,
+and ``scan_en`` has its budget on both ``clk`` and ``hclk``.
 
 Clock arrival
 -------------
