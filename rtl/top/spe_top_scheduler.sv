@@ -93,7 +93,10 @@ module spe_top_scheduler (
 
   // burst starts
   // A burst starts only when no other burst is in flight and no clear for its
-  // lane is being gathered or waiting, so clears and bursts never overlap.
+  // lane is being gathered or waiting, so clears and bursts never overlap. An
+  // interferer burst that meets such a clear before its first word is looked
+  // up again, because the table write behind the clear may have voided the
+  // job or changed the pairing, enable or steering that the lookup read.
   assign own_start_ok = !clear_gathering && !clear_pending[job_lane] && !burst_active;
   assign burst_start_ok = !clear_gathering && !clear_pending[target_lane] && !burst_active;
 
@@ -194,6 +197,8 @@ module spe_top_scheduler (
           if (burst_send && (word_count == 4'd7)) begin
             walk_user <= walk_user + 5'd1;
             state <= (walk_user == 5'd31) ? DONE : LOOK;
+          end else if ((word_count == 4'd0) && (clear_gathering || clear_pending[target_lane])) begin
+            state <= LOOK;
           end
         end
         default: begin

@@ -57,6 +57,9 @@ module spe_lane (
   int            read_delay;
   logic [31:0]   read_value;
   bit            evw_rest;
+  logic [7:0]    covariance_valid;
+  logic [7:0]    own_valid;
+  logic [7:0]    interferer_valid;
 
   initial begin
     string path;
@@ -206,6 +209,33 @@ module spe_lane (
     end
   end
 
+  // slot state, read as SLOT_STATUS; a clear wins over a set in the same cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      covariance_valid <= 8'd0;
+      own_valid <= 8'd0;
+      interferer_valid <= 8'd0;
+    end else begin
+      logic [7:0] clear_all;
+      logic [7:0] clear_interferer;
+      logic [7:0] covariance_set;
+      logic [7:0] own_set;
+      logic [7:0] interferer_set;
+      clear_all = 8'd0;
+      clear_interferer = 8'd0;
+      if (cfg_valid && cfg_ready && cfg_write && (cfg_addr == 8'h02)) begin
+        clear_all = cfg_wdata[7:0];
+        clear_interferer = cfg_wdata[15:8];
+      end
+      covariance_set = (vin_valid && vin_ready && vin_last) ? (8'd1 << vin_slot) : 8'd0;
+      own_set = (evw_valid && evw_ready && evw_last && !evw_word[4]) ? (8'd1 << evw_slot) : 8'd0;
+      interferer_set = (evw_valid && evw_ready && evw_last && evw_word[4]) ? (8'd1 << evw_slot) : 8'd0;
+      covariance_valid <= (covariance_valid | covariance_set) & ~clear_all;
+      own_valid <= (own_valid | own_set) & ~clear_all;
+      interferer_valid <= (interferer_valid | interferer_set) & ~clear_all & ~clear_interferer;
+    end
+  end
+
   // configuration port
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -244,6 +274,7 @@ module spe_lane (
             8'h00: read_value <= 32'h0000_0801;
             8'h01: read_value <= 32'(forget);
             8'h02: read_value <= 32'd0;
+            8'h03: read_value <= {8'd0, interferer_valid, own_valid, covariance_valid};
             default: read_value <= {16'hC0DE, 4'(lane), 4'd0, cfg_addr};
           endcase
         end

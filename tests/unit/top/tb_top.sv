@@ -845,6 +845,199 @@ module tb_top;
     lane_stall_percent = 0;
   endtask
 
+  // Table writes during the interferer walk. User 15 (lane 1, slot 7) has two
+  // partners in each lane. The write is issued a fixed number of hclk cycles
+  // after SCHED_ENABLE is set, and the eigen stand-in's delay sets where in
+  // the walk it lands. The landing cycle is counted from the stand-in's first
+  // covariance word plus its delay (the own burst starts at about 140, the
+  // walk at 171 and the job ends at 370), and the delay is chosen trial by
+  // trial until every cycle from 120 to 400 has been hit, because the hclk to
+  // clk crossing moves the landing by a cycle now and then. The scheduler's
+  // state at the landing is counted as well.
+  typedef enum int {
+    RACE_STEER,
+    RACE_DISABLE,
+    RACE_PAIR,
+    RACE_PARTNER_STEER,
+    RACE_PARTNER_DISABLE
+  } race_t;
+
+  localparam int RACE_USER = 15;
+  localparam int RACE_FIRST = 120;
+  localparam int RACE_LAST = 400;
+  localparam int RACE_SPARE_SLOT = 23;
+  localparam logic [31:0] RACE_ENABLE = ~(32'd1 << RACE_SPARE_SLOT);
+  localparam int SCHED_LOOK = 4;
+  localparam int SCHED_CHECK = 5;
+  localparam int SCHED_BURST = 6;
+
+  int     race_partners [8] = '{2, 6, 9, 14, 17, 22, 25, 30};
+  bit     gathering_before = 1'b0;
+  bit     write_seen;
+  longint write_cycle;
+  int     write_state;
+  int     write_walk_user;
+  bit     write_waiting;
+
+  always @(negedge clk) begin
+    if (dut.clear_gathering && !gathering_before) begin
+      write_seen = 1'b1;
+      write_cycle = cycle;
+      write_state = int'(dut.u_scheduler.state);
+      write_walk_user = int'(dut.u_scheduler.walk_user);
+      write_waiting = (dut.u_scheduler.word_count == 4'd0);
+    end
+    gathering_before = dut.clear_gathering;
+  end
+
+  // The job of user 15 is void after RACE_STEER and RACE_DISABLE, and then no
+  // partner may keep its interferer-valid bit. After the other writes the job
+  // still runs, and only the written partner's old slot must end up clear.
+  task automatic test_walk_race(race_t kind, int partner = 6);
+    logic [31:0] data;
+    logic [31:0] status [4];
+    logic [31:0] voids_before;
+    logic [31:0] jobs_before;
+    bit          job_void;
+    bit          covered [RACE_LAST - RACE_FIRST + 1];
+    int          offset;
+    int          target;
+    int          attempts;
+    int          trial;
+    int          hits [5];
+    string       watched_users;
+    job_void = (kind == RACE_STEER) || (kind == RACE_DISABLE);
+    watched_users = job_void ? "any partner" : $sformatf("partner %0d", partner);
+    set_enable(RACE_ENABLE);
+    foreach (race_partners[index]) begin
+      set_pair(race_partners[index], RACE_USER);
+    end
+    ahb_read(VOID_ADDR, voids_before);
+    ahb_read(COUNT_ADDR, jobs_before);
+    offset = 440;
+    target = RACE_FIRST;
+    attempts = 0;
+    trial = 0;
+    while (target <= RACE_LAST) begin
+      bit          watched;
+      bit          in_walk;
+      int          position;
+      logic [31:0] voids;
+      logic [31:0] jobs;
+
+      // next landing cycle not yet hit
+      if (covered[target - RACE_FIRST]) begin
+        target++;
+        attempts = 0;
+        continue;
+      end
+      if (attempts == 4) begin
+        fail($sformatf("no write landed at cycle %0d of the walk", target));
+        target++;
+        attempts = 0;
+        continue;
+      end
+      attempts++;
+      trial++;
+
+      // clear every partner's interferer bit, then one vector of u
+      set_enable(RACE_ENABLE & ~(32'd1 << RACE_USER));
+      set_enable(RACE_ENABLE);
+      send_vector(RACE_USER);
+      wait_ingress_idle();
+      wait_cycles(40);
+
+      // job with the write at a fixed time after its start
+      eigen_delay = offset - target;
+      ahb_write(CTRL_ADDR, 32'd1);
+      repeat (10) @(negedge hclk);
+      ahb_write(CTRL_ADDR, 32'd0);
+      repeat (100) @(negedge hclk);
+      write_seen = 1'b0;
+      case (kind)
+        RACE_STEER: set_steer(RACE_USER, RACE_USER);
+        RACE_DISABLE: set_enable(RACE_ENABLE & ~(32'd1 << RACE_USER));
+        RACE_PAIR: set_pair(partner, partner);
+        RACE_PARTNER_STEER: set_steer(partner, RACE_SPARE_SLOT);
+        default: set_enable(RACE_ENABLE & ~(32'd1 << partner));
+      endcase
+      if (!write_seen) begin
+        fail("table write not seen in the core");
+      end
+      watched = job_void || (write_walk_user == partner);
+      in_walk = (write_state >= SCHED_LOOK) && (write_state <= SCHED_BURST);
+      if (in_walk && watched && (write_state == SCHED_LOOK)) begin
+        hits[0]++;
+      end else if (in_walk && watched && (write_state == SCHED_CHECK)) begin
+        hits[1]++;
+      end else if (in_walk && watched && write_waiting) begin
+        hits[2]++;
+      end else if (in_walk) begin
+        hits[3]++;
+      end else begin
+        hits[4]++;
+      end
+
+      // slot state after the job and the write
+      do begin
+        ahb_read(STATUS_ADDR, data);
+      end while (data[0]);
+      position = int'(write_cycle - job_log[job_log.size() - 1].first_cov_cycle) - eigen_delay;
+      offset = position + eigen_delay;
+      if ((position >= RACE_FIRST) && (position <= RACE_LAST)) begin
+        covered[position - RACE_FIRST] = 1'b1;
+      end
+      wait_cycles(500);
+      for (int lane = 0; lane < 4; lane++) begin
+        ahb_read(13'h40C + 13'(lane * 13'h400), status[lane]);
+      end
+      foreach (race_partners[index]) begin
+        int user;
+        bit expected;
+        user = race_partners[index];
+        expected = !job_void && (user != partner);
+        if (status[user / 8][16 + user % 8] != expected) begin
+          fail($sformatf("trial %0d: interferer-valid bit of slot %0d is %0d after the write (state %0d, walk user %0d)",
+                         trial, user, !expected, write_state, write_walk_user));
+        end
+      end
+      if (status[RACE_USER / 8][8 + RACE_USER % 8] == job_void) begin
+        fail($sformatf("trial %0d: eigenvector-valid bit of user %0d is %0d", trial, RACE_USER, job_void));
+      end
+
+      // the job is counted once, as void when the write met it before its end
+      ahb_read(VOID_ADDR, voids);
+      ahb_read(COUNT_ADDR, jobs);
+      if ((voids - voids_before) + (jobs - jobs_before) != 32'd1) begin
+        fail($sformatf("trial %0d: VOID_COUNT %0d and DECOMP_COUNT %0d for one job", trial, voids, jobs));
+      end
+      if (!job_void && (voids != voids_before)) begin
+        fail($sformatf("trial %0d: the write voided the job", trial));
+      end
+      if (job_void && (write_state != 0) && ((write_state < SCHED_LOOK) || (in_walk && (write_walk_user < 31)))
+          && (voids == voids_before)) begin
+        fail($sformatf("trial %0d: job not void after a write in state %0d", trial, write_state));
+      end
+      voids_before = voids;
+      jobs_before = jobs;
+
+      // tables back
+      if (kind == RACE_PAIR) begin
+        set_pair(partner, RACE_USER);
+      end else if (kind == RACE_PARTNER_STEER) begin
+        set_steer(partner, partner);
+      end
+    end
+    $display("%0d trials, write landed in LOOK %0d, CHECK %0d, waiting BURST %0d (of %s), elsewhere in the walk %0d, outside it %0d",
+             trial, hits[0], hits[1], hits[2], watched_users, hits[3], hits[4]);
+    for (int index = 0; index < 3; index++) begin
+      if (hits[index] == 0) begin
+        fail("the sweep missed a state of the walk");
+      end
+    end
+    eigen_delay = 300;
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data;
     bit error;
@@ -1290,6 +1483,14 @@ module tb_top;
       "scheduler": test_scheduler();
       "void": test_void();
       "clears": test_clears();
+      "walk_steer": test_walk_race(RACE_STEER);
+      "walk_disable": test_walk_race(RACE_DISABLE);
+      "walk_pair": begin
+        test_walk_race(RACE_PAIR, 6);
+        test_walk_race(RACE_PAIR, 25);
+      end
+      "walk_partner_steer": test_walk_race(RACE_PARTNER_STEER);
+      "walk_partner_disable": test_walk_race(RACE_PARTNER_DISABLE);
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "ahb_release": test_ahb_release();
