@@ -347,6 +347,13 @@ Write                           Effect
 A void job finishes in the eigen partition, but its results are dropped:
 no burst that has not started is sent, and ``VOID_COUNT`` counts it.
 
+The walk reads a user's ``PAIR``, ``USER_ENABLE`` and ``STEER`` entries when
+it reaches the user. An interferer burst that has not started when a table
+write is applied is sent only if the tables after the write still call for
+it, to the slot that they give, and after the write's clears. A user that
+is enabled, or paired with the job's user, during the walk gets a burst from
+that job only if the walk reaches it after the write (the order is free).
+
 Every clear sent to a lane waits for a write-back burst already started to
 that lane to finish, so the clear always lands after the burst's last word.
 A clear therefore never loses to a burst that was in flight when the register

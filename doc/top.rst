@@ -224,7 +224,9 @@ State         Action
 ``LOOK``      read ``PAIR``, ``USER_ENABLE`` and ``STEER`` of user *v*
 ``CHECK``     if *v* is enabled, is not the job's user and is paired with it,
               send an interferer burst, else go on to the next *v*
-``BURST``     send the eight buffered words to *v*'s slot as words 16 to 23
+``BURST``     send the eight buffered words to *v*'s slot as words 16 to 23, or
+              look at the same *v* again when a clear meets the burst before
+              its first word
 ``DONE``      count the job in ``DECOMP_COUNT`` or ``VOID_COUNT``, back to
               ``IDLE``
 ============= ====================================================================
@@ -238,6 +240,20 @@ words it holds word 0 again.
 A burst starts only when no other burst is in progress and no clear for its
 lane is being gathered or waits. A burst is in progress from its first word
 in stage A until its lane takes its last word.
+
+An interferer burst that has not sent its first word goes back to ``LOOK``
+for the same *v* while a clear is being gathered or waits for its lane,
+because the table write behind the clear may have voided the job or changed
+*v*'s entries. Each table write raises the gathering flag in the cycle that
+ends with the table update. A ``STEER`` write, or a ``USER_ENABLE`` write
+with a falling bit, keeps it raised through the 33 cycles of its walk, and a
+``PAIR[v]`` write leaves its clear for *v*'s lane waiting for at least two
+more cycles. A burst whose ``LOOK`` or
+``CHECK`` cycle meets the write therefore still finds the clear in its first
+``BURST`` cycle, and no burst starts after a write that changed the entries
+it was looked up from. For example, when ``PAIR[6]`` is written in the
+``LOOK`` cycle of user 6, the first ``BURST`` cycle finds the clear waiting
+for lane 0, and the second lookup finds user 6 no longer paired.
 
 A job of user *u* is void when ``USER_ENABLE`` bit *u* falls or ``STEER[u]``
 is written while the job runs. The eigen partition still finishes, and its
