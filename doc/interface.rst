@@ -62,14 +62,15 @@ it had not taken is never performed.
 No port accepts a transfer while the logic behind it is in reset:
 ``ing_ready`` is low and ``egr_valid`` is low from the assertion of ``rst_n``
 until the lanes have left reset (at most 8 ``clk`` cycles after ``rst_n``
-rises). On the AHB side, ``hreadyout`` is high while ``hresetn`` is low, as
-AHB-Lite requires, even when a transfer is still on the bus at the first
-``hclk`` edge after ``hresetn`` falls. A transfer whose address phase falls in
-the first cycle after ``hresetn`` rises, or in a later one, is taken, and its
-data phase is extended (``hreadyout`` low from its first cycle) until the AHB
-side has left reset; it then completes normally. If ``hresetn`` falls again
-in the cycle after it rose while such a transfer waits, ``hreadyout`` stays
-low until the next ``hclk`` edge.
+rises). On the AHB side, ``hreadyout`` is high and ``hresp`` low while
+``hresetn`` is low, as AHB-Lite requires, whatever is on the bus and from any
+power-up state. A transfer whose address phase ends at an ``hclk`` edge while
+``hresetn`` is low is ignored. A write whose data phase is under way when
+``hresetn`` falls is either performed with the data that the master drove or
+not performed. A transfer whose address phase falls in the first cycle after
+``hresetn`` rises, or in a later one, is taken, and its data phase is
+extended (``hreadyout`` low from its first cycle) until the AHB side has left
+reset; it then completes normally.
 
 
 Vector ingress

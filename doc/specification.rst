@@ -152,7 +152,8 @@ Test
 ----
 
 Every flop except those of the reset synchronizers, the two port release
-chains and the two egress port flags is on a scan chain: four
+chains, the two egress port flags and the AHB slave's ``early_transfer`` is
+on a scan chain: four
 chains in each partition and four at the top (three on ``clk`` and one on
 ``hclk``), none longer than 1,800 flops. The plan had two ``clk`` chains at
 the top, but the top came out with 4,801 ``clk`` flops, which two chains
@@ -226,6 +227,14 @@ egress grant copies    Run so-top-1, setup -163.5 ps from
                        ``u_egress.grant[0]`` to
                        ``u_egress.g_stage[1].beat[60]``. Each merge stage has
                        its own copy of the grant.
+AHB reset entry        Top unit bench runs ``ahb_fall_write``,
+                       ``ahb_fall_read``, ``ahb_refall`` and
+                       ``ahb_power_up``. A transfer on the bus as
+                       ``hresetn`` fell was performed, a write with data
+                       from the reset, and ``ahb_hreadyout`` could be low
+                       while ``hresetn`` was low. ``ahb_released`` now also
+                       holds back the bridge request, and ``hresetn`` clears
+                       ``early_transfer`` at once.
 ====================== =======================================================
 
 The top chapter gives each change with its checks.

@@ -85,12 +85,13 @@ the synthesized netlist (``make synth-spe_top``) each release chain keeps its
 own two flops, of which the first feeds only the second.
 
 On the core side, ``core_released`` gates ``ing_ready`` and clears the egress
-port flags (see Egress merge). On the AHB side, ``ahb_released`` forces
-``ahb_hreadyout`` high and ``ahb_hresp`` low, except in the data phase of a
-transfer taken in the first cycle after ``hresetn`` rises (see AHB slave and
-bridge). The release chains, the synchronizers and the egress port flags are
-not on the scan chains, because the kit has no scan flop with an asynchronous
-reset.
+port flags (see Egress merge). On the AHB side, ``ahb_released`` holds back
+the bridge request and forces ``ahb_hreadyout`` high and ``ahb_hresp`` low,
+except in the data phase of a transfer taken in the first cycle after
+``hresetn`` rises (see AHB slave and bridge). The release chains, the
+synchronizers, the egress port flags and the AHB side's ``early_transfer``
+are not on the scan chains, because the kit has no scan flop with an
+asynchronous reset.
 
 ``ing_ready`` rises only after the lanes have left reset. A flop copies the
 register that each partition puts on its ``rst_n``, and the ingress enables
@@ -350,9 +351,13 @@ their lanes or a clear waits for a burst.
 side sees it, it ends a pending access with ERROR and drops the request, and
 it answers every later transfer with ERROR until the flag falls.
 
-When ``hresetn`` falls, ``ahb_hreadyout`` is forced high at once, the AHB
-side's control state is cleared two ``hclk`` edges later, and the request
-falls. An access that the core had already copied is completed there. The
+When ``hresetn`` falls, ``ahb_released`` falls at once. It forces
+``ahb_hreadyout`` high and ``ahb_hresp`` low, and it holds back a new request
+and the loading of the bridge registers. ``ahb_reset`` asserts at the second
+``hclk`` edge after the fall and clears the AHB side's control state at the
+third, so a transfer on the bus at the first two edges starts nothing, and a
+request raised before the fall falls at the third. An access that the core
+had already copied is completed there. The
 core records that the request fell before the access was done and returns to
 ``IDLE`` without an acknowledge. A request raised after the AHB reset
 therefore never receives the old access's acknowledge, even when the core
@@ -369,20 +374,20 @@ needs one more rule, because it is sampled while ``ahb_hreadyout`` is still
 forced high and ``ahb_released`` rises only at the next edge. The flop
 ``early_transfer`` marks such a transfer for its first data-phase cycle and
 holds ``ahb_hreadyout`` low there. From the next edge ``ahb_released`` is
-high and the captured transfer holds it low as above. ``early_transfer`` is
-set only when ``ahb_released`` was also low at the edge before, so a transfer
-still on the bus at the first edge after ``hresetn`` falls does not pull
-``ahb_hreadyout`` low during the reset. In the unit bench a read in the first
+high and the captured transfer holds it low as above. ``hresetn`` clears
+``early_transfer`` at once, so ``ahb_hreadyout`` is high whenever ``hresetn``
+is low, from any power-up state and also when ``hresetn`` falls again while
+such a transfer waits. In the unit bench a read in the first
 cycle after ``hresetn`` rises ends after 8 ``hclk`` cycles (run
 ``ahb_reset``), and reads and writes in the first four cycles after it end
 after 5 to 10 cycles (run ``ahb_release``).
 
-Two cases are left open. If ``hresetn`` falls again in the cycle after it
-rose while such a transfer waits, ``ahb_hreadyout`` stays low until the next
-``hclk`` edge. And the flop covers one cycle only, so it relies on
-``ahb_released`` rising at the edge after the transfer was sampled. That holds
-when the master starts its first transfer after an ``hclk`` edge at which it
-saw ``hresetn`` high, as an AHB-Lite master does.
+The flop covers one cycle only, so it relies on ``ahb_released`` rising at
+the edge after the transfer was sampled. Its clear is also released
+asynchronously, so no transfer may be on the bus at an edge within its
+recovery time after ``hresetn`` rises. Both hold when the master starts its
+first transfer after an ``hclk`` edge at which it saw ``hresetn`` high, as an
+AHB-Lite master does.
 
 Reset lengths
 -------------
@@ -519,6 +524,20 @@ Run                 Contents
                     ``hresp`` low at both edges throughout the reset, then a read and
                     a write 0 to 3 cycles after ``hresetn`` rises, each with a wait
                     state in its first data-phase cycle, OKAY and its own data
+``ahb_fall_write``  a ``PAIR`` write with ``hresetn`` falling at three points of the
+                    cycle before its address phase ends, and in its first data-phase
+                    cycle, ``ahb_hwdata`` changed at the fall: no request, no lane
+                    access, the old value or the master's data
+``ahb_fall_read``   a lane register read with ``hresetn`` falling at three points of
+                    the cycle before its address phase ends: no request, no lane
+                    access
+``ahb_refall``      ``hresetn`` falling again with a read on the bus one or two cycles
+                    after it rose, and with a read waiting in its first data-phase
+                    cycle: ``hreadyout`` high and ``hresp`` low at once and at both
+                    edges throughout the reset
+``ahb_power_up``    ``early_transfer`` at 1 at power-up and ``hresetn`` asserted before
+                    the first ``hclk`` edge: ``hreadyout`` high at once and at both
+                    edges throughout the reset
 ``egress_release``  a last beat held at the egress while ``egr_ready`` pulses between
                     edges, with ``egr_valid``, ``egr_last``, ``egr_user`` and
                     ``egr_data`` unchanged, then ``rst_n`` at four points of the
@@ -530,15 +549,18 @@ Run                 Contents
                     ``clk`` cycle of a ``STEER`` write (24 points each)
 =================== =====================================================================
 
-All thirteen runs pass. Twelve faults were put into copies of the RTL to see
-the bench fail: a clear that does not wait for the burst, an acknowledge
+All seventeen runs pass. Fifteen faults were put into copies of the RTL to
+see the bench fail: a clear that does not wait for the burst, an acknowledge
 for an abandoned request, no pass rule in the egress arbiter, an interferer
 burst to the job's own user, no size check, no early ERROR during a core
 reset, no user check in framing, no gating of ``ahb_hreadyout`` and of
 ``ing_ready`` by the release flops, a second release flop without
 ``early_transfer``, an ``early_transfer`` that is also set at the first edge
-after ``hresetn`` falls, and egress flags gated at their inputs instead of
-cleared at once. Each was caught by at least one run. The
+after ``hresetn`` falls, a request raised in the address phase and one raised
+in the data phase, each without ``ahb_released``, a synchronous clear of
+``early_transfer``, and
+egress flags gated at their inputs instead of cleared at once. Each was
+caught by at least one run. The
 bench does not start a run from a random register state, does not drive
 ``scan_en``, and does not test a vector that is still in flight while its
 user is re-steered (the top holds commits, but the lane's side of that race

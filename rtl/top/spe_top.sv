@@ -157,6 +157,7 @@ module spe_top (
   // AHB slave and bridge
   spe_top_ahb u_ahb (
     .hclk          (hclk),
+    .hresetn       (hresetn),
     .ahb_reset     (ahb_reset),
     .ahb_released  (ahb_released),
     .scan_en       (scan_en),

@@ -7,6 +7,7 @@
 // any transfer while the core is in reset, ends with the two-cycle ERROR.
 module spe_top_ahb (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        ahb_reset,
   input  logic        ahb_released,
   input  logic        scan_en,
@@ -52,7 +53,6 @@ module spe_top_ahb (
   logic        resp_core;
   logic        bridge_clk;
   logic        read_clk;
-  logic        released_before;
   logic        early_transfer;
 
   // address phase
@@ -70,12 +70,16 @@ module spe_top_ahb (
 
   assign phase_start = (state == IDLE) && phase_valid;
   assign phase_error = phase_bad || core_in_reset;
-  assign request_start = !acknowledge && (((state == IDLE) && phase_valid && !phase_error) || ((state == WAIT) && !core_in_reset));
+
+  // No request before the release. ahb_released falls with hresetn, but
+  // ahb_reset holds the state machine only from the third edge after, so this
+  // keeps a transfer on the bus at the two edges in between from starting.
+  assign request_start = ahb_released && !acknowledge && (((state == IDLE) && phase_valid && !phase_error) || ((state == WAIT) && !core_in_reset));
 
   // A read needs no write data, so its request is raised at the end of its
   // address phase, one cycle ahead of the data phase.
   assign early_read = ahb_hready && ahb_hsel && ahb_htrans[1] && !ahb_hwrite && (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00)
-                      && !core_in_reset && !acknowledge && ready_core;
+                      && ahb_released && !core_in_reset && !acknowledge && ready_core;
 
   // data phase
   always_ff @(posedge hclk) begin
@@ -162,12 +166,15 @@ module spe_top_ahb (
   // transfer taken before the release
   // A transfer whose address phase ends at the first edge after hresetn rises is
   // sampled while hreadyout is still forced high, and ahb_released only rises at the
-  // next edge. This flop holds hreadyout low for that one cycle. A transfer sampled
-  // at the first edge after hresetn falls is not held, because the release was still
-  // up at the edge before, so hreadyout stays high throughout the reset.
-  always_ff @(posedge hclk) begin
-    released_before <= ahb_released;
-    early_transfer <= ahb_hready && ahb_hsel && ahb_htrans[1] && !ahb_released && !released_before;
+  // next edge. This flop holds hreadyout low for that one cycle. hresetn clears it at
+  // once, so hreadyout is high whenever hresetn is low, from any power-up state. The
+  // clear keeps it off the scan chains.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      early_transfer <= 1'b0;
+    end else begin
+      early_transfer <= ahb_hready && ahb_hsel && ahb_htrans[1] && !ahb_released;
+    end
   end
 
   // outputs

@@ -1076,6 +1076,180 @@ module tb_top;
     end
   endtask
 
+  // Transfers on the bus as hresetn falls. The AHB side must not start or
+  // change anything from its pins between the fall and ahb_reset, two edges
+  // later. The master is reset too, so it drives IDLE from its next edge and
+  // HWDATA is not driven from the fall (0x1E here).
+  localparam logic [12:0] PAIR11_ADDR = 13'h200 + 13'(4 * 11);
+
+  bit request_watch = 1'b0;
+
+  always @(posedge dut.request) begin
+    if (request_watch) begin
+      fail("bridge request raised after hresetn fell");
+    end
+  end
+
+  task automatic fall_in_cycle(int offset, bit watch);
+    #(offset);
+    hresetn = 1'b0;
+    request_watch = watch;
+    ahb_hwdata = 32'h1E;
+    #1;
+    if (!ahb_hreadyout || ahb_hresp) begin
+      fail("hreadyout low or hresp high as hresetn falls");
+    end
+  endtask
+
+  task automatic release_after_reset();
+    repeat (8) @(negedge hclk);
+    hresetn = 1'b1;
+    request_watch = 1'b0;
+  endtask
+
+  // idle bus, the previous acknowledge gone and the AHB side out of reset
+  task automatic ahb_settle();
+    ahb_check(ID_ADDR, 32'h5350_4501);
+    repeat (4) @(negedge hclk);
+  endtask
+
+  task automatic drive_address(bit write, logic [12:0] addr);
+    ahb_hsel = 1'b1;
+    ahb_haddr = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+  endtask
+
+  task automatic drive_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  // A write of 29 to PAIR[11]. First with its address phase ending at the
+  // first edge after the fall: the register keeps its value and no clear is
+  // sent. Then with the fall in its first data-phase cycle: the write is not
+  // performed, or performed with 29.
+  task automatic test_ahb_fall_write();
+    logic [31:0] data;
+    int clears;
+    ahb_reset_watch = 1'b1;
+    for (int offset = 300; offset < 2034; offset += 700) begin
+      set_pair(11, 11);
+      ahb_settle();
+      flush_logs();
+      @(negedge hclk);
+      drive_address(1'b1, PAIR11_ADDR);
+      fall_in_cycle(offset, 1'b1);
+      @(negedge hclk);
+      drive_idle();
+      release_after_reset();
+      ahb_read(PAIR11_ADDR, data);
+      if (data !== 32'd11) begin
+        fail($sformatf("PAIR[11] reads %0d after a write whose address phase ended in reset (offset %0d)", data, offset));
+      end
+      if (cfg_log.size() != 0) begin
+        fail($sformatf("%0d lane accesses after a write whose address phase ended in reset", cfg_log.size()));
+      end
+      model_pair[11] = 5'(data);
+
+      set_pair(11, 11);
+      ahb_settle();
+      flush_logs();
+      @(negedge hclk);
+      drive_address(1'b1, PAIR11_ADDR);
+      @(negedge hclk);
+      drive_idle();
+      ahb_hwdata = 32'd29;
+      fall_in_cycle(offset, 1'b0);
+      release_after_reset();
+      ahb_read(PAIR11_ADDR, data);
+      if (data !== 32'd11 && data !== 32'd29) begin
+        fail($sformatf("PAIR[11] reads %0d after a write with hresetn in its data phase (offset %0d)", data, offset));
+      end
+      clears = (data == 32'd11) ? 0 : 1;
+      if (cfg_log.size() != clears) begin
+        fail($sformatf("%0d lane accesses for PAIR[11] read as %0d", cfg_log.size(), data));
+      end
+      model_pair[11] = 5'(data);
+    end
+    ahb_reset_watch = 1'b0;
+  endtask
+
+  // A read of a lane word whose address phase ends at the first edge after
+  // the fall raises no request and reaches no lane.
+  task automatic test_ahb_fall_read();
+    ahb_reset_watch = 1'b1;
+    for (int offset = 300; offset < 2034; offset += 700) begin
+      ahb_settle();
+      flush_logs();
+      @(negedge hclk);
+      drive_address(1'b0, 13'h404);
+      fall_in_cycle(offset, 1'b1);
+      @(negedge hclk);
+      drive_idle();
+      release_after_reset();
+      ahb_check(ID_ADDR, 32'h5350_4501);
+      if (cfg_log.size() != 0) begin
+        fail($sformatf("%0d lane accesses after a read whose address phase ended in reset", cfg_log.size()));
+      end
+    end
+    ahb_reset_watch = 1'b0;
+  endtask
+
+  // hresetn falls again just after a release, with a read of ID on the bus:
+  // its address phase from the first edge after the release (R1), from the
+  // second (R2), or ending at R1, so that the transfer waits as hresetn falls.
+  // hreadyout must be high at once and stay high until hresetn rises.
+  task automatic test_ahb_refall();
+    ahb_reset_watch = 1'b1;
+    for (int start = 0; start < 3; start++) begin
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (8) @(negedge hclk);
+      hresetn = 1'b1;
+      if (start == 2) begin
+        drive_address(1'b0, ID_ADDR);
+      end
+      @(negedge hclk);
+      if (start == 0) begin
+        drive_address(1'b0, ID_ADDR);
+      end else if (start == 1) begin
+        @(negedge hclk);
+        drive_address(1'b0, ID_ADDR);
+      end else begin
+        drive_idle();
+      end
+      fall_in_cycle(300, 1'b0);
+      @(negedge hclk);
+      drive_idle();
+      release_after_reset();
+      ahb_check(ID_ADDR, 32'h5350_4501);
+    end
+    ahb_reset_watch = 1'b0;
+  endtask
+
+  // Power-up with early_transfer at 1 and the release chain clear, then
+  // hresetn asserted before the first hclk edge. Called at time zero.
+  task automatic ahb_power_up_state();
+    ahb_reset_watch = 1'b1;
+    hresetn = 1'b1;
+    force dut.u_ahb.early_transfer = 1'b1;
+    #100;
+    release dut.u_ahb.early_transfer;
+    hresetn = 1'b0;
+    #1;
+    if (!ahb_hreadyout || ahb_hresp) begin
+      fail("hreadyout low or hresp high as hresetn is asserted at power-up");
+    end
+  endtask
+
+  task automatic test_ahb_power_up();
+    ahb_reset_watch = 1'b0;
+    ahb_check(ID_ADDR, 32'h5350_4501);
+    ahb_check(PAIR11_ADDR, 32'd11);
+  endtask
+
   // The egress flags come from registers. With a last beat waiting at the port,
   // egr_valid, egr_last, egr_user and egr_data hold still through the cycle while
   // egr_ready pulses between edges, and rst_n, dropped at any point of the cycle,
@@ -1281,6 +1455,9 @@ module tb_top;
     end
     model_reset();
     lane_order = '{0, 0, 0, 0};
+    if (test_name == "ahb_power_up") begin
+      ahb_power_up_state();
+    end
     reset_all();
     case (test_name)
       "registers": test_registers();
@@ -1293,6 +1470,10 @@ module tb_top;
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
       "ahb_release": test_ahb_release();
+      "ahb_fall_write": test_ahb_fall_write();
+      "ahb_fall_read": test_ahb_fall_read();
+      "ahb_refall": test_ahb_refall();
+      "ahb_power_up": test_ahb_power_up();
       "egress_release": test_egress_release();
       "reset_lengths": test_reset_lengths();
       "reset_sweep": test_reset_sweep();
