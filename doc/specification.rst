@@ -122,8 +122,9 @@ Clocks and modes
 two are asynchronous, and the only crossings are the bridge's
 request/acknowledge handshake, its held address and data, and the reset
 flags. In scan shift mode both clocks run at 10 ns from the tester, and
-``scan_en`` is 1 while the chains shift and 0 in capture cycles. The modes are named ``func`` and ``shift`` in the constraints and
-the sign-off configuration.
+``scan_en`` is 1 while the chains shift and 0 in capture cycles. The modes
+are named ``func`` and ``shift`` in the constraints and the sign-off
+configuration.
 
 Every partition pin is registered and every partition has its own clock
 tree. The top's tree reaches each partition's clock pin early by the
@@ -235,6 +236,12 @@ AHB reset entry        Top unit bench runs ``ahb_fall_write``,
                        while ``hresetn`` was low. ``ahb_released`` now also
                        holds back the bridge request, and ``hresetn`` clears
                        ``early_transfer`` at once.
+Interferer walk        Top unit bench runs ``walk_steer``, ``walk_disable``,
+lookup                 ``walk_pair``, ``walk_partner_steer`` and
+                       ``walk_partner_disable``. A burst decided before a
+                       table write was sent after its clears, leaving an
+                       interferer-valid bit set. A burst that meets a clear
+                       before its first word now looks its partner up again.
 ====================== =======================================================
 
 The top chapter gives each change with its checks.

@@ -519,59 +519,66 @@ four beats with ``vin_last`` on the fourth, whole write-back bursts,
 ``evw_last`` on words 15 and 23, no ``SLOT_CLEAR`` inside a burst, and
 exactly 64 covariance words for each job.
 
-=================== =====================================================================
-Run                 Contents
-=================== =====================================================================
-``registers``       every register, reset values, table write and read back, reserved
-                    and out-of-range words, lane windows, ERROR for size and
-                    alignment, IDLE and BUSY, data-phase lengths
-``traffic``         96 vectors with random stalls on the lanes, the ingress and the
-                    egress, three bad vectors (early last, no last, user change),
-                    disabled drops, steering of every vector, order per lane
-``latency``         ingress and egress latency, one vector at a time
-``merge``           all four lanes at once with a slow egress, whole vectors, order
-                    per lane, six vectors from each lane
-``scheduler``       12 jobs with stalls, own and interferer bursts checked word by
-                    word, a disabled partner, a self-paired user, round-robin order,
-                    ``DECOMP_COUNT`` and ``DECOMP_CYCLES``
-``void``            a job voided by ``USER_ENABLE`` and one by ``STEER``, no write-back,
-                    ``VOID_COUNT``, ``STATUS``
-``clears``          a ``PAIR`` write during a slow burst to the same lane, and the
-                    gathered clears of a ``USER_ENABLE`` and a ``STEER`` write
-``core_reset``      ``rst_n`` in mid-traffic and during an access (ERROR), ERROR
-                    without wait states until the core is out of reset, traffic after
-``ahb_reset``       ``hresetn`` during a write, an access in the first cycle after it,
-                    ``hresetn`` while the core drains for a ``STEER`` write, then a read
-``ahb_release``     ``hresetn`` falling with a read on the bus, ``hreadyout`` high and
-                    ``hresp`` low at both edges throughout the reset, then a read and
-                    a write 0 to 3 cycles after ``hresetn`` rises, each with a wait
-                    state in its first data-phase cycle, OKAY and its own data
-``ahb_fall_write``  a ``PAIR`` write with ``hresetn`` falling at three points of the
-                    cycle before its address phase ends, and in its first data-phase
-                    cycle, ``ahb_hwdata`` changed at the fall: no request, no lane
-                    access, the old value or the master's data
-``ahb_fall_read``   a lane register read with ``hresetn`` falling at three points of
-                    the cycle before its address phase ends: no request, no lane
-                    access
-``ahb_refall``      ``hresetn`` falling again with a read on the bus one or two cycles
-                    after it rose, and with a read waiting in its first data-phase
-                    cycle: ``hreadyout`` high and ``hresp`` low at once and at both
-                    edges throughout the reset
-``ahb_power_up``    ``early_transfer`` at 1 at power-up and ``hresetn`` asserted before
-                    the first ``hclk`` edge: ``hreadyout`` high at once and at both
-                    edges throughout the reset
-``egress_release``  a last beat held at the egress while ``egr_ready`` pulses between
-                    edges, with ``egr_valid``, ``egr_last``, ``egr_user`` and
-                    ``egr_data`` unchanged, then ``rst_n`` at four points of the
-                    cycle, with ``egr_valid`` and ``egr_last`` low at once and until
-                    the core is out of reset, traffic after
-``reset_lengths``   both resets together at the specification's minimum lengths,
-                    ``ing_ready`` 7 cycles after ``rst_n`` rises
-``reset_sweep``     each reset alone at its minimum length, started at every third
-                    ``clk`` cycle of a ``STEER`` write (24 points each)
-=================== =====================================================================
+======================== =====================================================================
+Run                      Contents
+======================== =====================================================================
+``registers``            every register, reset values, table write and read back, reserved
+                         and out-of-range words, lane windows, ERROR for size and
+                         alignment, IDLE and BUSY, data-phase lengths
+``traffic``              96 vectors with random stalls on the lanes, the ingress and the
+                         egress, three bad vectors (early last, no last, user change),
+                         disabled drops, steering of every vector, order per lane
+``latency``              ingress and egress latency, one vector at a time
+``merge``                all four lanes at once with a slow egress, whole vectors, order
+                         per lane, six vectors from each lane
+``scheduler``            12 jobs with stalls, own and interferer bursts checked word by
+                         word, a disabled partner, a self-paired user, round-robin order,
+                         ``DECOMP_COUNT`` and ``DECOMP_CYCLES``
+``void``                 a job voided by ``USER_ENABLE`` and one by ``STEER``, no write-back,
+                         ``VOID_COUNT``, ``STATUS``
+``clears``               a ``PAIR`` write during a slow burst to the same lane, and the
+                         gathered clears of a ``USER_ENABLE`` and a ``STEER`` write
+``walk_steer``           a job of user 15 with eight partners and a ``STEER[15]`` write
+                         swept over every ``clk`` cycle of its interferer walk: no
+                         partner's interferer-valid bit set afterwards, ``VOID_COUNT``
+``walk_disable``         the same with bit 15 of ``USER_ENABLE`` cleared
+``walk_pair``            the same with ``PAIR[v]`` = v for partner 6 and then partner 25
+``walk_partner_steer``   the same with the partner's ``STEER`` moved to another slot
+``walk_partner_disable`` the same with the partner's ``USER_ENABLE`` bit cleared
+``core_reset``           ``rst_n`` in mid-traffic and during an access (ERROR), ERROR
+                         without wait states until the core is out of reset, traffic after
+``ahb_reset``            ``hresetn`` during a write, an access in the first cycle after it,
+                         ``hresetn`` while the core drains for a ``STEER`` write, then a read
+``ahb_release``          ``hresetn`` falling with a read on the bus, ``hreadyout`` high and
+                         ``hresp`` low at both edges throughout the reset, then a read and
+                         a write 0 to 3 cycles after ``hresetn`` rises, each with a wait
+                         state in its first data-phase cycle, OKAY and its own data
+``ahb_fall_write``       a ``PAIR`` write with ``hresetn`` falling at three points of the
+                         cycle before its address phase ends, and in its first data-phase
+                         cycle, ``ahb_hwdata`` changed at the fall: no request, no lane
+                         access, the old value or the master's data
+``ahb_fall_read``        a lane register read with ``hresetn`` falling at three points of
+                         the cycle before its address phase ends: no request, no lane
+                         access
+``ahb_refall``           ``hresetn`` falling again with a read on the bus one or two cycles
+                         after it rose, and with a read waiting in its first data-phase
+                         cycle: ``hreadyout`` high and ``hresp`` low at once and at both
+                         edges throughout the reset
+``ahb_power_up``         ``early_transfer`` at 1 at power-up and ``hresetn`` asserted before
+                         the first ``hclk`` edge: ``hreadyout`` high at once and at both
+                         edges throughout the reset
+``egress_release``       a last beat held at the egress while ``egr_ready`` pulses between
+                         edges, with ``egr_valid``, ``egr_last``, ``egr_user`` and
+                         ``egr_data`` unchanged, then ``rst_n`` at four points of the
+                         cycle, with ``egr_valid`` and ``egr_last`` low at once and until
+                         the core is out of reset, traffic after
+``reset_lengths``        both resets together at the specification's minimum lengths,
+                         ``ing_ready`` 7 cycles after ``rst_n`` rises
+``reset_sweep``          each reset alone at its minimum length, started at every third
+                         ``clk`` cycle of a ``STEER`` write (24 points each)
+======================== =====================================================================
 
-All seventeen runs pass. Fifteen faults were put into copies of the RTL to
+All twenty-two runs pass. Eighteen faults were put into copies of the RTL to
 see the bench fail: a clear that does not wait for the burst, an acknowledge
 for an abandoned request, no pass rule in the egress arbiter, an interferer
 burst to the job's own user, no size check, no early ERROR during a core
@@ -580,10 +587,26 @@ reset, no user check in framing, no gating of ``ahb_hreadyout`` and of
 ``early_transfer``, an ``early_transfer`` that is also set at the first edge
 after ``hresetn`` falls, a request raised in the address phase and one raised
 in the data phase, each without ``ahb_released``, a synchronous clear of
-``early_transfer``, and
-egress flags gated at their inputs instead of cleared at once. Each was
+``early_transfer``, an interferer burst that waits through a table write's
+clears without a new lookup (three forms: no lookup, a lookup only on
+``clear_gathering``, the job dropped instead of looked up again), and egress
+flags gated at their inputs instead of cleared at once. Each was
 caught by at least one run. The
 bench does not start a run from a random register state, does not drive
 ``scan_en``, and does not test a vector that is still in flight while its
 user is re-steered (the top holds commits, but the lane's side of that race
 is not modelled).
+
+The walk runs have further limits. They read the scheduler's state, walk user
+and word count by hierarchical name, and the state by its encoding. No run
+holds ``advance`` low during the race, so a burst waits only for the one
+before it. The lane stand-in sets a slot's interferer-valid bit when it takes
+a burst's first word, and does not model the order of clear and burst inside
+the lane. A steady stream of table writes holds a walk back for as long as it
+lasts, which no run tests. A voiding write in the walk's last ``CHECK`` cycle
+(user 31) or in ``DONE`` counts the job in ``DECOMP_COUNT`` rather than
+``VOID_COUNT``, with no burst sent after it. The reset-entry runs exist in
+this bench only, and the top-level testbench does not drive ``hresetn`` in
+that window. ``hresetn`` releases ``early_transfer`` asynchronously, so a
+transfer on the bus at the edge where ``hresetn`` rises could leave it
+metastable. An AHB-Lite master in reset cannot start one.

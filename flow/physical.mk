@@ -91,3 +91,14 @@ spe_eigen_SCAN := clk:0,1,2,3
 spe_top_SCAN := clk:20,21,22 hclk:23
 SCAN_MAX_FLOPS := 1800
 spe_lane_SCAN_SPARE := 600
+
+# Thread counts of the detailed router
+# The router's result depends on its thread count, so the stages that run it keep the
+# counts of the layouts that have signed off, whatever NUM_THREADS says: lane-r12 (8),
+# eigen-r7 (6), top-r10 (11) and the late change's route (eco-gain-5, 4) and repair
+# (eco-gain-7, 8).
+route-spe_lane: override NUM_THREADS = 8
+route-spe_eigen: override NUM_THREADS = 6
+route-spe_top: override NUM_THREADS = 11
+route-spe_lane_eco: override NUM_THREADS = 4
+repair-spe_lane_eco: override NUM_THREADS = 8
