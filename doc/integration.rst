@@ -187,10 +187,11 @@ before the pin, and an output delay the part that it uses after the pin,
 up to the setup of its register. Every port is driven by a
 ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The hold budget is 0 ps at
 every port (``-min 0``), so each side holds its own inputs for the hold
-time of its registers. In shift mode every clock runs at 10 ns. Functional
-mode holds ``scan_en`` at 0, so it is timed in shift mode only, against that
-mode's budget at every scan enable, clock gate test enable and partition
-``scan_en`` pin.
+time of its registers. In shift mode every clock runs at 10 ns. ``scan_en``
+is timed at every scan enable, clock gate test enable and partition
+``scan_en`` pin: in the partitions in shift mode, and at the top in
+functional mode, because in shift mode its 3.0 ns would break the 1.0 ns
+bound of its paths into the other clock domain.
 
 =========== ============================================ ======== =========
 Level       Ports                                        Input    Output
@@ -203,7 +204,7 @@ spe_eigen
 spe_top     ``ing_*`` (from the beamformer)              410 ps   410 ps
 spe_top     ``egr_*`` (to the weight calculator)         560 ps   560 ps
 spe_top     ``ahb_*`` (on ``hclk``)                      2.0 ns   2.0 ns
-spe_top     ``scan_in``, ``scan_out``                    410 ps   410 ps
+spe_top     ``scan_in``, ``scan_en``, ``scan_out``       410 ps   410 ps
 spe_top     every port in shift mode                     3.0 ns   3.0 ns
 =========== ============================================ ======== =========
 

@@ -1,4 +1,4 @@
-# Scan enable paths in shift mode
+# Scan enable paths
 #
 # Every scan flop's SE pin, every clock gate's SE pin and every partition's scan_en pin
 # must end a path from the scan_en port for setup and for hold at each corner. A case

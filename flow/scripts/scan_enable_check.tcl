@@ -1,11 +1,11 @@
-# Scan enable paths of one level in shift mode, clocks ideal
+# Scan enable paths of one level in the mode that times scan_en, clocks ideal
 
 source flow/scripts/common.tcl
 source flow/scripts/block_views.tcl
 source flow/scripts/scan_enable.tcl
 
 set database [expr {[info exists ::env(SCAN_ENABLE_ODB)] ? $::env(SCAN_ENABLE_ODB) : "$build_dir/final.odb"}]
-set sdc [expr {[info exists ::env(SCAN_ENABLE_SDC)] ? $::env(SCAN_ENABLE_SDC) : "constraints/${level}_shift.sdc"}]
+set sdc $::env(SCAN_ENABLE_SDC)
 read_db $database
 read_timing_views
 read_constraints $sdc
