@@ -153,8 +153,8 @@ Test
 ----
 
 Every flop except those of the reset synchronizers, the two port release
-chains, the two egress port flags and the AHB slave's ``early_transfer`` is
-on a scan chain: four
+chains, the two egress port flags and the AHB slave's ``release_seen`` and
+``early_transfer`` is on a scan chain: four
 chains in each partition and four at the top (three on ``clk`` and one on
 ``hclk``), none longer than 1,800 flops. The plan had two ``clk`` chains at
 the top, but the top came out with 4,801 ``clk`` flops, which two chains
@@ -235,7 +235,10 @@ AHB reset entry        Top unit bench runs ``ahb_fall_write``,
                        from the reset, and ``ahb_hreadyout`` could be low
                        while ``hresetn`` was low. ``ahb_released`` now also
                        holds back the bridge request, and ``hresetn`` clears
-                       ``early_transfer`` at once.
+                       ``early_transfer`` at once, as the second stage of
+                       a reset synchronizer of its own (sign-off's
+                       crossings rule failed a single flop on the raw
+                       reset, trial on the top's floorplan).
 Interferer walk        Top unit bench runs ``walk_steer``, ``walk_disable``,
 lookup                 ``walk_pair``, ``walk_partner_steer`` and
                        ``walk_partner_disable``. A burst decided before a

@@ -89,8 +89,8 @@ port flags (see Egress merge). On the AHB side, ``ahb_released`` holds back
 the bridge request and forces ``ahb_hreadyout`` high and ``ahb_hresp`` low,
 except in the data phase of a transfer taken in the first cycle after
 ``hresetn`` rises (see AHB slave and bridge). The release chains, the
-synchronizers, the egress port flags and the AHB side's ``early_transfer``
-are not on the scan chains, because the kit has no scan flop with an
+synchronizers, the egress port flags and the AHB side's ``release_seen`` and
+``early_transfer`` are not on the scan chains, because the kit has no scan flop with an
 asynchronous reset.
 
 ``ing_ready`` rises only after the lanes have left reset. A flop copies the
@@ -395,10 +395,14 @@ needs one more rule, because it is sampled while ``ahb_hreadyout`` is still
 forced high and ``ahb_released`` rises only at the next edge. The flop
 ``early_transfer`` marks such a transfer for its first data-phase cycle and
 holds ``ahb_hreadyout`` low there. From the next edge ``ahb_released`` is
-high and the captured transfer holds it low as above. ``hresetn`` clears
-``early_transfer`` at once, so ``ahb_hreadyout`` is high whenever ``hresetn``
-is low, from any power-up state and also when ``hresetn`` falls again while
-such a transfer waits. In the unit bench a read in the first
+high and the captured transfer holds it low as above. ``early_transfer`` is
+the second stage of a reset synchronizer of its own, whose first stage
+``release_seen`` is low until the first edge after ``hresetn`` rises, so only
+a transfer sampled at that edge sets it. ``hresetn`` clears both at once, so
+``ahb_hreadyout`` is high whenever ``hresetn`` is low, from any power-up state
+and also when ``hresetn`` falls again while such a transfer waits.
+``release_seen`` takes ``ahb_hready`` rather than a constant, because synthesis
+merged a constant first stage with that of ``u_ahb_sync``. In the unit bench a read in the first
 cycle after ``hresetn`` rises ends after 8 ``hclk`` cycles (run
 ``ahb_reset``), and reads and writes in the first four cycles after it end
 after 5 to 10 cycles (run ``ahb_release``).

@@ -40,7 +40,8 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "outside pins, each synchronized in its own domain"
+gated_by = ["ahb_hready", "ahb_hsel", "ahb_htrans[1]"]
+reason = "outside pins, each synchronized in its own domain; the AHB slave's chain u_ahb.release_seen, u_ahb.early_transfer samples a transfer on the bus at the first edge after hresetn rises (top chapter, AHB slave and bridge)"
 
 # Register bridge between hclk and clk
 [[crossing]]

@@ -53,6 +53,7 @@ module spe_top_ahb (
   logic        resp_core;
   logic        bridge_clk;
   logic        read_clk;
+  logic        release_seen;
   logic        early_transfer;
 
   // address phase
@@ -166,14 +167,18 @@ module spe_top_ahb (
   // transfer taken before the release
   // A transfer whose address phase ends at the first edge after hresetn rises is
   // sampled while hreadyout is still forced high, and ahb_released only rises at the
-  // next edge. This flop holds hreadyout low for that one cycle. hresetn clears it at
-  // once, so hreadyout is high whenever hresetn is low, from any power-up state. The
-  // clear keeps it off the scan chains.
+  // next edge. early_transfer holds hreadyout low for that one cycle. hresetn clears
+  // both flops at once, so hreadyout is high whenever hresetn is low, from any
+  // power-up state. They form a two-stage reset synchronizer gated by the bus, and
+  // release_seen follows ahb_hready so that synthesis does not merge it with the
+  // first stage of u_ahb_sync.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      release_seen <= 1'b0;
       early_transfer <= 1'b0;
     end else begin
-      early_transfer <= ahb_hready && ahb_hsel && ahb_htrans[1] && !ahb_released;
+      release_seen <= ahb_hready;
+      early_transfer <= !release_seen && ahb_hready && ahb_hsel && ahb_htrans[1];
     end
   end
 
