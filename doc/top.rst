@@ -362,10 +362,10 @@ These figures come from the unit bench run ``registers``, with idle lanes and
 an idle ingress. A read has the lower figure when an idle ``hclk`` cycle
 precedes its address phase, and waits for the previous acknowledge to fall
 when it follows the previous transfer more closely. The lane register read
-was measured in that run with the lane's RTL (version 1 and 2 alike) in
-place of the bench's stand-in lane, which answers a read one cycle later
-than the lane (``cfg_rvalid`` 2 cycles after the handshake instead of 1) and
-gives 6 to 7. A table write takes longer while committed vectors wait for
+comes from run lane-read-1, the run ``registers`` with the lane's RTL in
+place of the bench's stand-in lane (``runs/rebuild-1.rst``). The stand-in
+answers a read one cycle later than the lane (``cfg_rvalid`` 2 cycles after
+the handshake instead of 1) and gives 6 to 7. A table write takes longer while committed vectors wait for
 their lanes or a clear waits for a burst.
 
 ``core_reset`` reaches the AHB side through ``spe_sync_bit``. When the AHB
