@@ -1,6 +1,6 @@
 # spe_top in functional mode
 
-# scan_en is free here, so its 410 ps budget on clk and hclk is timed to every SE pin, clock
-# gate test enable and partition scan_en pin, and the scan paths at the core clock as well.
-# The die holds it at 0 in functional operation.
+# Scan enable is held low outside the tester's shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
 source constraints/spe_top.sdc

@@ -1,9 +1,9 @@
 # spe_top in scan shift mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
-# Scan enable is held high while the tester shifts. It reaches both clock domains, where
-# its 3.0 ns here would break the 1.0 ns bound that every crossing keeps, so functional
-# mode times it instead.
+# Scan enable is held high while the tester shifts. Left free, its 3.0 ns on either clock
+# would reach the other clock's registers past the 1.0 ns that bounds every crossing, so
+# sign-off does not time it here, and flat timing times it in shift mode instead.
 set_case_analysis 1 [get_ports scan_en]
 
 # Tester clocks

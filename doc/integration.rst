@@ -187,11 +187,13 @@ before the pin, and an output delay the part that it uses after the pin,
 up to the setup of its register. Every port is driven by a
 ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The hold budget is 0 ps at
 every port (``-min 0``), so each side holds its own inputs for the hold
-time of its registers. In shift mode every clock runs at 10 ns. ``scan_en``
-is timed at every scan enable, clock gate test enable and partition
-``scan_en`` pin: in the partitions in shift mode, and at the top in
-functional mode, because in shift mode its 3.0 ns would break the 1.0 ns
-bound of its paths into the other clock domain.
+time of its registers. In shift mode every clock runs at 10 ns. The
+partitions time ``scan_en`` in shift mode at every scan enable and clock gate
+test enable. The top's shift mode holds it at 1, because its 3.0 ns would
+break the 1.0 ns bound of its paths into the other clock domain, so only
+flat timing times it there. A lane needs ``scan_en`` about 2.1 ns before
+``clk`` at the slow corner, which the 410 ps of functional mode cannot give,
+so ``scan_en`` must not switch at the core clock.
 
 =========== ============================================ ======== =========
 Level       Ports                                        Input    Output

@@ -134,8 +134,10 @@ Clocking
 AHB side. The two are asynchronous. In shift mode both run at 10 ns. The
 partitions time ``scan_en`` in shift mode against its 3.5 ns budget. At the top
 it reaches both clock domains, and 3.0 ns would break the 1.0 ns bound of its
-paths into the other one, so the top times it in functional mode against its
-410 ps on each clock and holds it at 1 in shift mode. The partitions see only ``clk`` and build their own
+paths into the other one, so the top's shift mode holds it at 1 and flat
+timing times it in shift mode instead. Functional mode cannot time it at the
+top either, because the lanes' views need it about 2.1 ns before ``clk``
+(their own ``scan_en`` distribution is built for 10 ns). The partitions see only ``clk`` and build their own
 trees. The top's tree is to feed each partition's clock pin early by that
 partition's insertion delay, so that flops at both levels see about the
 same arrival, and the SRAM clock pins hang on the register tree.

@@ -87,13 +87,12 @@ flat-timing-eco:
 
 # Scan enable paths
 # Every SE pin, clock gate test enable and partition scan_en pin must be timed from the
-# scan_en port at the slow and fast corners, in the mode that times scan_en: shift in the
-# partitions, functional at the top. SCAN_ENABLE_STAGE=gplace checks a level before its
-# final database exists.
+# scan_en port at the slow and fast corners in shift mode, as sign-off reads it. The top's
+# shift SDC holds scan_en at 1, so its check fails; flat timing times it there.
+# SCAN_ENABLE_STAGE=gplace checks a level before its final database exists.
 SCAN_ENABLE_STAGE ?= final
-scan_enable_mode = $(if $(filter spe_top,$(1)),func,shift)
 scan_enable_check = env $(call level_env,$(1)) SCAN_ENABLE_ODB=$(2) \
-  SCAN_ENABLE_SDC=constraints/$(1)_$(call scan_enable_mode,$(1)).sdc $(3) $(OPENROAD) flow/scripts/scan_enable_check.tcl
+  SCAN_ENABLE_SDC=constraints/$(1)_shift.sdc $(3) $(OPENROAD) flow/scripts/scan_enable_check.tcl
 .PHONY: scan-enable $(addprefix scan-enable-,$(LEVELS)) scan-enable-eco
 
 $(addprefix scan-enable-,$(LEVELS)): scan-enable-%: $(call stage_target,$(SCAN_ENABLE_STAGE))-%

@@ -105,17 +105,15 @@ proc read_constraints {files} {
 }
 
 # The flow's stages repair in functional mode with scan_en left free, so that the shift
-# paths get hold repair. In the partitions scan_en switches at the tester's 10 ns in shift
-# mode, where their shift-mode timing judges it, so its setup is not repaired against the
-# 1017 ps clock. The top's functional mode times it at 410 ps, so the top repairs it.
+# paths get hold repair. scan_en itself is held at 0 in functional mode and switches at the
+# tester's 10 ns in shift mode, where the shift-mode timing judges it, so its setup is not
+# repaired against the 1017 ps clock.
 # The setup repair's buffer removal took out the partitions' port buffers.
 set setup_repair_flags [expr {$level eq "spe_top" ? {} : {-skip_buffer_removal}}]
 
 proc read_flow_constraints {} {
   read_constraints constraints/$::level.sdc
-  if {$::level ne "spe_top"} {
-    set_false_path -setup -from [get_ports scan_en]
-  }
+  set_false_path -setup -from [get_ports scan_en]
 
   # Repair bounds
   # The repairs work at the slow corner on estimated wires, where sign-off's 320 ps of data

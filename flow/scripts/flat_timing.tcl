@@ -158,60 +158,37 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-# Clock gates in shift mode
-# OpenSTA passes no rising edge through an integrated clock gate whose SE pin is held at 1,
-# so the shift SDC's scan enable left every gated register untimed (57,452 endpoints in
-# run flat-r10c). Held at 0 in the timer, a gate passes the clock whatever its enable, as
-# SE at 1 makes it do in the circuit, so each gate's SE pin gets the case value 0 here.
+# Scan enable in shift mode
+# The top's shift SDC holds scan_en at 1, because sign-off would bound its paths from one
+# clock's delay into the other clock's registers to 1.0 ns. Here it is free, so its 3.0 ns
+# budget is timed at every SE pin, clock gate test enable and partition pin, with each
+# clock's delay held to that clock's registers. Free, it also lets the timer pass the
+# clock through every clock gate.
 if {$mode eq "shift"} {
-  set gate_enables {}
-  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-    lappend gate_enables [get_pins [get_full_name $cell]/SE]
-  }
-  if {![llength $gate_enables]} {
-    lappend failures "shift mode: no clock gate's SE pin found"
-  } else {
-    set_case_analysis 0 $gate_enables
-    puts "flat_timing: case value 0 on [llength $gate_enables] clock gates' SE pins"
-  }
-}
-set gate_enable_names {}
-foreach pin [expr {[info exists gate_enables] ? $gate_enables : {}}] {
-  dict set gate_enable_names [get_full_name $pin] 1
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+  source flow/scripts/scan_enable.tcl
+  lappend failures {*}[check_scan_enable {""}]
 }
 
+# SRAM derates
 # The top's SDC has no SRAMs. Their typical-only view gets the same 10% as in the
 # partitions' own constraints.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
-# Scan enable paths
-# The top's functional mode times scan_en, and its shift mode holds it at 1.
-if {$mode eq "func"} {
-  source flow/scripts/scan_enable.tcl
-  lappend failures {*}[check_scan_enable {""}]
-}
-
 # Endpoints that no clock or delay constrains
 set unconstrained_report $report_dir/flat_${mode}_${corner}_unconstrained.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $unconstrained_report
-# The timer warns once for each clock gate's SE pin whose case value 0 differs from the
-# scan enable's 1; those lines, and only those, are expected.
 set handle [open $unconstrained_report]
 set lines {}
-set expected 0
 foreach line [split [read $handle] \n] {
-  if {[regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$} \
-      [string trim $line] -> pin] && [dict exists $gate_enable_names $pin]} {
-    incr expected
-  } elseif {[string trim $line] ne ""} {
+  if {[string trim $line] ne ""} {
     lappend lines $line
   }
 }
 close $handle
-if {$expected} {
-  puts "flat_timing: $expected expected case warnings on clock gates' SE pins"
-}
 if {[llength $lines]} {
   lappend failures "[string trim [lindex $lines 0]] (listed in $unconstrained_report)"
 }

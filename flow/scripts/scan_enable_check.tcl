@@ -1,4 +1,4 @@
-# Scan enable paths of one level in the mode that times scan_en, clocks ideal
+# Scan enable paths of one level in shift mode, clocks ideal
 
 source flow/scripts/common.tcl
 source flow/scripts/block_views.tcl
