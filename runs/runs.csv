@@ -187,3 +187,18 @@ so-top-eco-r2,spe_top,top-eco-2 final layout; whole signoff run from the patched
 clock-pins-4,spe_top,as clock-pins-3 with all five router steps (outside make; 7 threads),pins stage (markers 1254 -> 975 -> 25 -> 4 -> 4: four M2 spacing markers on gated clock nets left; stage stopped),,,,,,,,route-14.rst
 clock-pins-4t,spe_top,clock-pins-4's database (4 router markers left) through the ECO stage (12 ps setup margin) and the final step (trial outside make),clock report with clock-r10c's partition reports (PASS at slow and fast: offsets -17.9 to +22.9 ps at slow),3.6,,0.8,,4,,,route-14.rst
 so-top-eco-r3,spe_top,top-eco-2 final layout; whole signoff run from the patched copy with so-lane-eco-r12 and so-eigen-eco-r1 (-j 8; --record),sign-off (SIGNOFF PASS; 29 checks),3.3,,0.8,0,0,4539,,route-14.rst
+lane-r13,spe_lane,partition RTL and flow of 9d4246e (new build machine; route at 8 threads),detailed placement,-30.3,-0.142,1.8,not run,not run,7553,,rebuild-1.rst
+lane-r13,spe_lane,as above,clock tree,-0.3,-0.001,8.2,not run,not run,8052,,rebuild-1.rst
+lane-r13,spe_lane,as above,global route,-30.5,-0.415,6.2,0,not run,8573,,rebuild-1.rst
+lane-r13,spe_lane,as above (timing ECO mode 3: 441 cells swapped),final (extracted; route clean),3.2,0,6.3,0,0,8573,,rebuild-1.rst
+so-lane-r13,spe_lane,lane-r13 final layout; whole signoff run with --record (-j 4),sign-off (SIGNOFF PASS; 28 checks),2.7,,11.4,0,0,8573,,rebuild-1.rst
+eigen-r8,spe_eigen,partition RTL and flow of 9d4246e (new build machine; route at 6 threads),detailed placement,-30.6,-0.057,-4.1,not run,not run,6391,,rebuild-1.rst
+eigen-r8,spe_eigen,as above,clock tree,-7.1,-0.056,-12.0,not run,not run,6898,,rebuild-1.rst
+eigen-r8,spe_eigen,as above,global route,-22.7,-0.392,16.4,0,not run,7349,,rebuild-1.rst
+eigen-r8,spe_eigen,as above (timing ECO mode 3: 11 cells swapped),final (route clean after 7 iterations in 2 h 33 min),4.5,0,6.8,0,0,7349,,rebuild-1.rst
+so-eigen-r8,spe_eigen,eigen-r8 final layout; whole signoff run with --record (-j 3),sign-off (SIGNOFF PASS; 28 checks),4.5,,6.8,0,0,7349,,rebuild-1.rst
+lane-read-1,spe_top,4a2035c top unit bench run registers with the lane's RTL in place of the stand-in,simulation (lane register read 5 to 6 hclk cycles),,,,,,,,rebuild-1.rst
+top-r11,spe_top,973510f on the lane-r13 and eigen-r8 views (7 threads),detailed placement,-1.2,-0.001,-7.1,not run,not run,3670,,rebuild-1.rst
+top-r11,spe_top,973510f on the lane-r13 and eigen-r8 views (7 threads),clock tree,0.2,0,18.9,not run,not run,4432,,rebuild-1.rst
+top-r11,spe_top,973510f on the lane-r13 and eigen-r8 views (7 threads),global route,-6.0,-0.028,8.5,0,not run,4519,,rebuild-1.rst
+eco-gain-8,spe_lane,4a2035c with eco/lane.patch (lane-r13 final layout; route at 4 threads),detailed route (stopped in the router's third iteration: 14119 then 1398 violations),,,,,,,,rebuild-1.rst

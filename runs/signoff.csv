@@ -8,13 +8,13 @@ spe_eigen,cell_area_um2,7349.19
 spe_eigen,core_area_um2,18321.8
 spe_eigen,die_area_um2,18929.9
 spe_eigen,excepted_endpoints,0
-spe_eigen,exceptions,2
+spe_eigen,exceptions,1
 spe_eigen,hold_slack_ns,0.006753
 spe_eigen,period_ns,1.017
 spe_eigen,power_mw,35.243
 spe_eigen,setup_slack_ns,0.004542
 spe_eigen,synth_cells,46418
-spe_eigen,timed_endpoints,26442
+spe_eigen,timed_endpoints,32749
 spe_eigen,wire_length_um,275968
 spe_eigen_eco,bench_decomposition_cycles,44438
 spe_eigen_eco,bench_latency_cycles,135
@@ -42,13 +42,13 @@ spe_lane,cell_area_um2,8573.24
 spe_lane,core_area_um2,21170.2
 spe_lane,die_area_um2,21830.9
 spe_lane,excepted_endpoints,0
-spe_lane,exceptions,2
+spe_lane,exceptions,1
 spe_lane,hold_slack_ns,0.011448
 spe_lane,period_ns,1.017
 spe_lane,power_mw,37.3684
 spe_lane,setup_slack_ns,0.002746
 spe_lane,synth_cells,53040
-spe_lane,timed_endpoints,27898
+spe_lane,timed_endpoints,34527
 spe_lane,wire_length_um,272654
 spe_lane_eco,bench_decomposition_cycles,44438
 spe_lane_eco,bench_latency_cycles,135

@@ -18,71 +18,70 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 
 ## Status
 
-**All three levels are signed off.** Each one's whole `signoff run` says
-SIGNOFF PASS: **spe_eigen** on layout eigen-r7 (run so-eigen-r7: setup
-+4.5 ps, hold +6.8 ps, port-register skew 43.8 ps, clock slew 28.4 ps,
-drop 0.45%), **spe_lane** on layout lane-r12b (run so-lane-r12b: setup
-+2.7 ps, hold +11.4 ps, port-register skew 34.2 ps, clock slew 28.9 ps,
-drop 0.345%, die 21,831 um2 as frozen) and **spe_top** on layout top-r10c
-(run so-top-r10c, 29 checks: setup +3.2 ps, hold +0.8 ps at the fast
-corner, port-register skew 46.6 ps against 50.85 ps, clock slew 47.9 ps,
-drop 0.61%, DRC, LVS and routing clean, `runs/route-13.rst`). Top-r10c is
-top-r10's routed database (flow of 1f72f21 on the lane-r12b and eigen-r7
-views, routed clean after 8 router iterations, `runs/route-12.rst`)
-through the timing ECO stage of f3ebc35, whose mode 3 now also swaps the
-threshold voltage of clock buffers where a miss has no data-path swap
-left: 47 clock cells above the egress port registers and two hold
-endpoints, no cell moved and no wire changed (so-top-r10 had missed setup
-by 20.7 ps behind `egr_ready`, whose capture clock came 122 ps before the
-port budget's reference, and hold by 2.6 ps).
+Status at the commit that carries this README. Two defects of the top's RTL
+are mended since the last sign-off: the AHB slave no longer starts or
+performs a transfer from its pins between the fall of `hresetn` and
+`ahb_reset`, and keeps `ahb_hreadyout` high whenever `hresetn` is low; and
+an interferer burst decided before a table write is looked up again after
+that write's clears (unit bench runs `ahb_fall_write`, `ahb_fall_read`,
+`ahb_refall`, `ahb_power_up` and five `walk_*` runs, each failing on the old
+RTL; `runs/rebuild-1.rst`). `scan_en` is now timed in the partitions'
+shift mode (`make scan-enable`); at the top no sign-off mode can time it
+(its 3.0 ns shift budget breaks the 1.0 ns bound of its paths into the
+other clock domain, and the lanes need it 2.1 ns before `clk` in
+functional mode), so flat timing times it in shift mode and the miss is
+listed (`scan_en_top`). `make signoff`
+counts the SLVT share on the changed lane and the top with four changed
+lanes as well.
 
-**The late change is signed off at both levels**: the changed lane (run
-eco-gain-7, whole run so-lane-eco-r12: SIGNOFF PASS, 28 checks, setup
-+2.6 ps, hold +5.6 ps, routing clean, pins and outline frozen,
-`runs/eco-gain-7.rst`) and the top with four changed lanes (run top-eco-2
-on top-r10c with the changed lane's views, whole run so-top-eco-r3 from
-the patched copy: SIGNOFF PASS, 29 checks, setup +3.3 ps, hold +0.8 ps,
-port-register skew 46.6 ps, drop 0.61%, 197.4 mW, DRC, LVS and routing
-clean, logic, placement, clock tree and wires frozen against top-r10c,
-`runs/route-14.rst`). Its check `levels` reads the eigen partition's run
-from the patched copy (so-eigen-eco-r1, SIGNOFF PASS, 27 checks), since
-the top bench that judges every level reads the lanes' RTL.
+**Sign-off at this commit.** The partitions' RTL is unchanged, and whole
+runs judge their rebuilt layouts with this commit's constraints and
+benches: **spe_lane** SIGNOFF PASS (so-lane-r13 on lane-r13, 28 checks,
+setup +2.7 ps, hold +11.4 ps, port-register skew 34.2 ps in functional
+mode, shift setup +3,859.8 ps with `scan_en` timed, drop 0.345%) and
+**spe_eigen** SIGNOFF PASS (so-eigen-r8 on eigen-r8, 28 checks, setup
++4.5 ps, hold +6.8 ps, port-register skew 43.8 ps, shift setup +3,953.0 ps,
+drop 0.45%). Both ran with `--record`, since shift mode now times more
+endpoints (lane 34,527 against 27,898 recorded). The top's RTL has
+changed, so **spe_top and spe_top_eco are not signed off at this commit**:
+the top was laid out again as far as global route (run top-r11: setup
+-6.0 ps, hold +8.5 ps, no overflow), and the
+changed lane's ECO was started again on lane-r13 and stopped in its route
+stage (eco-gain-8). The last whole sign-off of the top (so-top-r10c, SIGNOFF PASS,
+setup +3.2 ps, hold +0.8 ps) and of the top with four changed lanes
+(so-top-eco-r3, SIGNOFF PASS) were on the RTL of 9d4246e, before these
+mends; their README, records and figures are at that commit.
 
-Not yet met: the project's own checks across the levels. Flat timing on
-the signed-off layouts (run flat-r10c2) misses setup by 6.2 ps at the slow
-corner on a path from `u_lane3` into the top, which the top's sign-off
-times on the lane's Liberty view at +3.2 ps, and hold by 0.7 ps (func) and
-2.0 ps (shift) at the fast corner on the input `ing_data[93]`; in shift
-mode the flat run now times the gated registers too (57,452 endpoints were
-unconstrained in flat-r10c). The top's timing ECO now keeps 12 ps of
-setup, which took flat setup to +0.5 ps on the trial top-eco12-1 (the
-top's own extraction); the top has not been signed off with it. The clock
-report (run clock-r10c) puts u_lane1's and u_lane2's registers 39.6 and
-42.5 ps before the top's mean at the slow corner, against 30 ps, because
-their clock pins hang on the top's tree 62.6 ps apart from the other
-partitions'; a stage that puts delay buffers at those two pins on the
-routed top (`flow/clock_pins.py`) ended its best run with four router
-markers and is out of the flow until a run ends clean (runs clock-pins-1
-to -4); as a trial, that run's database passes the top's clock report at
-both corners (-17.9 to +22.9 ps at the slow, run clock-pins-4t). On the changed layouts flat timing
-(run flat-eco2) misses setup by 7.0 ps on the same path class and hold by
-0.3 ps at the fast corner into `u_eigen/cov_word[103]`, and the clock
-report (run clock-eco1) passes at the fast corner and fails at the slow
-at u_lane3, +33.5 ps, since the changed lane's own tree is 13.4 ps
-slower. The scan shift simulation passes on top-r10c (24 chains, 267
-clock gates), on the changed lane and on the top with four changed lanes.
-Release 1.0 has not been made: its clean `make signoff` run rebuilds
-every level, the ECO included, and the top alone took about 6 h from
-placement to route for top-r10.
-
-Both signed-off partitions were built before these flow changes and those
-of a60cf7f (`cts.tcl`, `scan.tcl`, `place.tcl`). The changes act at the
-top, and for the partitions in ways that the release rebuild will show
-(tie cells each at their load), but make counts the partitions' stages from
-placement on as out of date; the top is built on their views with
+The build machine was new and `build/` empty. The partitions were built
+again from the committed files: lane-r13 repeats lane-r12b figure for
+figure (final setup +3.2 ps, hold +6.3 ps, SLVT 12.4%) and eigen-r8 repeats eigen-r7 (route clean after 7 iterations, timing ECO
+11 cells swapped, setup +4.5 ps, hold +6.8 ps, SLVT 9.8%). The
+flow's common script changed for a while during their timing ECO and final
+stages, in a way that did not act on them, and went back, so make counts
+those stages as out of date; the top is built on their views with
 `BLOCK_VIEWS_READY=1`.
 
+Own checks not yet met, from the layouts of 9d4246e (`runs/route-14.rst`):
+flat timing on the signed-off layouts (run flat-r10c2) missed setup by
+6.2 ps at the slow corner on a path from `u_lane3` into the top and hold by
+0.7 ps (func) and 2.0 ps (shift) at the fast corner on `ing_data[93]`, and
+the clock report (run clock-r10c) put u_lane1's and u_lane2's registers
+39.6 and 42.5 ps before the top's mean against 30 ps; on the changed
+layouts, flat-eco2 and clock-eco1 missed in the same way. The top's timing
+ECO now keeps 12 ps of setup (trial top-eco12-1: flat setup +0.5 ps), and
+the stage `pins-spe_top` for delay buffers at partitions' clock pins stays
+out of the flow until a run of it ends clean. Release 1.0 has not been
+made.
+
 The latest changes, each at a cause read in a report:
+- the AHB slave's request needs `ahb_released`, and `early_transfer` is
+  the second stage of a reset synchronizer of its own that `hresetn`
+  clears (sign-off's crossings rule failed a single flop on the raw reset,
+  trials xing-1 to -4); the refresh walk looks a partner up again when a
+  clear meets its burst before the first word; `scan_en` is timed in shift
+  mode in the partitions and, at the top, by flat timing in shift mode; the
+  router's thread count is pinned per level
+  (`runs/rebuild-1.rst`);
 - the eigen partition has a configuration for the patched copy
   (`signoff/spe_eigen_eco.toml`), which the top with four changed lanes
   reads for `levels` (so-top-eco-r1 failed there); `make signoff` now also
@@ -166,8 +165,10 @@ eco-gain-6 in `runs/eco-gain-6.rst`, top-r10c, so-top-r10c, flat-r10c
 and clock-r10c in `runs/route-13.rst`, eco-gain-7, so-lane-eco-r12 and
 top-eco-2 in `runs/eco-gain-7.rst`, so-eigen-eco-r1, so-top-eco-r3,
 flat-r10c2, top-eco12-1, the clock-pins runs and the own checks on the
-changed layouts in `runs/route-14.rst`. The
-README, pending list and run records are at the commit that carries them.
+changed layouts in `runs/route-14.rst`, lane-r13, eigen-r8, their
+sign-off runs, the crossings trials and lane-read-1 in `runs/rebuild-1.rst`.
+The README, pending list and run records are at the commit that carries
+them.
 
 ![Routed top level (run top-r10c), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
 ![Routed lane partition (run lane-r12b), M1 and M6, from its GDS](runs/spe_lane.png)
@@ -182,11 +183,13 @@ Closed:
   RTL changed last in 5a6586a (registered dither, reason so-lane-r8);
 - coverage in CI: `make ci` runs signoff's `coverage` (90% of lines and
   branches) with `lock`, `design`, `bench` and `mutants` on the top;
-- **sign-off of all three levels**: eigen (so-eigen-r7), lane
-  (so-lane-r12b) and top (so-top-r10c) say SIGNOFF PASS, with the scan
-  shift simulation (4 chains in each partition, 24 at the top on top-r10c)
-  and the SLVT, utilization and floorplan targets on eigen-r7 and
-  lane-r12b;
+- sign-off of the partitions on the RTL of this commit (so-lane-r13,
+  so-eigen-r8), and of the top on the RTL of 9d4246e (so-top-r10c), with
+  the scan shift simulation (4 chains in each partition, 24 at the top on
+  top-r10c) and the SLVT, utilization and floorplan targets on lane-r13,
+  eigen-r8 and (at 9d4246e) top-r6d;
+- the AHB slave's reset entry and the refresh walk's lookup after a table
+  write, each with unit bench runs that failed before the mend;
 - the late change's specification, model, RTL patch and tests, with its
   design review (`eco/`, `make eco-test`), and its ECO on the signed-off
   lane, which signs off (so-lane-eco-r12), with the top with four changed
@@ -199,6 +202,11 @@ Closed:
   configuration (checked on the top-r6d layout, run so-top-1-config).
 
 Open (each in `signoff/pending`):
+- the top and the top with four changed lanes on this commit's RTL: laid
+  out again and signed off, with the own checks on them (`top_relayout`);
+  the SLVT share of the top and the changed layouts is counted only once
+  they exist;
+- `scan_en` at the top is timed in no sign-off mode (`scan_en_top`);
 - the top's buses run on M6 in the band below the lanes, not over them on
   the reserved tracks as planned; its hold margin is +0.8 ps;
 - flat timing on the final layouts (run flat-r10c2 on top-r10c: setup
@@ -227,7 +235,9 @@ Open (each in `signoff/pending`):
 Bench, coverage and mutants come from signoff's own runs (the bench figures
 again in so-lane-1 and so-eigen-1); layout figures from the runs named, as
 listed in `runs/runs.csv` and `runs/signoff.csv`. Placement figures at the
-top rest on the partitions' abstracts and are estimates.
+top rest on the partitions' abstracts and are estimates. The top's and the
+changed layouts' figures are those of 9d4246e, whose top RTL predates the
+mends above; lane-r13 repeats lane-r12b's figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -241,7 +251,7 @@ top rest on the partitions' abstracts and are estimates.
 | cells as placed | first estimate about 122,000 | about 295,000 (4 x 55,803 + 46,338 + 25,553) | lane-r12, eigen-r7, top-r9 (as top-r8) |
 | cells as synthesized | lane 69,000, eigen 57,000, top 33,000 (1.5 x the limits' `cells`) | 50,147, 42,882, 17,424 | so-lane-r12b, so-eigen-r7, top-r7 |
 | SRAMs | 14 | 14 | RTL |
-| SLVT share | 32% at each level | lane 12.4%, eigen 9.8%, top 3.4% (final) | `flow/check_targets.py` on lane-r12b and eigen-r7, `make targets-spe_top` on top-r6d |
+| SLVT share | 32% at each level | lane 12.4%, eigen 9.8% (final); top 3.4% at 9d4246e; changed lane and top with changed lanes not yet counted | `make targets-spe_lane` on lane-r13, `make targets-spe_eigen` on eigen-r8, `make targets-spe_top` on top-r6d |
 | starting utilization | lane 54%, eigen 52% | 54.3%, 51.6% | same |
 | outline, die (core) at RTL freeze | held as a goal | lane 120.960 x 180.480 um (118.800 x 178.200), eigen 163.776 x 115.584 um (161.568 x 113.400), top 533.952 x 333.888 um (531.792 x 331.560) | lane-r2, eigen-r3, top-r5 |
 | plain top channels | 12 um | 10 um | floorplan check |
@@ -263,7 +273,8 @@ model generates, runs the lane, eigen and top unit benches, runs
 `signoff run signoff/spe_top.toml --only lock,design,bench,coverage,mutants`,
 takes the lane through global placement with the flow's own checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies, and the floorplan and scan targets), and runs
+unconnected supplies, the floorplan and scan targets, and `scan_en`
+timed to every enable pin in shift mode), and runs
 `signoff run --early` on every level. `.ci/run` runs these side by side
 with `make -j` (`CI_JOBS`, 6 by default), and `BENCH_JOBS`, `EARLY_LANE_JOBS`
 and `EARLY_JOBS` give the signoff runs their cores. On 4 cores of the shared
@@ -280,12 +291,13 @@ OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog (the scan
 shift and four-state simulations), Python 3 and KLayout.
 
 The own checks outside CI are `make scan-sim`, `make xcheck`,
-`make targets-LEVEL`, `make clock-report`, `make flat-timing` and
+`make targets-LEVEL`, `make scan-enable`, `make clock-report`, `make flat-timing` and
 `make check-floorplan`; `make signoff` builds every level to GDS, runs
 `signoff run` on each and then these checks, then the late change's ECO
 with `signoff run` on its three configurations (`spe_lane_eco`,
 `spe_eigen_eco`, `spe_top_eco`, from the patched copy) and the same own
-checks on its layouts (`make clock-report-eco`, `flat-timing-eco`,
+checks on its layouts (`make targets-spe_lane_eco`, `targets-spe_top_eco`,
+`scan-enable-eco`, `clock-report-eco`, `flat-timing-eco`,
 `scan-sim-spe_lane_eco`, `scan-sim-spe_top_eco`, `eco-xcheck`). `make eco-test` applies the
 late change's patches in `eco/` to a copy under `build/eco/` and runs its
 case check, the lane unit bench, the four-state check, and the top bench
