@@ -292,7 +292,8 @@ Test
 
 The block has 24 scan chains, shifted at 100 MHz with ``scan_en`` high. Chains
 0 to 19 run through the partitions and 20 to 23 through the top level
-(chain 23 on ``hclk``). The reset synchronizers, the port release chains and
-the two egress port flags are left off the chains. The
+(chain 23 on ``hclk``). The reset synchronizers, the port release chains,
+the two egress port flags and the AHB slave's ``release_seen`` and
+``early_transfer`` are left off the chains. The
 die's test controller must hold ``scan_en`` low in functional mode, because
 it also opens every clock gate.

@@ -543,10 +543,11 @@ floorplan stage stops on a domain that its chains cannot hold, and the
 floorplan check fails on the lane's room. The top's chains 0 to 19 pass
 through to the partitions' own ``scan_in`` and ``scan_out`` pins.
 
-The top has six asynchronously reset flops outside its reset synchronizers:
+The top has eight asynchronously reset flops outside its reset synchronizers:
 the two port release chains (``u_resets.core_closed`` and
-``u_resets.ahb_closed``) and the egress port flags
-(``u_egress.u_port.egr_valid`` and ``u_egress.u_port.egr_last``). ASAP7 has
+``u_resets.ahb_closed``), the egress port flags
+(``u_egress.u_port.egr_valid`` and ``u_egress.u_port.egr_last``) and the AHB
+slave's ``u_ahb.release_seen`` and ``u_ahb.early_transfer``. ASAP7 has
 no scan flop with an asynchronous reset, so they stay off the chains. The
 table above is from the RTL before these changes, which take two ``clk``
 flops off the chains, add four grant copies on ``clk`` and add two flops on

@@ -229,16 +229,20 @@ egress grant copies    Run so-top-1, setup -163.5 ps from
                        ``u_egress.g_stage[1].beat[60]``. Each merge stage has
                        its own copy of the grant.
 AHB reset entry        Top unit bench runs ``ahb_fall_write``,
-                       ``ahb_fall_read``, ``ahb_refall`` and
-                       ``ahb_power_up``. A transfer on the bus as
-                       ``hresetn`` fell was performed, a write with data
-                       from the reset, and ``ahb_hreadyout`` could be low
-                       while ``hresetn`` was low. ``ahb_released`` now also
-                       holds back the bridge request, and ``hresetn`` clears
-                       ``early_transfer`` at once, as the second stage of
-                       a reset synchronizer of its own (sign-off's
-                       crossings rule failed a single flop on the raw
-                       reset, trial on the top's floorplan).
+                       ``ahb_fall_read``, ``ahb_refall``,
+                       ``ahb_release_skew`` and ``ahb_power_up``. A
+                       transfer on the bus as ``hresetn`` fell was
+                       performed, a write with data from the reset,
+                       ``ahb_hreadyout`` could be low while ``hresetn`` was
+                       low, and a transfer sampled just before a late
+                       ``ahb_released`` could end with OKAY unperformed.
+                       ``ahb_released`` now also holds back the bridge
+                       request, and ``hresetn`` clears ``early_transfer``
+                       at once, as the second stage of a reset
+                       synchronizer of its own that follows
+                       ``ahb_released`` (sign-off's crossings rule failed
+                       a single flop on the raw reset, trial on the top's
+                       floorplan).
 Interferer walk        Top unit bench runs ``walk_steer``, ``walk_disable``,
 lookup                 ``walk_pair``, ``walk_partner_steer`` and
                        ``walk_partner_disable``. A burst decided before a

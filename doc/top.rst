@@ -87,8 +87,8 @@ own two flops, of which the first feeds only the second.
 On the core side, ``core_released`` gates ``ing_ready`` and clears the egress
 port flags (see Egress merge). On the AHB side, ``ahb_released`` holds back
 the bridge request and forces ``ahb_hreadyout`` high and ``ahb_hresp`` low,
-except in the data phase of a transfer taken in the first cycle after
-``hresetn`` rises (see AHB slave and bridge). The release chains, the
+except in the data phase of a transfer sampled while ``ahb_released`` is
+still low (see AHB slave and bridge). The release chains, the
 synchronizers, the egress port flags and the AHB side's ``release_seen`` and
 ``early_transfer`` are not on the scan chains, because the kit has no scan flop with an
 asynchronous reset.
@@ -390,29 +390,34 @@ rises is captured by the address registers, which have no reset. Once
 captured transfer holds ``ahb_hreadyout`` low with an OKAY response. The data
 phase starts normally at the first edge after ``ahb_reset`` has fallen.
 
-A transfer whose address phase ends at the first edge after ``hresetn`` rises
+A transfer whose address phase ends at an edge while ``ahb_released`` is low
 needs one more rule, because it is sampled while ``ahb_hreadyout`` is still
-forced high and ``ahb_released`` rises only at the next edge. The flop
-``early_transfer`` marks such a transfer for its first data-phase cycle and
-holds ``ahb_hreadyout`` low there. From the next edge ``ahb_released`` is
-high and the captured transfer holds it low as above. ``early_transfer`` is
-the second stage of a reset synchronizer of its own, whose first stage
-``release_seen`` is low until the first edge after ``hresetn`` rises, so only
-a transfer sampled at that edge sets it. ``hresetn`` clears both at once, so
+forced high. The flop ``early_transfer`` marks such a transfer and holds
+``ahb_hreadyout`` low in its data phase. From the edge at which
+``ahb_released`` rises, the captured transfer holds it low as above.
+``early_transfer`` is the second stage of a reset synchronizer of its own,
+whose first stage ``release_seen`` follows ``ahb_released`` one edge late, so
+the mark takes its timing from the release chain itself: a transfer sampled
+at any edge at which ``ahb_released`` is still low sets it, whichever edge each
+flop on ``hresetn`` leaves reset at. ``hresetn`` clears both at once, so
 ``ahb_hreadyout`` is high whenever ``hresetn`` is low, from any power-up state
-and also when ``hresetn`` falls again while such a transfer waits.
-``release_seen`` takes ``ahb_hready`` rather than a constant, because synthesis
-merged a constant first stage with that of ``u_ahb_sync``. In the unit bench a read in the first
-cycle after ``hresetn`` rises ends after 8 ``hclk`` cycles (run
-``ahb_reset``), and reads and writes in the first four cycles after it end
-after 5 to 10 cycles (run ``ahb_release``).
+and also when ``hresetn`` falls again while such a transfer waits. ``ahb_reset`` falls three edges after the first stage of ``u_ahb_sync``
+leaves reset and ``ahb_released`` rises one edge after ``ahb_closed[0]`` does,
+so ``ahb_reset`` falls after ``ahb_released`` has risen also when the two
+leave reset one edge apart. In the
+unit bench a read in the first cycle after ``hresetn`` rises ends after 8
+``hclk`` cycles (run ``ahb_reset``), reads and writes in the first four
+cycles after it end after 5 to 10 cycles (run ``ahb_release``), and with the
+release chain, the mark's two flops or ``u_ahb_sync``'s first stages leaving
+reset one edge late they end after 5 to 10 cycles (run ``ahb_release_skew``).
 
-The flop covers one cycle only, so it relies on ``ahb_released`` rising at
-the edge after the transfer was sampled. Its clear is also released
-asynchronously, so no transfer may be on the bus at an edge within its
-recovery time after ``hresetn`` rises. Both hold when the master starts its
-first transfer after an ``hclk`` edge at which it saw ``hresetn`` high, as an
-AHB-Lite master does.
+``hresetn`` releases the clears asynchronously, so a flop on it can leave
+reset at the edge after ``hresetn`` rises or at the one after that, and no
+transfer may be on the bus at an edge within the recovery time after
+``hresetn`` rises. Both hold when the master starts its first transfer after
+an ``hclk`` edge at which it saw ``hresetn`` high, as an AHB-Lite master
+does: its address phase then ends at the second edge after the rise at the
+earliest, when every flop on ``hresetn`` has left reset.
 
 Reset lengths
 -------------
@@ -476,9 +481,9 @@ bridge address, write flag, write data       ``hclk``, ``clk`` request
 core read data                               ``clk``, ``hclk`` acknowledge
 ============================================ ================= =====================
 
-The raw resets reach only the two reset synchronizers and the two release
-chains, each a chain of asynchronously reset flops whose first stage feeds
-only the next. The release chains' outputs are ordinary ``clk`` and ``hclk``
+The raw resets reach only the two reset synchronizers, the two release
+chains and the AHB slave's ``release_seen`` and ``early_transfer``, each a
+chain of asynchronously reset flops whose first stage feeds only the next. The release chains' outputs are ordinary ``clk`` and ``hclk``
 signals from there on.
 
 The bridge registers load at the ``hclk`` edge that raises the request, and the
@@ -568,6 +573,12 @@ Run                      Contents
                          after it rose, and with a read waiting in its first data-phase
                          cycle: ``hreadyout`` high and ``hresp`` low at once and at both
                          edges throughout the reset
+``ahb_release_skew``     ``hresetn`` rising with one group of its flops leaving reset an edge
+                         late (the release chain ``ahb_closed``, ``release_seen`` and
+                         ``early_transfer``, or the first stages of ``u_ahb_sync``), a read
+                         of ``ID`` or a ``PAIR`` write started 0 to 2 cycles after the first
+                         edge: a wait state, no end before the AHB side has left reset,
+                         the transfer performed
 ``ahb_power_up``         ``early_transfer`` at 1 at power-up and ``hresetn`` asserted before
                          the first ``hclk`` edge: ``hreadyout`` high at once and at both
                          edges throughout the reset
@@ -582,7 +593,7 @@ Run                      Contents
                          ``clk`` cycle of a ``STEER`` write (24 points each)
 ======================== =====================================================================
 
-All twenty-two runs pass. Eighteen faults were put into copies of the RTL to
+All twenty-three runs pass. Nineteen faults were put into copies of the RTL to
 see the bench fail: a clear that does not wait for the burst, an acknowledge
 for an abandoned request, no pass rule in the egress arbiter, an interferer
 burst to the job's own user, no size check, no early ERROR during a core
@@ -591,7 +602,8 @@ reset, no user check in framing, no gating of ``ahb_hreadyout`` and of
 ``early_transfer``, an ``early_transfer`` that is also set at the first edge
 after ``hresetn`` falls, a request raised in the address phase and one raised
 in the data phase, each without ``ahb_released``, a synchronous clear of
-``early_transfer``, an interferer burst that waits through a table write's
+``early_transfer``, a ``release_seen`` that follows ``ahb_hready`` instead of
+``ahb_released``, an interferer burst that waits through a table write's
 clears without a new lookup (three forms: no lookup, a lookup only on
 ``clear_gathering``, the job dropped instead of looked up again), and egress
 flags gated at their inputs instead of cleared at once. Each was

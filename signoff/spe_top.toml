@@ -41,7 +41,7 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 gated_by = ["ahb_hready", "ahb_hsel", "ahb_htrans[1]"]
-reason = "outside pins, each synchronized in its own domain; the AHB slave's chain u_ahb.release_seen, u_ahb.early_transfer samples a transfer on the bus at the first edge after hresetn rises (top chapter, AHB slave and bridge)"
+reason = "outside pins, each synchronized in its own domain; the AHB slave's chain u_ahb.release_seen, u_ahb.early_transfer marks a transfer sampled on the bus while ahb_released is low, its first stage following ahb_released (top chapter, AHB slave and bridge)"
 
 # Register bridge between hclk and clk
 [[crossing]]

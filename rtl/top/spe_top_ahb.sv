@@ -165,19 +165,20 @@ module spe_top_ahb (
   end
 
   // transfer taken before the release
-  // A transfer whose address phase ends at the first edge after hresetn rises is
-  // sampled while hreadyout is still forced high, and ahb_released only rises at the
-  // next edge. early_transfer holds hreadyout low for that one cycle. hresetn clears
-  // both flops at once, so hreadyout is high whenever hresetn is low, from any
-  // power-up state. They form a two-stage reset synchronizer gated by the bus, and
-  // release_seen follows ahb_hready so that synthesis does not merge it with the
-  // first stage of u_ahb_sync.
+  // A transfer whose address phase ends while ahb_released is low is sampled while
+  // hreadyout is still forced high. early_transfer holds hreadyout low for its data
+  // phase until ahb_released rises. release_seen follows ahb_released one edge late,
+  // so the mark takes its timing from the release chain itself: whichever edge each
+  // flop on hresetn leaves reset at, every transfer sampled with ahb_released low
+  // sets the mark. hresetn clears both flops at once, so hreadyout is high whenever
+  // hresetn is low, from any power-up state. They form a two-stage reset
+  // synchronizer gated by the release chain and the bus.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       release_seen <= 1'b0;
       early_transfer <= 1'b0;
     end else begin
-      release_seen <= ahb_hready;
+      release_seen <= ahb_released;
       early_transfer <= !release_seen && ahb_hready && ahb_hsel && ahb_htrans[1];
     end
   end

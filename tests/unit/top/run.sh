@@ -4,7 +4,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work="$root/build/top/unit"
-tests="registers traffic latency merge scheduler void clears walk_steer walk_disable walk_pair walk_partner_steer walk_partner_disable core_reset ahb_reset ahb_release ahb_fall_write ahb_fall_read ahb_refall ahb_power_up egress_release reset_lengths reset_sweep"
+tests="registers traffic latency merge scheduler void clears walk_steer walk_disable walk_pair walk_partner_steer walk_partner_disable core_reset ahb_reset ahb_release ahb_fall_write ahb_fall_read ahb_refall ahb_release_skew ahb_power_up egress_release reset_lengths reset_sweep"
 
 command -v verilator >/dev/null || { echo "verilator not found"; exit 1; }
 mkdir -p "$work"

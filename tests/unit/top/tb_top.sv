@@ -1422,6 +1422,78 @@ module tb_top;
     ahb_reset_watch = 1'b0;
   endtask
 
+  // hresetn rises shortly before the edge R1, and the flops on it leave reset at
+  // R1 or R2. The bench forces one group to stay in reset through R1: the port
+  // release chain u_resets.ahb_closed (ahb_released then rises at R3), the AHB
+  // slave's release_seen and early_transfer, or the first two stages of the
+  // synchronizer u_ahb_sync that gives ahb_reset. The master, having seen hresetn high
+  // at R1, starts a read of ID or a write to PAIR[3] 0 to 2 cycles later. Its
+  // data phase must have a wait state, never end with hreadyout high before the
+  // AHB side has left reset, and the transfer must be performed.
+  task automatic test_ahb_release_skew();
+    string late_group [3] = '{"ahb_closed", "u_ahb", "u_ahb_sync"};
+    ahb_reset_watch = 1'b1;
+    for (int late = 0; late < 3; late++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        for (int write = 0; write < 2; write++) begin
+          logic [12:0] addr;
+          logic [4:0]  value;
+          int          waited;
+          addr = write ? 13'h200 + 13'(4 * 3) : ID_ADDR;
+          value = 5'(20 + 3 * late + delay);
+          @(negedge hclk);
+          hresetn = 1'b0;
+          repeat (8) @(negedge hclk);
+          hresetn = 1'b1;
+          if (late == 0) begin
+            force dut.u_resets.ahb_closed = 2'b11;
+          end else if (late == 1) begin
+            force dut.u_ahb.release_seen = 1'b0;
+            force dut.u_ahb.early_transfer = 1'b0;
+          end else begin
+            force dut.u_resets.u_ahb_sync.stage1_n = 1'b0;
+            force dut.u_resets.u_ahb_sync.stage2_n = 1'b0;
+          end
+          @(negedge hclk);
+          release dut.u_resets.ahb_closed;
+          release dut.u_ahb.release_seen;
+          release dut.u_ahb.early_transfer;
+          release dut.u_resets.u_ahb_sync.stage1_n;
+          release dut.u_resets.u_ahb_sync.stage2_n;
+          repeat (delay) @(negedge hclk);
+          drive_address(write[0], addr);
+          @(negedge hclk);
+          drive_idle();
+          ahb_hwdata = 32'(value);
+          if (ahb_hreadyout) begin
+            fail($sformatf("transfer %0d cycles after R1 (%s late) has no wait state", delay, late_group[late]));
+          end
+          waited = 1;
+          while (!ahb_hreadyout) begin
+            if (ahb_hresp) begin
+              fail($sformatf("ERROR in the data phase of a transfer %0d cycles after R1", delay));
+            end
+            @(negedge hclk);
+            waited++;
+          end
+          if (ahb_hresp || dut.u_resets.ahb_reset || !dut.u_resets.ahb_released) begin
+            fail($sformatf("transfer %0d cycles after R1 (%s late) ended before the AHB side left reset or with ERROR",
+                           delay, late_group[late]));
+          end
+          if (write) begin
+            model_pair[3] = value;
+          end else if (ahb_hrdata !== 32'h5350_4501) begin
+            fail($sformatf("read of ID %0d cycles after R1 (%s late) returned %h", delay, late_group[late], ahb_hrdata));
+          end
+          ahb_check(13'h200 + 13'(4 * 3), 32'(model_pair[3]));
+          $display("%s %0d cycles after R1, %s late: data phase of %0d cycles", write ? "write" : "read", delay,
+                   late_group[late], waited);
+        end
+      end
+    end
+    ahb_reset_watch = 1'b0;
+  endtask
+
   // Power-up with early_transfer at 1 and the release chain clear, then
   // hresetn asserted before the first hclk edge. Called at time zero.
   task automatic ahb_power_up_state();
@@ -1674,6 +1746,7 @@ module tb_top;
       "ahb_fall_write": test_ahb_fall_write();
       "ahb_fall_read": test_ahb_fall_read();
       "ahb_refall": test_ahb_refall();
+      "ahb_release_skew": test_ahb_release_skew();
       "ahb_power_up": test_ahb_power_up();
       "egress_release": test_egress_release();
       "reset_lengths": test_reset_lengths();
