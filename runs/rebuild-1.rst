@@ -191,3 +191,35 @@ and the changed layouts were not run. The late change's ECO on lane-r13
 passed its edit stage with the cone proof and was stopped in its route
 stage in the router's third iteration (14,119 violations after the first,
 1,398 after the second), when the session ended.
+
+The release-following mark (top-r12)
+-------------------------------------
+
+At 6d58091 the AHB slave's ``release_seen`` takes ``ahb_released``. The
+top unit bench's 23 runs pass, ``ahb_release_skew`` failing on the RTL
+before it (7 errors), and ``make xcheck`` passes. Sign-off's crossings
+check on the new top's floorplan (trial xing-5: a worktree of efa4f8c with
+this RTL and ``build/spe_top/floorplan.odb`` copied to ``final.odb``,
+``signoff run signoff/spe_top.toml --only crossings``) passed 6 of 6 with
+the reset entry unchanged.
+
+The top was synthesized again and laid out as far as detailed route
+(``make -o synth-spe_top gds-spe_top BLOCK_VIEWS_READY=1 NUM_THREADS=11``,
+on the lane-r13 and eigen-r8 views):
+
+=============== ============= ============= ===============
+Stage           setup         hold          cell area
+=============== ============= ============= ===============
+placement       +0.9 ps       -1.4 ps       3,684 um2
+clock tree      -0.2 ps       +19.7 ps      4,447 um2
+global route    -6.5 ps       +5.6 ps       4,509 um2
+                (TNS -61.0 ps)
+=============== ============= ============= ===============
+
+Global route had no overflow. The detailed route (11 threads, beside the
+lane ECO's repair on 8) was stopped in the router's fourth iteration
+(23,753, 2,439 and 1,813 violations after the first three), and the late
+change's ECO on lane-r13 (eco-gain-9) in its second repair round (the
+first took the whole layout's check from 48 violations to 28), because
+neither could end before the session's landing. Nothing else of the top
+was run on this RTL.

@@ -202,3 +202,8 @@ top-r11,spe_top,973510f on the lane-r13 and eigen-r8 views (7 threads),detailed 
 top-r11,spe_top,973510f on the lane-r13 and eigen-r8 views (7 threads),clock tree,0.2,0,18.9,not run,not run,4432,,rebuild-1.rst
 top-r11,spe_top,973510f on the lane-r13 and eigen-r8 views (7 threads),global route,-6.0,-0.028,8.5,0,not run,4519,,rebuild-1.rst
 eco-gain-8,spe_lane,4a2035c with eco/lane.patch (lane-r13 final layout; route at 4 threads),detailed route (stopped in the router's third iteration: 14119 then 1398 violations),,,,,,,,rebuild-1.rst
+top-r12,spe_top,6d58091 on the lane-r13 and eigen-r8 views (11 threads),detailed placement,0.9,0,-1.4,not run,not run,3684,,rebuild-1.rst
+top-r12,spe_top,6d58091 on the lane-r13 and eigen-r8 views (11 threads),clock tree,-0.2,-0.000,19.7,not run,not run,4447,,rebuild-1.rst
+top-r12,spe_top,6d58091 on the lane-r13 and eigen-r8 views (11 threads),global route,-6.5,-0.061,5.6,0,not run,4509,,rebuild-1.rst
+top-r12,spe_top,6d58091 on the lane-r13 and eigen-r8 views (11 threads),detailed route (stopped in the router's fourth iteration: 23753 then 2439 then 1813 violations),,,,,,,,rebuild-1.rst
+eco-gain-9,spe_lane,4a2035c with eco/lane.patch (lane-r13 final layout; route at 4 threads),repair (stopped in round 2: the whole layout's check 48 then 28 violations),,,,,,,,rebuild-1.rst

@@ -18,14 +18,17 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 
 ## Status
 
-Status at the commit that carries this README. Two defects of the top's RTL
-are mended since the last sign-off: the AHB slave no longer starts or
+Status at the commit that carries this README. Three defects of the top's
+RTL are mended since the last sign-off: the AHB slave no longer starts or
 performs a transfer from its pins between the fall of `hresetn` and
-`ahb_reset`, and keeps `ahb_hreadyout` high whenever `hresetn` is low; and
-an interferer burst decided before a table write is looked up again after
-that write's clears (unit bench runs `ahb_fall_write`, `ahb_fall_read`,
-`ahb_refall`, `ahb_power_up` and five `walk_*` runs, each failing on the old
-RTL; `runs/rebuild-1.rst`). `scan_en` is now timed in the partitions'
+`ahb_reset`, and keeps `ahb_hreadyout` high whenever `hresetn` is low; it
+holds every transfer sampled while `ahb_released` is low, whichever edge
+each flop on `hresetn` leaves reset at (the mark `early_transfer` follows
+`ahb_released`); and an interferer burst decided before a table write is
+looked up again after that write's clears (unit bench runs
+`ahb_fall_write`, `ahb_fall_read`, `ahb_refall`, `ahb_release_skew`,
+`ahb_power_up` and five `walk_*` runs, each failing on the old RTL; all 23
+runs pass; `runs/rebuild-1.rst`). `scan_en` is now timed in the partitions'
 shift mode (`make scan-enable`); at the top no sign-off mode can time it
 (its 3.0 ns shift budget breaks the 1.0 ns bound of its paths into the
 other clock domain, and the lanes need it 2.1 ns before `clk` in
@@ -44,10 +47,12 @@ mode, shift setup +3,859.8 ps with `scan_en` timed, drop 0.345%) and
 drop 0.45%). Both ran with `--record`, since shift mode now times more
 endpoints (lane 34,527 against 27,898 recorded). The top's RTL has
 changed, so **spe_top and spe_top_eco are not signed off at this commit**:
-the top was laid out again as far as global route (run top-r11: setup
--6.0 ps, hold +8.5 ps, no overflow), and the
-changed lane's ECO was started again on lane-r13 and stopped in its route
-stage (eco-gain-8). The last whole sign-off of the top (so-top-r10c, SIGNOFF PASS,
+the top of this commit's RTL was laid out as far as global route (run
+top-r12: setup -6.5 ps, hold +5.6 ps, no overflow; its crossings check on
+the floorplan, trial xing-5, passed) and its detailed route was stopped in
+the router's fourth iteration, and the changed lane's ECO on lane-r13 was
+stopped in its second repair round (eco-gain-9); neither could end before
+this landing. The last whole sign-off of the top (so-top-r10c, SIGNOFF PASS,
 setup +3.2 ps, hold +0.8 ps) and of the top with four changed lanes
 (so-top-eco-r3, SIGNOFF PASS) were on the RTL of 9d4246e, before these
 mends; their README, records and figures are at that commit.
@@ -76,8 +81,9 @@ made.
 The latest changes, each at a cause read in a report:
 - the AHB slave's request needs `ahb_released`, and `early_transfer` is
   the second stage of a reset synchronizer of its own that `hresetn`
-  clears (sign-off's crossings rule failed a single flop on the raw reset,
-  trials xing-1 to -4); the refresh walk looks a partner up again when a
+  clears and whose first stage follows `ahb_released` (sign-off's
+  crossings rule failed a single flop on the raw reset, trials xing-1 to
+  -5); the refresh walk looks a partner up again when a
   clear meets its burst before the first word; `scan_en` is timed in shift
   mode in the partitions and, at the top, by flat timing in shift mode; the
   router's thread count is pinned per level
@@ -166,7 +172,8 @@ and clock-r10c in `runs/route-13.rst`, eco-gain-7, so-lane-eco-r12 and
 top-eco-2 in `runs/eco-gain-7.rst`, so-eigen-eco-r1, so-top-eco-r3,
 flat-r10c2, top-eco12-1, the clock-pins runs and the own checks on the
 changed layouts in `runs/route-14.rst`, lane-r13, eigen-r8, their
-sign-off runs, the crossings trials and lane-read-1 in `runs/rebuild-1.rst`.
+sign-off runs, the crossings trials, lane-read-1, top-r12 and eco-gain-9
+in `runs/rebuild-1.rst`.
 The README, pending list and run records are at the commit that carries
 them.
 
@@ -188,8 +195,9 @@ Closed:
   the scan shift simulation (4 chains in each partition, 24 at the top on
   top-r10c) and the SLVT, utilization and floorplan targets on lane-r13,
   eigen-r8 and (at 9d4246e) top-r6d;
-- the AHB slave's reset entry and the refresh walk's lookup after a table
-  write, each with unit bench runs that failed before the mend;
+- the AHB slave's reset entry and release and the refresh walk's lookup
+  after a table write, each with unit bench runs that failed before the
+  mend;
 - the late change's specification, model, RTL patch and tests, with its
   design review (`eco/`, `make eco-test`), and its ECO on the signed-off
   lane, which signs off (so-lane-eco-r12), with the top with four changed
