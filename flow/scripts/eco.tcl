@@ -80,16 +80,13 @@ source flow/scripts/vt_swap.tcl
 # clock gate whose tree the clock-tree stage had kept within 40 ps on estimated wires. The
 # clock cells from such a register up to its clock gate (or its leaf buffer alone, where
 # no gate is near) go to the fastest threshold voltage, whose layout differs only in the
-# implant layers, until every port register is within 45 ps of the mean.
+# implant layers, until every port register is within 45 ps of the mean. The mean is the
+# one that the port budgets count from (mean_clock_arrival of the SDC's helpers, at the
+# slow corner): the mean over every pin that all_registers gives, the partitions' clock
+# pins among them, read 561.9 ps on the top of run top-r12, where sign-off's mean was
+# 524.4 ps and three port registers 57.1 ps after it (trial so-top-r12a).
 proc clock_mean {} {
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      lappend arrivals $arrival
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [mean_clock_arrival clk slow]
 }
 
 proc port_registers {} {
