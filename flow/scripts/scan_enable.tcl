@@ -11,6 +11,9 @@ proc check_scan_enable {corners} {
     lappend enables [get_full_name $cell]/SE
   }
   foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ spe_*"] {
+    # A partition read as a netlist, as in flat timing, has its scan_en pin on the
+    # hierarchy, where no path ends; its own SE pins are among those above.
+    if {[get_property $cell is_hierarchical]} continue
     if {[llength [get_lib_cells -quiet -of_objects $cell]]} {
       lappend enables [get_full_name $cell]/scan_en
     }
