@@ -207,3 +207,14 @@ top-r12,spe_top,6d58091 on the lane-r13 and eigen-r8 views (11 threads),clock tr
 top-r12,spe_top,6d58091 on the lane-r13 and eigen-r8 views (11 threads),global route,-6.5,-0.061,5.6,0,not run,4509,,rebuild-1.rst
 top-r12,spe_top,6d58091 on the lane-r13 and eigen-r8 views (11 threads),detailed route (stopped in the router's fourth iteration: 23753 then 2439 then 1813 violations),,,,,,,,rebuild-1.rst
 eco-gain-9,spe_lane,4a2035c with eco/lane.patch (lane-r13 final layout; route at 4 threads),repair (stopped in round 2: the whole layout's check 48 then 28 violations),,,,,,,,rebuild-1.rst
+top-r12,spe_top,6d58091 on the lane-r13 and eigen-r8 views (11 threads),detailed route (clean after iteration 8 at 11 threads in 2 h 58 min: 23753 2439 1813 232 54 23 4 4 0),,,,0,0,,,route-15.rst
+top-r12,spe_top,6d58091 on the lane-r13 and eigen-r8 views (timing ECO mode 3 at d262edb: 33 clock cells and 489 data cells swapped; own extraction setup +2.8 ps and hold +3.3 ps),final (the final step's report with one SPEF for both corners),-10.2,-0.226,-3.1,0,0,4508,,route-15.rst
+so-top-r12a,spe_top,top-r12 final layout with the timing ECO of 89c031f (-j 10; --record),sign-off (stopped after the clocks check failed: port skew 57.1 ps at u_scheduler.buffer[1][435] against 50.85),,,,,,,,route-15.rst
+so-top-r12b,spe_top,top-r12 final layout with the timing ECO of 7c51503 (-j 12; --record),sign-off (stopped after the clocks check failed: port skew 57.8 ps at the same register),,,,,,,,route-15.rst
+clock-r12,spe_top,lane-r13 + eigen-r8 + top-r12 final layouts,clock report (fails at slow: u_lane0 +37.3 ps and u_lane3 +62.2 ps and u_eigen +65.6 ps from the top's mean; fast: u_lane3 +35.3 ps and u_eigen +34.3 ps),,,,,,,,route-15.rst
+flat-r12,spe_top,so-lane-r13 + so-eigen-r8 + so-top-r12c netlists and parasitics,flat timing (func slow setup; func and shift fast hold; shift slow counted the partitions' hierarchical scan_en pins),-13.3,-0.4176,-18.2,,,,,route-15.rst
+flat-r12b,spe_top,the same with the scan enable count of 34c44ca,flat timing (shift slow passes: 37816 of 37816 enable pins timed),603.4,0,18.7,,,,,route-15.rst
+eco-gain-9,spe_lane,4a2035c with eco/lane.patch (lane-r13 final layout; route at 4 threads and repair at 8),repair (3 rounds: the checker's two-net violations 48 then 28 then 12 then 7),,,,,,,,route-15.rst
+eco-gain-9,spe_lane,4a2035c with eco/lane.patch (lane-r13 final layout),final (200 cells swapped; own extraction; cone proof 7910 of 7910 equal),1.1,,7.7,,,,,route-15.rst
+top-eco-3,spe_top,top-r12 final layout with the eco-gain-9 lane views (21 cells slower and 241 faster),final (the top's own SPEF; wires unchanged; u_lane3/vout_valid into u_egress.u_port.egr_data),-20.4,-1.119,1.3,0,,,,route-15.rst
+so-top-r12c,spe_top,top-r12 final layout (timing ECO of d262edb); whole signoff run (-j 12; --record),sign-off (SIGNOFF FAIL on levels alone: the partitions' runs predate rtl/top/spe_top_ahb.sv; 28 checks pass),2.8,,3.3,0,0,4508,,route-15.rst

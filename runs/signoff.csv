@@ -72,19 +72,19 @@ spe_top,bench_latency_cycles,136
 spe_top,bench_vector_interval_cycles,147
 spe_top,bench_workload_end_ns,137395
 spe_top,bench_workload_start_ns,2695
-spe_top,cell_area_um2,4539.12
+spe_top,cell_area_um2,4508.41
 spe_top,core_area_um2,176321
 spe_top,die_area_um2,178280
-spe_top,excepted_endpoints,348
+spe_top,excepted_endpoints,356
 spe_top,exceptions,14
-spe_top,hold_slack_ns,0.000755
+spe_top,hold_slack_ns,0.003264
 spe_top,max_delays_ns,1
 spe_top,period_ns,1.017
-spe_top,power_mw,191.955
-spe_top,setup_slack_ns,0.003217
-spe_top,synth_cells,18692
+spe_top,power_mw,191.987
+spe_top,setup_slack_ns,0.002791
+spe_top,synth_cells,18741
 spe_top,timed_endpoints,23008
-spe_top,wire_length_um,515217
+spe_top,wire_length_um,511849
 spe_top_eco,bench_decomposition_cycles,44438
 spe_top_eco,bench_latency_cycles,135
 spe_top_eco,bench_vector_interval_cycles,147

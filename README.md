@@ -19,7 +19,7 @@ eigen and top chapters, `physical.rst` (floorplan, budgets, grid, scan),
 ## Status
 
 Status at the commit that carries this README. Three defects of the top's
-RTL are mended since the last sign-off: the AHB slave no longer starts or
+RTL are mended since the top's layout of 9d4246e: the AHB slave no longer starts or
 performs a transfer from its pins between the fall of `hresetn` and
 `ahb_reset`, and keeps `ahb_hreadyout` high whenever `hresetn` is low; it
 holds every transfer sampled while `ahb_released` is low, whichever edge
@@ -45,40 +45,60 @@ mode, shift setup +3,859.8 ps with `scan_en` timed, drop 0.345%) and
 **spe_eigen** SIGNOFF PASS (so-eigen-r8 on eigen-r8, 28 checks, setup
 +4.5 ps, hold +6.8 ps, port-register skew 43.8 ps, shift setup +3,953.0 ps,
 drop 0.45%). Both ran with `--record`, since shift mode now times more
-endpoints (lane 34,527 against 27,898 recorded). The top's RTL has
-changed, so **spe_top and spe_top_eco are not signed off at this commit**:
-the top of this commit's RTL was laid out as far as global route (run
-top-r12: setup -6.5 ps, hold +5.6 ps, no overflow; its crossings check on
-the floorplan, trial xing-5, passed) and its detailed route was stopped in
-the router's fourth iteration, and the changed lane's ECO on lane-r13 was
-stopped in its second repair round (eco-gain-9); neither could end before
-this landing. The last whole sign-off of the top (so-top-r10c, SIGNOFF PASS,
-setup +3.2 ps, hold +0.8 ps) and of the top with four changed lanes
-(so-top-eco-r3, SIGNOFF PASS) were on the RTL of 9d4246e, before these
-mends; their README, records and figures are at that commit.
+endpoints (lane 34,527 against 27,898 recorded). The top of this commit's
+RTL was laid out again on their views (run top-r12: route clean after the
+router's iteration 8, timing ECO of d262edb), but **spe_top is not signed
+off at this commit**: its whole run so-top-r12c passed 28 checks (setup
++2.8 ps, hold +3.3 ps, port-register skew 42.2 ps, clock slew 34.6 ps,
+drop 0.62%, 192.0 mW with its partitions, routing, DRC and LVS clean;
+`runs/route-15.rst`) and failed `levels` alone, because so-lane-r13 and
+so-eigen-r8 predate `rtl/top/spe_top_ahb.sv`, which a partition's run
+reads with the top bench. Both partitions are to be judged again at this
+commit on their unchanged layouts, and then the top whole. The timing ECO now counts late port
+registers from the mean that the port budgets use and counts the scan
+ports' registers too, since two trial runs on earlier ECO passes failed
+the clocks check there (so-top-r12a and -b: 57.1 and 57.8 ps against
+50.85 ps at the register that drives `scan_out[22]`).
+
+**spe_top_eco is not signed off at this commit.** The late change's ECO on
+lane-r13 (eco-gain-9) ended its repair rounds with 7 violations between two
+nets in the router's checker (3 on eco-gain-7, which signed off) and its
+final step reads setup +1.1 ps and hold +7.7 ps on its own extraction;
+it has not been judged. The top's ECO on its views (top-eco-3) leaves
+setup -20.4 ps from `u_lane3/vout_valid` into the egress port registers,
+because the changed lane's `vout_valid` register sees the clock 22.2 ps
+later than lane-r13's. The last whole sign-off of the top with four
+changed lanes (so-top-eco-r3) was on the RTL of 9d4246e.
 
 The build machine was new and `build/` empty. The partitions were built
 again from the committed files: lane-r13 repeats lane-r12b figure for
-figure (final setup +3.2 ps, hold +6.3 ps, SLVT 12.4%) and eigen-r8 repeats eigen-r7 (route clean after 7 iterations, timing ECO
-11 cells swapped, setup +4.5 ps, hold +6.8 ps, SLVT 9.8%). The
-flow's common script changed for a while during their timing ECO and final
-stages, in a way that did not act on them, and went back, so make counts
-those stages as out of date; the top is built on their views with
-`BLOCK_VIEWS_READY=1`.
+figure (final setup +3.2 ps, hold +6.3 ps, SLVT 12.4%) and eigen-r8
+repeats eigen-r7 (route clean after 7 iterations, timing ECO 11 cells
+swapped, setup +4.5 ps, hold +6.8 ps, SLVT 9.8%). The flow's common
+script changed for a while during their timing ECO and final stages, in a
+way that did not act on them, and went back, and the timing ECO script
+has changed since, so make counts those stages as out of date; the top is
+built on their views with `BLOCK_VIEWS_READY=1`.
 
-Own checks not yet met, from the layouts of 9d4246e (`runs/route-14.rst`):
-flat timing on the signed-off layouts (run flat-r10c2) missed setup by
-6.2 ps at the slow corner on a path from `u_lane3` into the top and hold by
-0.7 ps (func) and 2.0 ps (shift) at the fast corner on `ing_data[93]`, and
-the clock report (run clock-r10c) put u_lane1's and u_lane2's registers
-39.6 and 42.5 ps before the top's mean against 30 ps; on the changed
-layouts, flat-eco2 and clock-eco1 missed in the same way. The top's timing
-ECO now keeps 12 ps of setup (trial top-eco12-1: flat setup +0.5 ps), and
-the stage `pins-spe_top` for delay buffers at partitions' clock pins stays
-out of the flow until a run of it ends clean. Release 1.0 has not been
-made.
+Own checks on top-r12 (`runs/route-15.rst`): the SLVT share is 3.24% and
+the scan shift simulation passes (24 chains); flat timing (run flat-r12)
+misses setup by 13.3 ps at the slow corner from `u_lane3/vout_valid` into
+the egress port registers and hold by 18.2 ps at the fast corner from
+`u_readout.u_end.out_data[66]` into `u_eigen`, and the clock report (run
+clock-r12) puts u_lane3's and u_eigen's registers 62.2 and 65.6 ps and
+u_lane0's 37.3 ps after the top's mean at the slow corner against 30 ps;
+both follow from the top's tree reaching the partitions' clock pins 72.9 ps
+apart. Flat timing in shift mode times `scan_en` at all 37,816 enable
+pins (flat-r12b). The stage `pins-spe_top` for delay buffers at
+partitions' clock pins stays out of the flow until a run of it ends clean.
+Release 1.0 has not been made.
 
 The latest changes, each at a cause read in a report:
+- the timing ECO counts late port registers from the mean that the port
+  budgets use and counts the scan ports' registers (so-top-r12a and -b
+  failed the clocks check at the register that drives `scan_out[22]`), and
+  the scan enable count leaves out partitions read as netlists, whose
+  `scan_en` pins lie on the hierarchy (flat-r12) (`runs/route-15.rst`);
 - the AHB slave's request needs `ahb_released`, and `early_transfer` is
   the second stage of a reset synchronizer of its own that `hresetn`
   clears and whose first stage follows `ahb_released` (sign-off's
@@ -172,12 +192,14 @@ and clock-r10c in `runs/route-13.rst`, eco-gain-7, so-lane-eco-r12 and
 top-eco-2 in `runs/eco-gain-7.rst`, so-eigen-eco-r1, so-top-eco-r3,
 flat-r10c2, top-eco12-1, the clock-pins runs and the own checks on the
 changed layouts in `runs/route-14.rst`, lane-r13, eigen-r8, their
-sign-off runs, the crossings trials, lane-read-1, top-r12 and eco-gain-9
-in `runs/rebuild-1.rst`.
+sign-off runs, the crossings trials, lane-read-1 and top-r12's global
+route in `runs/rebuild-1.rst`, top-r12's route, so-top-r12a to -c,
+clock-r12, flat-r12, flat-r12b, eco-gain-9 and top-eco-3 in
+`runs/route-15.rst`.
 The README, pending list and run records are at the commit that carries
 them.
 
-![Routed top level (run top-r10c), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
+![Routed top level (run top-r12), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
 ![Routed lane partition (run lane-r12b), M1 and M6, from its GDS](runs/spe_lane.png)
 ![Routed eigen partition (run eigen-r7), M1 and M6, from its GDS](runs/spe_eigen.png)
 ![Routed lane partition after the late change (run eco-gain-7), M1 and M6, from its GDS](runs/spe_lane_eco.png)
@@ -190,11 +212,11 @@ Closed:
   RTL changed last in 5a6586a (registered dither, reason so-lane-r8);
 - coverage in CI: `make ci` runs signoff's `coverage` (90% of lines and
   branches) with `lock`, `design`, `bench` and `mutants` on the top;
-- sign-off of the partitions on the RTL of this commit (so-lane-r13,
-  so-eigen-r8), and of the top on the RTL of 9d4246e (so-top-r10c), with
-  the scan shift simulation (4 chains in each partition, 24 at the top on
-  top-r10c) and the SLVT, utilization and floorplan targets on lane-r13,
-  eigen-r8 and (at 9d4246e) top-r6d;
+- sign-off of the partitions on their unchanged RTL (so-lane-r13,
+  so-eigen-r8, made before the top's RTL last changed), and of the top on
+  the RTL of 9d4246e (so-top-r10c), with the scan shift simulation (4
+  chains in each partition, 24 at the top on top-r12) and the SLVT,
+  utilization and floorplan targets on lane-r13, eigen-r8 and top-r12;
 - the AHB slave's reset entry and release and the refresh walk's lookup
   after a table write, each with unit bench runs that failed before the
   mend;
@@ -210,22 +232,23 @@ Closed:
   configuration (checked on the top-r6d layout, run so-top-1-config).
 
 Open (each in `signoff/pending`):
-- the top and the top with four changed lanes on this commit's RTL: laid
-  out again and signed off, with the own checks on them (`top_relayout`);
-  the SLVT share of the top and the changed layouts is counted only once
-  they exist;
+- the top on this commit's RTL: laid out (top-r12) and passing every
+  check of its whole run but `levels`, which needs the partitions judged
+  again at this commit; the top with four changed lanes on it: the lane's
+  ECO (eco-gain-9) is not judged and the top's ECO on its views leaves
+  setup -20.4 ps (top-eco-3); the SLVT share, flat timing, clock report
+  and scan shift simulation of the changed layouts (`top_relayout`);
 - `scan_en` at the top is timed in no sign-off mode (`scan_en_top`);
 - the top's buses run on M6 in the band below the lanes, not over them on
-  the reserved tracks as planned; its hold margin is +0.8 ps;
-- flat timing on the final layouts (run flat-r10c2 on top-r10c: setup
-  -6.2 ps at the slow corner from `u_lane3/vin_ready` into the top, hold
-  -0.7 ps in func and -2.0 ps in shift at the fast; the top's 12 ps setup
-  margin is not yet in a signed-off top) and the clock report (run
-  clock-r10c: u_lane1's and u_lane2's registers sit 39.6 and 42.5 ps
-  before the top's mean at the slow corner and 34.1 and 34.7 ps at the
-  fast, against 30 ps; the delay-buffer stage at their pins left four
-  router markers in its best run, clock-pins-4, whose database passes the
-  clock report as a trial);
+  the reserved tracks as planned; its hold margin is +3.3 ps;
+- flat timing on the final layouts (run flat-r12 on top-r12: setup
+  -13.3 ps at the slow corner from `u_lane3/vout_valid` into the egress
+  port registers, hold -18.2 ps at the fast corner in func and shift from
+  `u_readout.u_end.out_data[66]` into `u_eigen`) and the clock report (run
+  clock-r12: u_lane0's, u_lane3's and u_eigen's registers sit 37.3, 62.2
+  and 65.6 ps after the top's mean at the slow corner, against 30 ps; the
+  delay-buffer stage at partitions' pins left four router markers in its
+  best run, clock-pins-4);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
 - flat timing and the clock report on the changed layouts (above), and
   release 1.0;
@@ -243,32 +266,33 @@ Open (each in `signoff/pending`):
 Bench, coverage and mutants come from signoff's own runs (the bench figures
 again in so-lane-1 and so-eigen-1); layout figures from the runs named, as
 listed in `runs/runs.csv` and `runs/signoff.csv`. Placement figures at the
-top rest on the partitions' abstracts and are estimates. The top's and the
+top rest on the partitions' abstracts and are estimates. The top's figures
+are those of so-top-r12c on top-r12 (every check passed but `levels`); the
 changed layouts' figures are those of 9d4246e, whose top RTL predates the
 mends above; lane-r13 repeats lane-r12b's figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top +3.2 ps; changed lane +2.6 ps, top with changed lanes +3.3 ps; flat -6.2 ps | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12, so-top-eco-r3, flat-r10c2 |
-| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top +0.8 ps; changed lane +5.6 ps, top with changed lanes +0.8 ps; flat -0.7 ps (func) and -2.0 ps (shift) at the fast corner | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 46.6 ps (slow); changed lane 33.4 ps | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12 |
-| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 47.9 ps; changed lane 29.6 ps | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top +2.8 ps; changed lane +2.6 ps, top with changed lanes +3.3 ps; flat -13.3 ps | so-lane-r12b, so-eigen-r7, so-top-r12c, so-lane-eco-r12, so-top-eco-r3, flat-r12 |
+| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top +3.3 ps; changed lane +5.6 ps, top with changed lanes +0.8 ps; flat -18.2 ps (func and shift) at the fast corner | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 42.2 ps (slow); changed lane 33.4 ps | so-lane-r12b, so-eigen-r7, so-top-r12c, so-lane-eco-r12 |
+| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 34.6 ps; changed lane 29.6 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
 | cells as placed | first estimate about 122,000 | about 295,000 (4 x 55,803 + 46,338 + 25,553) | lane-r12, eigen-r7, top-r9 (as top-r8) |
 | cells as synthesized | lane 69,000, eigen 57,000, top 33,000 (1.5 x the limits' `cells`) | 50,147, 42,882, 17,424 | so-lane-r12b, so-eigen-r7, top-r7 |
 | SRAMs | 14 | 14 | RTL |
-| SLVT share | 32% at each level | lane 12.4%, eigen 9.8% (final); top 3.4% at 9d4246e; changed lane and top with changed lanes not yet counted | `make targets-spe_lane` on lane-r13, `make targets-spe_eigen` on eigen-r8, `make targets-spe_top` on top-r6d |
+| SLVT share | 32% at each level | lane 12.4%, eigen 9.8% (final); top 3.24%; changed lane and top with changed lanes not yet counted | `make targets-spe_lane` on lane-r13, `make targets-spe_eigen` on eigen-r8, `make targets-spe_top` on top-r12 |
 | starting utilization | lane 54%, eigen 52% | 54.3%, 51.6% | same |
 | outline, die (core) at RTL freeze | held as a goal | lane 120.960 x 180.480 um (118.800 x 178.200), eigen 163.776 x 115.584 um (161.568 x 113.400), top 533.952 x 333.888 um (531.792 x 331.560) | lane-r2, eigen-r3, top-r5 |
 | plain top channels | 12 um | 10 um | floorplan check |
 | scan chains | 1,800 flops, lane room for 600 | longest 1,650 (lane), 1,601 (top); lane room 600 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%, changed lane 0.35%; top 0.61% (VDD) | so-lane-r12b, so-eigen-r7, so-lane-eco-r12, so-top-r10c |
-| routing, DRC, LVS | clean | lane, eigen, top and changed lane clean (the top's DRC on 368 of its 1,836 windows) | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12 |
-| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 192.0 mW with its partitions; changed lane 38.7 mW | so-lane-r12b, so-eigen-r7, so-top-r10c, so-lane-eco-r12 |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%, changed lane 0.35%; top 0.62% (VDD) | so-lane-r12b, so-eigen-r7, so-lane-eco-r12, so-top-r12c |
+| routing, DRC, LVS | clean | lane, eigen, top and changed lane clean (the top's DRC on 368 of its 1,836 windows) | so-lane-r12b, so-eigen-r7, so-top-r12c, so-lane-eco-r12 |
+| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 192.0 mW with its partitions; changed lane 38.7 mW | so-lane-r12b, so-eigen-r7, so-top-r12c, so-lane-eco-r12 |
 
 ## Running the tests
 
