@@ -122,11 +122,13 @@ picture-$(1): place-$(1)
 
 cts-$(1): place-$(1)
 	$$(call run_stage,$(1),cts,build/$(1)/cts.odb,build/$(1)/placed.odb $(FLOW_SCRIPTS) \
-	  flow/scripts/cts.tcl flow/scripts/clock_balance.tcl constraints/$(1).sdc $$(call block_views,$(1)))
+	  flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(if $($(1)_BLOCKS),flow/scripts/partition_clocks.tcl) \
+	  constraints/$(1).sdc $$(call block_views,$(1)))
 
 grt-$(1): cts-$(1)
 	$$(call run_stage,$(1),grt,build/$(1)/grt.odb,build/$(1)/cts.odb $(FLOW_SCRIPTS) \
-	  flow/scripts/grt.tcl constraints/$(1).sdc $$(call block_views,$(1)),MAX_LAYER=$($(1)_MAX_LAYER))
+	  flow/scripts/grt.tcl $(if $($(1)_BLOCKS),flow/scripts/clock_balance.tcl flow/scripts/partition_clocks.tcl) \
+	  constraints/$(1).sdc $$(call block_views,$(1)),MAX_LAYER=$($(1)_MAX_LAYER))
 
 route-$(1): grt-$(1)
 	$$(call run_stage,$(1),route,build/$(1)/routed.odb,build/$(1)/grt.odb flow/scripts/common.tcl flow/scripts/route.tcl,\
@@ -414,7 +416,7 @@ ECO_LANE_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x
 ECO_LANE_LIBS := $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)VT_SS_nldm_211120.lib.gz \
   INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   SEQ_$(vt)VT_SS_nldm_220123.lib))
-ECO_LANE_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/eco_gain.tcl constraints/spe_lane.sdc
+ECO_LANE_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/eco_gain.tcl flow/scripts/clock_swap.tcl constraints/spe_lane.sdc
 eco_lane_env = $(call level_env,spe_lane) MAX_LAYER=$(spe_lane_MAX_LAYER) ECO_BUILD=$(ECO_LANE_DIR) \
   ECO_HOLD_MARGIN_PS=$(ECO_GAIN_HOLD_MARGIN_PS) PYTHON=$(PYTHON) ECO_NEW_NETLIST=$(ECO_LANE_DIR)/synth.v \
   ECO_LEFS="$(ECO_LANE_LEFS)" ECO_LIBS="$(ECO_LANE_LIBS)"

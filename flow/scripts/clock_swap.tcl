@@ -17,6 +17,32 @@
 # margins (or below what they were), and a port register stays within 45 ps of the port
 # registers' mean arrival (or comes closer to it).
 
+# Registers on port paths
+# The scan ports count as well, since sign-off times them in functional mode too: the
+# last register of one of the top's chains drives scan_out[22] and came 57.8 ps after the
+# mean (trial so-top-r12b). The reset and the scan enable have no port budget.
+proc port_registers {} {
+  set registers {}
+  foreach port [all_inputs -no_clocks] {
+    if {[regexp {^(rst_n|scan_en)} [get_full_name $port]]} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[llength [get_pins -quiet $name/CLK]] && ![string match *icg $name]} {
+        dict set registers $name 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [llength [get_pins -quiet [get_full_name $cell]/CLK]]} {
+        dict set registers [get_full_name $cell] 1
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
 proc clock_buffer_cell {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[regexp {^(BUF|INV)} $master] && [regexp {_ASAP7_75t_(SL|L|R)$} $master]}]

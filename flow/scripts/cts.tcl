@@ -430,6 +430,16 @@ if {[llength $partition_masters]} {
   estimate_parasitics -placement
 }
 
+# Partitions' clock pins
+# Each partition earlier than the latest one by more than 10 ps gets buffers in front of
+# its clock pin (flow/scripts/partition_clocks.tcl), before the common delay below brings
+# the top's registers level with the partitions'.
+if {[llength $partition_masters]} {
+  source flow/scripts/partition_clocks.tcl
+  balance_read_insertion
+  delay_partition_pins clk 10.0 BUFx4_ASAP7_75t_L 26.0 {} {estimate_parasitics -placement} 0
+}
+
 # Common delay
 # Buffers go in front of clock_common until the mean of the top's registers meets that of
 # the partitions' registers, each seen at its clock pin plus the partition's insertion

@@ -85,33 +85,9 @@ source flow/scripts/vt_swap.tcl
 # slow corner): the mean over every pin that all_registers gives, the partitions' clock
 # pins among them, read 561.9 ps on the top of run top-r12, where sign-off's mean was
 # 524.4 ps and three port registers 57.1 ps after it (trial so-top-r12a).
-# The scan ports count as well, since sign-off times them in functional mode too: the
-# last register of one of the top's chains drives scan_out[22] and came 57.8 ps after the
-# mean (trial so-top-r12b). The reset and the scan enable have no port budget.
+# The port registers are those of flow/scripts/clock_swap.tcl, the scan ports' among them.
 proc clock_mean {} {
   return [mean_clock_arrival clk slow]
-}
-
-proc port_registers {} {
-  set registers {}
-  foreach port [all_inputs -no_clocks] {
-    if {[regexp {^(rst_n|scan_en)} [get_full_name $port]]} continue
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {[llength [get_pins -quiet $name/CLK]] && ![string match *icg $name]} {
-        dict set registers $name 1
-      }
-    }
-  }
-  foreach port [all_outputs] {
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell ne "" && [llength [get_pins -quiet [get_full_name $cell]/CLK]]} {
-        dict set registers [get_full_name $cell] 1
-      }
-    }
-  }
-  return [dict keys $registers]
 }
 
 proc speed_late_ports {limit} {

@@ -10,6 +10,7 @@
 source flow/scripts/common.tcl
 source flow/scripts/checks.tcl
 source flow/scripts/scan.tcl
+source flow/scripts/clock_swap.tcl
 
 set build_dir $::env(ECO_BUILD)
 file mkdir $build_dir/reports
@@ -104,6 +105,7 @@ switch $::env(ECO_STEP) {
     set setup_before [worst_slack -max]
     set hold_before [worst_slack -min]
     puts [format "eco: signed-off lane, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+    set old_port_registers [port_registers]
 
     # Wires of the start
     # The global router counts routed wires as blockages, and routing every net again over
@@ -523,6 +525,27 @@ switch $::env(ECO_STEP) {
       lassign [[$inst findITerm $pin] getAvgXY] found x y
       dict lappend new_sinks $source [list $inst $x $y]
     }
+    # Clock nets above port registers
+    # The top is timed on the signed-off lane's views, so a port register keeps its clock
+    # arrival. Two new buffers on each of the two nets above u_output.vout_valid's leaf
+    # (max_length9243 and max_length9242, 13 and 7 loads against 11 and 5) put its clock
+    # 22.2 ps later once routed (run eco-gain-9), and the top with four changed lanes
+    # missed setup by 20.4 ps from vout_valid (run top-eco-3). A net on the clock path of a
+    # port register, from its clock pin up to its clock gate or the tree's root, feeds no
+    # new buffer, unless no other feed is left under the same clock or gate.
+    set port_feeds [dict create]
+    foreach name $old_port_registers {
+      set pin [get_pins -quiet $name/CLK]
+      if {$pin eq ""} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL" && ![dict exists $port_feeds $net]} {
+        dict set port_feeds $net 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [pin_net [$driver getInst] A]
+      }
+    }
+    puts "eco: [llength $old_port_registers] port registers below [dict size $port_feeds] clock nets"
     set clock_buffers 0
     set fed [dict create]
     set master [$db findMaster BUFx8_ASAP7_75t_L]
@@ -552,12 +575,22 @@ switch $::env(ECO_STEP) {
         # Each feed net takes at most two new buffers, so that the old leaf buffers on it,
         # and the port registers behind them, keep about their clock arrival.
         set best ""
+        set fallback ""
         foreach candidate [lsort -integer -index 0 $ranked] {
           set feed [lindex $candidate 2]
           if {![dict exists $fed $feed] || [dict get $fed $feed] < 2} {
-            set best $candidate
-            break
+            if {![dict exists $port_feeds $feed]} {
+              set best $candidate
+              break
+            }
+            if {$fallback eq ""} {
+              set fallback $candidate
+            }
           }
+        }
+        if {$best eq "" && $fallback ne ""} {
+          set best $fallback
+          puts "eco: a new clock buffer under $source is fed above port registers, as no other feed is left"
         }
         if {$best eq ""} {
           error "eco: every feed net under $source has taken two new clock buffers"

@@ -16,6 +16,13 @@ set top_layer $::env(MAX_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# The partitions' insertion delays are read while the partitions keep their own masters.
+if {[llength $::env(FLOW_BLOCKS)]} {
+  source flow/scripts/clock_balance.tcl
+  source flow/scripts/partition_clocks.tcl
+  balance_read_insertion
+}
+
 # Reserved M6 tracks over the partitions
 # The global router counts an M6 gcell that holds any obstruction of a block as full, so
 # the ingress broadcast and the write-back went round the lanes through the band (run
@@ -69,6 +76,19 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report
+
+# Partitions' clock pins on the global routes
+# The clock-tree stage balanced the partitions' clock pins and the top's registers on
+# placement estimates. The same steps run again on the global routes with the same 10 ps
+# tolerance, each pass of buffers routed incrementally (flow/scripts/partition_clocks.tcl).
+if {[llength $::env(FLOW_BLOCKS)]} {
+  set open_edit {global_route -start_incremental}
+  set close_edit "detailed_placement; global_route -end_incremental -congestion_report_file $report; \
+    estimate_parasitics -global_routing"
+  estimate_parasitics -global_routing
+  delay_partition_pins clk 10.0 BUFx4_ASAP7_75t_L 26.0 $open_edit $close_edit 1
+  delay_top_registers clk 10.0 BUFx4_ASAP7_75t_L 26.0 $open_edit $close_edit
+}
 
 # Port budgets from the mean clock arrival on the routed wires
 estimate_parasitics -global_routing
