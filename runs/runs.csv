@@ -218,3 +218,26 @@ eco-gain-9,spe_lane,4a2035c with eco/lane.patch (lane-r13 final layout; route at
 eco-gain-9,spe_lane,4a2035c with eco/lane.patch (lane-r13 final layout),final (200 cells swapped; own extraction; cone proof 7910 of 7910 equal),1.1,,7.7,,,,,route-15.rst
 top-eco-3,spe_top,top-r12 final layout with the eco-gain-9 lane views (21 cells slower and 241 faster),final (the top's own SPEF; wires unchanged; u_lane3/vout_valid into u_egress.u_port.egr_data),-20.4,-1.119,1.3,0,,,,route-15.rst
 so-top-r12c,spe_top,top-r12 final layout (timing ECO of d262edb); whole signoff run (-j 12; --record),sign-off (SIGNOFF FAIL on levels alone: the partitions' runs predate rtl/top/spe_top_ahb.sv; 28 checks pass),2.8,,3.3,0,0,4508,,route-15.rst
+lane-r14,spe_lane,partition RTL of b9f1b47 with the flow of adabbe0 (new build machine; route at 8 threads),detailed placement,-30.3,-0.142,1.8,not run,not run,7553,,rebuild-2.rst
+lane-r14,spe_lane,as above,clock tree,-0.3,-0.001,8.2,not run,not run,8052,,rebuild-2.rst
+lane-r14,spe_lane,as above,global route,-30.5,-0.415,6.2,0,not run,8573,,rebuild-2.rst
+lane-r14,spe_lane,as above (timing ECO mode 3: 24 clock cells and 439 data cells swapped; own extraction setup +3.1 ps and hold +12.5 ps),final (route clean after 7 iterations in 30 min: 13122 1464 1040 26 11 3 0),3.2,0,8.2,0,0,8573,,rebuild-2.rst
+so-lane-r14,spe_lane,lane-r14 final layout; whole signoff run with --record (-j 4),sign-off (SIGNOFF PASS; 28 checks),3.2,,11.9,0,0,8573,,rebuild-2.rst
+eigen-r9,spe_eigen,partition RTL of b9f1b47 with the flow of adabbe0 (new build machine; route at 6 threads),detailed placement,-30.6,-0.057,-4.1,not run,not run,6391,,rebuild-2.rst
+eigen-r9,spe_eigen,as above,clock tree,-7.1,-0.056,-12.0,not run,not run,6898,,rebuild-2.rst
+eigen-r9,spe_eigen,as above,global route,-22.7,-0.392,16.4,0,not run,7349,,rebuild-2.rst
+eigen-r9,spe_eigen,as above (timing ECO mode 3: 11 data cells swapped; own extraction setup +4.5 ps and hold +6.7 ps),final (route clean after 7 iterations in 1 h 6 min: 15748 1774 1145 35 3 3 0),1.7,0,2.7,0,0,7349,,rebuild-2.rst
+so-eigen-r9,spe_eigen,eigen-r9 final layout; whole signoff run with --record (-j 3),sign-off (SIGNOFF PASS; 28 checks),4.5,,6.7,0,0,7349,,rebuild-2.rst
+pin-clock-2,spe_top,adabbe0 in a separate tree on views written from the lane-r14 and eigen-r9 clock-tree databases (3 threads; for the tree's structure only),global route (partitions -11.1 to +9.6 ps from the top's register mean after 7 + 6 buffers at their clock pins),-44.7,-2.335,10.0,0,not run,,,rebuild-2.rst
+top-r13,spe_top,adabbe0 on the lane-r14 and eigen-r9 views (4 threads),detailed placement,-4.8,-0.005,-6.9,not run,not run,3679,,rebuild-2.rst
+top-r13,spe_top,as above,clock tree (partitions -14.9 to +8.0 ps from the top's register mean on the estimate after 9 buffers at their clock pins and 4 of common delay),0.5,0,19.2,not run,not run,4408,,rebuild-2.rst
+top-r13,spe_top,as above,global route (partitions -14.1 to +13.7 ps from the top's register mean after 3 more buffers at their clock pins),-12.8,-0.086,10.1,0,not run,4461,,rebuild-2.rst
+top-r13,spe_top,as above (11 threads),detailed route (stopped at the iteration limit with 26 violations in 1 h 35 min: 22580 2499 1905 309 82 43 35 33 27 26),,,,0,26,,,rebuild-2.rst
+top-r13,spe_top,as above (timing ECO mode 3: 33 clock cells and 564 data cells and 4 clock buffers swapped; own extraction setup +5.8 ps and hold -0.7 ps),final (the final step's report with one SPEF for both corners),5.8,0,-18.3,0,26,4461,,rebuild-2.rst
+clock-r13,spe_top,lane-r14 + eigen-r9 + top-r13 final layouts,clock report (fails at slow: partitions +42.6 to +55.5 ps from the top's mean; fast: u_lane0 +30.8 ps),,,,,,,,rebuild-2.rst
+flat-r13,spe_top,so-lane-r14 + so-eigen-r9 netlists and parasitics + top-r13 from signoff run --only parasitics,flat timing (func slow setup from egr_ready into u_egress.u_port.spare_beat; func and shift fast hold into u_eigen/cov_word[59]; shift slow passes),-21.5,-1.0784,-6.4,,,,,rebuild-2.rst
+eco-gain-10,spe_lane,adabbe0 with eco/lane.patch (lane-r14 final layout; route at 4 threads and repair at 8),repair (3 rounds: the checker's two-net violations 44 then 18 then 5; round 3 dropped),,,,,,,,rebuild-2.rst
+eco-gain-10,spe_lane,adabbe0 with eco/lane.patch (lane-r14 final layout),final (138 cells swapped; own extraction; cone proof 7910 of 7910 equal; SLVT 14.05%),3.2,,8.7,,,,,rebuild-2.rst
+top-eco-4,spe_top,top-r13 final layout with the eco-gain-10 lane views (33 cells slower and 8 faster),final (the top's own SPEF; wires unchanged; setup u_lane3 into u_egress.u_port.spare_beat[69]; hold ing_user[4] into u_ingress.port_user[4]),-1.7,,-5.2,0,26,,,rebuild-2.rst
+so-lane-eco-r13,spe_lane,eco-gain-10 final layout; whole signoff run from the patched copy with --record (-j 5),sign-off (SIGNOFF PASS; 28 checks),3.5,,8.7,0,0,9472,,rebuild-2.rst
+so-eigen-eco-r2,spe_eigen,eigen-r9 final layout; whole signoff run from the patched copy with --record (-j 3),sign-off (SIGNOFF PASS; 27 checks),4.5,,6.7,0,0,7349,,rebuild-2.rst

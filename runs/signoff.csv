@@ -9,9 +9,9 @@ spe_eigen,core_area_um2,18321.8
 spe_eigen,die_area_um2,18929.9
 spe_eigen,excepted_endpoints,0
 spe_eigen,exceptions,1
-spe_eigen,hold_slack_ns,0.006753
+spe_eigen,hold_slack_ns,0.006713
 spe_eigen,period_ns,1.017
-spe_eigen,power_mw,35.243
+spe_eigen,power_mw,35.2621
 spe_eigen,setup_slack_ns,0.004542
 spe_eigen,synth_cells,46418
 spe_eigen,timed_endpoints,32749
@@ -25,13 +25,13 @@ spe_eigen_eco,cell_area_um2,7349.19
 spe_eigen_eco,core_area_um2,18321.8
 spe_eigen_eco,die_area_um2,18929.9
 spe_eigen_eco,excepted_endpoints,0
-spe_eigen_eco,exceptions,2
-spe_eigen_eco,hold_slack_ns,0.006753
+spe_eigen_eco,exceptions,1
+spe_eigen_eco,hold_slack_ns,0.006713
 spe_eigen_eco,period_ns,1.017
-spe_eigen_eco,power_mw,35.2428
+spe_eigen_eco,power_mw,35.2619
 spe_eigen_eco,setup_slack_ns,0.004542
 spe_eigen_eco,synth_cells,46418
-spe_eigen_eco,timed_endpoints,26442
+spe_eigen_eco,timed_endpoints,32749
 spe_eigen_eco,wire_length_um,275968
 spe_lane,bench_decomposition_cycles,44438
 spe_lane,bench_latency_cycles,136
@@ -43,10 +43,10 @@ spe_lane,core_area_um2,21170.2
 spe_lane,die_area_um2,21830.9
 spe_lane,excepted_endpoints,0
 spe_lane,exceptions,1
-spe_lane,hold_slack_ns,0.011448
+spe_lane,hold_slack_ns,0.011919
 spe_lane,period_ns,1.017
-spe_lane,power_mw,37.3684
-spe_lane,setup_slack_ns,0.002746
+spe_lane,power_mw,37.3855
+spe_lane,setup_slack_ns,0.003225
 spe_lane,synth_cells,53040
 spe_lane,timed_endpoints,34527
 spe_lane,wire_length_um,272654
@@ -55,18 +55,18 @@ spe_lane_eco,bench_latency_cycles,135
 spe_lane_eco,bench_vector_interval_cycles,147
 spe_lane_eco,bench_workload_end_ns,137395
 spe_lane_eco,bench_workload_start_ns,2697
-spe_lane_eco,cell_area_um2,9469.23
+spe_lane_eco,cell_area_um2,9472.25
 spe_lane_eco,core_area_um2,21170.2
 spe_lane_eco,die_area_um2,21830.9
 spe_lane_eco,excepted_endpoints,0
-spe_lane_eco,exceptions,2
-spe_lane_eco,hold_slack_ns,0.005627
+spe_lane_eco,exceptions,1
+spe_lane_eco,hold_slack_ns,0.008712
 spe_lane_eco,period_ns,1.017
-spe_lane_eco,power_mw,38.7408
-spe_lane_eco,setup_slack_ns,0.002639
+spe_lane_eco,power_mw,38.7739
+spe_lane_eco,setup_slack_ns,0.003515
 spe_lane_eco,synth_cells,59704
-spe_lane_eco,timed_endpoints,30042
-spe_lane_eco,wire_length_um,325250
+spe_lane_eco,timed_endpoints,37207
+spe_lane_eco,wire_length_um,325704
 spe_top,bench_decomposition_cycles,44438
 spe_top,bench_latency_cycles,136
 spe_top,bench_vector_interval_cycles,147

@@ -37,63 +37,77 @@ listed (`scan_en_top`). `make signoff`
 counts the SLVT share on the changed lane and the top with four changed
 lanes as well.
 
-**Sign-off at this commit.** The partitions' RTL is unchanged, and whole
-runs judge their rebuilt layouts with this commit's constraints and
-benches: **spe_lane** SIGNOFF PASS (so-lane-r13 on lane-r13, 28 checks,
-setup +2.7 ps, hold +11.4 ps, port-register skew 34.2 ps in functional
-mode, shift setup +3,859.8 ps with `scan_en` timed, drop 0.345%) and
-**spe_eigen** SIGNOFF PASS (so-eigen-r8 on eigen-r8, 28 checks, setup
-+4.5 ps, hold +6.8 ps, port-register skew 43.8 ps, shift setup +3,953.0 ps,
-drop 0.45%). Both ran with `--record`, since shift mode now times more
-endpoints (lane 34,527 against 27,898 recorded). The top of this commit's
-RTL was laid out again on their views (run top-r12: route clean after the
-router's iteration 8, timing ECO of d262edb), but **spe_top is not signed
-off at this commit**: its whole run so-top-r12c passed 28 checks (setup
-+2.8 ps, hold +3.3 ps, port-register skew 42.2 ps, clock slew 34.6 ps,
-drop 0.62%, 192.0 mW with its partitions, routing, DRC and LVS clean;
-`runs/route-15.rst`) and failed `levels` alone, because so-lane-r13 and
-so-eigen-r8 predate `rtl/top/spe_top_ahb.sv`, which a partition's run
-reads with the top bench. Both partitions are to be judged again at this
-commit on their unchanged layouts, and then the top whole. The timing ECO now counts late port
-registers from the mean that the port budgets use and counts the scan
-ports' registers too, since two trial runs on earlier ECO passes failed
-the clocks check there (so-top-r12a and -b: 57.1 and 57.8 ps against
-50.85 ps at the register that drives `scan_out[22]`).
+**Sign-off at this commit.** The partitions' RTL is unchanged. The build
+machine was new and `build/` empty, so the partitions were built again from
+the committed files (lane-r14 and eigen-r9: placement, clock tree, global
+route and route counts figure for figure those of lane-r13 and eigen-r8)
+and judged whole at this commit, with its top RTL and bench:
+**spe_lane** SIGNOFF PASS (so-lane-r14, 28 checks, setup +3.2 ps, hold
++11.9 ps, port-register skew 27.8 ps in functional mode, shift setup
++3,862.1 ps with `scan_en` timed, drop 0.345%) and **spe_eigen** SIGNOFF
+PASS (so-eigen-r9, 28 checks, setup +4.5 ps, hold +6.7 ps, port-register
+skew 38.7 ps, shift setup +3,953.1 ps, drop 0.453%), both with `--record`
+(`runs/rebuild-2.rst`).
 
-**spe_top_eco is not signed off at this commit.** The late change's ECO on
-lane-r13 (eco-gain-9) ended its repair rounds with 7 violations between two
-nets in the router's checker (3 on eco-gain-7, which signed off) and its
-final step reads setup +1.1 ps and hold +7.7 ps on its own extraction;
-it has not been judged. The top's ECO on its views (top-eco-3) leaves
-setup -20.4 ps from `u_lane3/vout_valid` into the egress port registers,
-because the changed lane's `vout_valid` register sees the clock 22.2 ps
-later than lane-r13's. The last whole sign-off of the top with four
-changed lanes (so-top-eco-r3) was on the RTL of 9d4246e.
+**spe_top is not signed off at this commit.** The top of this RTL was laid
+out again on those views with the new delay buffers at the partitions'
+clock pins (run top-r13), and its route ended its ten iterations with 26
+violations (M2 and M3 spacing, end-of-line and one short, all within a
+35 x 13 um patch among the clock gates of the steering and pairing table),
+so it has not been judged whole. The routed top before it, top-r12 at
+d262edb (same RTL, without the new clock step), routed clean and passed
+every check of its whole run but `levels` (so-top-r12c, `runs/route-15.rst`),
+which failed only because the partitions' runs then predated the top's
+RTL; it was not built again on this machine. The last signed-off tops,
+so-top-r10c and the top with four changed lanes so-top-eco-r3, are of the
+RTL of 9d4246e, which predates the mends above.
 
-The build machine was new and `build/` empty. The partitions were built
-again from the committed files: lane-r13 repeats lane-r12b figure for
-figure (final setup +3.2 ps, hold +6.3 ps, SLVT 12.4%) and eigen-r8
-repeats eigen-r7 (route clean after 7 iterations, timing ECO 11 cells
-swapped, setup +4.5 ps, hold +6.8 ps, SLVT 9.8%). The flow's common
-script changed for a while during their timing ECO and final stages, in a
-way that did not act on them, and went back, and the timing ECO script
-has changed since, so make counts those stages as out of date; the top is
-built on their views with `BLOCK_VIEWS_READY=1`.
+**spe_top_eco is not signed off at this commit.** The late change's ECO on lane-r14
+(eco-gain-10) ended its repair with 5 violations in the router's checker
+between two nets of which it routed one, and its final step reads setup
++3.2 ps and hold +8.7 ps on its own extraction, with all 7,910 cone ends
+proved equal to the patched synthesis and an SLVT share of 14.05%;
+it is judged whole from the patched copy: **spe_lane_eco** SIGNOFF PASS
+(so-lane-eco-r13, 28 checks, setup +3.5 ps, hold +8.7 ps, port-register
+skew 35.3 ps, drop 0.346%), and the eigen partition judged from the patched
+copy **spe_eigen_eco** SIGNOFF PASS (so-eigen-eco-r2, 27 checks). The top's ECO stage for four changed lanes on top-r13
+(top-eco-4) leaves setup -1.7 ps from `u_lane3` into the egress port
+registers (top-eco-3: -20.4 ps from `u_lane3/vout_valid`) and hold -5.2 ps
+from the input `ing_user[4]` on the top's SPEF; top-r13 itself is not
+judged (above), so the top with four changed lanes is not either. The last
+whole sign-off of the top with four changed lanes (so-top-eco-r3) was on
+the RTL of 9d4246e.
 
-Own checks on top-r12 (`runs/route-15.rst`): the SLVT share is 3.24% and
-the scan shift simulation passes (24 chains); flat timing (run flat-r12)
-misses setup by 13.3 ps at the slow corner from `u_lane3/vout_valid` into
-the egress port registers and hold by 18.2 ps at the fast corner from
-`u_readout.u_end.out_data[66]` into `u_eigen`, and the clock report (run
-clock-r12) puts u_lane3's and u_eigen's registers 62.2 and 65.6 ps and
-u_lane0's 37.3 ps after the top's mean at the slow corner against 30 ps;
-both follow from the top's tree reaching the partitions' clock pins 72.9 ps
-apart. Flat timing in shift mode times `scan_en` at all 37,816 enable
-pins (flat-r12b). The stage `pins-spe_top` for delay buffers at
-partitions' clock pins stays out of the flow until a run of it ends clean.
-Release 1.0 has not been made.
+Own checks on the layouts of this commit: the SLVT share is 12.45%
+(lane-r14), 9.81% (eigen-r9) and 3.51% (top-r13). The clock report on the
+final databases (run clock-r13, own extraction) puts the partitions'
+registers within 12.9 ps of each other at the slow corner (top-r12: 76.3 ps
+apart), but all 42.6 (u_lane3) to 55.5 ps (u_lane1) after the top's mean
+of 551.9 ps, against 30 ps, and 16.1 to 30.8 ps (u_lane0) after it at the
+fast corner: the global route's estimate, on which the step placed its
+buffers, put the top's register tree 116.5 ps later and the partitions'
+pins about 50 ps later than the extraction does, so it added no common
+delay in front of the top's registers. Flat timing on the sign-off netlists and parasitics
+(run flat-r13) misses setup by 21.5 ps at the slow corner from the input
+`egr_ready` into the egress port registers, whose clock comes 55 ps before
+the top's mean, and hold by 6.4 ps at the fast corner, in func and in
+shift, at one endpoint from the top into `u_eigen` (top-r12: -13.3 and
+-18.2 ps); shift mode times `scan_en` at all 37,816 enable pins. The
+clock-tree step at the partitions' pins is to judge the top's mean on the
+extraction's figures, not the global route's, and the top is to be routed
+clean. The earlier stage `pins-spe_top` (`flow/clock_pins.py`), delay
+buffers at the partitions' clock pins on the routed top, is in no target
+that `make signoff` or CI runs; it ran at 80e0325 (runs clock-pins-1 to -4,
+`runs/route-14.rst`). Release 1.0 has not been made.
 
 The latest changes, each at a cause read in a report:
+- the top's clock-tree and global-route stages put chains of buffers in
+  front of the clock pins of the partitions that the tree reaches early
+  (`flow/scripts/partition_clocks.tcl`), since the tree builder takes those
+  pins for plain sinks and reached them 72.9 ps apart on top-r12; the late
+  change's edit feeds no new clock buffer from the clock nets above a port
+  register, since two such buffers put the changed lane's `vout_valid`
+  22.2 ps later (eco-gain-9) (`runs/rebuild-2.rst`);
 - the timing ECO counts late port registers from the mean that the port
   budgets use and counts the scan ports' registers (so-top-r12a and -b
   failed the clocks check at the register that drives `scan_out[22]`), and
@@ -195,14 +209,17 @@ changed layouts in `runs/route-14.rst`, lane-r13, eigen-r8, their
 sign-off runs, the crossings trials, lane-read-1 and top-r12's global
 route in `runs/rebuild-1.rst`, top-r12's route, so-top-r12a to -c,
 clock-r12, flat-r12, flat-r12b, eco-gain-9 and top-eco-3 in
-`runs/route-15.rst`.
+`runs/route-15.rst`, lane-r14, eigen-r9, so-lane-r14, so-eigen-r9, the
+trials pin-clock-1 and -2, top-r13, clock-r13, flat-r13, eco-gain-10,
+so-lane-eco-r13, so-eigen-eco-r2 and top-eco-4 in
+`runs/rebuild-2.rst`.
 The README, pending list and run records are at the commit that carries
 them.
 
-![Routed top level (run top-r12), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
-![Routed lane partition (run lane-r12b), M1 and M6, from its GDS](runs/spe_lane.png)
-![Routed eigen partition (run eigen-r7), M1 and M6, from its GDS](runs/spe_eigen.png)
-![Routed lane partition after the late change (run eco-gain-7), M1 and M6, from its GDS](runs/spe_lane_eco.png)
+![Routed top level (run top-r13, 26 router violations left), M1 and M6, from its GDS: four lanes along the north, the eigen partition in the south-east, the buses on M6 in the band below the lanes](runs/spe_top.png)
+![Routed lane partition (run lane-r14), M1 and M6, from its GDS](runs/spe_lane.png)
+![Routed eigen partition (run eigen-r9), M1 and M6, from its GDS](runs/spe_eigen.png)
+![Routed lane partition after the late change (run eco-gain-10), M1 and M6, from its GDS](runs/spe_lane_eco.png)
 
 Closed:
 - specification, interface, lane, eigen, top, physical and integration
@@ -212,18 +229,19 @@ Closed:
   RTL changed last in 5a6586a (registered dither, reason so-lane-r8);
 - coverage in CI: `make ci` runs signoff's `coverage` (90% of lines and
   branches) with `lock`, `design`, `bench` and `mutants` on the top;
-- sign-off of the partitions on their unchanged RTL (so-lane-r13,
-  so-eigen-r8, made before the top's RTL last changed), and of the top on
-  the RTL of 9d4246e (so-top-r10c), with the scan shift simulation (4
-  chains in each partition, 24 at the top on top-r12) and the SLVT,
-  utilization and floorplan targets on lane-r13, eigen-r8 and top-r12;
+- sign-off of the partitions at this commit (so-lane-r14, so-eigen-r9),
+  and of the top on the RTL of 9d4246e (so-top-r10c), with the scan shift
+  simulation (4 chains in each partition, 24 at the top on top-r12) and the
+  SLVT, utilization and floorplan targets on lane-r14, eigen-r9 and
+  top-r13;
 - the AHB slave's reset entry and release and the refresh walk's lookup
   after a table write, each with unit bench runs that failed before the
   mend;
 - the late change's specification, model, RTL patch and tests, with its
   design review (`eco/`, `make eco-test`), and its ECO on the signed-off
-  lane, which signs off (so-lane-eco-r12), with the top with four changed
-  lanes (so-top-eco-r3, on so-eigen-eco-r1);
+  lane, which signs off at this commit on lane-r14 (so-lane-eco-r13, with
+  the eigen partition from the patched copy, so-eigen-eco-r2), and at
+  9d4246e with the top with four changed lanes (so-top-eco-r3);
 - the hand-off views target (`make handoff-before`, `handoff-after`) and
   the integration notes;
 - the surviving mutants of so-lane-r8 and so-eigen-r6b, examined one by one
@@ -232,23 +250,20 @@ Closed:
   configuration (checked on the top-r6d layout, run so-top-1-config).
 
 Open (each in `signoff/pending`):
-- the top on this commit's RTL: laid out (top-r12) and passing every
-  check of its whole run but `levels`, which needs the partitions judged
-  again at this commit; the top with four changed lanes on it: the lane's
-  ECO (eco-gain-9) is not judged and the top's ECO on its views leaves
-  setup -20.4 ps (top-eco-3); the SLVT share, flat timing, clock report
-  and scan shift simulation of the changed layouts (`top_relayout`);
+- the top on this commit's RTL: top-r13's route left 26 violations and
+  it is not judged; top-r12 (d262edb) passed every check of its whole run
+  but `levels`, which the partitions' runs of this commit now meet; the top
+  with four changed lanes on it, and the SLVT share, flat timing, clock
+  report and scan shift simulation of the changed layouts (`top_relayout`);
 - `scan_en` at the top is timed in no sign-off mode (`scan_en_top`);
 - the top's buses run on M6 in the band below the lanes, not over them on
   the reserved tracks as planned; its hold margin is +3.3 ps;
-- flat timing on the final layouts (run flat-r12 on top-r12: setup
-  -13.3 ps at the slow corner from `u_lane3/vout_valid` into the egress
-  port registers, hold -18.2 ps at the fast corner in func and shift from
-  `u_readout.u_end.out_data[66]` into `u_eigen`) and the clock report (run
-  clock-r12: u_lane0's, u_lane3's and u_eigen's registers sit 37.3, 62.2
-  and 65.6 ps after the top's mean at the slow corner, against 30 ps; the
-  delay-buffer stage at partitions' pins left four router markers in its
-  best run, clock-pins-4);
+- flat timing on the final layouts (run flat-r13 on top-r13: setup
+  -21.5 ps at the slow corner from the input `egr_ready` into the egress
+  port registers, hold -6.4 ps at the fast corner in func and shift into
+  `u_eigen`) and the clock report (run clock-r13: the partitions'
+  registers sit 42.6 to 55.5 ps after the top's mean at the slow corner,
+  against 30 ps, within 12.9 ps of one another);
 - the ECO stage's routing modes (1 and 2), which have not ended a run;
 - flat timing and the clock report on the changed layouts (above), and
   release 1.0;
@@ -267,32 +282,34 @@ Bench, coverage and mutants come from signoff's own runs (the bench figures
 again in so-lane-1 and so-eigen-1); layout figures from the runs named, as
 listed in `runs/runs.csv` and `runs/signoff.csv`. Placement figures at the
 top rest on the partitions' abstracts and are estimates. The top's figures
-are those of so-top-r12c on top-r12 (every check passed but `levels`); the
-changed layouts' figures are those of 9d4246e, whose top RTL predates the
-mends above; lane-r13 repeats lane-r12b's figures.
+are those of so-top-r12c on top-r12 (every check passed but `levels`),
+the last top of this RTL that routed clean, and the SLVT share and flat
+figures those of top-r13; the changed lane's figures are those of so-lane-eco-r13 at
+this commit, and the top with four changed lanes' those of 9d4246e, whose
+top RTL predates the mends above.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +2.7 ps, eigen +4.5 ps, top +2.8 ps; changed lane +2.6 ps, top with changed lanes +3.3 ps; flat -13.3 ps | so-lane-r12b, so-eigen-r7, so-top-r12c, so-lane-eco-r12, so-top-eco-r3, flat-r12 |
-| hold | 0 ps | lane +11.4 ps, eigen +6.8 ps, top +3.3 ps; changed lane +5.6 ps, top with changed lanes +0.8 ps; flat -18.2 ps (func and shift) at the fast corner | same |
-| port-register skew | 5% of the period (50.85 ps) | lane 34.2 ps, eigen 43.8 ps, top 42.2 ps (slow); changed lane 33.4 ps | so-lane-r12b, so-eigen-r7, so-top-r12c, so-lane-eco-r12 |
-| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 34.6 ps; changed lane 29.6 ps | same |
+| clock | 983.04 MHz (1017 ps) | setup slack after routing: lane +3.2 ps, eigen +4.5 ps, top +2.8 ps; changed lane +3.5 ps, top with changed lanes +3.3 ps (9d4246e); flat -21.5 ps | so-lane-r14, so-eigen-r9, so-top-r12c, so-lane-eco-r13, so-top-eco-r3, flat-r13 |
+| hold | 0 ps | lane +11.9 ps, eigen +6.7 ps, top +3.3 ps; changed lane +8.7 ps, top with changed lanes +0.8 ps (9d4246e); flat -6.4 ps (func and shift) at the fast corner | same |
+| port-register skew | 5% of the period (50.85 ps) | lane 27.8 ps, eigen 38.7 ps, top 42.2 ps (slow); changed lane 35.3 ps | so-lane-r14, so-eigen-r9, so-top-r12c, so-lane-eco-r13 |
+| clock slew (typical) | 60 ps | lane 28.9 ps, eigen 28.4 ps, top 34.6 ps; changed lane 33.1 ps | same |
 | latency, last ingress to last egress beat | 144 cycles | 136 | `FIGURE latency_cycles` |
 | sustained interval per lane | 256 cycles | 147 | `FIGURE vector_interval_cycles` |
 | decomposition | 65,536 cycles | 44,438 (`ROT_PIPES` = 1) | `FIGURE decomposition_cycles` |
 | cells as placed | first estimate about 122,000 | about 295,000 (4 x 55,803 + 46,338 + 25,553) | lane-r12, eigen-r7, top-r9 (as top-r8) |
 | cells as synthesized | lane 69,000, eigen 57,000, top 33,000 (1.5 x the limits' `cells`) | 50,147, 42,882, 17,424 | so-lane-r12b, so-eigen-r7, top-r7 |
 | SRAMs | 14 | 14 | RTL |
-| SLVT share | 32% at each level | lane 12.4%, eigen 9.8% (final); top 3.24%; changed lane and top with changed lanes not yet counted | `make targets-spe_lane` on lane-r13, `make targets-spe_eigen` on eigen-r8, `make targets-spe_top` on top-r12 |
+| SLVT share | 32% at each level | lane 12.45%, eigen 9.81% (final); top 3.51%; changed lane 14.05%; top with changed lanes not counted | `flow/check_targets.py slvt` (as `make targets-LEVEL` runs it) on lane-r14, eigen-r9, top-r13 and eco-gain-10 |
 | starting utilization | lane 54%, eigen 52% | 54.3%, 51.6% | same |
 | outline, die (core) at RTL freeze | held as a goal | lane 120.960 x 180.480 um (118.800 x 178.200), eigen 163.776 x 115.584 um (161.568 x 113.400), top 533.952 x 333.888 um (531.792 x 331.560) | lane-r2, eigen-r3, top-r5 |
 | plain top channels | 12 um | 10 um | floorplan check |
 | scan chains | 1,800 flops, lane room for 600 | longest 1,650 (lane), 1,601 (top); lane room 600 | floorplan check |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff `mutants` |
 | coverage | 90% lines and branches | 99.6% lines, 98.9% branches | signoff `coverage` |
-| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.45%, changed lane 0.35%; top 0.62% (VDD) | so-lane-r12b, so-eigen-r7, so-lane-eco-r12, so-top-r12c |
-| routing, DRC, LVS | clean | lane, eigen, top and changed lane clean (the top's DRC on 368 of its 1,836 windows) | so-lane-r12b, so-eigen-r7, so-top-r12c, so-lane-eco-r12 |
-| power (typical) | none set | lane 37.4 mW, eigen 35.2 mW, top 192.0 mW with its partitions; changed lane 38.7 mW | so-lane-r12b, so-eigen-r7, so-top-r12c, so-lane-eco-r12 |
+| static IR drop | 0.5% in each partition, 1.5% at the top | lane 0.345%, eigen 0.453%, changed lane 0.346%; top 0.62% (VDD) | so-lane-r14, so-eigen-r9, so-lane-eco-r13, so-top-r12c |
+| routing, DRC, LVS | clean | lane, eigen, top and changed lane clean (the top's DRC on 368 of its 1,836 windows); top-r13's route left 26 violations | so-lane-r14, so-eigen-r9, so-top-r12c, so-lane-eco-r13, top-r13 |
+| power (typical) | none set | lane 37.4 mW, eigen 35.3 mW, top 192.0 mW with its partitions; changed lane 38.8 mW | so-lane-r14, so-eigen-r9, so-top-r12c, so-lane-eco-r13 |
 
 ## Running the tests
 
